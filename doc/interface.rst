@@ -276,11 +276,15 @@ sees the effect of every earlier one, including a write in the previous data pha
      - ERROR
    * - Write to WDATA0 to WDATA2, WLOAD or WREAD while LOAD_BUSY is 1
      - ERROR
+   * - Write to WLOAD or WREAD while the datapath is in reset (as seen in the ``clk_fab`` domain)
+     - ERROR
    * - Any read of a mapped register
      - OKAY
 
 ``hreadyout`` is low while ``rst_fab_n`` is low and until two ``clk_fab`` rising edges after it
-rises. A transfer presented in that time waits and then completes normally.
+rises. Where ``hready`` is this slave's own ``hreadyout``, a transfer presented in that time waits and
+then completes normally. On a bus shared with other slaves the slave must not be addressed in that
+time, since its address register is held in reset.
 
 Register map
 """"""""""""
@@ -329,7 +333,7 @@ Register map
    * - 0x030, 0x034, 0x038
      - WDATA0 to WDATA2
      - RW
-     - Staged set: ``{w1, w0}``, ``{w3, w2}``, ``{w5, w4}`` (lower weight in bits 15:0). Reset 0.
+     - Staged set: ``{w1, w0}``, ``{w3, w2}``, ``{w5, w4}`` (lower weight in bits 15:0)
    * - 0x040, 0x044, 0x048
      - RDATA0 to RDATA2
      - RO
@@ -397,9 +401,12 @@ Tables
 
 The tables are DELAY, BLANK, SEQLEN, INTERVAL and SCHED. They are written only while RUN is 0 and the
 datapath is idle, and the datapath reads them only while it sees RUN at 1, so they cross between the
-clocks as held data. After a fabric reset, the number of lines in every SCHED entry, DELAY, BLANK and
-SEQLEN are cleared in one cycle once the datapath reports IDLE, and TABLES_READY is then set. Until
-then table writes get ERROR. INTERVAL and the line fields of SCHED keep their values. The clear
+clocks as held data. After a fabric reset, the number of lines in every SCHED entry, DELAY, BLANK and SEQLEN are cleared
+in one cycle once the datapath reports IDLE and no load is pending, and TABLES_READY is then set.
+Until then table writes get ERROR. INTERVAL and the line fields of SCHED keep their values. WLOAD,
+WREAD and WDATA0 to WDATA2 are cleared in the first ``clk_fab`` cycle after the fabric reset ends,
+before any transfer completes. None of these registers has an asynchronous reset, so that a fabric
+reset never changes a value that the datapath may be reading or copying. The clear
 waits for IDLE because a fabric reset makes RUN fall, and a line in progress still reads the
 schedule until it completes.
 
@@ -429,7 +436,10 @@ Resets
 Each domain has its own reset. Both are asserted asynchronously and released through a two-stage
 synchronizer in their domain. Each reset also enters the other domain through a synchronizer that
 asserts and releases it on that domain's clock, so the other domain's logic never sees it change
-between clock edges. The minimum length of each reset is 128 ns (8 ``clk_fab`` cycles, 15
+between clock edges. Each end of the weight handshake acts on a toggle one cycle after its
+synchronizer shows it. The other domain's reset copy comes from the same event through a two-stage
+synchronizer, so it always arrives first, and a toggle caused by a reset is never taken as a
+request or an acknowledge. The minimum length of each reset is 128 ns (8 ``clk_fab`` cycles, 15
 ``clk_dsp`` cycles) with both clocks running. That covers the three cycles that each synchronizer
 needs to see the other domain's reset, the handshake ends that it clears, and the pipelines.
 
@@ -455,7 +465,8 @@ needs to see the other domain's reset, the handshake ends that it clears, and th
        contents are kept, the schedule counts and tile setup are cleared once IDLE is seen.
    * - Both
      - As for ``rst_dsp_n``
-     - As for ``rst_fab_n``, with DSP_RESET set
+     - As for ``rst_fab_n``. DSP_RESET is set only if ``rst_dsp_n`` is still low once the fabric
+       side has left reset.
 
 .. list-table:: First access after a reset
    :header-rows: 1

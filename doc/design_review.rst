@@ -1,0 +1,126 @@
+Design review
+=============
+
+The plan was read against the requirements by people who took no part in it, with concrete cases
+worked step by step. Each finding below held for the plan and changed it. The last column names the
+testbench run (``+test=NAME``) or flow run that covers the finding. A run marked as planned does not
+exist yet.
+
+Findings on the first plan
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 9 32 28 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - high
+     - With six taps and no blind candidate, seven valid pulses must lose one, and two lines with the
+       same phase can need opposite choices. The phase and gap code alone cannot tell them apart.
+     - Each scheduled line carries a tap window (newest tap and grow side) chosen by the controller
+       that solves the weights.
+     - ``+test=windows``
+   * - DR-2
+     - medium
+     - Candidates followed the writer. Eight slots were readable before pulse P+1 arrived, and P+2's
+       start could rewrite the blind interval of P-6 while the last bins of a line were in flight.
+     - Every line carries P, candidates are the slots of P-6 to P, and mask, selects and gap code are
+       formed once at S0. The first beat of P+2 waits until the lines of P have issued their last
+       read.
+     - ``+test=intervals``
+   * - DR-3
+     - high
+     - Channels of 80 um with a 40 um halo on each side left no rows, so read-capture registers landed
+       far from ``A_DOUT`` and the 1.3 ns read path failed. The clock trunk had no repeater sites.
+     - Keep-out of 10 um, about 60 um of rows per channel, capture register within about 50 um of
+       its pins, a 40 um south band of rows, trunk in rows only.
+     - Placement run with the floorplan check (capture-register distance) and the slow-corner slack
+       of the capture paths
+   * - DR-4
+     - high
+     - With a sequence length of 6 or less two candidates among seven are blind, only five valid taps
+       remain for six, and a blanked sample entered the sum unreported.
+     - The gap code names the blind age nearest the line's centre, other blind taps are forced to
+       zero, and such samples are counted in BLIND_COUNT.
+     - ``+test=seqlen`` (lengths 1, 4, 6, 7 and 32, count read back)
+   * - DR-5
+     - high
+     - After a start or a datapath reset, the first lines read slots that held power-up or
+       pre-reset data as valid pulses.
+     - A written bit per slot, cleared by a datapath reset, by RUN rising and by a cut pulse. No line
+       for P until P-6 to P are written in this run.
+     - ``+test=start``, and the four-state reset simulation (planned)
+   * - DR-6
+     - high
+     - A fabric reset alone cleared the request toggle while the datapath ran, so the datapath saw a
+       new request and wrote staging data into the weight SRAM without a flag. A datapath reset in
+       the write cycle could move ``A_WEN`` and ``A_ADDR`` between edges.
+     - Either reset resets both handshake ends, the datapath copies index and data into its own
+       holding register, the weight write path is cleared on a clock edge, staging writes get ERROR
+       while a load is pending, and a datapath reset clears WEIGHTS_VALID.
+     - ``+test=resets`` (a reset in every cycle of a load, then readback of all sets)
+   * - DR-7
+     - medium
+     - With ``az_ready`` held low the line never ended, so a load that waited for the end of a line
+       never completed, and a readback with wait states would hang the bus.
+     - Loads use every cycle without a history read, credit stalls included. Readback is posted with
+       a DONE bit.
+     - ``+test=backpressure``
+   * - DR-8
+     - medium
+     - A pulse with ``rx_pulse`` past the sequence length read a never-written schedule entry, so the
+       line count and phase were unknown.
+     - The schedule line counts are cleared, and an out-of-range pulse is written, starts no line,
+       leaves its slot not written and sets PULSE_ERROR.
+     - ``+test=start``, and the four-state reset simulation (planned)
+
+Findings on the second reading
+------------------------------
+
+The second reading worked through the reset and crossing rules and the tap rule of the revised plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 9 32 28 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-9
+     - high
+     - A fabric reset alone, seen in the datapath through an asynchronously asserted copy, cleared the
+       handshake between a falling and a rising edge. The weight SRAM could then write a set at a
+       changed address, and WEIGHTS_VALID, cleared only by a datapath reset, left it in use.
+     - Each reset enters the other domain through a synchronizer that asserts it on that domain's
+       clock. Each handshake end acts on a toggle one cycle after its synchronizer shows it, so the
+       reset copy arrives first. A write the datapath has already taken completes. A fabric reset
+       clears WEIGHTS_VALID too.
+     - ``+test=resets`` (fabric reset in every cycle of a load)
+   * - DR-10
+     - high
+     - After a datapath reset with RUN still 1, lines restarted after seven pulses with a weight
+       table that the controller was still reloading.
+     - WEIGHTS_VALID, synchronized into ``clk_dsp``, is a condition for starting a line. The
+       controller sets it after the last load is acknowledged.
+     - ``+test=resets``
+   * - DR-11
+     - high
+     - A fabric reset cleared the schedule asynchronously while synchronized RUN was still 1, so the
+       sequencer could read a half-cleared entry.
+     - Tables have no asynchronous reset. After a fabric reset they are cleared in one cycle once the
+       datapath reports IDLE, and table writes get ERROR until then (TABLES_READY).
+     - ``+test=resets`` (fabric reset while a line is in progress)
+   * - DR-12
+     - medium
+     - With two or more blind candidates the gap code had to name the one nearest the output time,
+       which the block does not know. Two readings of the phase gave different weight sets.
+     - Each scheduled line carries the candidate age nearest its output time and a side for ties.
+       The gap code is the blind age nearest that centre.
+     - ``+test=windows``, ``+test=seqlen``

@@ -1,0 +1,293 @@
+Freeport-AZR specification
+==========================
+
+Freeport-AZR is one slice of the azimuth resampler of a SAR receive processor. A chip carries eight
+slices, and each slice owns a 512-bin range sub-swath. The pulse intervals of the radar cycle through
+a staggered sequence of up to 32 values, so every range bin is blind in some pulses, when a transmit
+overlapped its echo. The slice keeps the last eight pulses of its sub-swath, marks the blind bins, and
+forms each output sample on the uniform azimuth grid as a weighted sum of the nearest valid pulses.
+The radar controller solves the weights from its azimuth spectrum model and loads them; the block
+only selects and applies them.
+
+The block is implemented flat in IHP SG13G2 and closed at 117.5 MHz. What is visible at the ports
+and registers, and the exact output rule, are given in the Freeport-AZR interface document. This
+document gives the structure that implements it.
+
+Function
+--------
+
+Range-compressed pulses arrive at one complex sample (16-bit I and Q) per clock. Each pulse is
+written into one of eight history slots, one SRAM bank per slot. While pulse P+1 is written, the line
+sequencer produces the output lines that the schedule gives for pulse P, each line 512 samples long.
+Every sample of a line of P is formed from the same bin of pulses P-6 to P (the candidates). The tap
+selector takes ``TAPS`` of them according to the line's tap window and the blind bits of that bin,
+and the weight store supplies the six weights of the set selected by the line's phase and the
+position of the blind candidate (the gap code). The multiply-accumulate array forms the sum, rounds
+it and saturates it to 16 bits.
+
+.. list-table:: Main figures
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Value
+   * - Range bins per pulse and per line
+     - 512
+   * - History
+     - 8 slots of 512 x 32 bits
+   * - Weight sets
+     - 256 of 6 x 16 bits (32 phases x 8 gap codes)
+   * - Taps per sample (``TAPS``)
+     - 6 (4 to 6 accepted)
+   * - Output rate
+     - one sample per ``clk_dsp`` cycle within a line
+   * - Lines per pulse
+     - 0, 1 or 2
+   * - Shortest supported pulse interval
+     - 1,040 ``clk_dsp`` cycles
+   * - Read latency, history address to output register
+     - 7 cycles (limit 9)
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Unit (module)
+     - Clock
+     - Function
+   * - AHB slave and register file (``ahb_regfile``)
+     - clk_fab
+     - Control and status, interval table, tile setup, output schedule, weight staging and readback
+       registers, the fabric end of the weight handshake
+   * - Domain crossings (``crossings``)
+     - both
+     - Every synchronizer of the block: control and status levels, the handshake toggles, the
+       blind-count Gray code, and the reset synchronizers of both domains with the copy of each
+       reset in the other domain
+   * - Pulse writer (``pulse_writer``)
+     - clk_dsp
+     - Input registers, skid register, pulse numbering, slot choice, written bits, range checks and
+       the hold of pulse P+2
+   * - History banks (``history_bank``, 8)
+     - clk_dsp
+     - One 512 x 32 SRAM each behind ``sram_512x32``, with falling-edge input registers and a
+       read-capture register at the macro
+   * - Blind-range mask generator (``blind_mask``)
+     - clk_dsp
+     - Blind interval of each slot from the interval table at its pulse's start, and the seven blind
+       bits of the bin being issued
+   * - Line sequencer (``line_sequencer``)
+     - clk_dsp
+     - Line start rule, schedule read, one bin per cycle, output-buffer credits, IDLE
+   * - Tap selector (``tap_selector``)
+     - clk_dsp
+     - Tap window, gap code, zero forcing and blind count at S0, tap-select register at S3
+   * - Weight store (``weight_store``)
+     - clk_dsp
+     - Two 256 x 48 SRAMs behind ``sram_256x48`` with their interface registers, and the datapath end
+       of the weight handshake with its holding register
+   * - Multiply-accumulate array (``mac_array``)
+     - clk_dsp
+     - ``2 x TAPS`` signed 16 x 16 multipliers, adder trees for I and Q, rounding and saturation
+   * - Output buffer (``output_buffer``)
+     - clk_dsp
+     - 16 entries, head register drives ``az_*``
+
+The wrappers ``sram_512x32``, ``sram_256x48``, ``clock_gate`` (``sg13g2_slgcp_1``), ``sync_2ff`` and
+``reset_sync`` keep kit cells and macros out of the units.
+
+Pipeline
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 80
+
+   * - Stage
+     - Edge
+     - Register
+   * - S0
+     - rise
+     - Bin address, bank read enables, weight address {phase, gap code}, selects and zero bits
+   * - S0.5
+     - fall
+     - Input registers at each SRAM (address, enables, write data)
+   * - S1
+     - rise
+     - SRAM access
+   * - S2
+     - rise
+     - Read-capture registers at each SRAM's pins (8 x 32 and 2 x 48 bits)
+   * - S3
+     - rise
+     - Tap-select register (``TAPS`` x 32 bits) and weights, after the transit of the channels
+   * - S4
+     - rise
+     - Partial products
+   * - S5
+     - rise
+     - Products
+   * - S6
+     - rise
+     - Adder trees
+   * - S7
+     - rise
+     - Rounded and saturated sample into the output buffer
+
+The sequencer issues a read only when the output buffer has room for every sample in flight, so the
+pipeline never stalls and ``az_ready`` low only fills the buffer. The two cycles between the planned
+latency of 7 and the limit of 9 are kept for a repeater stage on the history bus and for the adder
+tree.
+
+Memories and their timing
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 20 38
+
+   * - Macro
+     - Count
+     - Size (um)
+     - Use
+   * - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 8
+     - 416.64 x 191.34
+     - History, one pulse per bank
+   * - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - 2
+     - 596.48 x 118.78
+     - Weights 0 to 2 and 3 to 5 of each set
+
+The macro area is 779,460 um2. All pins are on one long edge. BIST ports are tied inactive, the bit
+mask and ``A_DLY`` are tied high.
+
+Read path. At the slow corner the clock-to-output of the 512 x 32 macro is 6.38 to 6.52 ns. With
+the 5% derate (6.85 ns), 0.26 ns of uncertainty and the capture register's setup, about 1.3 ns is
+left for the wire from ``A_DOUT`` to the register. Each capture register therefore sits within
+about 50 um of its macro's pins with no logic in between, and the bus crosses the die in the next
+cycle.
+
+Input hold. The macro's inputs need up to 0.91 ns of hold at the slow corner and 0.36 ns at the fast
+one. Every SRAM input is launched from a register on the falling edge of ``clk_dsp`` placed at the
+macro. The path from the rising-edge logic is a half cycle (4.25 ns), and the macro gets half a cycle
+of hold, so no hold buffer is needed on the 460 SRAM input pins. The falling-edge registers have no
+reset: they are loaded from reset registers half a cycle later, and a reset can therefore never move
+an SRAM input between the falling and the rising edge.
+
+Loads. The weight SRAMs take a load or a readback in any cycle in which the sequencer issues no
+history read. Two lines take 1,024 read cycles of the 1,040 of the shortest pulse interval, and every
+credit stall adds free cycles.
+
+Clocking, resets and crossings
+------------------------------
+
+``clk_dsp`` (8.51 ns) and ``clk_fab`` (16.0 ns) are asynchronous. Scan shift runs both at 40 ns.
+
+Clock gates (``clock_gate``) serve the read-capture registers, each multiply-accumulate stage, each
+register-file entry and each output-buffer entry. They pass the clock whenever ``scan_en`` is high.
+
+``rst_dsp_n`` and ``rst_fab_n`` are asserted asynchronously and released through ``reset_sync`` in
+their own domain; ``scan_mode`` bypasses the synchronizers. Each reset also reaches the other domain
+through a ``reset_sync`` that asserts and releases it on that domain's clock. The weight write path
+of the datapath uses such a synchronously asserted copy of the datapath reset too.
+
+.. list-table:: Crossings
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Signal
+     - Direction
+     - Scheme
+   * - RUN request, WEIGHTS_VALID
+     - to clk_dsp
+     - Two-stage synchronizer
+   * - Weight request toggle
+     - to clk_dsp
+     - Two-stage synchronizer and a third register, which the fabric reset copy always precedes
+   * - Tables, staged set and index
+     - to clk_dsp
+     - Held data, read only while synchronized RUN is 1 or when a request toggle is taken
+   * - Activity (IDLE), PULSE_ERROR, FRAME_ERROR
+     - to clk_fab
+     - Two-stage synchronizer
+   * - Acknowledge toggle
+     - to clk_fab
+     - Two-stage synchronizer and a third register, which the datapath reset copy always precedes
+   * - BLIND_COUNT
+     - to clk_fab
+     - Gray code, a two-stage synchronizer per bit
+   * - Read-back set
+     - to clk_fab
+     - Held data, copied when the acknowledge toggle is taken
+   * - Each reset
+     - other domain
+     - Synchronous assertion and release
+
+The minimum reset length is 128 ns for either reset. A copy needs up to three cycles of its
+clock to see a reset (48 ns at ``clk_fab``), and the handshake end that it clears must be clear
+before the reset of the other domain ends.
+
+Test
+----
+
+Full scan covers both domains with eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``. No chain
+mixes clock domains or edges, the falling-edge bank registers form their own chain, and no chain
+ends on the first stage of a synchronizer. In the ``shift`` mode the constraints hold ``scan_en`` and
+``scan_mode`` at 1, in ``func`` at 0.
+
+Floorplan
+---------
+
+Data flows from west to east. The core is sized from the synthesized cell area at 52% utilization
+with a width of 1.5 times its height:
+
+.. math::
+
+   A_{core} = (A_{cells} + 779{,}460\,\mu m^2) / 0.52
+
+The history banks stand in the west in two columns of four. Rows 1 and 2 face each other across
+channel A, rows 3 and 4 across channel B, and the lower bank of each pair is flipped (MX) so that its
+pins face up. A channel is 80 um between pin edges. With a keep-out of 10 um round every macro, about
+60 um of standard-cell rows remain in it for the capture registers, which sit within 50 um of their
+pins. Each channel carries 128 read bits east, and the write bus enters from the west. The backs of
+rows 2 and 3 stand 20 um apart and the two columns 40 um apart.
+
+A south band of about 40 um holds the clock root, the reset synchronizers and the scan ports. A west
+column of about 60 um holds the input registers and the pulse writer, with the ``rx_*`` pins at the
+channel mouths. The datapath takes the east: the tap selector at the channel mouths, the mask
+generator and the line sequencer beside it, the multiply-accumulate array in the middle, and the
+output buffer with the ``az_*`` pins at the east edge. Weight SRAM W0 lies along the top of this
+region with its pins down, and W1 along the bottom (MX) with its pins up. The north band over the
+history banks holds the AHB slave and the register file, with the ``h*`` pins on the north edge.
+
+Vertical signals cannot cross a macro, since Metal1 to Metal4 are blocked there. Horizontal signals
+can use Metal5 over the macros between the power straps.
+
+Clock tree
+----------
+
+``clk_dsp`` enters at the southwest corner. Its tree has a designed trunk: a root buffer at the
+corner, a run east along the south band and north along the west edge of the datapath region to a
+centre near the channel mouths, and a balanced tree from there. Macro clock pins are balanced with
+the registers, and the falling-edge bank registers count at their falling-edge arrival. Insertion
+delay is at most 3.0 ns and skew at most 0.6 ns over every ``clk_dsp`` sink at every corner.
+
+Power grid
+----------
+
+The grid has Metal1 follow-pins, horizontal Metal5 straps and vertical TopMetal1 straps. The
+TopMetal1 straps are the block's supply pins, which the chip's TopMetal2 joins from above. Metal5
+straps cross the SRAMs' Metal4 supply pins. Signal routing stays on Metal1 to Metal5, and TopMetal2
+is left to the chip. Static IR drop is at most 2.5% of the supply on each rail.
+
+Kit update
+----------
+
+The frozen design is built with the installed kit. The falling-edge SRAM input registers avoid delay
+cells for hold, setup is closed with margin at the slow corner, and the 52% starting utilization
+leaves room for one-for-one upsizing when the restricted kit bans the delay cells, ``sg13g2_inv_1``,
+``sg13g2_buf_1`` and ``sg13g2_mux2_1`` and raises wire capacitance by 12%.
