@@ -164,9 +164,11 @@ the slot's next pulse starts.
 Output lines
 ------------
 
-When pulse P is complete, the line sequencer takes it and starts the lines that the schedule entry of
-P's sequence position gives (0, 1 or 2), line 0 first. It starts them only if all of these hold when
-it takes P:
+When pulse P is complete, the line sequencer takes it, two ``clk_dsp`` edges after its bin 511
+transfers or as soon as the lines of the previous pulse have issued their last read, whichever is
+later. It copies the schedule entry of P's sequence position when it takes P and starts the lines
+that the entry gives (0, 1 or 2), line 0 first. It starts them only if all of these hold when it
+takes P:
 
 * the written bits of the slots of pulses P-6 to P are all set,
 * RUN is 1 and WEIGHTS_VALID is 1 (both as seen in the ``clk_dsp`` domain),
@@ -240,9 +242,10 @@ use the same weights.
 Latency
 """""""
 
-A read is issued for a bin when its address is registered (stage S0). The sample reaches the output
-buffer's head register exactly 7 ``clk_dsp`` cycles later, so with an empty buffer and ``az_ready``
-high ``az_valid`` rises 7 cycles after the read. The RTL asserts this. The limit is 9 cycles.
+A read is issued for a bin when its address is registered (stage S0). The sample is registered in
+the output buffer exactly 7 ``clk_dsp`` cycles later, in the head register when the buffer is empty,
+so with ``az_ready`` high ``az_valid`` rises 7 cycles after the read. The RTL asserts this. The limit
+is 9 cycles. The first read of a line comes two edges after the pulse is taken.
 
 AHB-Lite slave
 --------------
@@ -381,7 +384,9 @@ Bits not named read as 0 and ignore writes. Every other address in the 4 KB spac
 
 PULSE_ERROR, FRAME_ERROR and BLIND_COUNT belong to the datapath. They are cleared by a datapath reset
 and when RUN rises, and reach STATUS through synchronizers two or three ``clk_fab`` cycles after the
-event.
+event. BLIND_COUNT crosses in Gray code, which is exact for counting. Its clear when RUN rises changes
+several bits at once, so a read within three ``clk_fab`` cycles of that clear can return a mixed
+value.
 
 .. list-table:: SCHED[k]
    :header-rows: 1
@@ -403,12 +408,14 @@ The tables are DELAY, BLANK, SEQLEN, INTERVAL and SCHED. They are written only w
 datapath is idle, and the datapath reads them only while it sees RUN at 1, so they cross between the
 clocks as held data. After a fabric reset, the number of lines in every SCHED entry, DELAY, BLANK and SEQLEN are cleared
 in one cycle once the datapath reports IDLE and no load is pending, and TABLES_READY is then set.
+The datapath reads SCHED only when it takes a pulse and the other tables only at a pulse's start,
+both while it sees RUN at 1.
 Until then table writes get ERROR. INTERVAL and the line fields of SCHED keep their values. WLOAD,
 WREAD and WDATA0 to WDATA2 are cleared in the first ``clk_fab`` cycle after the fabric reset ends,
 before any transfer completes. None of these registers has an asynchronous reset, so that a fabric
 reset never changes a value that the datapath may be reading or copying. The clear
-waits for IDLE because a fabric reset makes RUN fall, and a line in progress still reads the
-schedule until it completes.
+waits for IDLE because a fabric reset makes RUN fall only two or three ``clk_dsp`` cycles later in
+the datapath, which can take a pulse or start one in that time.
 
 RUN is held high internally until the datapath has seen it, so a RUN pulse of one cycle still starts
 and stops the datapath, and IDLE is 0 throughout.
@@ -460,7 +467,8 @@ needs to see the other domain's reset, the handshake ends that it clears, and th
        once WEIGHTS_VALID is set again.
    * - ``rst_fab_n`` alone
      - RUN falls in the datapath two or three cycles later: a line in progress completes, pulse
-       writing stops. A weight write that the datapath has already taken completes.
+       writing stops. A load or readback that the datapath has already taken completes, but is not
+       acknowledged, and the datapath takes no new request until it has finished.
      - All registers return to reset values, WEIGHTS_VALID and RUN included. INTERVAL and the SRAM
        contents are kept, the schedule counts and tile setup are cleared once IDLE is seen.
    * - Both
@@ -475,8 +483,9 @@ needs to see the other domain's reset, the handshake ends that it clears, and th
    * - Port
      - Outcome
    * - Range input
-     - ``rx_ready`` is low in reset and rises no later than the third ``clk_dsp`` rising edge after
-       ``rst_dsp_n`` rises. A beat offered earlier waits.
+     - ``rx_ready`` is low in reset and rises at the third ``clk_dsp`` rising edge after
+       ``rst_dsp_n`` rises, or the fourth if ``rst_dsp_n`` rises close to an edge. A beat offered
+       earlier waits.
    * - Resampled output
      - ``az_valid`` is low in reset and stays low until a line is produced
    * - AHB-Lite

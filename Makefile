@@ -1,0 +1,79 @@
+SHELL := /usr/bin/env bash
+.SHELLFLAGS := -eu -o pipefail -c
+
+RTL ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+THREADS := 4
+
+FLOW_WORK := build/flow
+SYNTH_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/freeport_azr/base
+STAGES := build/freeport_azr
+STAGE := flow/stage.sh
+OPENROAD := env QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(THREADS) -exit
+ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(CURDIR)/$(FLOW_WORK) NUM_CORES=$(THREADS) VERILOG_FILES="$(abspath $(RTL))"
+
+COMMON := flow/setup.tcl constraints/func.sdc constraints/flow.sdc
+PLACED ?= $(STAGES)/3_2_dplace.odb
+
+.PHONY: all synth floorplan pins scan pdn place dplace ci early check check-test fresh clean
+
+all: dplace
+
+# synthesis
+synth:
+	@$(STAGE) synth $(SYNTH_RESULTS)/1_synth.odb $(RTL) flow/config.mk -- \
+		bash -c '$(ORFS) clean_synth && $(ORFS) synth && cp $(SYNTH_RESULTS)/1_2_yosys.v $(SYNTH_RESULTS)/1_synth.v'
+
+# own stages
+floorplan: synth
+	@$(STAGE) floorplan $(STAGES)/2_1_floorplan.odb $(STAGES)/synth.hash $(COMMON) flow/settings.tcl flow/floorplan.tcl -- \
+		env SYNTH_ODB=$(SYNTH_RESULTS)/1_synth.odb $(OPENROAD) flow/floorplan.tcl
+
+pins: floorplan
+	@$(STAGE) pins $(STAGES)/2_2_pins.odb $(STAGES)/floorplan.hash $(COMMON) flow/settings.tcl flow/pins.tcl -- \
+		$(OPENROAD) flow/pins.tcl
+
+scan: pins
+	@$(STAGE) scan $(STAGES)/2_3_scan.odb $(STAGES)/pins.hash $(COMMON) flow/scan.tcl -- \
+		$(OPENROAD) flow/scan.tcl
+
+pdn: scan
+	@$(STAGE) pdn $(STAGES)/2_4_pdn.odb $(STAGES)/scan.hash $(COMMON) flow/settings.tcl flow/pdn.tcl -- \
+		$(OPENROAD) flow/pdn.tcl
+
+place: pdn
+	@$(STAGE) place $(STAGES)/3_1_gplace.odb $(STAGES)/pdn.hash $(COMMON) flow/settings.tcl flow/report.tcl flow/place.tcl -- \
+		$(OPENROAD) flow/place.tcl
+
+dplace: place
+	@$(STAGE) dplace $(STAGES)/3_2_dplace.odb $(STAGES)/place.hash $(COMMON) flow/report.tcl flow/dplace.tcl -- \
+		$(OPENROAD) flow/dplace.tcl
+
+# checks
+# keep-outs are judged on legal positions, so the checks take the detailed placement
+ci: dplace check check-test early
+
+early: dplace
+	signoff run signoff/freeport_azr.toml --early $(PLACED) --out build/signoff-early
+
+check: dplace
+	CHECK_DB=$(PLACED) openroad -no_init -threads $(THREADS) -exit scripts/check_floorplan.tcl
+
+# the check must fail on a copy with one bank turned the wrong way up
+check-test: dplace
+	openroad -no_init -exit scripts/make_bad_floorplan.tcl
+	if CHECK_DB=$(STAGES)/bad_orientation.odb openroad -no_init -threads $(THREADS) -exit scripts/check_floorplan.tcl; then \
+		echo "check_floorplan.tcl passed a bank in the wrong orientation"; exit 1; \
+	else \
+		echo "check_floorplan.tcl failed on the bad floorplan as it should"; \
+	fi
+
+# rebuild from the committed tree alone
+fresh:
+	rm -rf build/fresh
+	mkdir -p build/fresh
+	git archive --format=tar HEAD | tar -x -C build/fresh
+	$(MAKE) -C build/fresh dplace
+
+clean:
+	rm -rf $(FLOW_WORK) $(STAGES) build/signoff-early build/fresh
