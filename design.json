@@ -31,7 +31,18 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=backpressure +seed=1",
+      "+test=resets +seed=1",
+      "+test=loadreset +seed=1",
+      "+test=loadreset +seed=2",
+      "+test=seqlen +seed=1",
+      "+test=windows +seed=1",
+      "+test=start +seed=1",
+      "+test=intervals +seed=1",
+      "+test=ahb +seed=1"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/azr_model_pkg.sv",

@@ -63,7 +63,8 @@ Findings on the first plan
      - Either reset resets both handshake ends, the datapath copies index and data into its own
        holding register, the weight write path is cleared on a clock edge, staging writes get ERROR
        while a load is pending, and a datapath reset clears WEIGHTS_VALID.
-     - ``+test=resets`` (a reset in every cycle of a load, then readback of all sets)
+     - ``+test=loadreset`` (a reset of each kind in every half cycle of a load, then readback of all
+       sets)
    * - DR-7
      - medium
      - With ``az_ready`` held low the line never ended, so a load that waited for the end of a line
@@ -102,7 +103,7 @@ The second reading worked through the reset and crossing rules and the tap rule 
        clock. Each handshake end acts on a toggle one cycle after its synchronizer shows it, so the
        reset copy arrives first. A write the datapath has already taken completes. A fabric reset
        clears WEIGHTS_VALID too.
-     - ``+test=resets`` (fabric reset in every cycle of a load)
+     - ``+test=loadreset`` (fabric reset in every half cycle of a load)
    * - DR-10
      - high
      - After a datapath reset with RUN still 1, lines restarted after seven pulses with a weight

@@ -410,10 +410,10 @@ clocks as held data. After a fabric reset, the number of lines in every SCHED en
 in one cycle once the datapath reports IDLE and no load is pending, and TABLES_READY is then set.
 The datapath reads SCHED only when it takes a pulse and the other tables only at a pulse's start,
 both while it sees RUN at 1.
-Until then table writes get ERROR. INTERVAL and the line fields of SCHED keep their values. WLOAD,
-WREAD and WDATA0 to WDATA2 are cleared in the first ``clk_fab`` cycle after the fabric reset ends,
-before any transfer completes. None of these registers has an asynchronous reset, so that a fabric
-reset never changes a value that the datapath may be reading or copying. The clear
+Until then table writes get ERROR. INTERVAL and the line fields of SCHED keep their values, and so do
+WLOAD, WREAD and WDATA0 to WDATA2, which are never cleared and are unknown after power-up until
+written. None of these registers has a reset, so that a fabric reset never changes a value that the
+datapath may be reading or copying. The clear
 waits for IDLE because a fabric reset makes RUN fall only two or three ``clk_dsp`` cycles later in
 the datapath, which can take a pulse or start one in that time.
 

@@ -97,8 +97,6 @@ module ahb_regfile (
     logic        request_write;
     logic        clear_tables;
     logic [31:0] cleared_data;
-    logic        clear_staging;
-    logic [31:0] staging_data;
 
     logic        ctrl_run;
     logic        run_next;
@@ -260,19 +258,6 @@ module ahb_regfile (
         end
     end
 
-    // staged set and indices clear in the first cycle out of reset, before
-    // any transfer can write them. a request taken by the datapath before
-    // the reset was copied long before, as the reset lasts at least 128 ns.
-    always_ff @(posedge clk_fab or negedge fab_rst_n) begin
-        if (!fab_rst_n) begin
-            clear_staging <= 1'b1;
-        end else begin
-            clear_staging <= 1'b0;
-        end
-    end
-
-    assign staging_data = clear_staging ? 32'd0 : hwdata;
-
     for (genvar i = 0; i < 16; i++) begin : g_blind_count
         assign blind_count[i] = ^blind_count_gray_fab[15:i];
     end
@@ -352,13 +337,15 @@ module ahb_regfile (
         end
     end
 
-    // staged set and indices, never reset
+    // staged set and indices
+    // these keep their values through a fabric reset, so that a set that the
+    // datapath takes just before the reset is never changed while it copies it
     for (genvar i = 0; i < 3; i++) begin : g_staging
         logic        staging_write;
         logic        staging_clock;
         logic [31:0] staging_word;
 
-        assign staging_write = (write_accept & hit_wdata[i]) | clear_staging;
+        assign staging_write = write_accept & hit_wdata[i];
 
         clock_gate u_gate (
             .clk        (clk_fab),
@@ -368,7 +355,7 @@ module ahb_regfile (
         );
 
         always_ff @(posedge staging_clock) begin
-            staging_word <= staging_data;
+            staging_word <= hwdata;
         end
 
         assign weight_staging[i] = staging_word;
@@ -376,24 +363,24 @@ module ahb_regfile (
 
     clock_gate u_load_index_gate (
         .clk        (clk_fab),
-        .enable     (write_wload | clear_staging),
+        .enable     (write_wload),
         .test_enable(scan_en),
         .gated_clk  (load_index_clock)
     );
 
     always_ff @(posedge load_index_clock) begin
-        load_index <= staging_data[7:0];
+        load_index <= hwdata[7:0];
     end
 
     clock_gate u_read_index_gate (
         .clk        (clk_fab),
-        .enable     (write_wread | clear_staging),
+        .enable     (write_wread),
         .test_enable(scan_en),
         .gated_clk  (read_index_clock)
     );
 
     always_ff @(posedge read_index_clock) begin
-        read_index <= staging_data[7:0];
+        read_index <= hwdata[7:0];
     end
 
     // tile setup

@@ -1,0 +1,48 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Slack is at the slow corner (setup) and the
+fast corner (hold), with 5% derates and 0.26 ns of setup uncertainty. Before the clock tree the
+clocks are ideal and the wires are estimated from placement. Area is the standard-cell area without
+the SRAMs. A dash means the stage was not reached or the figure was not measured in that run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 9 9 9 9 9 9 20
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - R1
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 492,483
+     - First synthesis (R1)
+   * - R2
+     - global placement
+     - -0.374
+     - -0.65
+     - -
+     - -
+     - -
+     - -
+     - First placement (R2)
+   * - R3
+     - detailed placement
+     - +0.112
+     - 0
+     - +0.087
+     - 0 (trial)
+     - -
+     - 640,230
+     - First placement (R2)
