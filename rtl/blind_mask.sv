@@ -38,7 +38,7 @@ module blind_mask (
     assign last_index = (seqlen[5] || seqlen[4:0] == 5'd0) ? 5'd31 : seqlen[4:0] - 5'd1;
 
     // running sum of the intervals after the pulse's transmit
-    // C(m) never falls, so the first sum over D - B is C(m*). Terms are fetched, summed and
+    // C(m) never falls, so the first sum over D - B is C(m*). terms are fetched, summed and
     // compared in three stages, and the sum is caught at the first compare that passes.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

@@ -20,14 +20,21 @@ module history_bank (
     logic        capture_clk;
 
     // macro inputs on the falling edge
-    // These carry no reset. Their inputs come from reset registers and settle within half a
+    // these carry no reset. their inputs come from reset registers and settle within half a
     // cycle, and a reset must not move A_ADDR or A_WEN between the falling and the rising edge.
     always_ff @(negedge clk) begin
         sram_men     <= write_enable | read_enable;
         sram_wen     <= write_enable;
         sram_ren     <= read_enable;
         sram_address <= write_enable ? write_address : read_address;
-        sram_din     <= write_data;
+    end
+
+    // the write data register loads only for its own bank, so that synthesis
+    // keeps one register at each macro instead of merging the eight
+    always_ff @(negedge clk) begin
+        if (write_enable) begin
+            sram_din <= write_data;
+        end
     end
 
     sram_512x32 u_sram (

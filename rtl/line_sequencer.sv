@@ -42,7 +42,7 @@ module line_sequencer (
     logic [4:0]  credits;
 
     // take a complete pulse
-    // The slots of P-6 to P are every slot but that of P+1.
+    // the slots of P-6 to P are every slot but that of P+1.
     assign entry_count = schedule[32*complete_position+30 +: 2];
     assign entry_line0 = schedule[32*complete_position +: 13];
     assign entry_line1 = schedule[32*complete_position+16 +: 13];

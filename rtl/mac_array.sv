@@ -14,7 +14,7 @@ module mac_array #(
     output logic [15:0]        sample_q
 );
 
-    // Six products of 16 by 16 bits and the rounding half fit in 34 bits, so every vector is
+    // six products of 16 by 16 bits and the rounding half fit in 34 bits, so every vector is
     // kept modulo 2^34 and the sum comes out exact.
     localparam int WIDTH = 34;
 
@@ -115,8 +115,8 @@ module mac_array #(
     assign sample_i     = saturate(sum_i);
     assign sample_q     = saturate(sum_q);
 
-    // Each row is a booth digit times x, inverted when negative. The row's sign bit is stored
-    // inverted and a constant takes off 2^16 for every row, so no row is sign-extended. The
+    // each row is a booth digit times x, inverted when negative. the row's sign bit is stored
+    // inverted and a constant takes off 2^16 for every row, so no row is sign-extended. the
     // +1 of a negative row sits in the low bits of the next row.
     function automatic logic [2*WIDTH-1:0] booth_product(input logic [15:0] x, input logic [15:0] w);
         logic [8:0][WIDTH-1:0] row;

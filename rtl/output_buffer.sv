@@ -30,7 +30,7 @@ module output_buffer (
     logic [STORED-1:0] entry_clk;
 
     // A sample is stored whenever the head is occupied, even if the head pops in the same
-    // cycle. The pop then takes the sample straight to the head and skips its stored copy, so
+    // cycle. the pop then takes the sample straight to the head and skips its stored copy, so
     // az_ready never reaches an entry's clock gate.
     assign pop       = az_valid && az_ready;
     assign head_free = !az_valid || az_ready;

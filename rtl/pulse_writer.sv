@@ -87,7 +87,7 @@ module pulse_writer (
     end
 
     // hold pulse N+2 while lines of N or older remain
-    // Only the pulse being written may still own lines. After RUN rises no pulse of the new run
+    // only the pulse being written may still own lines. after RUN rises no pulse of the new run
     // exists yet, so a line left over from the last run holds the first one.
     assign hold = (line_busy && !(pulse_seen && line_slot == slot))
                || (line_queued && !(pulse_seen && queued_slot == slot));

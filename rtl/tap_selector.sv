@@ -69,7 +69,7 @@ module tap_selector #(
     logic [15:0] blind_count;
 
     // window of the line being started
-    // Ages are ranked by distance from the centre, the tie field deciding which side of an
+    // ages are ranked by distance from the centre, the tie field deciding which side of an
     // equal pair comes first, so the nearest blind age is a one-hot pick against a table.
     always_comb begin
         load_newest = (load_fields[7:5] > 3'(LAST_NEWEST)) ? 3'(LAST_NEWEST) : load_fields[7:5];

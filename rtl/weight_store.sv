@@ -44,7 +44,7 @@ module weight_store (
     logic [47:0] capture1;
 
     // request toggle, one stage after the synchronizer
-    // While the fabric reset copy is low the toggle is followed but not taken, because a
+    // while the fabric reset copy is low the toggle is followed but not taken, because a
     // fabric reset clears the request register and that change must not read as a request.
     // A set taken before a fabric reset is still written, but its acknowledge is dropped
     // (orphan), and a new request waits until that write or readback has finished.
