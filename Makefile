@@ -15,7 +15,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flo
 COMMON := flow/setup.tcl constraints/func.sdc constraints/flow.sdc
 PLACED ?= $(STAGES)/3_2_dplace.odb
 
-.PHONY: all synth floorplan pins scan pdn place dplace ci early check check-test fresh clean
+.PHONY: all synth floorplan pins scan pdn place dplace ci test early check check-test xcheck scan-flush signoff fresh clean
 
 all: dplace
 
@@ -49,9 +49,15 @@ dplace: place
 	@$(STAGE) dplace $(STAGES)/3_2_dplace.odb $(STAGES)/place.hash $(COMMON) flow/report.tcl flow/dplace.tcl -- \
 		$(OPENROAD) flow/dplace.tcl
 
+include flow/backend.mk
+
 # checks
 # keep-outs are judged on legal positions, so the checks take the detailed placement
-ci: dplace check check-test early
+ci: test dplace check check-test early xcheck
+
+# the bench, its coverage and mutants through sign-off
+test:
+	signoff run signoff/freeport_azr.toml --only lock,design,bench,coverage,mutants --out build/signoff-test -j 8
 
 early: dplace
 	signoff run signoff/freeport_azr.toml --early $(PLACED) --out build/signoff-early
@@ -67,6 +73,18 @@ check-test: dplace
 	else \
 		echo "check_floorplan.tcl failed on the bad floorplan as it should"; \
 	fi
+
+# four-state reset simulation of the RTL
+xcheck:
+	scripts/xcheck.sh
+
+# scan shift through every chain of the final netlist
+scan-flush: gds
+	scripts/scan_flush.sh
+
+# every result from the committed tree: layout, sign-off and the own checks
+signoff: gds backend-checks check check-test xcheck scan-flush
+	signoff run signoff/freeport_azr.toml --out build/signoff/freeport_azr -j 8
 
 # rebuild from the committed tree alone
 fresh:

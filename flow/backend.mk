@@ -1,0 +1,54 @@
+PLACED_STAGE ?= 3_2_dplace.odb
+ROUTE_THREADS := 8
+OPENROAD_ROUTE := env QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(ROUTE_THREADS) -exit
+BACKEND := $(COMMON) flow/backend.tcl
+
+.PHONY: stitch cts repair grt route gds clocks hold-share backend-checks check-backend-scripts
+
+stitch: dplace
+	@$(STAGE) stitch $(STAGES)/3_1_stitch.odb $(STAGES)/dplace.hash $(BACKEND) flow/stitch.tcl -- \
+		env PLACED_ODB=$(PLACED_STAGE) $(OPENROAD) flow/stitch.tcl
+
+cts: stitch
+	@$(STAGE) cts $(STAGES)/4_1_cts.odb $(STAGES)/stitch.hash $(BACKEND) flow/settings.tcl flow/cts.tcl -- \
+		$(OPENROAD) flow/cts.tcl
+
+repair: cts
+	@$(STAGE) repair $(STAGES)/4_2_repair.odb $(STAGES)/cts.hash $(BACKEND) flow/repair.tcl -- \
+		$(OPENROAD) flow/repair.tcl
+
+grt: repair
+	@$(STAGE) grt $(STAGES)/5_1_grt.odb $(STAGES)/repair.hash $(BACKEND) flow/route.tcl -- \
+		env ROUTE_STEP=global $(OPENROAD) flow/route.tcl
+
+route: grt
+	@$(STAGE) route $(STAGES)/5_2_route.odb $(STAGES)/grt.hash $(BACKEND) flow/route.tcl -- \
+		env ROUTE_STEP=detail $(OPENROAD_ROUTE) flow/route.tcl
+
+gds: route
+	@$(STAGE) gds $(STAGES)/6_final.gds $(STAGES)/route.hash $(BACKEND) flow/finish.tcl -- \
+		$(OPENROAD) flow/finish.tcl
+
+# own measurements on the final layout
+clocks: gds
+	for corner in slow typical fast; do \
+		CORNER=$$corner $(OPENROAD) scripts/clock_report.tcl || exit 1; \
+	done
+
+hold-share: gds
+	$(OPENROAD) scripts/hold_share.tcl
+
+backend-checks: clocks hold-share check-backend-scripts
+
+# Each script must fail on a limit that the layout cannot meet.
+check-backend-scripts: gds
+	if CORNER=slow SKEW_LIMIT=0.01 $(OPENROAD) scripts/clock_report.tcl; then \
+		echo "clock_report.tcl passed a skew limit of 10 ps"; exit 1; \
+	fi
+	if CORNER=fast INSERTION_LIMIT=0.1 $(OPENROAD) scripts/clock_report.tcl; then \
+		echo "clock_report.tcl passed an insertion limit of 100 ps"; exit 1; \
+	fi
+	if LIMIT=0.01 $(OPENROAD) scripts/hold_share.tcl; then \
+		echo "hold_share.tcl passed a limit of 0.01 %"; exit 1; \
+	fi
+	@echo "clock_report.tcl and hold_share.tcl failed on the tightened limits as they should"

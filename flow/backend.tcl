@@ -1,0 +1,292 @@
+set backend_dir [file join $project_dir build backend]
+file mkdir $backend_dir
+if {![info exists ::env(QT_QPA_PLATFORM)]} {
+    set ::env(QT_QPA_PLATFORM) offscreen
+}
+
+proc db_name {object} {
+    return [string map {\\ {}} [$object getName]]
+}
+
+proc center_of {inst} {
+    set box [$inst getBBox]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+proc port_location {name} {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    set box [$bterm getBBox]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} { return $bterm }
+    }
+    return NULL
+}
+
+proc loads_of {net} {
+    return [lmap iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { set iterm } else { continue }
+    }]
+}
+
+proc liberty_cell {master} {
+    return [lindex [get_lib_cells -quiet */[$master getName]] 0]
+}
+
+proc clock_input_of {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK" && [$iterm isInputSignal]} { return $iterm }
+    }
+    return NULL
+}
+
+# Port and polarity that reach a clock pin, through buffers, inverters and
+# clock gates. Anything else on the way is a structure the back end does not
+# know, so it stops the stage.
+proc clock_source {iterm} {
+    set inverted 0
+    set pin $iterm
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$pin getNet]
+        if {$net eq "NULL"} { return {} }
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} { return {} }
+        if {[string match *dbBTerm* $driver]} {
+            return [list [$driver getName] $inverted]
+        }
+        set inst [$driver getInst]
+        set cell [liberty_cell [$inst getMaster]]
+        if {$cell ne "" && [$cell is_buffer]} {
+            set pin [lindex [loads_of_inst $inst] 0]
+        } elseif {$cell ne "" && [$cell is_inverter]} {
+            set pin [lindex [loads_of_inst $inst] 0]
+            set inverted [expr {!$inverted}]
+        } else {
+            set pin [clock_input_of $inst]
+            if {$pin eq "NULL"} {
+                stop "clock pin [db_name [$iterm getInst]]/[[$iterm getMTerm] getName] is driven through [db_name $inst] ([[$inst getMaster] getName])"
+            }
+        }
+    }
+    stop "clock pin [db_name [$iterm getInst]]/[[$iterm getMTerm] getName] has no source within 64 cells"
+}
+
+proc loads_of_inst {inst} {
+    return [lmap iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} { set iterm } else { continue }
+    }]
+}
+
+proc scan_flops {} {
+    set flops {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst findITerm SCD] ne "NULL" && [$inst findITerm SCE] ne "NULL"} {
+            lappend flops $inst
+        }
+    }
+    return $flops
+}
+
+proc clock_of_port {port} {
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            if {[get_full_name $source] eq $port} { return [get_name $clock] }
+        }
+    }
+    return ""
+}
+
+proc std_cell_area {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP} || [string match sg13g2_decap_* [$master getName]]} continue
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+    return $area
+}
+
+proc slack_ns {corner side} {
+    set scene [sta::find_scene $corner]
+    return [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+}
+
+proc tns_ns {corner side} {
+    set scene [sta::find_scene $corner]
+    return [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+}
+
+# One line a stage in build/backend/runs.tsv, and a picture of the layout.
+proc record_stage {stage started {extra {}}} {
+    set minutes [expr {([clock seconds] - $started) / 60.0}]
+    set fields [list \
+        stage $stage \
+        minutes [format %.1f $minutes] \
+        setup_wns_slow [format %.3f [slack_ns slow max]] \
+        setup_tns_slow [format %.2f [tns_ns slow max]] \
+        setup_wns_fast [format %.3f [slack_ns fast max]] \
+        hold_wns_slow [format %.3f [slack_ns slow min]] \
+        hold_wns_fast [format %.3f [slack_ns fast min]] \
+        hold_tns_fast [format %.2f [tns_ns fast min]] \
+        cell_area_um2 [format %.0f [std_cell_area]] \
+        instances [llength [[ord::get_db_block] getInsts]]]
+    lappend fields {*}$extra
+    set line [join [lmap {key value} $fields {string cat $key=$value}] "\t"]
+    puts "record: $line"
+    set channel [open [file join $::backend_dir runs.tsv] a]
+    puts $channel "[clock format [clock seconds] -format {%Y-%m-%d %H:%M}]\t$line"
+    close $channel
+    catch {save_image -width 600 [file join $::backend_dir $stage.png]}
+}
+
+# Instances in the order of a serpentine over horizontal bands, south to
+# north, alternating direction. The band height balances the run along each
+# band against the steps between bands.
+proc serpentine {insts} {
+    set points [lmap inst $insts {concat [center_of $inst] [list $inst]}]
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + 1.0}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] + 1.0}]
+    set band [expr {max(3.78, sqrt(3.0 * $width * $height / [llength $insts]))}]
+    set bottom [tcl::mathfunc::min {*}$ys]
+    set bands {}
+    foreach point $points {
+        dict lappend bands [expr {int(([lindex $point 1] - $bottom) / $band)}] $point
+    }
+    set order {}
+    foreach index [lsort -integer [dict keys $bands]] {
+        set sorted [lsort -real -index 0 [dict get $bands $index]]
+        if {$index % 2} { set sorted [lreverse $sorted] }
+        lappend order {*}[lmap point $sorted {lindex $point 2}]
+    }
+    return $order
+}
+
+proc pin_roles {pin} {
+    set roles {}
+    set edges [[lindex [$pin vertices] 0] out_edge_iterator]
+    while {[$edges has_next]} {
+        set edge [$edges next]
+        dict lappend roles [$edge role] $edge
+    }
+    $edges finish
+    return $roles
+}
+
+# Clock pins of registers and macros reached from a port through buffers,
+# inverters and clock gates, as {pin active_edge}. Pins that take the clock
+# as data stop the stage.
+proc clock_sinks {port} {
+    sta::worst_slack_cmd max
+    set sinks {}
+    set front [list [get_nets $port]]
+    set seen {}
+    while {[llength $front]} {
+        set next {}
+        foreach net $front {
+            foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
+                if {[dict exists $seen $load]} continue
+                dict set seen $load 1
+                set roles [pin_roles $load]
+                if {[dict exists $roles "Reg Clk to Q"]} {
+                    set arc [lindex [[lindex [dict get $roles "Reg Clk to Q"] 0] timing_arcs] 0]
+                    lappend sinks [list $load [$arc from_edge_name]]
+                } elseif {[dict exists $roles combinational]} {
+                    foreach edge [dict get $roles combinational] {
+                        set output [get_nets -quiet -of_objects [$edge to_pin]]
+                        if {$output ni {"" NULL}} { lappend next $output }
+                    }
+                } else {
+                    stop "[get_full_name $load] takes $port as neither a clock pin nor a buffer input"
+                }
+            }
+        }
+        set front [lsort -unique $next]
+    }
+    return $sinks
+}
+
+# Late arrival of each sink's active edge, less the ideal edge time, for
+# every loaded corner: {corner {pin seconds}}. The clock edge that reaches
+# each pin is left in ::sink_source_edge.
+proc sink_latencies {clock sinks} {
+    sta::worst_slack_cmd max
+    set clock_object [sta::find_clock $clock]
+    set result {}
+    foreach sink $sinks {
+        lassign $sink pin edge
+        set paths [[lindex [$pin vertices] 0] path_iterator $edge max]
+        set found {}
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {![regexp {^\S+ (\S+) \S+ (\S+) ([v^]) \(clock (?:prop|ideal)\)} [$path tag] -> corner name mark]} continue
+            if {$name ne $clock} continue
+            set source_edge [expr {$mark eq "^" ? "rise" : "fall"}]
+            set ::sink_source_edge($pin) $source_edge
+            set latency [expr {[$path arrival] - [$clock_object time $source_edge]}]
+            if {![dict exists $found $corner] || $latency > [dict get $found $corner]} {
+                dict set found $corner $latency
+            }
+        }
+        $paths finish
+        dict for {corner latency} $found {
+            dict set result $corner $pin $latency
+        }
+    }
+    return $result
+}
+
+# Extracted parasitics of a routed layout for each loaded corner. The rules
+# are nominal, so the capacitance is scaled by 1.12 at the slow corner and
+# 0.88 at the fast one, the spread of the kit's other extraction sets.
+proc read_extracted_parasitics {} {
+    set rules [file join $::platform_dir IHP_rcx_patterns.rules]
+    set spef [file join $::backend_dir extracted.spef]
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $rules
+    write_spef $spef
+    set channel [open $spef]
+    set text [read $channel]
+    close $channel
+    foreach corner [sta::scenes] {
+        set scale [dict get {slow 1.12 typical 1.0 fast 0.88} $corner]
+        set scaled [file join $::backend_dir extracted_$corner.spef]
+        set channel [open $scaled w]
+        puts -nonewline $channel [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
+        close $channel
+        read_spef -corner $corner $scaled
+    }
+}
+
+# The platform's wire RC, with the capacitance scaled as in extraction at
+# each loaded corner, so that repairs see the wires that sign-off will see.
+# Clock nets are estimated on Metal4, where the tree is routed.
+proc corner_rc {} {
+    set channel [open [file join $::platform_dir setRC.tcl]]
+    set text [read $channel]
+    close $channel
+    foreach corner [sta::scenes] {
+        set scale [dict get {slow 1.12 typical 1.0 fast 0.88} $corner]
+        foreach {- kind layer resistance capacitance} [regexp -all -inline -line {^set_layer_rc -(layer|via) (\S+) -resistance (\S+)(?: -capacitance (\S+))?} $text] {
+            if {$capacitance eq ""} {
+                set_layer_rc -corner $corner -$kind $layer -resistance $resistance
+            } else {
+                set_layer_rc -corner $corner -$kind $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+            }
+        }
+        regexp -line {^set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} $text -> resistance capacitance
+        set_wire_rc -corner $corner -signal -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+        set_wire_rc -corner $corner -clock -layer Metal4
+    }
+}

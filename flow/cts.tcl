@@ -1,0 +1,458 @@
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] backend.tcl]
+
+set started [clock seconds]
+open_stage 3_1_stitch.odb
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# The platform estimates clock wires at 2.5 ohm/um. The tree is routed on
+# Metal3 to Metal5, whose wires extract at about a quarter of that, so the
+# estimate takes Metal4.
+corner_rc
+set_routing_layers -signal Metal1-Metal5 -clock Metal3-Metal5
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set tree_clock clk_dsp
+set insertion_limit 3.0
+set skew_limit 0.6
+set root_master sg13g2_buf_16
+set trunk_master sg13g2_buf_16
+set trunk_spacing 300.0
+set branch_master sg13g2_buf_8
+set leaf_inverter sg13g2_inv_4
+# buf_1 and inv_1 stay out of the tree because the kit update bans them.
+set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set fanout 8
+
+proc port_net {clock} {
+    set port [get_full_name [get_property [get_clocks $clock] sources]]
+    return [[[ord::get_db_block] findBTerm $port] getNet]
+}
+
+proc input_of {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} { return $iterm }
+    }
+}
+
+proc output_of {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+}
+
+proc is_clock_gate {iterm} {
+    set inst [$iterm getInst]
+    return [expr {[[$iterm getMTerm] getSigType] eq "CLOCK" && ![[$inst getMaster] isBlock] && [$inst findITerm Q] eq "NULL"}]
+}
+
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+proc place_cell {name master x y} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set site [expr {round(0.48 * $dbu)}]
+    set row [expr {round(3.78 * $dbu)}]
+    set core [$block getCoreArea]
+    set x [expr {[$core xMin] + round(($x * $dbu - [$core xMin]) / $site) * $site}]
+    set y [expr {[$core yMin] + round(($y * $dbu - [$core yMin]) / $row) * $row}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+proc new_clock_net {name} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $net setSigType CLOCK
+    return $net
+}
+
+# falling-edge registers
+# Each clock inverter is cloned beside its register, so the clones' inputs
+# are ordinary sinks of the tree and every falling-edge register sits one
+# inverter behind its rising-edge neighbours. The clones are sized up from
+# the synthesis inverter to keep that step short.
+repair_clock_inverters
+set tree_root [port_net $tree_clock]
+foreach load [loads_of $tree_root] {
+    set inst [$load getInst]
+    set cell [liberty_cell [$inst getMaster]]
+    if {$cell ne "" && [$cell is_inverter]} {
+        $inst swapMaster [[ord::get_db] findMaster $leaf_inverter]
+    }
+}
+
+# clock gates
+# A gate drives at most 32 registers. The registers of a larger gate are cut
+# into groups by location, and each further group gets a copy of the gate
+# with the same enable and test inputs. Every gated subtree is then about
+# as deep as the next, and the gates can be balanced as one class.
+set gated_limit 32
+set clones 0
+foreach load [loads_of $tree_root] {
+    if {![is_clock_gate $load]} continue
+    set gate [$load getInst]
+    set output [output_of $gate]
+    set sinks [loads_of [$output getNet]]
+    if {[llength $sinks] <= $gated_limit} continue
+    set pin_of {}
+    foreach sink $sinks { dict set pin_of [$sink getInst] $sink }
+    set order [serpentine [dict keys $pin_of]]
+    set groups [expr {int(ceil([llength $order] / double($gated_limit)))}]
+    for {set group 1} {$group < $groups} {incr group} {
+        set first [expr {int(round(double([llength $order]) * $group / $groups))}]
+        set last [expr {int(round(double([llength $order]) * ($group + 1) / $groups)) - 1}]
+        set members [lrange $order $first $last]
+        incr clones
+        set clone [place_cell clock_gate_copy_$clones [[$gate getMaster] getName] \
+            [mean [lmap inst $members {lindex [center_of $inst] 0}]] [mean [lmap inst $members {lindex [center_of $inst] 1}]]]
+        foreach iterm [$gate getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+            }
+        }
+        set net [new_clock_net clock_gate_copy_$clones]
+        [output_of $clone] connect $net
+        foreach inst $members {
+            set pin [dict get $pin_of $inst]
+            $pin disconnect
+            $pin connect $net
+        }
+    }
+    puts "clock gate [db_name $gate]: [llength $sinks] registers in $groups groups"
+}
+
+# trunk geometry
+# The root stands at the clock pin in the south band. The trunk runs east
+# along the band to the west edge of the datapath region and north along it
+# to the height midway between the channel mouths.
+set banks [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $bank_master} { set inst } else continue
+}]
+set bank_east [tcl::mathfunc::max {*}[lmap bank $banks {[$bank getBBox] xMax}]]
+set east_column [lsort -integer -index 0 [lmap bank $banks {
+    set box [$bank getBBox]
+    if {[$box xMax] != $bank_east} continue
+    list [$box yMin] [$box yMax]
+}]]
+set channels {}
+foreach lower [lrange $east_column 0 end-1] upper [lrange $east_column 1 end] {
+    set gap [expr {([lindex $upper 0] - [lindex $lower 1]) / double($dbu)}]
+    if {$gap >= 0.75 * $channel} {
+        lappend channels [expr {([lindex $upper 0] + [lindex $lower 1]) / 2.0 / $dbu}]
+    }
+}
+if {[llength $channels] == 0} {
+    stop "no channel between the history banks"
+}
+set trunk_x [expr {$bank_east / double($dbu) + $column_gap}]
+set centre_y [mean $channels]
+set band_y [expr {[$core yMin] / double($dbu) + $south_band / 2.0}]
+lassign [port_location [get_full_name [get_property [get_clocks $tree_clock] sources]]] port_x port_y
+set root_x [expr {max($port_x, [$core xMin] / double($dbu) + 5.0)}]
+set waypoints [list [list $root_x $band_y] [list $trunk_x $band_y] [list $trunk_x $centre_y]]
+puts [format "trunk from (%.0f, %.0f) east to x = %.0f and north to the centre at y = %.0f um" $root_x $band_y $trunk_x $centre_y]
+
+proc point_along {waypoints distance} {
+    foreach from [lrange $waypoints 0 end-1] to [lrange $waypoints 1 end] {
+        lassign $from x1 y1
+        lassign $to x2 y2
+        set length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+        if {$distance <= $length || $to eq [lindex $waypoints end]} {
+            set share [expr {$length > 0 ? min(1.0, $distance / $length) : 0.0}]
+            return [list [expr {$x1 + ($x2 - $x1) * $share}] [expr {$y1 + ($y2 - $y1) * $share}]]
+        }
+        set distance [expr {$distance - $length}]
+    }
+}
+
+# trunk
+set sinks [loads_of $tree_root]
+set length 0.0
+foreach from [lrange $waypoints 0 end-1] to [lrange $waypoints 1 end] {
+    set length [expr {$length + abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+}
+set stages [expr {max(1, int(ceil($length / $trunk_spacing)))}]
+set driver [place_cell clock_root $root_master {*}[lindex $waypoints 0]]
+[input_of $driver] connect $tree_root
+for {set stage 1} {$stage <= $stages} {incr stage} {
+    set net [new_clock_net clock_trunk_$stage]
+    [output_of $driver] connect $net
+    set name [expr {$stage == $stages ? "clock_centre" : "clock_trunk_buffer_$stage"}]
+    set driver [place_cell $name $trunk_master {*}[point_along $waypoints [expr {$length * $stage / $stages}]]]
+    [input_of $driver] connect $net
+}
+set centre_net [new_clock_net ${tree_clock}_centre]
+[output_of $driver] connect $centre_net
+
+# Macro clock pins are held off the tree while it is built. The builder
+# would give them a shallow tree of their own, about half a nanosecond ahead
+# of the registers. They are tapped off the register tree afterwards.
+set held {}
+foreach sink $sinks {
+    $sink disconnect
+    set inst [$sink getInst]
+    if {[[$inst getMaster] isBlock]} {
+        lappend held $sink
+    } else {
+        $sink connect $centre_net
+    }
+}
+puts [format "trunk: %.0f um, %d buffers after the root; %d sinks at the centre, %d held" \
+    $length $stages [llength [loads_of $centre_net]] [llength $held]]
+
+# tree
+# The centre net and the nets behind its clock gates are built, so the trunk
+# is kept as placed. The builder puts the gates on a shallow tree of their
+# own. The other clocks get a tree from their pins.
+proc gated_nets {net} {
+    set found {}
+    foreach load [loads_of $net] {
+        if {![is_clock_gate $load]} continue
+        set output [[output_of [$load getInst]] getNet]
+        lappend found $output {*}[gated_nets $output]
+    }
+    return $found
+}
+set gates [lmap load [loads_of $centre_net] {if {[is_clock_gate $load]} {set load} else continue}]
+set tree_nets [list $centre_net {*}[gated_nets $centre_net]]
+foreach clock [all_clocks] {
+    if {[get_name $clock] eq $tree_clock} continue
+    set net [port_net [get_name $clock]]
+    lappend tree_nets $net {*}[gated_nets $net]
+}
+clock_tree_synthesis -clk_nets [join [lmap net $tree_nets {$net getName}] " "] \
+    -buf_list $tree_buffers \
+    -root_buf $root_master \
+    -sink_clustering_enable \
+    -sink_clustering_size $fanout \
+    -sink_clustering_max_diameter 60 \
+    -distance_between_buffers 300 \
+    -repair_clock_nets
+
+set_propagated_clock [all_clocks]
+detailed_placement
+estimate_parasitics -placement
+
+proc slow_latency {pins} {
+    set values {}
+    dict for {pin latency} [dict get [sink_latencies $::tree_clock [lmap pin $pins {list $pin rise}]] slow] {
+        lappend values $latency
+    }
+    return [mean $values]
+}
+
+proc pin_of {iterm} {
+    return [get_pins "[db_name [$iterm getInst]]/[[$iterm getMTerm] getName]"]
+}
+
+proc gated_sinks {gate} {
+    return [lmap sink [clock_sinks [[[output_of [$gate getInst]] getNet] getName]] {lindex $sink 0}]
+}
+
+proc ungated_mean {} {
+    set gated {}
+    foreach gate $::gates {
+        foreach pin [gated_sinks $gate] { dict set gated $pin 1 }
+    }
+    set pins [lmap sink [clock_sinks $::tree_port] {
+        set pin [lindex $sink 0]
+        if {[dict exists $gated $pin]} continue
+        set pin
+    }]
+    return [slow_latency $pins]
+}
+
+# register tree delay
+# The gated registers sit one gate and a small subtree below the builder's
+# gate tree, and come later than the ungated ones. The register tree is
+# delayed to match by a chain of buffers at the centre, ahead of its root.
+set tree_port [get_full_name [get_property [get_clocks $tree_clock] sources]]
+set gated_mean [slow_latency [concat {*}[lmap gate $gates {gated_sinks $gate}]]]
+set target [ungated_mean]
+set gated_pins {}
+foreach gate $gates {
+    foreach pin [gated_sinks $gate] { dict set gated_pins $pin 1 }
+}
+set roots {}
+foreach load [loads_of $centre_net] {
+    set gated 0
+    foreach sink [clock_sinks [[[output_of [$load getInst]] getNet] getName]] {
+        if {[dict exists $gated_pins [lindex $sink 0]]} { set gated 1; break }
+    }
+    if {!$gated} { lappend roots $load }
+}
+lassign [center_of [[driver_of $centre_net] getInst]] centre_x centre_y
+set delays 0
+set upper $centre_net
+while {$gated_mean - $target > 0.06e-9 && $delays < 6} {
+    incr delays
+    set delay [place_cell clock_delay_buffer_$delays $branch_master $centre_x $centre_y]
+    set net [new_clock_net clock_delay_$delays]
+    [input_of $delay] connect $upper
+    [output_of $delay] connect $net
+    foreach load $roots {
+        $load disconnect
+        $load connect $net
+    }
+    set upper $net
+    estimate_parasitics -placement
+    set target [ungated_mean]
+    set gated_mean [slow_latency [concat {*}[lmap gate $gates {gated_sinks $gate}]]]
+}
+puts [format "register tree delayed by %d buffers: ungated mean %.3f ns, gated mean %.3f ns" \
+    $delays [expr {$target * 1e9}] [expr {$gated_mean * 1e9}]]
+
+# macro taps
+# Each macro clock pin is fed from the register tree net whose arrival, plus
+# the wire and a tap buffer where one is needed, comes closest to the mean
+# latency of all registers. A second round corrects each tap by the error
+# of the first.
+proc tree_nets_below {net} {
+    set found [list $net]
+    foreach load [loads_of $net] {
+        set inst [$load getInst]
+        set cell [liberty_cell [$inst getMaster]]
+        if {$cell eq "" || ![$cell is_buffer]} continue
+        set output [[output_of $inst] getNet]
+        if {$output ne "NULL"} { lappend found {*}[tree_nets_below $output] }
+    }
+    return $found
+}
+
+set target [slow_latency [lmap sink [clock_sinks $tree_port] {lindex $sink 0}]]
+set candidates {}
+foreach net [tree_nets_below $centre_net] {
+    set driver [driver_of $net]
+    lappend candidates [list $net [slow_latency [list [pin_of $driver]]] {*}[center_of [$driver getInst]]]
+}
+
+set taps_per_net 2
+set wire_delay 0.1e-12
+set tap_delay 0.12e-9
+set direct_reach 150.0
+set taps_on {}
+set tap_index 0
+
+proc choose_tap {sink correction} {
+    set box [$sink getBBox]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set best {}
+    foreach candidate $::candidates {
+        lassign $candidate net arrival cx cy
+        if {[llength [loads_of $net]] >= $::fanout} continue
+        if {[dict exists $::taps_on $net] && [dict get $::taps_on $net] >= $::taps_per_net} continue
+        set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+        foreach mode {direct buffered} {
+            if {$mode eq "direct" && $distance > $::direct_reach} continue
+            set estimate [expr {$arrival + $::wire_delay * $distance + $correction}]
+            if {$mode eq "buffered"} { set estimate [expr {$estimate + $::tap_delay}] }
+            set cost [expr {abs($estimate - $::target) + 0.05e-12 * $distance}]
+            if {$best eq "" || $cost < [lindex $best 0]} {
+                set best [list $cost $net $mode $estimate $x $y]
+            }
+        }
+    }
+    if {$best eq ""} {
+        stop "no tree net with room for a tap to [db_name [$sink getInst]]"
+    }
+    return [lrange $best 1 end]
+}
+
+proc connect_tap {sink choice} {
+    lassign $choice net mode estimate x y
+    if {$mode eq "direct"} {
+        $sink connect $net
+    } else {
+        set tap [place_cell clock_tap_buffer_$::tap_index $::branch_master $x $y]
+        set below [new_clock_net clock_tap_$::tap_index]
+        [input_of $tap] connect $net
+        [output_of $tap] connect $below
+        $sink connect $below
+        incr ::tap_index
+    }
+    dict incr ::taps_on $net
+}
+
+proc disconnect_tap {sink} {
+    set net [$sink getNet]
+    $sink disconnect
+    if {[string match clock_tap_* [$net getName]]} {
+        set tap [[driver_of $net] getInst]
+        set upper [[input_of $tap] getNet]
+        odb::dbInst_destroy $tap
+        odb::dbNet_destroy $net
+        set net $upper
+    }
+    dict incr ::taps_on $net -1
+}
+
+set choices {}
+foreach sink $held {
+    set choice [choose_tap $sink 0.0]
+    connect_tap $sink $choice
+    dict set choices $sink $choice
+}
+detailed_placement
+estimate_parasitics -placement
+foreach sink $held {
+    set latency [slow_latency [list [pin_of $sink]]]
+    if {abs($latency - $target) < 0.05e-9} continue
+    disconnect_tap $sink
+    set choice [choose_tap $sink [expr {$latency - [lindex [dict get $choices $sink] 2]}]]
+    connect_tap $sink $choice
+    dict set choices $sink $choice
+}
+detailed_placement
+estimate_parasitics -placement
+foreach sink $held {
+    lassign [dict get $choices $sink] net mode
+    puts [format "tap %-44s %-8s from %-40s %.3f ns" [db_name [$sink getInst]] $mode [$net getName] [expr {[slow_latency [list [pin_of $sink]]] * 1e9}]]
+}
+
+# tree report
+set report [file join $backend_dir 4_1_cts_clock.rpt]
+set channel [open $report w]
+set failures {}
+foreach clock [lmap clock [all_clocks] {get_name $clock}] {
+    set port [get_full_name [get_property [get_clocks $clock] sources]]
+    set sinks [clock_sinks $port]
+    dict for {corner latencies} [sink_latencies $clock $sinks] {
+        set values [dict values $latencies]
+        set late [expr {[tcl::mathfunc::max {*}$values] * 1e9}]
+        set early [expr {[tcl::mathfunc::min {*}$values] * 1e9}]
+        set line [format "%-8s %-5s sinks %5d  insertion %.3f ns  earliest %.3f ns  mean %.3f ns  skew %.3f ns" \
+            $clock $corner [llength $values] $late $early [expr {[mean $values] * 1e9}] [expr {$late - $early}]]
+        puts $line
+        puts $channel $line
+        if {$clock eq $tree_clock && ($late > $insertion_limit || $late - $early > $skew_limit)} {
+            lappend failures $line
+        }
+    }
+}
+close $channel
+
+# slack with the port budgets counted from the tree
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+check_placement
+global_connect
+check_supplies
+check_macros
+check_constraints
+record_stage 4_1_cts $started
+if {[llength $failures]} {
+    save_stage 4_1_cts_failed.odb
+    stop "the $tree_clock tree misses its limits of $insertion_limit ns insertion and $skew_limit ns skew"
+}
+save_stage 4_1_cts.odb
