@@ -8,7 +8,7 @@ proc db_name {object} {
     return [string map {\\ {}} [$object getName]]
 }
 
-proc center_of {inst} {
+proc centre_of {inst} {
     set box [$inst getBBox]
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
@@ -153,7 +153,7 @@ proc record_stage {stage started {extra {}}} {
 # north, alternating direction. The band height balances the run along each
 # band against the steps between bands.
 proc serpentine {insts} {
-    set points [lmap inst $insts {concat [center_of $inst] [list $inst]}]
+    set points [lmap inst $insts {concat [centre_of $inst] [list $inst]}]
     set xs [lmap point $points {lindex $point 0}]
     set ys [lmap point $points {lindex $point 1}]
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + 1.0}]
@@ -207,7 +207,7 @@ proc clock_sinks {port} {
                         set output [get_nets -quiet -of_objects [$edge to_pin]]
                         if {$output ni {"" NULL}} { lappend next $output }
                     }
-                } else {
+                } elseif {[[[sta::sta_to_db_inst [$load instance]] getMaster] getType] ne "CORE_ANTENNACELL"} {
                     stop "[get_full_name $load] takes $port as neither a clock pin nor a buffer input"
                 }
             }
@@ -289,4 +289,64 @@ proc corner_rc {} {
         set_wire_rc -corner $corner -signal -resistance $resistance -capacitance [expr {$capacitance * $scale}]
         set_wire_rc -corner $corner -clock -layer Metal4
     }
+}
+
+# The scan inputs and scan_out pins that a net reaches through buffers and
+# delay cells.
+proc scan_successors {net} {
+    set found {}
+    set front [list $net]
+    while {[llength $front]} {
+        set next {}
+        foreach net $front {
+            foreach bterm [$net getBTerms] {
+                if {[string match {scan_out\[*} [$bterm getName]]} { lappend found $bterm }
+            }
+            foreach load [loads_of $net] {
+                set inst [$load getInst]
+                if {[[$load getMTerm] getName] eq "SCD"} {
+                    lappend found $inst
+                    continue
+                }
+                set cell [liberty_cell [$inst getMaster]]
+                if {$cell ne "" && [$cell is_buffer]} {
+                    foreach output [$inst getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+                    }
+                }
+            }
+        }
+        set front $next
+    }
+    return $found
+}
+
+# Each chain of the layout as {index flops}, followed from scan_in to
+# scan_out. A chain that forks or does not reach its own scan_out stops the
+# stage.
+proc trace_chains {} {
+    set block [ord::get_db_block]
+    set chains {}
+    foreach bterm [$block getBTerms] {
+        if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} continue
+        set flops {}
+        set net [$bterm getNet]
+        while 1 {
+            set next [scan_successors $net]
+            if {[llength $next] != 1} {
+                stop "chain $index forks or ends after [llength $flops] flops"
+            }
+            set next [lindex $next 0]
+            if {[string match *dbBTerm* $next]} {
+                if {[$next getName] ne "scan_out\[$index\]"} {
+                    stop "chain $index ends on [$next getName]"
+                }
+                break
+            }
+            lappend flops $next
+            set net [[$next findITerm Q] getNet]
+        }
+        lappend chains [list $index $flops]
+    }
+    return [lsort -integer -index 0 $chains]
 }

@@ -73,6 +73,23 @@ proc new_clock_net {name} {
     return $net
 }
 
+# Instances cut into groups of at most size, in serpentine order.
+proc cut_into {insts size} {
+    set order [serpentine $insts]
+    set count [expr {int(ceil([llength $order] / double($size)))}]
+    set groups {}
+    for {set group 0} {$group < $count} {incr group} {
+        set first [expr {int(round(double([llength $order]) * $group / $count))}]
+        set last [expr {int(round(double([llength $order]) * ($group + 1) / $count)) - 1}]
+        lappend groups [lrange $order $first $last]
+    }
+    return $groups
+}
+
+proc middle_of {insts} {
+    return [list [mean [lmap inst $insts {lindex [centre_of $inst] 0}]] [mean [lmap inst $insts {lindex [centre_of $inst] 1}]]]
+}
+
 # falling-edge registers
 # Each clock inverter is cloned beside its register, so the clones' inputs
 # are ordinary sinks of the tree and every falling-edge register sits one
@@ -103,21 +120,18 @@ foreach load [loads_of $tree_root] {
     if {[llength $sinks] <= $gated_limit} continue
     set pin_of {}
     foreach sink $sinks { dict set pin_of [$sink getInst] $sink }
-    set order [serpentine [dict keys $pin_of]]
-    set groups [expr {int(ceil([llength $order] / double($gated_limit)))}]
-    for {set group 1} {$group < $groups} {incr group} {
-        set first [expr {int(round(double([llength $order]) * $group / $groups))}]
-        set last [expr {int(round(double([llength $order]) * ($group + 1) / $groups)) - 1}]
-        set members [lrange $order $first $last]
+    set groups [cut_into [dict keys $pin_of] $gated_limit]
+    lassign [middle_of [lindex $groups 0]] x y
+    $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    foreach members [lrange $groups 1 end] {
         incr clones
-        set clone [place_cell clock_gate_copy_$clones [[$gate getMaster] getName] \
-            [mean [lmap inst $members {lindex [center_of $inst] 0}]] [mean [lmap inst $members {lindex [center_of $inst] 1}]]]
+        set clone [place_cell clock_gate_copy_$clones [[$gate getMaster] getName] {*}[middle_of $members]]
         foreach iterm [$gate getITerms] {
             if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
                 [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
             }
         }
-        set net [new_clock_net clock_gate_copy_$clones]
+        set net [new_clock_net clock_gated_$clones]
         [output_of $clone] connect $net
         foreach inst $members {
             set pin [dict get $pin_of $inst]
@@ -125,8 +139,11 @@ foreach load [loads_of $tree_root] {
             $pin connect $net
         }
     }
-    puts "clock gate [db_name $gate]: [llength $sinks] registers in $groups groups"
+    puts "clock gate [db_name $gate]: [llength $sinks] registers in [llength $groups] groups"
 }
+# the copies load the enable and scan_en nets
+estimate_parasitics -placement
+repair_design
 
 # trunk geometry
 # The root stands at the clock pin in the south band. The trunk runs east
@@ -236,6 +253,34 @@ clock_tree_synthesis -clk_nets [join [lmap net $tree_nets {$net getName}] " "] \
     -distance_between_buffers 300 \
     -repair_clock_nets
 
+# The builder can leave a root with more than eight loads. Such a net gets
+# one more level of buffers, which delays all of its sinks alike.
+set splits 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} continue
+    set sinks [loads_of $net]
+    if {[llength $sinks] <= $fanout} continue
+    set pin_of {}
+    foreach sink $sinks { dict set pin_of [$sink getInst] $sink }
+    set groups [cut_into [dict keys $pin_of] $fanout]
+    if {[llength $groups] > $fanout} {
+        stop "clock net [$net getName] has [llength $sinks] loads"
+    }
+    foreach members $groups {
+        incr splits
+        set buffer [place_cell clock_split_buffer_$splits $branch_master {*}[middle_of $members]]
+        set below [new_clock_net clock_split_$splits]
+        [output_of $buffer] connect $below
+        foreach inst $members {
+            set pin [dict get $pin_of $inst]
+            $pin disconnect
+            $pin connect $below
+        }
+        [input_of $buffer] connect $net
+    }
+    puts "clock net [$net getName]: [llength $sinks] loads split over [llength $groups] buffers"
+}
+
 set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement
@@ -288,7 +333,7 @@ foreach load [loads_of $centre_net] {
     }
     if {!$gated} { lappend roots $load }
 }
-lassign [center_of [[driver_of $centre_net] getInst]] centre_x centre_y
+lassign [centre_of [[driver_of $centre_net] getInst]] centre_x centre_y
 set delays 0
 set upper $centre_net
 while {$gated_mean - $target > 0.06e-9 && $delays < 6} {
@@ -330,7 +375,7 @@ set target [slow_latency [lmap sink [clock_sinks $tree_port] {lindex $sink 0}]]
 set candidates {}
 foreach net [tree_nets_below $centre_net] {
     set driver [driver_of $net]
-    lappend candidates [list $net [slow_latency [list [pin_of $driver]]] {*}[center_of [$driver getInst]]]
+    lappend candidates [list $net [slow_latency [list [pin_of $driver]]] {*}[centre_of [$driver getInst]]]
 }
 
 set taps_per_net 2

@@ -16,6 +16,31 @@ global_connect
 check_supplies
 check_macros
 
+# scan chains
+# The final netlist must hold the chains in the order that the stitch wrote
+# for the flush simulation.
+set channel [open [file join $build_dir scan_chains.txt]]
+set written {}
+foreach line [split [read $channel] "\n"] {
+    if {[regexp {^chain (\d+) } $line -> index]} {
+        dict set written $index {}
+    } elseif {$line ne ""} {
+        dict lappend written $index $line
+    }
+}
+close $channel
+set chains [trace_chains]
+foreach chain $chains {
+    lassign $chain index flops
+    if {![dict exists $written $index] || [lmap flop $flops {db_name $flop}] ne [dict get $written $index]} {
+        stop "chain $index of the layout differs from scan_chains.txt"
+    }
+    puts "chain $index: [llength $flops] flops as written"
+}
+if {[llength $chains] != [dict size $written]} {
+    stop "scan_chains.txt lists [dict size $written] chains, the layout has [llength $chains]"
+}
+
 # views
 save_stage 6_final.odb
 write_def [file join $build_dir 6_final.def]
@@ -95,8 +120,23 @@ read_constraints
 report_checks -scenes slow -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > [file join $backend_dir 6_final_setup.rpt]
 report_checks -scenes fast -path_delay min -group_path_count 5 -digits 3 > [file join $backend_dir 6_final_hold.rpt]
 set electrical [file join $backend_dir 6_final_electrical.rpt]
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $electrical
+report_check_types -max_slew -max_capacitance -violators > $electrical
 set channel [open $electrical]
 set violations [regexp -all {VIOLATED} [read $channel]]
 close $channel
-record_stage 6_final $started [list electrical_violations $violations]
+
+# Antenna diodes count as loads in the timer, but not against the fanout
+# limit of eight.
+set overloaded 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set loads [llength [$net getBTerms]]
+    foreach load [loads_of $net] {
+        if {[[[$load getInst] getMaster] getType] ne "CORE_ANTENNACELL"} { incr loads }
+    }
+    if {$loads > 8} {
+        puts "fanout $loads on [$net getName]"
+        incr overloaded
+    }
+}
+record_stage 6_final $started [list slew_cap_violations $violations fanout_violations $overloaded]

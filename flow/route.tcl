@@ -42,10 +42,13 @@ if {$step eq "global"} {
     puts [format "after global routing: setup %.3f ns (slow), hold %.3f ns (fast)" [slack_ns slow max] [slack_ns fast min]]
 
     # repair on routed wires
-    repair_design
+    # The slew and load margins and the wire length limit cover the step
+    # from these estimates to extracted wires and antenna diodes.
+    repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 500
     reroute_moved
     estimate_parasitics -global_routing
-    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10 -skip_buffer_removal
+    repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 500
     repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
     reroute_moved
     estimate_parasitics -global_routing
@@ -87,12 +90,7 @@ if {$step eq "global"} {
     }
     set antennas [check_antennas -report_file [file join $backend_dir 5_2_route_antennas.rpt]]
 
-    set markers 0
-    if {[file exists $drc_report]} {
-        set channel [open $drc_report]
-        set markers [regexp -all -line {^\s*violation type} [read $channel]]
-        close $channel
-    }
+    set markers [detailed_route_num_drvs]
     set unrouted [expr {![design_is_routed]}]
 
     # The database is written before extraction, which drops the router's

@@ -158,15 +158,15 @@ foreach clock [dict keys $clock_ports] {
     }]]
     set mine [lmap chain $chains {
         if {[lindex $chain 0 0] ne $clock} continue
-        set xs [lmap flop [lindex $chain 1] {lindex [center_of $flop] 0}]
+        set xs [lmap flop [lindex $chain 1] {lindex [centre_of $flop] 0}]
         list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] $chain
     }]
     foreach entry [lsort -real -index 0 $mine] port $ports {
         lassign $entry - chain
         set index [lindex $port 0]
         set flops [lindex $chain 1]
-        lassign [center_of [lindex $flops 0]] fx fy
-        lassign [center_of [lindex $flops end]] lx ly
+        lassign [centre_of [lindex $flops 0]] fx fy
+        lassign [centre_of [lindex $flops end]] lx ly
         lassign [port_location "scan_in\[$index\]"] px py
         if {abs($lx - $px) + abs($ly - $py) < abs($fx - $px) + abs($fy - $py)} {
             set flops [keep_stages_together [lreverse $flops]]
@@ -255,31 +255,17 @@ foreach index [lsort -integer [dict keys $assigned]] {
 # scan_out pin, independently of the lists above.
 set lines {}
 set traced_total 0
-foreach index [lsort -integer [dict keys $assigned]] {
+foreach chain [trace_chains] {
+    lassign $chain index traced
     lassign [dict get $assigned $index] group flops
-    set net [[[$block findInst scan_in_buffer_$index] findITerm X] getNet]
-    set traced {}
-    while 1 {
-        set next {}
-        foreach load [loads_of $net] {
-            if {[[$load getMTerm] getName] eq "SCD"} { lappend next [$load getInst] }
-        }
-        if {[llength $next] != 1} break
-        set flop [lindex $next 0]
+    if {$traced ne $flops} {
+        stop "chain $index traces [llength $traced] flops, [llength $flops] were stitched"
+    }
+    foreach flop $traced {
         lassign [clock_source [$flop findITerm CLK]] port inverted
         if {[list [clock_of_port $port] [expr {$inverted ? "fall" : "rise"}]] ne $group} {
             stop "chain $index mixes [join $group /] with [db_name $flop]"
         }
-        lappend traced $flop
-        set net [[$flop findITerm Q] getNet]
-    }
-    set ends [lmap load [loads_of $net] {if {[[$load getInst] getName] eq "scan_out_buffer_$index"} {set load} else continue}]
-    set driven [[[$block findInst scan_out_buffer_$index] findITerm X] getNet]
-    if {[llength $ends] != 1 || $driven ne [[$block findBTerm "scan_out\[$index\]"] getNet]} {
-        stop "chain $index does not reach scan_out\[$index\]"
-    }
-    if {$traced ne $flops} {
-        stop "chain $index traces [llength $traced] flops, [llength $flops] were stitched"
     }
     if {[is_first_stage [lindex $traced end]]} {
         stop "chain $index ends on the synchronizer stage [db_name [lindex $traced end]]"
