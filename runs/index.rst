@@ -46,3 +46,12 @@ the SRAMs. A dash means the stage was not reached or the figure was not measured
      - -
      - 640,230
      - First placement (R2)
+   * - R4
+     - GDS, full sign-off
+     - +0.153
+     - 0
+     - +0.035
+     - 0
+     - 0
+     - 739,822
+     - First full pass (R4)

@@ -11,7 +11,33 @@ the radar controller over AHB-Lite. It is implemented flat in IHP SG13G2 at 117.
 
 ## Targets and results
 
-STATUS_TABLE
+The design is not signed off. The last full sign-off run (R4 in `runs/`, commit 54ac08b) gave
+SIGNOFF FAIL with 19 checks passed; what is still open is listed in `signoff/pending`. Figures at
+the slow corner (1.08 V, 125 C) unless stated.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| `clk_dsp` period, setup slack (func, slow) | 8.51 ns, >= 0 | +0.153 ns | R4 |
+| Hold slack (fast corner) | >= 0 | +0.035 ns | R4 |
+| `clk_dsp` insertion delay, every corner | <= 3.0 ns | 2.444 ns (slow) | R4, `scripts/clock_report.tcl` |
+| `clk_dsp` skew, every corner | <= 0.6 ns | 0.548 ns (slow) | R4, `scripts/clock_report.tcl` |
+| Hold buffers, share of cell area | < 8% | 0.12% | R4, `scripts/hold_share.tcl` |
+| Throughput within output lines | 1000 samples per 1000 cycles | 1000 | R4, bench workload |
+| Read latency, history address to output register | <= 9 cycles | 7 (RTL assertion) | bench, every run |
+| Size | about 31,000 cells | 31,415 logic cells | R4, synthesis |
+| Utilization at the floorplan, aspect ratio | 52%, 1.5:1 | 52%, 1.5:1 (core 1,961.76 x 1,307.88 um) | R4 |
+| DRC, LVS, antenna, routing | clean | clean | R4 |
+| Static IR drop per rail | <= 2.5% | not measured (netlist fault, fixed since) | R4 |
+| Clock-pin slew at typical | <= 150 ps | 164 ps on one pin | R4 |
+| Coverage, lines and branches | >= 90% | 100%, 100% | `make test` |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 20 of 20 | `make test` |
+
+Closed: the RTL at full size with `TAPS` = 6, the reference model and testbench (ten runs), the
+constraints of both modes, the flow from synthesis to GDS, and the project's own checks (four-state
+reset simulation, scan flush, clock insertion and skew, hold-buffer share, floorplan). Open: the
+checks that the final netlist fault of R4 blocked (equivalence, RTL comparison, structure,
+crossings, power, IR drop, gate simulation), three electrical misses and one clock-pin slew, the
+recorded figures, the RTL freeze and the kit-update ECO.
 
 ## Layout of the repository
 
@@ -37,10 +63,10 @@ its SIGNOFF PASS signs the design off.
 
 | Command | What it does |
 |---|---|
-| `make test` | Lint of the configuration, the testbench and the mutants through `signoff` (the CI test) |
+| `make test` | The lock, design, testbench, coverage and mutant checks of `signoff` |
 | `make dplace` | Synthesis through detailed placement, each stage saved in `build/freeport_azr/` |
 | `make gds` | The back end through routing and the GDS |
-| `make ci` | What CI runs: `make test`, the flow through placement, the floorplan checks and the early sign-off |
+| `make ci` | The test command of CI (`.ci/run`): `make test`, the flow through detailed placement, the floorplan check and its failure test, `signoff run --early` on the placed database, and the four-state reset simulation |
 | `make signoff` | Every level from a clean checkout to GDS, then `signoff` and the project's own scripts |
 
 `build/` is not committed; each stage reruns when the content of its inputs changes.
