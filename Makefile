@@ -15,7 +15,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flo
 COMMON := flow/setup.tcl constraints/func.sdc constraints/flow.sdc
 PLACED ?= $(STAGES)/3_2_dplace.odb
 
-.PHONY: all synth floorplan pins scan pdn place dplace ci test early check check-test xcheck scan-flush signoff fresh clean
+.PHONY: all synth floorplan pins scan pdn place dplace ci test early check check-test xcheck xcheck-test scan-flush scan-flush-test signoff fresh clean
 
 all: dplace
 
@@ -78,12 +78,28 @@ check-test: dplace
 xcheck:
 	scripts/xcheck.sh
 
+# the reset simulation must fail when one domain is never reset
+xcheck-test:
+	if scripts/xcheck.sh +skip_reset=dsp; then \
+		echo "xcheck.sh passed a datapath that was never reset"; exit 1; \
+	else \
+		echo "xcheck.sh failed on the unreset datapath as it should"; \
+	fi
+
 # scan shift through every chain of the final netlist
 scan-flush: gds
 	scripts/scan_flush.sh
 
+# the flush must fail on a copy with two scan inputs exchanged
+scan-flush-test: gds
+	if scripts/scan_flush.sh --swap; then \
+		echo "scan_flush.sh passed exchanged scan inputs"; exit 1; \
+	else \
+		echo "scan_flush.sh failed on exchanged scan inputs as it should"; \
+	fi
+
 # every result from the committed tree: layout, sign-off and the own checks
-signoff: gds backend-checks check check-test xcheck scan-flush
+signoff: gds backend-checks check check-test xcheck xcheck-test scan-flush scan-flush-test
 	signoff run signoff/freeport_azr.toml --out build/signoff/freeport_azr -j 8
 
 # rebuild from the committed tree alone
