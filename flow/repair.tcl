@@ -21,12 +21,13 @@ puts [format "before repair: setup %.3f ns (slow), hold %.3f / %.3f ns (slow / f
 # setup, then hold at both corners
 # Setup keeps a margin for the loss seen between placement and global
 # routing. Buffers are not removed, because that merges fanouts past the
-# limit of eight. Hold buffers carry the prefix hold, by which their share
-# of the area is measured.
-repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 500
+# limit of eight. Hold keeps 0.1 ns, since 0.05 ns here left 13 ps after
+# extraction. Hold buffers carry the prefix hold, by which their share of
+# the area is measured.
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.2 -repair_tns 100 -max_passes 10 -skip_buffer_removal
-repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 500
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -hold -hold_margin 0.1 -max_buffer_percent 10
 detailed_placement
 set violations [check_placement -verbose]
 if {$violations ne "" && $violations != 0} {

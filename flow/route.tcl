@@ -42,14 +42,15 @@ if {$step eq "global"} {
     puts [format "after global routing: setup %.3f ns (slow), hold %.3f ns (fast)" [slack_ns slow max] [slack_ns fast min]]
 
     # repair on routed wires
-    # The slew and load margins and the wire length limit cover the step
-    # from these estimates to extracted wires and antenna diodes.
-    repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 500
+    # The slew and load margins cover the step from these estimates to
+    # extracted wires and antenna diodes. Long nets that detour round the
+    # banks came out of extraction with half as much slew again.
+    repair_design -slew_margin 40 -cap_margin 20
     reroute_moved
     estimate_parasitics -global_routing
     repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10 -skip_buffer_removal
-    repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 500
-    repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
+    repair_design -slew_margin 40 -cap_margin 20
+    repair_timing -hold -hold_margin 0.1 -max_buffer_percent 10
     reroute_moved
     estimate_parasitics -global_routing
 

@@ -55,3 +55,12 @@ the SRAMs. A dash means the stage was not reached or the figure was not measured
      - 0
      - 739,822
      - First full pass (R4)
+   * - R5
+     - global route (stopped)
+     - +0.332
+     - 0
+     - -0.130
+     - 0
+     - -
+     - 768,433
+     - Second pass, stopped at global route (R5)
