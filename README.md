@@ -37,7 +37,12 @@ constraints of both modes, the flow from synthesis to GDS, and the project's own
 reset simulation, scan flush, clock insertion and skew, hold-buffer share, floorplan). Open: the
 checks that the final netlist fault of R4 blocked (equivalence, RTL comparison, structure,
 crossings, power, IR drop, gate simulation), three electrical misses and one clock-pin slew, the
-recorded figures, the RTL freeze and the kit-update ECO.
+recorded figures, the RTL freeze and the kit-update ECO. The second pass (R5), with the netlist
+fault fixed, stopped at global route on a hold miss of 0.130 ns caused by a wire-length limit in
+repair, which has been taken out again.
+
+The locked planned size of 62,000 cells is twice the specification's 31,000; this is listed in
+`signoff/pending` and the project keeps to the specification's figure by its own count.
 
 ## Layout of the repository
 
