@@ -15,7 +15,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flo
 COMMON := flow/setup.tcl constraints/func.sdc constraints/flow.sdc
 PLACED ?= $(STAGES)/3_2_dplace.odb
 
-.PHONY: all synth floorplan pins scan pdn place dplace ci test early check check-test xcheck xcheck-test scan-flush scan-flush-test signoff fresh clean
+.PHONY: all synth floorplan pins scan pdn place dplace ci test early check check-test xcheck xcheck-test scan-flush scan-flush-test tm2-spacing tm2-spacing-test signoff fresh clean
 
 all: dplace
 
@@ -50,10 +50,11 @@ dplace: place
 		$(OPENROAD) flow/dplace.tcl
 
 include flow/backend.mk
+include eco/kit.mk
 
 # checks
 # keep-outs are judged on legal positions, so the checks take the detailed placement
-ci: test dplace check check-test early xcheck
+ci: test dplace check check-test early xcheck kit-check kit-check-test
 
 # the bench, its coverage and mutants through sign-off
 test:
@@ -98,8 +99,23 @@ scan-flush-test: gds
 		echo "scan_flush.sh failed on exchanged scan inputs as it should"; \
 	fi
 
+# TopMetal2 wide-line spacing of the final layout
+PYTHON_EXE ?= python3
+tm2-spacing: gds
+	$(PYTHON_EXE) scripts/tm2_spacing.py $(STAGES)/6_final.gds
+
+# the spacing check must fail on two wide lines 3 um apart
+tm2-spacing-test:
+	mkdir -p build/cases
+	$(PYTHON_EXE) tests/cases/tm2_close_lines.py build/cases/tm2_close_lines.gds
+	if $(PYTHON_EXE) scripts/tm2_spacing.py build/cases/tm2_close_lines.gds; then \
+		echo "tm2_spacing.py passed two wide lines 3 um apart"; exit 1; \
+	else \
+		echo "tm2_spacing.py failed on the close lines as it should"; \
+	fi
+
 # every result from the committed tree: layout, sign-off and the own checks
-signoff: gds backend-checks check check-test xcheck xcheck-test scan-flush scan-flush-test
+signoff: gds backend-checks check check-test xcheck xcheck-test scan-flush scan-flush-test tm2-spacing tm2-spacing-test
 	signoff run signoff/freeport_azr.toml --out build/signoff/freeport_azr -j 8
 
 # rebuild from the committed tree alone

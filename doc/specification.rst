@@ -284,6 +284,36 @@ TopMetal1 straps are the block's supply pins, which the chip's TopMetal2 joins f
 straps cross the SRAMs' Metal4 supply pins. Signal routing stays on Metal1 to Metal5, and TopMetal2
 is left to the chip. Static IR drop is at most 2.5% of the supply on each rail.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 0c85bb8, and the outline was fixed from its synthesis. A later change
+to the RTL needs a reason from a report, a review finding or a failing test.
+
+.. list-table:: Figures at freeze
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Value
+   * - Synthesized logic cells (sign-off count, ABC buffers removed)
+     - 31,415
+   * - Standard-cell area at the floorplan (ties included)
+     - 552,370 um2
+   * - SRAM area
+     - 779,459 um2
+   * - Core (width x height, area)
+     - 1,961.76 x 1,307.88 um, 2,565,747 um2
+   * - Die (width x height, area)
+     - 1,981.92 x 1,330.56 um, 2,637,063 um2
+   * - Utilization of the core at the floorplan
+     - 51.9%
+
+The core follows from the formula above at 52% and 1.5:1, rounded to whole rows and sites. The die
+adds a margin of 10.08 um on the east and west and 11.34 um on the north and south for the pins.
+The flow takes these dimensions as fixed settings, and the sign-off configuration holds the core
+width and height as goals.
+
 Kit update
 ----------
 

@@ -97,6 +97,14 @@ The project's own checks
      - ``clk_dsp`` insertion delay and skew over every sink at each corner, one corner per session
    * - ``scripts/hold_share.tcl``
      - Hold-buffer area as a share of the cell area
+   * - ``scripts/tm2_spacing.py``
+     - Spacing of TopMetal2 lines in the final GDS where one of them is wider than 5 um and they run
+       side by side for more than 50 um (at least 5 um, the kit's TM2.bR). The block draws no
+       TopMetal2, so the check finds no shape there. Fails on two 6 um lines 3 um apart.
+   * - ``eco/check_kit.tcl``
+     - The restricted kit of the kit update against the installed one: no banned cell left, every
+       other cell kept, capacitance 1.12 times and resistance unchanged on every routing layer.
+       Fails on a kit with ``sg13g2_buf_1`` put back, or one layer left unscaled.
 
 Known weaknesses
 ----------------
@@ -112,3 +120,8 @@ Known weaknesses
   exercised.
 * The latency of 7 cycles is checked by an assertion in the RTL, since it is not visible at the
   ports.
+* The comparison of the final netlist with the RTL does not prove the registers that synthesis
+  merges (listed under ``[[retimed]]``) or what they feed. On the R6 layout, 80 of 17,690 compare
+  points rested on 20,000 random cycles, and 34 registers behind the merged ones never changed in
+  those cycles (``u_taps.select_s0``, ``u_mac.sum_i[19]`` and others), because random port
+  activity never starts a line. For them the gate-level run of the testbench is the only check.

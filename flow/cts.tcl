@@ -281,6 +281,39 @@ foreach net [$block getNets] {
     puts "clock net [$net getName]: [llength $sinks] loads split over [llength $groups] buffers"
 }
 
+# registers on branch nets
+# The builder can leave a register on a net that drives tree buffers, some
+# hundred um from the driver and behind the buffers' load, where its clock
+# pin saw 171 ps of slew at the typical corner. Such a register gets a leaf
+# buffer of its own beside it, at the depth of the leaf buffers next to it.
+set leaf_master sg13g2_buf_4
+set leaves 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} continue
+    set buffers 0
+    set registers {}
+    foreach load [loads_of $net] {
+        set inst [$load getInst]
+        set cell [liberty_cell [$inst getMaster]]
+        if {$cell ne "" && ([$cell is_buffer] || [$cell is_inverter])} {
+            incr buffers
+        } elseif {[$inst findITerm Q] ne "NULL"} {
+            lappend registers $load
+        }
+    }
+    if {$buffers == 0} continue
+    foreach load $registers {
+        incr leaves
+        set buffer [place_cell clock_leaf_buffer_$leaves $leaf_master {*}[centre_of [$load getInst]]]
+        set below [new_clock_net clock_leaf_$leaves]
+        [output_of $buffer] connect $below
+        $load disconnect
+        $load connect $below
+        [input_of $buffer] connect $net
+        puts "register [db_name [$load getInst]] moved from branch net [$net getName] to a leaf buffer"
+    }
+}
+
 set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement

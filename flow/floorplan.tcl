@@ -40,13 +40,16 @@ foreach inst [$block getInsts] {
 }
 set site_width 0.48
 set row_height 3.78
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {round(sqrt($core_area / $aspect_ratio) / $row_height) * $row_height}]
-set core_width [expr {round($aspect_ratio * $core_height / $site_width) * $site_width}]
+set sized_area [expr {($cell_area + $macro_area) / $utilization}]
+set sized_height [expr {round(sqrt($sized_area / $aspect_ratio) / $row_height) * $row_height}]
+set sized_width [expr {round($aspect_ratio * $sized_height / $site_width) * $site_width}]
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
 puts [format "cells %d, cell area %.0f um2, macro area %.0f um2" $cell_count $cell_area $macro_area]
-puts [format "core %.2f x %.2f um, die %.2f x %.2f um" $core_width $core_height $die_width $die_height]
+puts [format "core %.2f x %.2f um (frozen), %.2f x %.2f um from this netlist, utilization %.1f%%" \
+    $core_width $core_height $sized_width $sized_height \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts [format "die %.2f x %.2f um" $die_width $die_height]
 
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_width $die_height] \

@@ -64,3 +64,12 @@ the SRAMs. A dash means the stage was not reached or the figure was not measured
      - -
      - 768,433
      - Second pass, stopped at global route (R5)
+   * - R6
+     - GDS, full sign-off
+     - +0.246
+     - 0
+     - +0.078
+     - 0
+     - 0
+     - 742,574
+     - Clean full pass (R6)

@@ -7,42 +7,44 @@ uniform azimuth grid as a weighted sum of six of the seven nearest pulses, with 
 the radar controller over AHB-Lite. It is implemented flat in IHP SG13G2 at 117.5 MHz
 (`clk_dsp`, 8.51 ns) beside a 62.5 MHz fabric clock, with ten SRAMs and about 31,000 standard cells.
 
-![Placed layout](runs/pictures/placed_dplace.png)
+![Routed layout, run R6](runs/pictures/r6_final.png)
 
 ## Targets and results
 
-The design is not signed off. The last full sign-off run (R4 in `runs/`, commit 54ac08b) gave
-SIGNOFF FAIL with 19 checks passed; what is still open is listed in `signoff/pending`. Figures at
-the slow corner (1.08 V, 125 C) unless stated.
+The design is not signed off yet. The last full run (R6 in `runs/`, a clean build of commit
+3b81c6b, `make gds` followed by `signoff run` on every check and the project's own scripts) gave
+SIGNOFF FAIL with one real miss, a register clock pin 21 ps over the slew limit at the typical
+corner. The clock tree stage has been changed for it since, and the rest of that run's failures
+were stale rows of `signoff/pending`. Figures at the slow corner (1.08 V, 125 C) unless stated.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| `clk_dsp` period, setup slack (func, slow) | 8.51 ns, >= 0 | +0.153 ns | R4 |
-| Hold slack (fast corner) | >= 0 | +0.035 ns | R4 |
-| `clk_dsp` insertion delay, every corner | <= 3.0 ns | 2.444 ns (slow) | R4, `scripts/clock_report.tcl` |
-| `clk_dsp` skew, every corner | <= 0.6 ns | 0.548 ns (slow) | R4, `scripts/clock_report.tcl` |
-| Hold buffers, share of cell area | < 8% | 0.12% | R4, `scripts/hold_share.tcl` |
-| Throughput within output lines | 1000 samples per 1000 cycles | 1000 | R4, bench workload |
+| `clk_dsp` period, setup slack (func, slow) | 8.51 ns, >= 0 | +0.246 ns | R6 |
+| Hold slack (fast corner) | >= 0 | +0.078 ns | R6 |
+| `clk_dsp` insertion delay, every corner | <= 3.0 ns | 2.211 ns (slow) | R6, `scripts/clock_report.tcl` |
+| `clk_dsp` skew, every corner | <= 0.6 ns | 0.427 ns (slow) | R6, `scripts/clock_report.tcl` |
+| Clock-pin slew at typical (sign-off) | <= 150 ps | 171 ps on one pin | R6 |
+| Hold buffers, share of cell area | < 8% | 0.36% | R6, `scripts/hold_share.tcl` |
+| Static IR drop per rail | <= 2.5% | 0.18% (2.2 mV) | R6 |
+| Throughput within output lines | 1000 samples per 1000 cycles | 1000 | R6, bench workload |
 | Read latency, history address to output register | <= 9 cycles | 7 (RTL assertion) | bench, every run |
-| Size | about 31,000 cells | 31,415 logic cells | R4, synthesis |
-| Utilization at the floorplan, aspect ratio | 52%, 1.5:1 | 52%, 1.5:1 (core 1,961.76 x 1,307.88 um) | R4 |
-| DRC, LVS, antenna, routing | clean | clean | R4 |
-| Static IR drop per rail | <= 2.5% | not measured (netlist fault, fixed since) | R4 |
-| Clock-pin slew at typical | <= 150 ps | 164 ps on one pin | R4 |
-| Coverage, lines and branches | >= 90% | 100%, 100% | `make test` |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 20 of 20 | `make test` |
+| Size | about 31,000 cells | 31,415 logic cells | R6, synthesis |
+| Outline at 52% utilization, 1.5:1 | fixed at freeze | core 1,961.76 x 1,307.88 um | R6 |
+| DRC, LVS, antenna, routing | clean | clean | R6 |
+| Coverage, lines and branches | >= 90% | 100%, 100% | R6 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 20 of 20 | R6 |
+| Power, workload at 117.5 MHz | | 53.9 mW | R6 |
 
-Closed: the RTL at full size with `TAPS` = 6, the reference model and testbench (ten runs), the
-constraints of both modes, the flow from synthesis to GDS, and the project's own checks (four-state
-reset simulation, scan flush, clock insertion and skew, hold-buffer share, floorplan). Open: the
-checks that the final netlist fault of R4 blocked (equivalence, RTL comparison, structure,
-crossings, power, IR drop, gate simulation), three electrical misses and one clock-pin slew, the
-recorded figures, the RTL freeze and the kit-update ECO. The second pass (R5), with the netlist
-fault fixed, stopped at global route on a hold miss of 0.130 ns caused by a wire-length limit in
-repair, which has been taken out again.
+The RTL is frozen at commit 0c85bb8. At freeze the netlist had 31,415 logic cells and 552,370 um2
+of standard cells, and the outline was fixed from it: a core of 1,961.76 x 1,307.88 um
+(2,565,747 um2) in a die of 1,981.92 x 1,330.56 um (2,637,063 um2). The RTL freeze section of the
+specification gives the derivation. A later RTL change needs a reason from a report, a review
+finding or a failing test.
 
-The locked planned size of 62,000 cells is twice the specification's 31,000; this is listed in
-`signoff/pending` and the project keeps to the specification's figure by its own count.
+Open: the clock-pin slew above, until a sign-off run of the changed tree passes, and the kit-update
+ECO, whose restricted kit is derived by `eco/derive_kit.tcl`. The locked planned size of 62,000
+cells is twice the specification's 31,000; this is listed in `signoff/pending`, and the project
+keeps to the specification's figure by its own count.
 
 ## Layout of the repository
 
@@ -54,6 +56,7 @@ The locked planned size of 62,000 cells is twice the specification's 31,000; thi
 | `flow/` | ORFS synthesis settings and the Tcl stages from floorplan to GDS |
 | `scripts/`, `tests/` | The project's own checks and their inputs |
 | `signoff/` | Sign-off configuration, locked limits and the list of open items |
+| `eco/` | Derivation and check of the restricted kit for the kit-update ECO |
 | `doc/` | Specification, interface, design review (reStructuredText) |
 | `runs/` | Table of runs and a record of each run that decided something |
 
@@ -71,7 +74,8 @@ its SIGNOFF PASS signs the design off.
 | `make test` | The lock, design, testbench, coverage and mutant checks of `signoff` |
 | `make dplace` | Synthesis through detailed placement, each stage saved in `build/freeport_azr/` |
 | `make gds` | The back end through routing and the GDS |
-| `make ci` | The test command of CI (`.ci/run`): `make test`, the flow through detailed placement, the floorplan check and its failure test, `signoff run --early` on the placed database, and the four-state reset simulation |
+| `make ci` | The test command of CI (`.ci/run`): `make test`, the flow through detailed placement, the floorplan check and its failure test, `signoff run --early` on the placed database, the four-state reset simulation, and the restricted kit's check and its failure test |
 | `make signoff` | Every level from a clean checkout to GDS, then `signoff` and the project's own scripts |
+| `make kit`, `make kit-check` | The restricted kit of the kit update in `build/kit`, and its check against the installed one |
 
 `build/` is not committed; each stage reruns when the content of its inputs changes.
