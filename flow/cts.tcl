@@ -286,6 +286,8 @@ foreach net [$block getNets] {
 # hundred um from the driver and behind the buffers' load, where its clock
 # pin saw 171 ps of slew at the typical corner. Such a register gets a leaf
 # buffer of its own beside it, at the depth of the leaf buffers next to it.
+# Only buffers that drive something count as tree buffers, since the
+# builder's dummy loads and the clones of the clock inverters are inverters.
 set leaf_master sg13g2_buf_4
 set leaves 0
 foreach net [$block getNets] {
@@ -295,8 +297,9 @@ foreach net [$block getNets] {
     foreach load [loads_of $net] {
         set inst [$load getInst]
         set cell [liberty_cell [$inst getMaster]]
-        if {$cell ne "" && ([$cell is_buffer] || [$cell is_inverter])} {
-            incr buffers
+        if {$cell ne "" && [$cell is_buffer]} {
+            set output [[output_of $inst] getNet]
+            if {$output ne "NULL" && [llength [loads_of $output]]} { incr buffers }
         } elseif {[$inst findITerm Q] ne "NULL"} {
             lappend registers $load
         }
