@@ -51,6 +51,7 @@ dplace: place
 
 include flow/backend.mk
 include eco/kit.mk
+include flow/views.mk
 
 # checks
 # keep-outs are judged on legal positions, so the checks take the detailed placement
@@ -115,7 +116,7 @@ tm2-spacing-test:
 	fi
 
 # every result from the committed tree: layout, sign-off and the own checks
-signoff: gds backend-checks check check-test xcheck xcheck-test scan-flush scan-flush-test tm2-spacing tm2-spacing-test
+signoff: gds backend-checks check check-test xcheck xcheck-test scan-flush scan-flush-test tm2-spacing tm2-spacing-test views-check views-check-test
 	signoff run signoff/freeport_azr.toml --out build/signoff/freeport_azr -j 8
 
 # rebuild from the committed tree alone

@@ -91,3 +91,77 @@ Scan uses eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``. Chains 0 to 5 
 registers form chain 0. Chain order is written by the flow's stitching stage. In shift mode
 ``scan_en`` and ``scan_mode`` are 1 and both resets are held released. ``scan_mode`` bypasses the
 reset synchronizers and must stay 0 in functional operation.
+
+Hand-off views
+--------------
+
+The views of the block are written by ``make views`` from the final database of the flow into
+``build/views/``. The whole set is written again on every run, so that it never mixes views of two
+layouts. ``make views VIEWS_FROM=DIR`` takes the final database, netlist and GDS of another folder
+as they are, without building the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - File
+     - Contents
+   * - ``freeport_azr.gds``
+     - Layout, a copy of the GDS of the flow's final stage
+   * - ``freeport_azr.v``
+     - Final netlist without fill, tap and antenna cells, a copy of the final stage's
+   * - ``freeport_azr.lef``
+     - Abstract from ``write_abstract_lef -bloat_occupied_layers``
+   * - ``freeport_azr_pins.csv``
+     - Pin order: edge, order on the edge, port, direction, layer and position along the edge in um
+   * - ``freeport_azr_<corner>.spef``
+     - Extracted parasitics, one file for each corner
+   * - ``freeport_azr_<corner>.lib``
+     - Timing model of the functional mode, one file for each corner
+   * - ``freeport_azr_func.sdc``, ``freeport_azr_shift.sdc``
+     - Constraints of each mode as the timer holds them after reading the project's SDC
+
+The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``, with the SRAMs'
+views at -55 C in the fast corner.
+
+The LEF holds every signal pin, the VDD and VSS straps on TopMetal1 as supply pins, and obstructions
+over the whole outline on Metal1 to TopMetal1. The chip can therefore route over the block on
+TopMetal2 only. The abstract has no antenna values, and the nets that cross the block's edge must
+be protected by diodes placed in the chip. In the pin order, the north and south edges count from
+west to east and the east and west edges from south to north. The supply pins are not listed there.
+
+The parasitics are extracted with the flow's rules, which are nominal. The slow and fast files
+scale the capacitance by 1.12 and 0.88 through their ``*C_UNIT`` line (``1.12 PF``, ``0.88 PF``),
+so a reader must apply the unit's value. Resistance is nominal at every corner.
+
+Each Liberty file is written by ``write_timing_model`` in a session that loads only its own corner,
+from that corner's SPEF and ``constraints/func.sdc``. With several corners loaded, the fast model
+would get the slow corner's clock-to-output delays. The clock ports' ``set_driving_cell`` is left
+out while the SDC is read, because the model would otherwise add the driver's delay to every arc
+(32 ps at the slow corner), and the chip times its own driver into the clock pin. The data inputs
+keep their ``sg13g2_buf_4``. Note the following about the models:
+
+* Clock-to-output arcs include the block's clock insertion delay, which the clock pins also carry
+  as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. The chip must time the block with
+  propagated clocks, since an ideal clock takes the insertion delay off every arc.
+* The arcs hold no on-chip variation derate. The chip's own ``set_timing_derate -cell_delay``
+  applies to them as to any cell.
+* ``scan_en`` and ``scan_mode`` are held at 0 in the functional mode, so they have no arcs, and
+  neither have the AHB-Lite inputs that the block does not read. There is no model of shift mode.
+* ``VDD`` and ``VSS`` appear as input pins without arcs. Their connection is given by the LEF.
+
+The mode SDCs of the project measure the clock arrival of the layout when they are read, through
+the sign-off tool's ``sdc.tcl``. Without that file they cannot be read, and without the built tree
+their port budgets would count from the clock edge at the port. The hand-off copies are therefore
+written back by ``write_sdc`` from a session that has all three corners with their SPEF and the
+built tree loaded. They hold plain values, and each port delay names its reference pin, the
+register clock pin nearest the mean arrival at all three corners. The reference pins are leaf pins
+of the block, and the copies must be read against ``freeport_azr.v``. The comments of the source
+SDCs are not kept.
+
+``make views-check`` reads the LEF and the three Liberty files back in a new session and fails if
+a port of ``freeport_azr.v`` is missing from any of them. It then times one instance of the block
+at each corner with propagated clocks and fails unless the clock-to-output delay of every output
+falls from slow to typical to fast. Each SDC must also read against the netlist alone, without a
+warning. ``make views-check-test`` shows the check failing on a fast Liberty that holds the slow
+corner's arcs and on a LEF without ``az_valid``.

@@ -76,6 +76,7 @@ its SIGNOFF PASS signs the design off.
 | `make gds` | The back end through routing and the GDS |
 | `make ci` | The test command of CI (`.ci/run`): `make test`, the flow through detailed placement, the floorplan check and its failure test, `signoff run --early` on the placed database, the four-state reset simulation, and the restricted kit's check and its failure test |
 | `make signoff` | Every level from a clean checkout to GDS, then `signoff` and the project's own scripts |
+| `make views` | The hand-off views in `build/views`: GDS, abstract LEF, Liberty and SPEF of each corner, netlist, SDC of each mode and the pin order |
 | `make kit`, `make kit-check` | The restricted kit of the kit update in `build/kit`, and its check against the installed one |
 
 `build/` is not committed; each stage reruns when the content of its inputs changes.
