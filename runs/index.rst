@@ -73,3 +73,12 @@ the SRAMs. A dash means the stage was not reached or the figure was not measured
      - 0
      - 742,574
      - Clean full pass (R6)
+   * - R7
+     - GDS, full sign-off (pass)
+     - +0.199
+     - 0
+     - +0.081
+     - 0
+     - 0
+     - 742,599
+     - Leaf buffers for registers on branch nets, first passing run (R7)

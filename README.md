@@ -7,33 +7,33 @@ uniform azimuth grid as a weighted sum of six of the seven nearest pulses, with 
 the radar controller over AHB-Lite. It is implemented flat in IHP SG13G2 at 117.5 MHz
 (`clk_dsp`, 8.51 ns) beside a 62.5 MHz fabric clock, with ten SRAMs and about 31,000 standard cells.
 
-![Routed layout, run R6](runs/pictures/r6_final.png)
+![Routed layout, run R7](runs/pictures/r7_final.png)
 
 ## Targets and results
 
-The design is not signed off yet. The last full run (R6 in `runs/`, a clean build of commit
-3b81c6b, `make gds` followed by `signoff run` on every check and the project's own scripts) gave
-SIGNOFF FAIL with one real miss, a register clock pin 21 ps over the slew limit at the typical
-corner. The clock tree stage has been changed for it since, and the rest of that run's failures
-were stale rows of `signoff/pending`. Figures at the slow corner (1.08 V, 125 C) unless stated.
+The frozen level is signed off: `signoff run signoff/freeport_azr.toml` on the layout of run R7
+gave SIGNOFF PASS (commit b42cce9, with the layout built from commit 1c5d24e, whose flow is the
+same). `make signoff` on that layout ran every own script with a pass, and `signoff` failed only on
+a row of `signoff/pending` that had become stale, which b42cce9 removed. The kit-update ECO is not
+signed off yet. Figures at the slow corner (1.08 V, 125 C) unless stated.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| `clk_dsp` period, setup slack (func, slow) | 8.51 ns, >= 0 | +0.246 ns | R6 |
-| Hold slack (fast corner) | >= 0 | +0.078 ns | R6 |
-| `clk_dsp` insertion delay, every corner | <= 3.0 ns | 2.211 ns (slow) | R6, `scripts/clock_report.tcl` |
-| `clk_dsp` skew, every corner | <= 0.6 ns | 0.427 ns (slow) | R6, `scripts/clock_report.tcl` |
-| Clock-pin slew at typical (sign-off) | <= 150 ps | 171 ps on one pin | R6 |
-| Hold buffers, share of cell area | < 8% | 0.36% | R6, `scripts/hold_share.tcl` |
-| Static IR drop per rail | <= 2.5% | 0.18% (2.2 mV) | R6 |
-| Throughput within output lines | 1000 samples per 1000 cycles | 1000 | R6, bench workload |
+| `clk_dsp` period, setup slack (func, slow) | 8.51 ns, >= 0 | +0.199 ns | R7 |
+| Hold slack (fast corner) | >= 0 | +0.081 ns | R7 |
+| `clk_dsp` insertion delay, every corner | <= 3.0 ns | 2.205 ns (slow) | R7, `scripts/clock_report.tcl` |
+| `clk_dsp` skew, every corner | <= 0.6 ns | 0.314 ns (slow) | R7, `scripts/clock_report.tcl` |
+| Register clock-pin slew at typical | <= 150 ps | 72 ps | R7 |
+| Hold buffers, share of cell area | < 8% | 0.37% | R7, `scripts/hold_share.tcl` |
+| Static IR drop per rail | <= 2.5% | 0.18% (2.1 mV) | R7 |
+| Throughput within output lines | 1000 samples per 1000 cycles | 1000 | R7, bench workload |
 | Read latency, history address to output register | <= 9 cycles | 7 (RTL assertion) | bench, every run |
-| Size | about 31,000 cells | 31,415 logic cells | R6, synthesis |
-| Outline at 52% utilization, 1.5:1 | fixed at freeze | core 1,961.76 x 1,307.88 um | R6 |
-| DRC, LVS, antenna, routing | clean | clean | R6 |
-| Coverage, lines and branches | >= 90% | 100%, 100% | R6 |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 20 of 20 | R6 |
-| Power, workload at 117.5 MHz | | 53.9 mW | R6 |
+| Size | about 31,000 cells | 31,415 logic cells | R7, synthesis |
+| Outline at 52% utilization, 1.5:1 | fixed at freeze | core 1,961.76 x 1,307.88 um | R7 |
+| DRC, LVS, antenna, routing | clean | clean | R7 |
+| Coverage, lines and branches | >= 90% | 100%, 100% | R7 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 20 of 20 | R7 |
+| Power, workload at 117.5 MHz | | 54.0 mW | R7 |
 
 The RTL is frozen at commit 0c85bb8. At freeze the netlist had 31,415 logic cells and 552,370 um2
 of standard cells, and the outline was fixed from it: a core of 1,961.76 x 1,307.88 um
@@ -41,10 +41,9 @@ of standard cells, and the outline was fixed from it: a core of 1,961.76 x 1,307
 specification gives the derivation. A later RTL change needs a reason from a report, a review
 finding or a failing test.
 
-Open: the clock-pin slew above, until a sign-off run of the changed tree passes, and the kit-update
-ECO, whose restricted kit is derived by `eco/derive_kit.tcl`. The locked planned size of 62,000
-cells is twice the specification's 31,000; this is listed in `signoff/pending`, and the project
-keeps to the specification's figure by its own count.
+Open: the kit-update ECO, whose restricted kit is derived by `eco/derive_kit.tcl`. The locked
+planned size of 62,000 cells is twice the specification's 31,000; this is listed in
+`signoff/pending`, and the project keeps to the specification's figure by its own count.
 
 ## Layout of the repository
 
