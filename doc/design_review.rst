@@ -3,8 +3,7 @@ Design review
 
 The plan was read against the requirements by people who took no part in it, with concrete cases
 worked step by step. Each finding below held for the plan and changed it. The last column names the
-testbench run (``+test=NAME``) or flow run that covers the finding. A run marked as planned does not
-exist yet.
+testbench run (``+test=NAME``), own check or flow run that covers the finding.
 
 Findings on the first plan
 --------------------------
@@ -39,8 +38,8 @@ Findings on the first plan
        far from ``A_DOUT`` and the 1.3 ns read path failed. The clock trunk had no repeater sites.
      - Keep-out of 10 um, about 60 um of rows per channel, capture register within about 50 um of
        its pins, a 40 um south band of rows, trunk in rows only.
-     - Placement run with the floorplan check (capture-register distance) and the slow-corner slack
-       of the capture paths
+     - Placement run with the floorplan check (capture-register distance), and the slow-corner
+       slack of the capture paths at sign-off (runs R6 and R7)
    * - DR-4
      - high
      - With a sequence length of 6 or less two candidates among seven are blind, only five valid taps
@@ -54,7 +53,7 @@ Findings on the first plan
        pre-reset data as valid pulses.
      - A written bit per slot, cleared by a datapath reset, by RUN rising and by a cut pulse. No line
        for P until P-6 to P are written in this run.
-     - ``+test=start``, and the four-state reset simulation (planned)
+     - ``+test=start``, and the four-state reset simulation (``scripts/xcheck.sh``)
    * - DR-6
      - high
      - A fabric reset alone cleared the request toggle while the datapath ran, so the datapath saw a
@@ -78,7 +77,7 @@ Findings on the first plan
        line count and phase were unknown.
      - The schedule line counts are cleared, and an out-of-range pulse is written, starts no line,
        leaves its slot not written and sets PULSE_ERROR.
-     - ``+test=start``, and the four-state reset simulation (planned)
+     - ``+test=start``, and the four-state reset simulation (``scripts/xcheck.sh``)
 
 Findings on the second reading
 ------------------------------
