@@ -14,6 +14,10 @@ proc setting {name default} {
 
 source [file join $project_dir flow backend.tcl]
 
+# The ECO is timed with the restricted kit, whose folder has the layout of
+# the platform's for Liberty, layer RC and extraction rules.
+set platform_dir [setting KIT_DIR $platform_dir]
+
 set corner [setting CORNER slow]
 set database [setting DB [file join $build_dir 6_final.odb]]
 set insertion_limit [setting INSERTION_LIMIT 3.0]
