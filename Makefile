@@ -51,6 +51,7 @@ dplace: place
 
 include flow/backend.mk
 include eco/kit.mk
+include eco/eco.mk
 include flow/views.mk
 
 # checks
@@ -116,8 +117,9 @@ tm2-spacing-test:
 	fi
 
 # every result from the committed tree: layout, sign-off and the own checks
-signoff: gds backend-checks check check-test xcheck xcheck-test scan-flush scan-flush-test tm2-spacing tm2-spacing-test views-check views-check-test
+signoff: gds backend-checks check check-test xcheck xcheck-test scan-flush scan-flush-test tm2-spacing tm2-spacing-test views-check views-check-test eco-checks eco-checks-test
 	signoff run signoff/freeport_azr.toml --out build/signoff/freeport_azr -j 8
+	signoff run signoff/freeport_azr_eco.toml --out build/signoff/freeport_azr_eco -j 8
 
 # rebuild from the committed tree alone
 fresh:

@@ -321,3 +321,10 @@ The frozen design is built with the installed kit. The falling-edge SRAM input r
 cells for hold, setup is closed with margin at the slow corner, and the 52% starting utilization
 leaves room for one-for-one upsizing when the restricted kit bans the delay cells, ``sg13g2_inv_1``,
 ``sg13g2_buf_1`` and ``sg13g2_mux2_1`` and raises wire capacitance by 12%.
+
+The ECO script reads the frozen routed database, swaps each banned cell for its drive-2 version
+(the delay cells for ``sg13g2_buf_2``), legalizes the swapped cells with every other cell locked,
+and builds a database on the derived technology and cell LEF. It then repairs setup and hold with
+the remaining cells at the raised capacitance and reroutes the changed nets incrementally. The
+sign-off configuration of the ECO holds ports, pins, pin order, outline and the TopMetal1 grid to
+the frozen layout.

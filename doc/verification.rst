@@ -101,6 +101,10 @@ The project's own checks
      - Spacing of TopMetal2 lines in the final GDS where one of them is wider than 5 um and they run
        side by side for more than 50 um (at least 5 um, the kit's TM2.bR). The block draws no
        TopMetal2, so the check finds no shape there. Fails on two 6 um lines 3 um apart.
+   * - ``eco/check_eco.tcl``
+     - Banned instances in the ECO database (none may remain) and the instances that were added,
+       removed or resized beyond one-for-one swaps of banned cells, as a share of the frozen
+       database's (at most 8%). Fails on the frozen layout and on a limit of 0.01%.
    * - ``eco/check_kit.tcl``
      - The restricted kit of the kit update against the installed one: no banned cell left, every
        other cell kept, capacitance 1.12 times and resistance unchanged on every routing layer.

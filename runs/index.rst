@@ -82,3 +82,12 @@ the SRAMs. A dash means the stage was not reached or the figure was not measured
      - 0
      - 742,599
      - Leaf buffers for registers on branch nets, first passing run (R7)
+   * - R8
+     - ECO to GDS, timing and layout sign-off
+     - +0.364
+     - 0
+     - +0.095
+     - 0
+     - -
+     - 757,675
+     - First run of the kit-update ECO (R8)

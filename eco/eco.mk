@@ -1,0 +1,84 @@
+ECO_DIR := build/freeport_azr_eco
+ECO_CHECKS := build/eco-checks
+FROZEN_DIR ?= $(STAGES)
+# The frozen level is built only when the ECO reads it from the flow's own
+# folder. A copy elsewhere (FROZEN_DIR=...) is taken as it is.
+ECO_FROZEN := $(if $(filter $(STAGES),$(FROZEN_DIR)),gds)
+ECO_KIT := $(KIT)/lef/sg13g2_tech.lef $(KIT)/lef/sg13g2_stdcell.lef $(KIT)/IHP_rcx_patterns.rules $(KIT)/setRC.tcl \
+	$(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(KIT)/lib/sg13g2_stdcell_$(corner).lib)
+ECO_SCRIPTS := eco/eco.tcl flow/backend.tcl constraints/func.sdc constraints/flow.sdc
+ECO_ENV := env FROZEN_DIR=$(FROZEN_DIR) KIT_DIR=$(KIT)
+ECO_FINAL := $(ECO_DIR)/6_final.odb
+
+SYNTH_NETLIST ?= $(SYNTH_RESULTS)/1_synth.v
+ECO_SWAPS := s/\bsg13g2_buf_1\b/sg13g2_buf_2/g; s/\bsg13g2_inv_1\b/sg13g2_inv_2/g; s/\bsg13g2_mux2_1\b/sg13g2_mux2_2/g; \
+	s/\bsg13g2_dlygate4sd[123]_1\b/sg13g2_buf_2/g
+
+.PHONY: eco eco-synth eco-swap eco-repair eco-route eco-checks eco-checks-test
+
+# The synthesized netlist with the same one-for-one swaps, so that sign-off
+# can read it with the restricted Liberty for equivalence and size.
+eco-synth: kit $(ECO_FROZEN)
+	@$(STAGE) eco-synth $(ECO_DIR)/1_synth.v $(SYNTH_NETLIST) -- \
+		bash -c "mkdir -p $(ECO_DIR) && sed -E '$(ECO_SWAPS)' $(SYNTH_NETLIST) > $(ECO_DIR)/1_synth.v && \
+		! grep -qE '\bsg13g2_(buf_1|inv_1|mux2_1|dlygate4sd[123]_1)\b' $(ECO_DIR)/1_synth.v"
+
+# kit-update ECO on the frozen routed layout
+eco-swap: kit $(ECO_FROZEN)
+	@$(STAGE) eco-swap $(ECO_DIR)/1_swap.odb $(FROZEN_DIR)/6_final.odb $(ECO_KIT) $(ECO_SCRIPTS) -- \
+		bash -c 'for step in extract export swap; do $(ECO_ENV) ECO_STEP=$$step $(OPENROAD) eco/eco.tcl || exit 1; done'
+
+eco-repair: eco-swap
+	@$(STAGE) eco-repair $(ECO_DIR)/2_repair.odb $(STAGES)/eco-swap.hash $(ECO_SCRIPTS) -- \
+		$(ECO_ENV) ECO_STEP=repair $(OPENROAD) eco/eco.tcl
+
+eco-route: eco-repair
+	@$(STAGE) eco-route $(ECO_DIR)/3_route.odb $(STAGES)/eco-repair.hash $(ECO_SCRIPTS) -- \
+		$(ECO_ENV) ECO_STEP=route $(OPENROAD_ROUTE) eco/eco.tcl
+
+eco: eco-route eco-synth
+	@$(STAGE) eco-final $(ECO_DIR)/6_final.gds $(STAGES)/eco-route.hash $(FROZEN_DIR)/scan_chains.txt $(ECO_SCRIPTS) -- \
+		$(ECO_ENV) ECO_STEP=final $(OPENROAD) eco/eco.tcl
+
+# own checks at the new capacitance
+# clock_report.tcl times the layout with the kit named by KIT_DIR. A copy
+# that does not read it would time the ECO with the installed kit, so the
+# check stops instead.
+eco-checks: eco
+	DB=$(ECO_FINAL) FROZEN_DB=$(FROZEN_DIR)/6_final.odb $(OPENROAD) eco/check_eco.tcl
+	if ! grep -q 'KIT_DIR' scripts/clock_report.tcl; then \
+		echo "scripts/clock_report.tcl does not read KIT_DIR and cannot time the ECO with the derived kit"; exit 1; \
+	fi
+	for corner in slow typical fast; do \
+		CORNER=$$corner KIT_DIR=$(KIT) DB=$(ECO_FINAL) $(OPENROAD) scripts/clock_report.tcl || exit 1; \
+	done
+	DB=$(ECO_FINAL) $(OPENROAD) scripts/hold_share.tcl
+
+# Each check must fail on a bad input: the frozen layout with its banned
+# cells, a change limit below the ECO's share, and limits that the layout
+# cannot meet.
+eco-checks-test: eco
+	mkdir -p $(ECO_CHECKS)
+	if DB=$(FROZEN_DIR)/6_final.odb FROZEN_DB=$(FROZEN_DIR)/6_final.odb $(OPENROAD) eco/check_eco.tcl > $(ECO_CHECKS)/banned.log; then \
+		cat $(ECO_CHECKS)/banned.log; echo "check_eco.tcl passed the frozen layout with its banned cells"; exit 1; \
+	fi
+	grep -F 'FAIL: banned instances remain' $(ECO_CHECKS)/banned.log
+	echo "check_eco.tcl failed on the banned cells as it should"
+	if LIMIT=0.01 DB=$(ECO_FINAL) FROZEN_DB=$(FROZEN_DIR)/6_final.odb $(OPENROAD) eco/check_eco.tcl > $(ECO_CHECKS)/changes.log; then \
+		cat $(ECO_CHECKS)/changes.log; echo "check_eco.tcl passed a change limit of 0.01 %"; exit 1; \
+	fi
+	grep -F 'FAIL: changed cells exceed the limit' $(ECO_CHECKS)/changes.log
+	echo "check_eco.tcl failed on the change limit of 0.01 % as it should"
+	if ! grep -q 'KIT_DIR' scripts/clock_report.tcl; then \
+		echo "scripts/clock_report.tcl does not read KIT_DIR and cannot time the ECO with the derived kit"; exit 1; \
+	fi
+	if CORNER=slow SKEW_LIMIT=0.01 KIT_DIR=$(KIT) DB=$(ECO_FINAL) $(OPENROAD) scripts/clock_report.tcl; then \
+		echo "clock_report.tcl passed a skew limit of 10 ps"; exit 1; \
+	fi
+	if CORNER=fast INSERTION_LIMIT=0.1 KIT_DIR=$(KIT) DB=$(ECO_FINAL) $(OPENROAD) scripts/clock_report.tcl; then \
+		echo "clock_report.tcl passed an insertion limit of 100 ps"; exit 1; \
+	fi
+	if LIMIT=0.01 DB=$(ECO_FINAL) $(OPENROAD) scripts/hold_share.tcl; then \
+		echo "hold_share.tcl passed a limit of 0.01 %"; exit 1; \
+	fi
+	@echo "check_eco.tcl, clock_report.tcl and hold_share.tcl failed on the bad inputs as they should"

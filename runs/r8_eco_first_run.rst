@@ -1,0 +1,63 @@
+First run of the kit-update ECO (R8)
+====================================
+
+The ECO script was run on the signed-off layout of R7 with the restricted kit from ``make kit``
+(``make eco`` with ``FROZEN_DIR`` set to a copy of R7's final stage, 33.3 minutes on 4 threads, 8
+for detailed routing). The script swaps every banned cell one for one (``sg13g2_buf_1``,
+``sg13g2_inv_1`` and ``sg13g2_mux2_1`` for their drive-2 versions, the delay cells for
+``sg13g2_buf_2``), legalizes the swapped cells with every other cell locked, repairs timing with
+the remaining cells, and reroutes the changed nets incrementally on the derived technology.
+
+This run used the script before two later additions: a step in repair that gives a register clock
+pin over 170 ps at the slow corner a buffer of its own, and the ``eco-synth`` target that writes
+the synthesized netlist with the same swaps for the logic checks. The layout was not built again
+with them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Frozen (R7)
+     - ECO (R8)
+     - Limit
+   * - Setup slack, slow corner (flow's extraction)
+     - +0.197 ns
+     - +0.364 ns
+     - >= 0
+   * - Hold slack, fast corner (flow's extraction)
+     - +0.081 ns
+     - +0.095 ns
+     - >= 0
+   * - ``clk_dsp`` insertion, slow / typical / fast (own script)
+     - 2.205 / 1.465 / 1.031 ns
+     - 2.246 / 1.492 / 1.049 ns
+     - 3.0 ns
+   * - ``clk_dsp`` skew, slow / typical / fast (own script)
+     - 0.314 / 0.246 / 0.178 ns
+     - 0.311 / 0.247 / 0.180 ns
+     - 0.6 ns
+   * - Hold-buffer share (own script)
+     - 0.37%
+     - 0.32% (264 ``sg13g2_buf_2``)
+     - 8%
+   * - Banned instances (own script)
+     - 8,036
+     - 0
+     - 0
+   * - Changed cells beyond one-for-one swaps (own script)
+     - -
+     - 125 of 44,407 (0.28%): 116 added, 9 resized
+     - 8%
+   * - Router and DRC markers, antenna nets
+     - 0, 0, 0
+     - 0, -, 0
+     - 0
+
+The own change count compares the ECO database with the frozen one, with fill and antenna cells left
+out of both. 2,684 cells moved, all of them swapped cells legalized into the wider sites.
+
+Sign-off was run on the ECO configuration for the timing and layout groups and the frozen check
+only (``--only timing,layout,frozen``). The lines of that run are given below. Not run on the ECO
+yet: the function and logic groups (bench on the netlist, equivalence, RTL comparison, structure,
+crossings) and the decks (DRC, LVS), so the ECO is not signed off.

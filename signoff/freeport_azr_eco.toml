@@ -1,0 +1,96 @@
+include = ["signoff/freeport_azr_eco.limits.toml", "signoff/power_sources.toml"]
+design = "design.json"
+
+[vars]
+frozen_dir = "build/freeport_azr"
+
+[files]
+synth = "build/freeport_azr_eco/1_synth.v"
+odb = "build/freeport_azr_eco/6_final.odb"
+gds = "build/freeport_azr_eco/6_final.gds"
+
+# restricted kit, derived from the installed one by make kit
+[platform]
+lef = ["build/kit/lef/sg13g2_tech.lef", "build/kit/lef/sg13g2_stdcell.lef"]
+
+[[corner]]
+name = "slow_1p08V_125C"
+lib = "build/kit/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+rcx = "build/kit/IHP_rcx_patterns.rules"
+
+[[corner]]
+name = "typ_1p20V_25C"
+lib = "build/kit/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+rcx = "build/kit/IHP_rcx_patterns.rules"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+lib = "build/kit/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+rcx = "build/kit/IHP_rcx_patterns.rules"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+# the ECO keeps the frozen floorplan, pins and power grid; TopMetal1 and its
+# vias carry only the grid
+[frozen]
+start = "$frozen_dir/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline"]
+layers = ["TopMetal1", "TopVia1"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the registers after synthesis and the chains are stitched in layout, so the RTL ties the scan ports"
+
+[[allow]]
+what = "unread_input"
+names = ["hburst", "hprot", "hmastlock", "htrans[0]"]
+reason = "the slave takes a burst as single transfers, and protection and locking change no register access, so these AHB-Lite inputs are not needed"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regfile.run_req", "u_regfile.weights_valid", "u_regfile.wl_req", "u_sequencer.active", "u_taps.blind_count_gray", "u_weights.acknowledge", "u_writer.frame_error", "u_writer.pulse_error"]
+reason = "control and status levels, the handshake toggles and the Gray-coded blind count, each through sync_2ff in crossings"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_dsp_n", "rst_fab_n"]
+reason = "each reset is released through reset_sync in its own domain and asserted and released on the other domain's clock by a second reset_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regfile.g_sched[*].schedule_lines", "u_regfile.g_sched[*].schedule_count", "u_regfile.g_interval[*].interval_entry", "u_regfile.delay", "u_regfile.blank", "u_regfile.seqlen"]
+reason = "tables change only while RUN is 0 and the datapath is idle; the datapath loads them only while synchronized RUN is 1"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regfile.wl_op", "u_regfile.load_index", "u_regfile.read_index", "u_regfile.g_staging[*].staging_word"]
+reason = "the staged set and index are held while LOAD_BUSY is 1; the datapath copies them one cycle after the synchronized request toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_weights.readback_data"]
+reason = "the read-back set is held after the acknowledge toggle; the fabric copies it one cycle after the synchronized toggle changes"
+
+# The tap selector's line registers hold comparisons and differences of a
+# few loaded fields, many of them equal, complementary or constant. The top
+# bits of the partial sums and of the mask's offset and threshold copy the
+# sign, and the two weight capture enables are equal. Yosys merges or drops
+# such registers, so what they feed is compared in random cycles.
+[[retimed]]
+registers = ["u_taps.ahead*", "u_taps.base_select*", "u_taps.grown_select*", "u_taps.base_mask*", "u_taps.grown_mask*", "u_taps.below*", "u_taps.line_slot*", "u_taps.zero_s0*", "u_mac.partial_sum_i*", "u_mac.partial_sum_q*", "u_mac.tree_sum_i*", "u_mac.tree_sum_q*", "u_mask.offset*", "u_mask.threshold*", "u_sequencer.queued_fields0*", "u_sequencer.queued_fields1*", "u_sequencer.second_fields*", "u_weights.capture_enable1*"]
+reason = "synthesis merges these registers with others of equal or complementary next state, or removes bits that are constant once loaded, so they have no partner of their name in the netlist"

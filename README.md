@@ -41,9 +41,13 @@ of standard cells, and the outline was fixed from it: a core of 1,961.76 x 1,307
 specification gives the derivation. A later RTL change needs a reason from a report, a review
 finding or a failing test.
 
-Open: the kit-update ECO, whose restricted kit is derived by `eco/derive_kit.tcl`. The locked
-planned size of 62,000 cells is twice the specification's 31,000; this is listed in
-`signoff/pending`, and the project keeps to the specification's figure by its own count.
+The kit-update ECO (`make eco`, scripts in `eco/`) has run once on the R7 layout (run R8): no
+banned instance is left, 0.28% of the instances changed beyond one-for-one swaps, setup is
++0.364 ns and hold +0.095 ns at the new capacitance by the flow's extraction, and the timing and
+layout groups of sign-off passed. The ECO is not signed off: its logic and function checks and the
+decks have not run, and it is listed in `signoff/pending`. The locked planned size of 62,000 cells
+is twice the specification's 31,000; this is listed there too, and the project keeps to the
+specification's figure by its own count.
 
 ## Layout of the repository
 
@@ -55,7 +59,7 @@ planned size of 62,000 cells is twice the specification's 31,000; this is listed
 | `flow/` | ORFS synthesis settings and the Tcl stages from floorplan to GDS |
 | `scripts/`, `tests/` | The project's own checks and their inputs |
 | `signoff/` | Sign-off configuration, locked limits and the list of open items |
-| `eco/` | Derivation and check of the restricted kit for the kit-update ECO |
+| `eco/` | The kit-update ECO: derivation and check of the restricted kit, the ECO script and its checks |
 | `doc/` | Specification, interface, design review (reStructuredText) |
 | `runs/` | Table of runs and a record of each run that decided something |
 
@@ -77,5 +81,6 @@ its SIGNOFF PASS signs the design off.
 | `make signoff` | Every level from a clean checkout to GDS, then `signoff` and the project's own scripts |
 | `make views` | The hand-off views in `build/views`: GDS, abstract LEF, Liberty and SPEF of each corner, netlist, SDC of each mode and the pin order |
 | `make kit`, `make kit-check` | The restricted kit of the kit update in `build/kit`, and its check against the installed one |
+| `make eco`, `make eco-checks` | The kit-update ECO on the frozen layout in `build/freeport_azr_eco`, and its own checks (banned cells, change count, clock insertion and skew, hold share) |
 
 `build/` is not committed; each stage reruns when the content of its inputs changes.
