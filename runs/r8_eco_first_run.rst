@@ -51,13 +51,26 @@ with them.
      - 8%
    * - Router and DRC markers, antenna nets
      - 0, 0, 0
-     - 0, -, 0
+     - 0, not run, 0
      - 0
 
 The own change count compares the ECO database with the frozen one, with fill and antenna cells left
 out of both. 2,684 cells moved, all of them swapped cells legalized into the wider sites.
 
 Sign-off was run on the ECO configuration for the timing and layout groups and the frozen check
-only (``--only timing,layout,frozen``). The lines of that run are given below. Not run on the ECO
-yet: the function and logic groups (bench on the netlist, equivalence, RTL comparison, structure,
-crossings) and the decks (DRC, LVS), so the ECO is not signed off.
+only (``--only timing,layout,frozen``, 4.7 minutes)::
+
+    PASS  frozen       6 of 6 items passed, 65 s
+    PASS  slack        36 of 36 items passed, 77 s
+    PASS  clocks       16 of 16 items passed, 161 s
+    PASS  routing      7 of 7 items passed, 193 s
+    PASS  ir           2 of 2 items passed, 281 s
+    SIGNOFF PARTIAL freeport_azr_eco (not signed off): 16 passed; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, drc, lvs, rebuilt, levels, goals, faults, record
+
+Its figures: setup +0.363 ns (slow) and hold +0.095 ns (fast) at the raised capacitance (slow-corner
+wire capacitance 532.7 pF against 473.9 pF for R7), worst register clock-pin slew at typical 78 ps,
+static IR drop 0.17% (2.1 mV), power 55.0 mW, 0 router markers, 12,348 nets rerouted, 116 cells
+added, 0 removed, 8,045 resized (the swaps among them) and 2,684 moved.
+
+Not run on the ECO yet: the function and logic groups (bench on the netlist, equivalence, RTL
+comparison, structure, crossings) and the decks (DRC, LVS), so the ECO is not signed off.
