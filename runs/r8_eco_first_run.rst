@@ -72,5 +72,14 @@ wire capacitance 532.7 pF against 473.9 pF for R7), worst register clock-pin sle
 static IR drop 0.17% (2.1 mV), power 55.0 mW, 0 router markers, 12,348 nets rerouted, 116 cells
 added, 0 removed, 8,045 resized (the swaps among them) and 2,684 moved.
 
-Not run on the ECO yet: the function and logic groups (bench on the netlist, equivalence, RTL
-comparison, structure, crossings) and the decks (DRC, LVS), so the ECO is not signed off.
+A second run took the function and logic groups (``--only function,logic``, with the synthesized
+netlist carrying the same swaps from ``make eco-synth``)::
+
+    PASS  equiv        6 of 6 items passed, 26 s
+    PASS  crossings    7 of 7 items passed, 36 s
+    PASS  gatesim      20 of 20 items passed, 76 s
+    PASS  rtl          7 of 7 items passed, 218 s
+    SIGNOFF PARTIAL freeport_azr_eco (not signed off): 11 passed; not run: ...
+
+Not run on the ECO yet in a whole run: the decks (DRC, LVS) and the project group (lock, goals,
+record), so the ECO is not signed off.
