@@ -10,8 +10,8 @@ the remaining cells, and reroutes the changed nets incrementally on the derived 
 
 This run used the script before two later additions: a step in repair that gives a register clock
 pin over 170 ps at the slow corner a buffer of its own, and the ``eco-synth`` target that writes
-the synthesized netlist with the same swaps for the logic checks. The layout was not built again
-with them.
+the synthesized netlist with the same swaps for the logic checks (used for the second sign-off
+run below). The layout was not built again with the first.
 
 .. list-table::
    :header-rows: 1
