@@ -81,5 +81,9 @@ netlist carrying the same swaps from ``make eco-synth``)::
     PASS  rtl          7 of 7 items passed, 218 s
     SIGNOFF PARTIAL freeport_azr_eco (not signed off): 11 passed; not run: ...
 
-Not run on the ECO yet in a whole run: the decks (DRC, LVS) and the project group (lock, goals,
-record), so the ECO is not signed off.
+A third run took the decks (``--only decks``). LVS passed (11 of 11 items, 551 s)::
+
+    PASS  lvs          11 of 11 items passed, 551 s
+
+Not run on the ECO yet: a whole sign-off run with the project group (lock, goals, record), and
+DRC had not finished when this record was written, so the ECO is not signed off.
