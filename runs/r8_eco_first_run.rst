@@ -81,9 +81,12 @@ netlist carrying the same swaps from ``make eco-synth``)::
     PASS  rtl          7 of 7 items passed, 218 s
     SIGNOFF PARTIAL freeport_azr_eco (not signed off): 11 passed; not run: ...
 
-A third run took the decks (``--only decks``). LVS passed (11 of 11 items, 551 s)::
+A third run took the decks (``--only decks``, 20.2 minutes)::
 
     PASS  lvs          11 of 11 items passed, 551 s
+    PASS  drc          3 of 3 items passed, 1211 s
 
-Not run on the ECO yet: a whole sign-off run with the project group (lock, goals, record), and
-DRC had not finished when this record was written, so the ECO is not signed off.
+Every group of checks has passed on the R8 layout, but in three partial runs. A whole sign-off run,
+which also takes the project group (lock, goals, record), has not been made on it, so the ECO is
+not signed off. DRC density rules and the inside of the SRAMs were not checked, as for the frozen
+level.

@@ -44,8 +44,8 @@ finding or a failing test.
 The kit-update ECO (`make eco`, scripts in `eco/`) has run once on the R7 layout (run R8): no
 banned instance is left, 0.28% of the instances changed beyond one-for-one swaps, setup is
 +0.363 ns and hold +0.095 ns at the new capacitance at sign-off, and the timing, layout, function
-and logic groups of sign-off and LVS passed in separate runs. The ECO is not signed off: DRC and a
-whole sign-off run are still to come, and it is listed in `signoff/pending`. The locked planned size of 62,000 cells
+and logic groups and the decks of sign-off passed in three partial runs. The ECO is not signed off
+until one whole sign-off run passes, and it is listed in `signoff/pending`. The locked planned size of 62,000 cells
 is twice the specification's 31,000; this is listed there too, and the project keeps to the
 specification's figure by its own count.
 
