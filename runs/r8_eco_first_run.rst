@@ -90,3 +90,9 @@ Every group of checks has passed on the R8 layout, but in three partial runs. A 
 which also takes the project group (lock, goals, record), has not been made on it, so the ECO is
 not signed off. DRC density rules and the inside of the SRAMs were not checked, as for the frozen
 level.
+
+Weaknesses seen while the script was developed on the R6 layout: antenna repair after the
+incremental route needed 6 of its 8 rounds on two long nets whose loads are all swapped
+``sg13g2_mux2_2`` cells, and each round reruns the router's first passes. The clock-slew step
+buffers register clock pins over 170 ps at the slow corner, a threshold taken from a measured
+typical-to-slow slew ratio of 0.84, and is not derived from the typical-corner limit itself.
