@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan was read against the requirements by people who took no part in it, with concrete cases
-worked step by step. Each finding below held for the plan and changed it. The last column names the
+The plan was read against the requirements alone, with concrete cases worked step by step through
+it. Each finding below held for the plan and changed it. The last column names the
 testbench run (``+test=NAME``), own check or flow run that covers the finding.
 
 Findings on the first plan

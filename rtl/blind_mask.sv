@@ -22,15 +22,15 @@ module blind_mask (
     logic [15:0]       term;
     logic [5:0]        summed;
     logic [20:0]       sum;
-    logic signed [21:0] threshold;
+    logic signed [20:0] threshold;
     logic              found;
     logic [20:0]       crossing;
     logic              finish;
-    logic signed [22:0] offset;
+    logic signed [21:0] offset;
     logic              store;
     logic [9:0]        low_next;
     logic [9:0]        high_next;
-    logic signed [23:0] offset_end;
+    logic signed [22:0] offset_end;
     logic [9:0]        low [8];
     logic [9:0]        high [8];
 
@@ -93,10 +93,10 @@ module blind_mask (
     always_ff @(posedge clk) begin
         if (run) begin
             term   <= interval[16*index +: 16];
-            offset <= $signed({2'b00, crossing}) - $signed({3'b000, delay});
+            offset <= $signed({1'b0, crossing}) - $signed({2'b00, delay});
         end
         if (run && pulse_start) begin
-            threshold <= $signed({2'b00, delay}) - $signed({12'd0, blank});
+            threshold <= $signed({1'b0, delay}) - $signed({11'd0, blank});
         end
         if (busy && !found) begin
             crossing <= sum;
@@ -104,19 +104,19 @@ module blind_mask (
     end
 
     // blind interval, clipped to the sub-swath
-    assign offset_end = offset + $signed({14'd0, blank});
+    assign offset_end = offset + $signed({13'd0, blank});
 
     always_comb begin
         if (offset < 0) begin
             low_next = 10'd0;
-        end else if (offset > 23'sd512) begin
+        end else if (offset > 22'sd512) begin
             low_next = 10'd512;
         end else begin
             low_next = offset[9:0];
         end
         if (offset_end < 0) begin
             high_next = 10'd0;
-        end else if (offset_end > 24'sd512) begin
+        end else if (offset_end > 23'sd512) begin
             high_next = 10'd512;
         end else begin
             high_next = offset_end[9:0];

@@ -237,7 +237,9 @@ module freeport_azr #(
         .blind          (blind)
     );
 
-    line_sequencer u_sequencer (
+    line_sequencer #(
+        .TAPS (TAPS)
+    ) u_sequencer (
         .clk               (clk_dsp),
         .rst_n             (dsp_rst_n),
         .run               (run_dsp),
@@ -273,7 +275,7 @@ module freeport_azr #(
         .run_start        (run_start),
         .line_load        (line_load),
         .load_fields      (load_fields),
-        .load_slot        (load_slot),
+        .line_slot        (line_slot),
         .blind            (blind),
         .read_valid       (read_valid),
         .read_sol         (read_sol),

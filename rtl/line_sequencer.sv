@@ -1,4 +1,6 @@
-module line_sequencer (
+module line_sequencer #(
+    parameter int TAPS = 6
+) (
     input  logic          clk,
     input  logic          rst_n,
     input  logic          run,
@@ -27,17 +29,21 @@ module line_sequencer (
 
     localparam logic [4:0] BUFFER_DEPTH = 5'd16;
 
+    // With six taps a grown window takes every candidate, so the side bit (bit 8 of a line's
+    // fields) changes nothing and is not queued.
+    localparam int KEPT_BITS = (TAPS < 6) ? 13 : 12;
+
     logic [1:0]  entry_count;
     logic [12:0] entry_line0;
     logic [12:0] entry_line1;
     logic [7:0]  candidates;
     logic        lines_start;
     logic        queued_two;
-    logic [12:0] queued_fields0;
-    logic [12:0] queued_fields1;
+    logic [KEPT_BITS-1:0] queued_fields0;
+    logic [KEPT_BITS-1:0] queued_fields1;
     logic        line_active;
     logic        second_waiting;
-    logic [12:0] second_fields;
+    logic [KEPT_BITS-1:0] second_fields;
     logic [8:0]  bin;
     logic [4:0]  credits;
 
@@ -60,7 +66,7 @@ module line_sequencer (
 
     // start a line
     assign line_load   = !line_active && run && (second_waiting || line_queued);
-    assign load_fields = second_waiting ? second_fields : queued_fields0;
+    assign load_fields = restore_fields(second_waiting ? second_fields : queued_fields0);
     assign load_slot   = second_waiting ? line_slot : queued_slot;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -93,8 +99,8 @@ module line_sequencer (
 
     always_ff @(posedge clk) begin
         if (run && pulse_complete) begin
-            queued_fields0 <= entry_line0;
-            queued_fields1 <= entry_line1;
+            queued_fields0 <= kept_fields(entry_line0);
+            queued_fields1 <= kept_fields(entry_line1);
         end
         if (line_load && !second_waiting) begin
             second_fields <= queued_fields1;
@@ -157,5 +163,19 @@ module line_sequencer (
             else $error("pulse complete while the last one is still queued");
         end
     end
+
+    function automatic logic [KEPT_BITS-1:0] kept_fields(input logic [12:0] fields);
+        if (TAPS < 6) begin
+            return KEPT_BITS'(fields);
+        end
+        return KEPT_BITS'({fields[12:9], fields[7:0]});
+    endfunction
+
+    function automatic logic [12:0] restore_fields(input logic [KEPT_BITS-1:0] kept);
+        if (TAPS < 6) begin
+            return 13'(kept);
+        end
+        return {kept[KEPT_BITS-1 -: 4], 1'b0, kept[7:0]};
+    endfunction
 
 endmodule

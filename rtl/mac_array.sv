@@ -28,20 +28,24 @@ module mac_array #(
     logic                        clk_s5;
     logic                        clk_s6;
 
-    logic [TAPS-1:0][WIDTH-1:0]  partial_sum_i;
-    logic [TAPS-1:0][WIDTH-1:0]  partial_carry_i;
-    logic [TAPS-1:0][WIDTH-1:0]  partial_sum_q;
-    logic [TAPS-1:0][WIDTH-1:0]  partial_carry_q;
+    logic [TAPS-1:0][WIDTH-1:0]  product_sum_i;
+    logic [TAPS-1:0][WIDTH-1:0]  product_carry_i;
+    logic [TAPS-1:0][WIDTH-1:0]  product_sum_q;
+    logic [TAPS-1:0][WIDTH-1:0]  product_carry_q;
+    logic [TAPS-1:0][31:0]       partial_sum_i;
+    logic [TAPS-1:0][27:0]       partial_carry_i;
+    logic [TAPS-1:0][31:0]       partial_sum_q;
+    logic [TAPS-1:0][27:0]       partial_carry_q;
     logic [WIDTH-1:0]            tree_sum_i_next;
     logic [WIDTH-1:0]            tree_carry_i_next;
     logic [WIDTH-1:0]            tree_sum_q_next;
     logic [WIDTH-1:0]            tree_carry_q_next;
-    logic [WIDTH-1:0]            tree_sum_i;
-    logic [WIDTH-1:0]            tree_carry_i;
-    logic [WIDTH-1:0]            tree_sum_q;
-    logic [WIDTH-1:0]            tree_carry_q;
-    logic [WIDTH-1:0]            total_i;
-    logic [WIDTH-1:0]            total_q;
+    logic [WIDTH-1:2]            tree_sum_i;
+    logic [WIDTH-1:2]            tree_carry_i;
+    logic [WIDTH-1:2]            tree_sum_q;
+    logic [WIDTH-1:2]            tree_carry_q;
+    logic [WIDTH-1:2]            total_i;
+    logic [WIDTH-1:2]            total_q;
     logic [WIDTH-15:0]           sum_i;
     logic [WIDTH-15:0]           sum_q;
 
@@ -79,11 +83,22 @@ module mac_array #(
     );
 
     // stage S4, products in carry-save form
+    always_comb begin
+        for (int k = 0; k < TAPS; k++) begin
+            {product_carry_i[k], product_sum_i[k]} = booth_product(taps[32*k+16 +: 16], weights[16*k +: 16]);
+            {product_carry_q[k], product_sum_q[k]} = booth_product(taps[32*k +: 16], weights[16*k +: 16]);
+        end
+    end
+
+    // Bits 33 and 32 of a product's sum vector are always 1, and bits 33, 5 and 3 to 0 of its
+    // carry vector always 0, whatever the operands. Only the other bits are stored.
     always_ff @(posedge clk_s4) begin
         sol_s4 <= tap_sol;
         for (int k = 0; k < TAPS; k++) begin
-            {partial_carry_i[k], partial_sum_i[k]} <= booth_product(taps[32*k+16 +: 16], weights[16*k +: 16]);
-            {partial_carry_q[k], partial_sum_q[k]} <= booth_product(taps[32*k +: 16], weights[16*k +: 16]);
+            partial_sum_i[k]   <= product_sum_i[k][31:0];
+            partial_carry_i[k] <= {product_carry_i[k][32:6], product_carry_i[k][4]};
+            partial_sum_q[k]   <= product_sum_q[k][31:0];
+            partial_carry_q[k] <= {product_carry_q[k][32:6], product_carry_q[k][4]};
         end
     end
 
@@ -91,12 +106,14 @@ module mac_array #(
     assign {tree_carry_i_next, tree_sum_i_next} = sum_tree(partial_sum_i, partial_carry_i);
     assign {tree_carry_q_next, tree_sum_q_next} = sum_tree(partial_sum_q, partial_carry_q);
 
+    // The tree's carry vector is 0 in bits 1 and 0, so those bits of the pair never carry into
+    // bit 2 and are not stored.
     always_ff @(posedge clk_s5) begin
         sol_s5       <= sol_s4;
-        tree_sum_i   <= tree_sum_i_next;
-        tree_carry_i <= tree_carry_i_next;
-        tree_sum_q   <= tree_sum_q_next;
-        tree_carry_q <= tree_carry_q_next;
+        tree_sum_i   <= tree_sum_i_next[WIDTH-1:2];
+        tree_carry_i <= tree_carry_i_next[WIDTH-1:2];
+        tree_sum_q   <= tree_sum_q_next[WIDTH-1:2];
+        tree_carry_q <= tree_carry_q_next[WIDTH-1:2];
     end
 
     // stage S6, carry-propagate add, kept from bit 14 up
@@ -166,8 +183,8 @@ module mac_array #(
     endfunction
 
     // up to 13 rows (two for each tap and the rounding half) to 2 in five levels
-    function automatic logic [2*WIDTH-1:0] sum_tree(input logic [TAPS-1:0][WIDTH-1:0] partial_sum,
-                                                     input logic [TAPS-1:0][WIDTH-1:0] partial_carry);
+    function automatic logic [2*WIDTH-1:0] sum_tree(input logic [TAPS-1:0][31:0] partial_sum,
+                                                     input logic [TAPS-1:0][27:0] partial_carry);
         logic [12:0][WIDTH-1:0] row;
         logic [8:0][WIDTH-1:0]  level1;
         logic [5:0][WIDTH-1:0]  level2;
@@ -175,8 +192,8 @@ module mac_array #(
         logic [2:0][WIDTH-1:0]  level4;
         row = '0;
         for (int k = 0; k < TAPS; k++) begin
-            row[2*k]   = partial_sum[k];
-            row[2*k+1] = partial_carry[k];
+            row[2*k]   = {2'b11, partial_sum[k]};
+            row[2*k+1] = {1'b0, partial_carry[k][27:1], 1'b0, partial_carry[k][0], 4'b0000};
         end
         row[12] = WIDTH'(8192);
         for (int g = 0; g < 4; g++) begin

@@ -7,7 +7,7 @@ module tap_selector #(
     input  logic               run_start,
     input  logic               line_load,
     input  logic [12:0]        load_fields,
-    input  logic [2:0]         load_slot,
+    input  logic [2:0]         line_slot,
     input  logic [7:0]         blind,
     input  logic               read_valid,
     input  logic               read_sol,
@@ -22,6 +22,8 @@ module tap_selector #(
 );
 
     localparam int LAST_NEWEST = 7 - TAPS;
+    localparam int NEWEST_BITS = (LAST_NEWEST > 1) ? 2 : 1;
+    localparam int START_BITS  = (LAST_NEWEST > 2) ? 2 : 1;
 
     // line constants
     logic [2:0] load_newest;
@@ -30,9 +32,12 @@ module tap_selector #(
     logic [2:0] load_centre;
     logic [3:0] load_rank [7];
 
-    logic [2:0] line_slot;
-    logic [4:0] line_phase;
-    logic [2:0] window_start;
+    logic [4:0]             line_phase;
+    logic [NEWEST_BITS-1:0] line_newest;
+    logic [2:0]             window_start;
+    logic [10:0]            line_order;
+
+    // decoded from the line constants
     logic [6:0] base_mask;
     logic [6:0] grown_mask;
     logic [6:0] ahead [7];
@@ -91,25 +96,54 @@ module tap_selector #(
         end
     end
 
+    // Only what differs between lines is stored. Two ages never rank equal, and whether the
+    // lower age of a pair ranks ahead of the higher one depends only on the pair's sum, so the
+    // order table keeps one bit for each sum from 1 to 11.
     always_ff @(posedge clk) begin
         if (line_load) begin
-            line_slot    <= load_slot;
-            line_phase   <= load_fields[4:0];
-            window_start <= load_start;
+            line_phase  <= load_fields[4:0];
+            line_newest <= NEWEST_BITS'(load_newest);
+            for (int sum = 1; sum < 12; sum++) begin
+                line_order[sum-1] <= (load_rank[lower_age(sum)] <= load_rank[sum-lower_age(sum)]);
+            end
+        end
+    end
+
+    // with six taps the grown window is every candidate, so its start is always 0
+    if (LAST_NEWEST > 1) begin : g_start
+        logic [START_BITS-1:0] line_start;
+
+        always_ff @(posedge clk) begin
+            if (line_load) begin
+                line_start <= START_BITS'(load_start);
+            end
+        end
+
+        assign window_start = 3'(line_start);
+    end else begin : g_fixed_start
+        assign window_start = 3'd0;
+    end
+
+    always_comb begin
+        for (int a = 0; a < 7; a++) begin
+            base_mask[a]  = (a >= int'(line_newest)) && (a < int'(line_newest) + TAPS);
+            grown_mask[a] = (a >= int'(window_start)) && (a <= int'(window_start) + TAPS);
+            for (int b = 0; b < 7; b++) begin
+                if (a == b) begin
+                    ahead[a][b] = 1'b1;
+                end else if (a < b) begin
+                    ahead[a][b] = line_order[a+b-1];
+                end else begin
+                    ahead[a][b] = !line_order[a+b-1];
+                end
+            end
+        end
+        for (int k = 0; k < TAPS; k++) begin
             for (int a = 0; a < 7; a++) begin
-                base_mask[a]  <= (a >= int'(load_newest)) && (a < int'(load_newest) + TAPS);
-                grown_mask[a] <= (a >= int'(load_start)) && (a <= int'(load_start) + TAPS);
-                for (int b = 0; b < 7; b++) begin
-                    ahead[a][b] <= (load_rank[a] <= load_rank[b]);
-                end
+                below[k][a] = (a <= int'(window_start) + k);
             end
-            for (int k = 0; k < TAPS; k++) begin
-                for (int a = 0; a < 7; a++) begin
-                    below[k][a] <= (a <= int'(load_start) + k);
-                end
-                base_select[k]  <= load_slot - load_newest - 3'(k);
-                grown_select[k] <= load_slot - load_start - 3'(k);
-            end
+            base_select[k]  = line_slot - 3'(line_newest) - 3'(k);
+            grown_select[k] = line_slot - window_start - 3'(k);
         end
     end
 
@@ -200,5 +234,10 @@ module tap_selector #(
             blind_count_gray <= blind_count ^ (blind_count >> 1);
         end
     end
+
+    // lower age of one pair of ages 0 to 6 with the given sum
+    function automatic int lower_age(input int sum);
+        return (sum > 6) ? sum - 6 : 0;
+    endfunction
 
 endmodule

@@ -36,8 +36,7 @@ module weight_store (
     logic [47:0] sram_din1;
     logic [47:0] sram_dout0;
     logic [47:0] sram_dout1;
-    logic        capture_enable0;
-    logic        capture_enable1;
+    logic        capture_enable;
     logic        capture_clk0;
     logic        capture_clk1;
     logic [47:0] capture0;
@@ -140,24 +139,22 @@ module weight_store (
 
     always_ff @(posedge clk or negedge rst_sync_n) begin
         if (!rst_sync_n) begin
-            capture_enable0 <= 1'b0;
-            capture_enable1 <= 1'b0;
+            capture_enable <= 1'b0;
         end else begin
-            capture_enable0 <= read_any;
-            capture_enable1 <= read_any;
+            capture_enable <= read_any;
         end
     end
 
     clock_gate u_capture_gate0 (
         .clk         (clk),
-        .enable      (capture_enable0),
+        .enable      (capture_enable),
         .test_enable (scan_en),
         .gated_clk   (capture_clk0)
     );
 
     clock_gate u_capture_gate1 (
         .clk         (clk),
-        .enable      (capture_enable1),
+        .enable      (capture_enable),
         .test_enable (scan_en),
         .gated_clk   (capture_clk1)
     );

@@ -85,12 +85,3 @@ reason = "the staged set and index are held while LOAD_BUSY is 1; the datapath c
 scheme = "qualified"
 from = ["u_weights.readback_data"]
 reason = "the read-back set is held after the acknowledge toggle; the fabric copies it one cycle after the synchronized toggle changes"
-
-# The tap selector's line registers hold comparisons and differences of a
-# few loaded fields, many of them equal, complementary or constant. The top
-# bits of the partial sums and of the mask's offset and threshold copy the
-# sign, and the two weight capture enables are equal. Yosys merges or drops
-# such registers, so what they feed is compared in random cycles.
-[[retimed]]
-registers = ["u_taps.ahead*", "u_taps.base_select*", "u_taps.grown_select*", "u_taps.base_mask*", "u_taps.grown_mask*", "u_taps.below*", "u_taps.line_slot*", "u_taps.zero_s0*", "u_mac.partial_sum_i*", "u_mac.partial_sum_q*", "u_mac.tree_sum_i*", "u_mac.tree_sum_q*", "u_mask.offset*", "u_mask.threshold*", "u_sequencer.queued_fields0*", "u_sequencer.queued_fields1*", "u_sequencer.second_fields*", "u_weights.capture_enable1*"]
-reason = "synthesis merges these registers with others of equal or complementary next state, or removes bits that are constant once loaded, so they have no partner of their name in the netlist"
