@@ -95,10 +95,20 @@ reset synchronizers and must stay 0 in functional operation.
 Hand-off views
 --------------
 
-The views of the block are written by ``make views`` from the final database of the flow into
-``build/views/``. The whole set is written again on every run, so that it never mixes views of two
-layouts. ``make views VIEWS_FROM=DIR`` takes the final database, netlist and GDS of another folder
-as they are, without building the flow.
+``make views`` writes one set of views for each level of the block, from that level's final
+database, netlist and GDS. The frozen layout's set is written into ``build/views/freeport_azr/`` and
+the kit-update ECO's set into ``build/views/freeport_azr_eco/``. Both sets hold the same files under
+the same names, since the cell is ``freeport_azr`` at both levels. Each set is written again on every
+run, so that it never mixes views of two layouts. ``VIEWS_FROM=DIR`` and ``ECO_VIEWS_FROM=DIR`` take
+the final files of another folder as they are, without building the flow or the ECO.
+
+The ECO set is extracted and timed with the restricted kit of the kit update (``build/kit``): its
+standard-cell Liberty, its extraction rules and its technology LEF, whose capacitance is 12% above
+the installed kit's. The SRAM views are the installed ones at both levels. Every session prints the
+files that it reads (``reads:`` lines in ``logs/``), and the sessions that write views list them in
+``freeport_azr_manifest.tsv``. A session stops if the technology held in the database differs from
+the level's technology LEF on TopMetal1 and TopMetal2, because the flow's ``set_layer_rc`` rewrites
+the values of Metal1 to Metal5 in the database. No layer RC is read, because every net is extracted.
 
 .. list-table::
    :header-rows: 1
@@ -120,6 +130,9 @@ as they are, without building the flow.
      - Timing model of the functional mode, one file for each corner
    * - ``freeport_azr_func.sdc``, ``freeport_azr_shift.sdc``
      - Constraints of each mode as the timer holds them after reading the project's SDC
+   * - ``freeport_azr_manifest.tsv``
+     - Files read by each session that wrote the set: database, technology LEF, Liberty and
+       extraction rules
 
 The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``, with the SRAMs'
 views at -55 C in the fast corner.
@@ -130,9 +143,9 @@ TopMetal2 only. The abstract has no antenna values, and the nets that cross the 
 be protected by diodes placed in the chip. In the pin order, the north and south edges count from
 west to east and the east and west edges from south to north. The supply pins are not listed there.
 
-The parasitics are extracted with the flow's rules, which are nominal. The slow and fast files
-scale the capacitance by 1.12 and 0.88 through their ``*C_UNIT`` line (``1.12 PF``, ``0.88 PF``),
-so a reader must apply the unit's value. Resistance is nominal at every corner.
+The parasitics are extracted with the level's rules, which are nominal for its kit. The slow and
+fast files scale the capacitance by 1.12 and 0.88 through their ``*C_UNIT`` line (``1.12 PF``,
+``0.88 PF``), so a reader must apply the unit's value. Resistance is nominal at every corner.
 
 Each Liberty file is written by ``write_timing_model`` in a session that loads only its own corner,
 from that corner's SPEF and ``constraints/func.sdc``. With several corners loaded, the fast model
@@ -159,9 +172,13 @@ register clock pin nearest the mean arrival at all three corners. The reference 
 of the block, and the copies must be read against ``freeport_azr.v``. The comments of the source
 SDCs are not kept.
 
-``make views-check`` reads the LEF and the three Liberty files back in a new session and fails if
-a port of ``freeport_azr.v`` is missing from any of them. It then times one instance of the block
-at each corner with propagated clocks and fails unless the clock-to-output delay of every output
-falls from slow to typical to fast. Each SDC must also read against the netlist alone, without a
-warning. ``make views-check-test`` shows the check failing on a fast Liberty that holds the slow
-corner's arcs and on a LEF without ``az_valid``.
+``make views-check`` checks both sets. It first fails unless the manifest shows every Liberty file,
+extraction rules file and technology LEF taken from the level's kit, each timing session reading
+the cell Liberty of its own corner alone, and every session reading the same database. It then
+reads the LEF and the three Liberty files back in a new session and fails if a port of
+``freeport_azr.v`` is missing from any of them. One instance of the block is timed at each corner
+with propagated clocks, and the check fails unless the clock-to-output delay of every output falls
+from slow to typical to fast. Each SDC must also read against the netlist and the level's kit alone,
+without a warning. ``make views-check-test`` shows the check failing on a fast Liberty that holds
+the slow corner's arcs and on a LEF without ``az_valid``, both in copies of the frozen layout's set,
+and on an ECO set whose manifest names the installed kit's extraction rules.

@@ -287,8 +287,21 @@ is left to the chip. Static IR drop is at most 2.5% of the supply on each rail.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 0c85bb8, and the outline was fixed from its synthesis. A later change
+The RTL was frozen at commit 0c85bb8, and the outline was fixed from its synthesis. A later change
 to the RTL needs a reason from a report, a review finding or a failing test.
+
+One change followed, at commit ddbf412. The sign-off comparison of the final netlist with the RTL
+left 80 of 17,690 compare points on random runs, because synthesis had merged or removed 100
+registers whose value equalled, inverted or copied another register's, or was constant once
+loaded. The RTL now holds none of them. The tap selector stores one order bit for each sum of two
+candidate ages (11 bits in place of a 49-bit table), its newest age and, for fewer than six taps,
+the window start, and decodes its masks and selects from these and the sequencer's slot. The
+multiply-accumulate array stores only the bits of its carry-save pairs that depend on the
+operands. The blind-range offset and threshold lose a copied sign bit. With six taps the sequencer
+no longer queues the side bit of a tap window, which then changes nothing. Both weight SRAMs' read
+capture registers take one enable. Function and pipeline timing are unchanged, the outline stays as
+locked. On the synthesized netlist of ddbf412 the comparison proved every point. The figures below
+come from that synthesis (sign-off's size check) and its floorplan stage.
 
 .. list-table:: Figures at freeze
    :header-rows: 1
@@ -297,9 +310,11 @@ to the RTL needs a reason from a report, a review finding or a failing test.
    * - Item
      - Value
    * - Synthesized logic cells (sign-off count, ABC buffers removed)
-     - 31,415
+     - 31,200 (31,415 at 0c85bb8)
+   * - Registers
+     - 5,157
    * - Standard-cell area at the floorplan (ties included)
-     - 552,370 um2
+     - 548,776 um2 (552,370 um2 at 0c85bb8)
    * - SRAM area
      - 779,459 um2
    * - Core (width x height, area)
@@ -307,7 +322,7 @@ to the RTL needs a reason from a report, a review finding or a failing test.
    * - Die (width x height, area)
      - 1,981.92 x 1,330.56 um, 2,637,063 um2
    * - Utilization of the core at the floorplan
-     - 51.9%
+     - 51.8% (51.9% at 0c85bb8)
 
 The core follows from the formula above at 52% and 1.5:1, rounded to whole rows and sites. The die
 adds a margin of 10.08 um on the east and west and 11.34 um on the north and south for the pins.

@@ -46,6 +46,7 @@ eco: eco-route eco-synth
 # check stops instead.
 eco-checks: eco
 	DB=$(ECO_FINAL) FROZEN_DB=$(FROZEN_DIR)/6_final.odb $(OPENROAD) eco/check_eco.tcl
+	DB=$(ECO_FINAL) FROZEN_DB=$(FROZEN_DIR)/6_final.odb $(OPENROAD) eco/check_floorplan.tcl
 	if ! grep -q 'KIT_DIR' scripts/clock_report.tcl; then \
 		echo "scripts/clock_report.tcl does not read KIT_DIR and cannot time the ECO with the derived kit"; exit 1; \
 	fi
@@ -55,8 +56,8 @@ eco-checks: eco
 	DB=$(ECO_FINAL) $(OPENROAD) scripts/hold_share.tcl
 
 # Each check must fail on a bad input: the frozen layout with its banned
-# cells, a change limit below the ECO's share, and limits that the layout
-# cannot meet.
+# cells, a change limit below the ECO's share, a bank moved by one site, a
+# missing Metal5 strap, and limits that the layout cannot meet.
 eco-checks-test: eco
 	mkdir -p $(ECO_CHECKS)
 	if DB=$(FROZEN_DIR)/6_final.odb FROZEN_DB=$(FROZEN_DIR)/6_final.odb $(OPENROAD) eco/check_eco.tcl > $(ECO_CHECKS)/banned.log; then \
@@ -69,6 +70,17 @@ eco-checks-test: eco
 	fi
 	grep -F 'FAIL: changed cells exceed the limit' $(ECO_CHECKS)/changes.log
 	echo "check_eco.tcl failed on the change limit of 0.01 % as it should"
+	DB=$(ECO_FINAL) OUT_DIR=$(ECO_CHECKS) $(OPENROAD) eco/make_bad_eco.tcl
+	if DB=$(ECO_CHECKS)/moved_bank.odb FROZEN_DB=$(FROZEN_DIR)/6_final.odb $(OPENROAD) eco/check_floorplan.tcl > $(ECO_CHECKS)/moved_bank.log; then \
+		cat $(ECO_CHECKS)/moved_bank.log; echo "check_floorplan.tcl passed a history bank moved by one site"; exit 1; \
+	fi
+	grep -F 'FAIL: macros differ from the frozen layout' $(ECO_CHECKS)/moved_bank.log
+	echo "check_floorplan.tcl failed on the moved bank as it should"
+	if DB=$(ECO_CHECKS)/missing_strap.odb FROZEN_DB=$(FROZEN_DIR)/6_final.odb $(OPENROAD) eco/check_floorplan.tcl > $(ECO_CHECKS)/missing_strap.log; then \
+		cat $(ECO_CHECKS)/missing_strap.log; echo "check_floorplan.tcl passed a layout without one Metal5 strap"; exit 1; \
+	fi
+	grep -F 'FAIL: special wires differ from the frozen layout' $(ECO_CHECKS)/missing_strap.log
+	echo "check_floorplan.tcl failed on the missing strap as it should"
 	if ! grep -q 'KIT_DIR' scripts/clock_report.tcl; then \
 		echo "scripts/clock_report.tcl does not read KIT_DIR and cannot time the ECO with the derived kit"; exit 1; \
 	fi
@@ -81,4 +93,38 @@ eco-checks-test: eco
 	if LIMIT=0.01 DB=$(ECO_FINAL) $(OPENROAD) scripts/hold_share.tcl; then \
 		echo "hold_share.tcl passed a limit of 0.01 %"; exit 1; \
 	fi
-	@echo "check_eco.tcl, clock_report.tcl and hold_share.tcl failed on the bad inputs as they should"
+	@echo "check_eco.tcl, check_floorplan.tcl, clock_report.tcl and hold_share.tcl failed on the bad inputs as they should"
+
+# The swapped netlist for the early sign-off run in CI, which has no layout,
+# so it is made from the synthesized netlist and the restricted kit alone.
+# Every standard cell of it must be in each Liberty file of the kit.
+ECO_NETLIST := build/eco-netlist/1_synth.v
+ECO_NETLIST_BAD := build/eco-netlist-bad
+# synthesis is run only for the flow's own netlist; SYNTH_NETLIST=... is taken as it is
+ECO_NETLIST_SYNTH := $(if $(filter $(SYNTH_RESULTS)/1_synth.v,$(SYNTH_NETLIST)),synth)
+kit_cells_check = test $$(grep -cE '^\s*sg13g2_\w+ ' $(1)) -gt 0; \
+	for lib in $(KIT)/lib/sg13g2_stdcell_*.lib; do \
+		missing=$$(comm -23 <(sed -nE 's/^\s*(sg13g2_\w+) .*/\1/p' $(1) | sort -u) \
+			<(sed -nE 's/^\s*cell\s*\(\s*"?(\w+)"?\s*\).*/\1/p' $$lib | sort -u)); \
+		if [ -n "$$missing" ]; then echo "FAIL: $(1) holds cells that $$lib lacks:" $$missing; exit 1; fi; \
+	done
+
+.PHONY: eco-netlist eco-netlist-test
+
+eco-netlist: kit $(ECO_NETLIST_SYNTH)
+	mkdir -p $(dir $(ECO_NETLIST))
+	sed -E '$(ECO_SWAPS)' $(SYNTH_NETLIST) > $(ECO_NETLIST)
+	$(call kit_cells_check,$(ECO_NETLIST))
+	@echo "$(ECO_NETLIST): $$(grep -cE '^\s*sg13g2_\w+ ' $(ECO_NETLIST)) standard cells, all in the restricted kit"
+
+# the check must fail on a copy with one cell turned back into sg13g2_buf_1
+eco-netlist-test: eco-netlist
+	rm -rf $(ECO_NETLIST_BAD)
+	mkdir -p $(ECO_NETLIST_BAD)
+	sed -E '0,/^(\s*)sg13g2_\w+ /s//\1sg13g2_buf_1 /' $(ECO_NETLIST) > $(ECO_NETLIST_BAD)/1_synth.v
+	test $$(grep -cE '^\s*sg13g2_buf_1 ' $(ECO_NETLIST_BAD)/1_synth.v) -eq 1
+	if ( $(call kit_cells_check,$(ECO_NETLIST_BAD)/1_synth.v) ) > $(ECO_NETLIST_BAD)/check.log; then \
+		echo "the kit check passed a netlist with sg13g2_buf_1"; exit 1; \
+	fi
+	grep -E '^FAIL: .* lacks: sg13g2_buf_1$$' $(ECO_NETLIST_BAD)/check.log
+	@echo "the kit check failed on the netlist with sg13g2_buf_1 as it should"

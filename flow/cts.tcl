@@ -141,9 +141,12 @@ foreach load [loads_of $tree_root] {
     }
     puts "clock gate [db_name $gate]: [llength $sinks] registers in [llength $groups] groups"
 }
-# the copies load the enable and scan_en nets
+# The copies load the enable and scan_en nets. Two copies can land on the
+# same site, and the tree builder then drops one of them as a sink, so the
+# copies are legalized before the tree is built.
 estimate_parasitics -placement
 repair_design
+detailed_placement
 
 # trunk geometry
 # The root stands at the clock pin in the south band. The trunk runs east
@@ -244,6 +247,7 @@ foreach clock [all_clocks] {
     set net [port_net [get_name $clock]]
     lappend tree_nets $net {*}[gated_nets $net]
 }
+set tree_sinks [concat {*}[lmap net $tree_nets {loads_of $net}]]
 clock_tree_synthesis -clk_nets [join [lmap net $tree_nets {$net getName}] " "] \
     -buf_list $tree_buffers \
     -root_buf $root_master \
@@ -252,6 +256,11 @@ clock_tree_synthesis -clk_nets [join [lmap net $tree_nets {$net getName}] " "] \
     -sink_clustering_max_diameter 60 \
     -distance_between_buffers 300 \
     -repair_clock_nets
+
+set lost [lmap sink $tree_sinks {if {[$sink getNet] eq "NULL"} {db_name [$sink getInst]} else continue}]
+if {[llength $lost]} {
+    stop "the tree builder left [llength $lost] clock pins unconnected: [lrange $lost 0 9]"
+}
 
 # The builder can leave a root with more than eight loads. Such a net gets
 # one more level of buffers, which delays all of its sinks alike.

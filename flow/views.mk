@@ -1,48 +1,74 @@
 VIEWS := build/views
 VIEWS_BAD := build/views-bad
 VIEWS_FROM ?= $(STAGES)
-# The final stage is built only when the views come from the flow's own
-# folder. A copy elsewhere (VIEWS_FROM=...) is taken as it is.
+ECO_VIEWS_FROM ?= $(ECO_DIR)
+# The final stage of a level is built only when its views come from the
+# level's own folder. A copy elsewhere (VIEWS_FROM=..., ECO_VIEWS_FROM=...)
+# is taken as it is.
 VIEWS_FINAL := $(if $(filter $(STAGES),$(VIEWS_FROM)),gds)
-VIEWS_TCL := env DB=$(VIEWS_FROM)/6_final.odb VIEWS_DIR=$(VIEWS) $(OPENROAD) flow/views.tcl
+ECO_VIEWS_FINAL := $(if $(filter $(ECO_DIR),$(ECO_VIEWS_FROM)),eco)
 VIEWS_LIBS := freeport_azr_slow_1p08V_125C.lib freeport_azr_typ_1p20V_25C.lib freeport_azr_fast_1p32V_m40C.lib
 
-.PHONY: views views-check views-check-test
+# source and kit of each level
+VIEWS_SOURCE_freeport_azr = $(VIEWS_FROM)
+VIEWS_SOURCE_freeport_azr_eco = $(ECO_VIEWS_FROM)
+VIEWS_KIT_freeport_azr =
+VIEWS_KIT_freeport_azr_eco = $(KIT)
+views_tcl = env DB=$(VIEWS_SOURCE_$(1))/6_final.odb VIEWS_DIR=$(VIEWS)/$(1) KIT_DIR=$(VIEWS_KIT_$(1)) $(OPENROAD) flow/views.tcl
+check_tcl = env VIEWS_DIR=$(VIEWS)/$(1) KIT_DIR=$(VIEWS_KIT_$(1)) $(OPENROAD) flow/views.tcl
 
-# hand-off views of the final layout
-# The whole set is written again from one database each time, in about four
-# minutes, so that it never mixes views of two layouts.
-views: $(VIEWS_FINAL)
-	rm -rf $(VIEWS)
-	mkdir -p $(VIEWS)/logs
-	cp $(VIEWS_FROM)/6_final.v $(VIEWS)/freeport_azr.v
-	cp $(VIEWS_FROM)/6_final.gds $(VIEWS)/freeport_azr.gds
-	VIEW=lef $(VIEWS_TCL) | tee $(VIEWS)/logs/lef.log
-	VIEW=pins $(VIEWS_TCL) | tee $(VIEWS)/logs/pins.log
+define check_views
+VIEW=check $(call check_tcl,$(1))
+for mode in func shift; do \
+	VIEW=check_sdc MODE=$$mode $(call check_tcl,$(1)) || exit 1; \
+done
+endef
+
+.PHONY: views views-freeport_azr views-freeport_azr_eco views-check views-check-test
+
+# hand-off views of each level's final layout
+# Each set is written again from one database each time, so that it never
+# mixes views of two layouts. The two sets take about five minutes and are
+# written one after the other to keep the load at four threads.
+.NOTPARALLEL: views
+views: views-freeport_azr views-freeport_azr_eco
+
+views-freeport_azr: $(VIEWS_FINAL)
+views-freeport_azr_eco: kit $(ECO_VIEWS_FINAL)
+
+views-freeport_azr views-freeport_azr_eco: views-%:
+	rm -rf $(VIEWS)/$*
+	mkdir -p $(VIEWS)/$*/logs
+	cp $(VIEWS_SOURCE_$*)/6_final.v $(VIEWS)/$*/freeport_azr.v
+	cp $(VIEWS_SOURCE_$*)/6_final.gds $(VIEWS)/$*/freeport_azr.gds
+	VIEW=lef $(call views_tcl,$*) | tee $(VIEWS)/$*/logs/lef.log
+	VIEW=pins $(call views_tcl,$*) | tee $(VIEWS)/$*/logs/pins.log
 	for corner in slow typical fast; do \
-		VIEW=timing CORNER=$$corner $(VIEWS_TCL) | tee $(VIEWS)/logs/timing_$$corner.log || exit 1; \
+		VIEW=timing CORNER=$$corner $(call views_tcl,$*) | tee $(VIEWS)/$*/logs/timing_$$corner.log || exit 1; \
 	done
 	for mode in func shift; do \
-		VIEW=sdc MODE=$$mode $(VIEWS_TCL) | tee $(VIEWS)/logs/sdc_$$mode.log || exit 1; \
+		VIEW=sdc MODE=$$mode $(call views_tcl,$*) | tee $(VIEWS)/$*/logs/sdc_$$mode.log || exit 1; \
 	done
 
-# LEF and Liberty read back against the netlist, and each SDC read alone
+# manifest, LEF and Liberty read back against the netlist, and each SDC
+# read alone, for both levels
 views-check: views
-	VIEW=check VIEWS_DIR=$(VIEWS) $(OPENROAD) flow/views.tcl
-	for mode in func shift; do \
-		VIEW=check_sdc MODE=$$mode VIEWS_DIR=$(VIEWS) $(OPENROAD) flow/views.tcl || exit 1; \
-	done
+	$(call check_views,freeport_azr)
+	$(call check_views,freeport_azr_eco)
 
 # The check must fail on a set whose fast Liberty holds the slow one's arcs,
-# and on a LEF without az_valid, each for that reason.
+# on a LEF without az_valid and on an ECO set whose manifest names the
+# installed extraction rules, each for that reason.
 views-check-test: views
 	rm -rf $(VIEWS_BAD)
-	mkdir -p $(VIEWS_BAD)/clock $(VIEWS_BAD)/pin
-	cp $(VIEWS)/freeport_azr.v $(VIEWS)/freeport_azr.lef $(addprefix $(VIEWS)/,$(VIEWS_LIBS)) $(VIEWS_BAD)/pin
-	cp $(VIEWS)/freeport_azr.v $(VIEWS)/freeport_azr.lef $(VIEWS)/freeport_azr_typ_1p20V_25C.lib $(VIEWS_BAD)/clock
+	mkdir -p $(VIEWS_BAD)/clock $(VIEWS_BAD)/pin $(VIEWS_BAD)/rules
+	for bad in clock pin; do \
+		cp $(addprefix $(VIEWS)/freeport_azr/,freeport_azr.v freeport_azr.lef freeport_azr_manifest.tsv) $(VIEWS_BAD)/$$bad || exit 1; \
+	done
+	cp $(addprefix $(VIEWS)/freeport_azr/,$(VIEWS_LIBS)) $(VIEWS_BAD)/pin
+	cp $(VIEWS)/freeport_azr/freeport_azr_typ_1p20V_25C.lib $(VIEWS)/freeport_azr/freeport_azr_slow_1p08V_125C.lib $(VIEWS_BAD)/clock
 	sed 's/^library (freeport_azr_slow_1p08V_125C)/library (freeport_azr_fast_1p32V_m40C)/' \
-		$(VIEWS)/freeport_azr_slow_1p08V_125C.lib > $(VIEWS_BAD)/clock/freeport_azr_fast_1p32V_m40C.lib
-	cp $(VIEWS)/freeport_azr_slow_1p08V_125C.lib $(VIEWS_BAD)/clock
+		$(VIEWS)/freeport_azr/freeport_azr_slow_1p08V_125C.lib > $(VIEWS_BAD)/clock/freeport_azr_fast_1p32V_m40C.lib
 	grep -q '^library (freeport_azr_fast_1p32V_m40C)' $(VIEWS_BAD)/clock/freeport_azr_fast_1p32V_m40C.lib
 	if VIEW=check VIEWS_DIR=$(VIEWS_BAD)/clock $(OPENROAD) flow/views.tcl > $(VIEWS_BAD)/clock.log; then \
 		cat $(VIEWS_BAD)/clock.log; echo "views.tcl passed a fast Liberty with the slow clock-to-output"; exit 1; \
@@ -54,4 +80,13 @@ views-check-test: views
 		cat $(VIEWS_BAD)/pin.log; echo "views.tcl passed a LEF without az_valid"; exit 1; \
 	fi
 	grep -F 'FAIL: az_valid missing from freeport_azr.lef' $(VIEWS_BAD)/pin.log
-	@echo "views.tcl failed on the slow arcs in the fast Liberty and on the missing pin as it should"
+	cp $(addprefix $(VIEWS)/freeport_azr_eco/,freeport_azr.v freeport_azr.lef $(VIEWS_LIBS)) $(VIEWS_BAD)/rules
+	awk -F '\t' -v OFS='\t' -v installed=$(KIT_PLATFORM)/IHP_rcx_patterns.rules \
+		'$$1 == "timing_slow" && $$2 == "rules" { $$3 = installed } { print }' \
+		$(VIEWS)/freeport_azr_eco/freeport_azr_manifest.tsv > $(VIEWS_BAD)/rules/freeport_azr_manifest.tsv
+	grep -qF $(KIT_PLATFORM)/IHP_rcx_patterns.rules $(VIEWS_BAD)/rules/freeport_azr_manifest.tsv
+	if VIEW=check VIEWS_DIR=$(VIEWS_BAD)/rules KIT_DIR=$(KIT) $(OPENROAD) flow/views.tcl > $(VIEWS_BAD)/rules.log; then \
+		cat $(VIEWS_BAD)/rules.log; echo "views.tcl passed an ECO set timed with the installed extraction rules"; exit 1; \
+	fi
+	grep -F 'FAIL: timing_slow read $(KIT_PLATFORM)/IHP_rcx_patterns.rules, not from' $(VIEWS_BAD)/rules.log
+	@echo "views.tcl failed on the slow arcs in the fast Liberty, on the missing pin and on the installed rules as it should"

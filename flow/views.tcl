@@ -17,10 +17,16 @@ proc setting {name default} {
 
 source [file join $project_dir flow backend.tcl]
 
+# The ECO level is extracted and timed with the restricted kit, whose folder
+# has the layout of the platform's for Liberty, LEF and extraction rules.
+set platform_dir [file normalize [setting KIT_DIR $platform_dir]]
+
 set view [setting VIEW ""]
 set database [setting DB [file join $build_dir 6_final.odb]]
 set views_dir [file normalize [setting VIEWS_DIR [file join $project_dir build views]]]
 file mkdir $views_dir
+set manifest [file join $views_dir ${design}_manifest.tsv]
+set session $view
 
 # Extraction and the sessions' own files go beside the views, not into the
 # back end's folder.
@@ -40,23 +46,63 @@ proc corner_label {corner} {
     return [lindex [dict get $::corners $corner] 0]
 }
 
+# Every file that a session takes kit data or the layout from is printed,
+# and the sessions that write views list it in the set's manifest.
+proc reads {role path} {
+    set path [file normalize $path]
+    if {![file exists $path]} {
+        stop "$path does not exist"
+    }
+    puts "reads: $role $path"
+    if {$::view in {lef pins timing sdc}} {
+        set channel [open $::manifest a]
+        puts $channel [join [list $::session $role $path] \t]
+        close $channel
+    }
+    return $path
+}
+
 proc load_corners {names} {
     foreach corner $names { corner_label $corner }
     define_corners {*}$names
     foreach corner $names {
         lassign [dict get $::corners $corner] cells macros
-        read_liberty -corner $corner [file join $::platform_dir lib sg13g2_stdcell_$cells.lib]
+        read_liberty -corner $corner [reads liberty [file join $::platform_dir lib sg13g2_stdcell_$cells.lib]]
         foreach master [list $::bank_master $::weight_master] {
-            read_liberty -corner $corner [file join $::sram_dir lib $master$macros.lib]
+            read_liberty -corner $corner [reads macro_liberty [file join $::sram_dir lib $master$macros.lib]]
         }
     }
 }
 
-proc open_final {} {
-    if {![file exists $::database]} {
-        stop "$::database does not exist"
+# The database holds the technology that it was built with. The flow's
+# set_layer_rc writes over the capacitance of Metal1 to Metal5 there, so the
+# two top metals, which the restricted kit scales as well, tell the kits apart.
+proc check_technology {} {
+    set lef [file join $::platform_dir lef sg13g2_tech.lef]
+    set text [read_text $lef]
+    set tech [[ord::get_db] getTech]
+    foreach name {TopMetal1 TopMetal2} {
+        if {![regexp "\nLAYER $name\\s*\n(.*?)\nEND $name\\s*\n" $text -> body]
+                || ![regexp {CPERSQDIST\s+(\S+)\s*;} $body -> area]
+                || ![regexp {EDGECAPACITANCE\s+(\S+)\s*;} $body -> edge]} {
+            stop "[file tail $lef] gives no capacitance for $name"
+        }
+        set layer [$tech findLayer $name]
+        if {$layer eq "NULL"} {
+            stop "the database has no layer $name"
+        }
+        foreach {found wanted} [list [$layer getCapacitance] $area [$layer getEdgeCapacitance] $edge] {
+            if {abs($found - $wanted) > 1e-6 * abs($wanted)} {
+                stop "$name capacitance of the database ([$layer getCapacitance], [$layer getEdgeCapacitance]) differs from $lef ($area, $edge)"
+            }
+        }
     }
-    read_db $::database
+    reads tech_lef $lef
+}
+
+proc open_final {} {
+    read_db [reads database $::database]
+    check_technology
 }
 
 proc read_text {path} {
@@ -181,10 +227,12 @@ switch -- $view {
     timing {
         set corner [setting CORNER slow]
         set label [corner_label $corner]
+        set session timing_$corner
         load_corners $corner
         open_final
 
         # parasitics
+        reads rules [file join $platform_dir IHP_rcx_patterns.rules]
         read_extracted_parasitics
         set spef [file join $views_dir ${design}_$label.spef]
         file rename -force [file join $backend_dir extracted_$corner.spef] $spef
@@ -234,6 +282,7 @@ switch -- $view {
         if {$mode ni {func shift}} {
             stop "MODE must be func or shift"
         }
+        set session sdc_$mode
         load_corners [dict keys $corners]
         open_final
         foreach corner [dict keys $corners] {
@@ -264,10 +313,80 @@ switch -- $view {
     }
 
     check {
+        # manifest
+        # Each writing session must have read its kit data from the level's
+        # kit, and each timing view its own corner alone.
+        set sessions {}
+        foreach line [split [string trimright [read_text $manifest] \n] \n] {
+            set fields [split $line \t]
+            if {[llength $fields] != 3} {
+                stop "unparsed line '$line' in [file tail $manifest]"
+            }
+            lassign $fields name role path
+            dict lappend sessions $name [list $role $path]
+        }
+        set wanted [dict create lef {} pins {} sdc_func {} sdc_shift {}]
+        foreach corner [dict keys $corners] {
+            dict set wanted timing_$corner [list sg13g2_stdcell_[corner_label $corner].lib]
+        }
+        set all_libraries [lsort [lmap corner [dict keys $corners] {string cat sg13g2_stdcell_[corner_label $corner].lib}]]
+        set failed 0
+        set databases {}
+        dict for {name libraries} $wanted {
+            if {![dict exists $sessions $name]} {
+                puts "FAIL: session $name missing from the manifest"
+                incr failed
+                continue
+            }
+            set rows [dict get $sessions $name]
+            set counts {}
+            foreach row $rows {
+                lassign $row role path
+                if {$role ni {database tech_lef liberty macro_liberty rules}} {
+                    stop "unknown role $role of $name in [file tail $manifest]"
+                }
+                dict incr counts $role
+                if {$role eq "database"} {
+                    lappend databases $path
+                }
+                if {$role in {tech_lef liberty rules} && ![string match $platform_dir/* $path]} {
+                    puts "FAIL: $name read $path, not from $platform_dir"
+                    incr failed
+                }
+            }
+            set found [lsort [lmap row [lsearch -all -inline -index 0 $rows liberty] {file tail [lindex $row 1]}]]
+            if {[string match sdc_* $name]} {
+                set libraries $all_libraries
+            }
+            if {$found ne [lsort $libraries]} {
+                puts "FAIL: $name read the cell Liberty [expr {[llength $found] ? [join $found {, }] : {of no corner}}], expected [expr {[llength $libraries] ? [join $libraries {, }] : {none}}]"
+                incr failed
+            }
+            set rules [expr {[dict exists $counts rules] ? [dict get $counts rules] : 0}]
+            if {$rules != [string match timing_* $name]} {
+                puts "FAIL: $name read $rules extraction rules files"
+                incr failed
+            }
+            foreach role {database tech_lef} {
+                if {![dict exists $counts $role] || [dict get $counts $role] != 1} {
+                    puts "FAIL: $name did not read exactly one $role"
+                    incr failed
+                }
+            }
+        }
+        if {[llength [lsort -unique $databases]] > 1} {
+            puts "FAIL: the sessions read [llength [lsort -unique $databases]] databases"
+            incr failed
+        }
+        if {$failed} {
+            stop "[file tail $manifest]: $failed FAIL lines"
+        }
+        puts "check: [dict size $wanted] sessions read Liberty, extraction rules and technology from $platform_dir and [lindex $databases 0]"
+
         set ports [netlist_ports]
 
         # LEF
-        read_lef [file join $platform_dir lef sg13g2_tech.lef]
+        read_lef [reads tech_lef [file join $platform_dir lef sg13g2_tech.lef]]
         read_lef [file join $views_dir $design.lef]
         set master [[ord::get_db] findMaster $design]
         if {$master eq "NULL"} {
@@ -287,7 +406,7 @@ switch -- $view {
         define_corners {*}$names
         foreach corner $names {
             set library ${design}_[corner_label $corner]
-            read_liberty -corner $corner [file join $views_dir $library.lib]
+            read_liberty -corner $corner [reads liberty [file join $views_dir $library.lib]]
             set cell [[sta::find_liberty $library] find_liberty_cell $design]
             if {$cell eq "NULL"} {
                 stop "$library.lib holds no cell $design"
@@ -373,9 +492,10 @@ switch -- $view {
     check_sdc {
         set mode [setting MODE func]
         load_corners slow
-        foreach lef [list [file join $platform_dir lef sg13g2_tech.lef] [file join $platform_dir lef sg13g2_stdcell.lef] \
-                [file join $sram_dir lef $bank_master.lef] [file join $sram_dir lef $weight_master.lef]] {
-            read_lef $lef
+        read_lef [reads tech_lef [file join $platform_dir lef sg13g2_tech.lef]]
+        read_lef [reads cell_lef [file join $platform_dir lef sg13g2_stdcell.lef]]
+        foreach master [list $bank_master $weight_master] {
+            read_lef [reads macro_lef [file join $sram_dir lef $master.lef]]
         }
         read_verilog [file join $views_dir $design.v]
         link_design $design
