@@ -82,7 +82,10 @@ module weight_store (
             load_issue  <= pending && !issue;
             readback_s1 <= load_issue && hold_op;
             readback_s2 <= readback_s1;
-            if (((load_issue && !hold_op) || readback_s2) && fabric_rst_n && !orphan) begin
+            // the fabric end restarts from 0 after its reset, so this end does too
+            if (!fabric_rst_n) begin
+                acknowledge <= 1'b0;
+            end else if (((load_issue && !hold_op) || readback_s2) && !orphan) begin
                 acknowledge <= !acknowledge;
             end
         end

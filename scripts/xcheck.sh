@@ -1,9 +1,7 @@
 #!/bin/sh
-# usage: scripts/xcheck.sh [--netlist NETLIST] [+plusarg ...]
+# usage: scripts/xcheck.sh [--netlist NETLIST] [--out DIR] [+plusarg ...]
 
 cd "$(dirname "$0")/.." || exit 1
-out=build/xcheck
-mkdir -p "$out"
 
 fail() {
     echo "XCHECK FAIL $*"
@@ -12,10 +10,20 @@ fail() {
 
 # a gate-level netlist in place of the RTL
 netlist=""
-if [ "${1:-}" = "--netlist" ]; then
-    netlist=$2
-    shift 2
+out=""
+while [ $# -gt 0 ]; do
+    case $1 in
+        --netlist) [ -n "${2:-}" ] || fail "--netlist needs a file"; netlist=$2; shift 2 ;;
+        --out) [ -n "${2:-}" ] || fail "--out needs a folder"; out=$2; shift 2 ;;
+        --*) fail "unknown option $1" ;;
+        *) break ;;
+    esac
+done
+if [ -z "$out" ]; then
+    out=build/xcheck
+    [ -n "$netlist" ] && out=build/xcheck-gates
 fi
+mkdir -p "$out"
 
 for tool in iverilog vvp yosys python3; do
     command -v "$tool" >/dev/null || fail "missing tool $tool"
@@ -24,18 +32,14 @@ done
 [ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 liberty=$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+cells="$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v $kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
+for file in $cells; do
+    [ -f "$file" ] || fail "no cell model $file"
+done
 
 if [ -n "$netlist" ]; then
     [ -f "$netlist" ] || fail "no netlist $netlist"
-
-    # The kit's cell models lose bits behind a clock tree in zero-delay simulation, so the
-    # cells are modelled from their Liberty functions, as in the scan flush.
-    yosys -q -l "$out/cells.log" -p "
-        read_liberty -ignore_miss_func -ignore_miss_dir $liberty
-        opt_clean
-        write_verilog -noattr $out/cells.v
-    " >/dev/null || fail "yosys could not write the cell models (see $out/cells.log)"
-    sources="$netlist $out/cells.v tests/scan/clock_gate_cells.v"
+    sources="$netlist $cells"
     set -- "$@" +netlist
 else
     rtl=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))") \
@@ -63,7 +67,7 @@ else
             *) sources="$sources $file" ;;
         esac
     done
-    sources="$sources $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v $kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
+    sources="$sources $cells"
 fi
 
 iverilog -g2012 -DFUNCTIONAL -s xcheck_tb -o "$out/xcheck.vvp" \
@@ -73,33 +77,55 @@ iverilog -g2012 -DFUNCTIONAL -s xcheck_tb -o "$out/xcheck.vvp" \
     "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
     >"$out/compile.log" 2>&1 || { grep -v "sorry:" "$out/compile.log" | head -20; fail "iverilog failed (see $out/compile.log)"; }
 
-# The plusargs go to every run (+skip_reset=dsp, +reset_ns=1 and the like).
-# Three runs side by side, the clk_fab phase differing so that the resets meet the clocks
-# differently. On a netlist the staggered orders leave toggles and set-only flags that sampled the
-# unreset domain at X for good, where silicon settles, so only the resets together are judged.
-runs="together:5.3 fab_then_dsp:1.1 dsp_then_fab:13.7"
-[ -n "$netlist" ] && runs="together:5.3"
-rm -f "$out"/*.status
+# runs as order:release gap:clk_fab phase, in ns
+# The gaps are 0, 1, 3 and 8 clk_fab periods and one long gap, and the clk_fab phase differs from
+# run to run so that the releases meet the clock edges differently.
+runs="together:0:5.3
+dsp_then_fab:16:1.1 dsp_then_fab:48:13.7 dsp_then_fab:128:7.9 dsp_then_fab:1000:3.3
+fab_then_dsp:16:9.6 fab_then_dsp:48:2.2 fab_then_dsp:128:11.4 fab_then_dsp:1000:1.1"
+
+# STATUS bits that the netlist runs leave unjudged, by run. Each is gate-level pessimism that is
+# traced to its gate in the Verification document, and the bench fails if the bit turns out known.
+excluded="fab_then_dsp_1000:tables_ready"
+
+# four runs at a time; the plusargs go to every run (+skip_reset=dsp, +reset_ns=1 and the like)
+rm -f "$out"/*.status "$out"/run_*.log
+count=0
 for run in $runs; do
-    order=${run%:*}
+    order=${run%%:*}
+    rest=${run#*:}
+    gap=${rest%%:*}
+    name=${order}_$gap
+    exclude=none
+    if [ -n "$netlist" ]; then
+        for entry in $excluded; do
+            [ "${entry%%:*}" = "$name" ] && exclude=${entry#*:}
+        done
+    fi
     (
-        vvp -n "$out/xcheck.vvp" "$@" "+order=$order" "+fab_phase_ns=${run#*:}" >"$out/$order.log" 2>&1
-        echo $? >"$out/$order.status"
+        vvp -n "$out/xcheck.vvp" "$@" "+order=$order" "+gap_ns=$gap" "+fab_phase_ns=${rest#*:}" "+exclude=$exclude" >"$out/run_$name.log" 2>&1
+        echo $? >"$out/$name.status"
     ) &
+    count=$((count + 1))
+    [ $((count % 4)) -eq 0 ] && wait
 done
 wait
 
 failed=""
 for run in $runs; do
-    order=${run%:*}
-    log=$out/$order.log
+    order=${run%%:*}
+    rest=${run#*:}
+    name=${order}_${rest%%:*}
+    log=$out/run_$name.log
+    [ -f "$out/$name.status" ] || fail "run $name left no status"
     # RTL assertions count from the time both domains are known
     errors=$(sed -n '/^XCHECK armed/,$p' "$log" | grep -c '^ERROR')
-    if [ "$(cat "$out/$order.status")" != 0 ] || [ "$errors" -ne 0 ] || grep -q '^XCHECK FAIL' "$log" || ! grep -q '^XCHECK PASS' "$log"; then
-        failed="$failed $order"
+    if [ "$(cat "$out/$name.status")" != 0 ] || [ "$errors" -ne 0 ] || grep -q '^XCHECK FAIL' "$log" || ! grep -q '^XCHECK PASS' "$log"; then
+        failed="$failed $name"
         grep -m 3 '^XCHECK FAIL' "$log"
         sed -n '/^XCHECK armed/,$p' "$log" | grep -m 3 '^ERROR'
     fi
+    grep '^XCHECK EXCLUDED' "$log"
 done
 
 if [ -n "$failed" ]; then
@@ -107,8 +133,15 @@ if [ -n "$failed" ]; then
     exit 1
 fi
 for run in $runs; do
-    cat "$out/${run%:*}.log"
+    order=${run%%:*}
+    rest=${run#*:}
+    cat "$out/run_${order}_${rest%%:*}.log"
 done | awk -v design="${netlist:-RTL}" '
-    /^XCHECK PASS/ { order = $4; sub(/:$/, "", order); orders = orders sep order; sep = " "; dsp += $5; fab += $8; reads += $12 }
-    END { printf "XCHECK PASS %s (%s): %d clk_dsp and %d clk_fab cycles, %d register reads, no unknown control output\n", design, orders, dsp, fab, reads }
+    /^XCHECK PASS/ { runs++; dsp += $5; fab += $8; reads += $12 }
+    /^XCHECK EXCLUDED/ { excluded++ }
+    END {
+        printf "XCHECK PASS %s (%d runs): %d clk_dsp and %d clk_fab cycles, %d register reads, no unknown control output", design, runs, dsp, fab, reads
+        if (excluded) printf ", %d exclusion(s) listed above", excluded
+        printf "\n"
+    }
 '

@@ -26,11 +26,12 @@ module xcheck_tb;
     string order = "together";
     string skip_reset = "none";
     real reset_ns = 128.0;
-    real stagger_ns = 400.0;
+    real gap_ns = 528.0;
     real fab_phase_ns = 5.3;
     real limit_ns = 1.0e6;
     integer seed = 1;
     bit netlist = 1'b0;
+    string exclude = "none";
 
     // ports
     logic        clk_dsp = 1'b0;
@@ -108,6 +109,11 @@ module xcheck_tb;
     longint register_reads = 0;
     longint output_beats = 0;
     string phase = "reset";
+
+    // STATUS bits that a run does not judge, each with its reason in the log
+    logic [31:0] status_defined = 32'hffff_ffff;
+    int excluded_known = 0;
+    int excluded_reads = 0;
 
     function automatic void fail(string reason);
         failures++;
@@ -212,35 +218,33 @@ module xcheck_tb;
     endtask
 
     // Both domains are known only once each has been reset, so the checks are armed 48 ns
-    // (three clk_fab cycles) into the last of the first resets.
+    // (three clk_fab cycles) into the later of the first resets. The resets have the same
+    // length, so gap_ns separates both their assertions and their releases.
     task automatic first_resets();
         bit reset_dsp;
         bit reset_fab;
+        bit dsp_first;
+        real gap;
         reset_dsp = skip_reset != "dsp";
         reset_fab = skip_reset != "fab";
-        if (order == "together") begin
-            if (!reset_dsp) rst_dsp_n = 1'b1;
-            if (!reset_fab) rst_fab_n = 1'b1;
-            fork
-                if (reset_dsp) pulse_reset(1'b1);
-                if (reset_fab) pulse_reset(1'b0);
-                arm();
-            join
-        end else if (order == "fab_then_dsp" || order == "dsp_then_fab") begin
-            bit dsp_first;
-            dsp_first = order == "dsp_then_fab";
-            rst_dsp_n = 1'b1;
-            rst_fab_n = 1'b1;
-            if (dsp_first ? reset_dsp : reset_fab) pulse_reset(dsp_first);
-            #(stagger_ns);
-            fork
-                if (dsp_first ? reset_fab : reset_dsp) pulse_reset(!dsp_first);
-                arm();
-            join
-        end else begin
+        if (order != "together" && order != "fab_then_dsp" && order != "dsp_then_fab") begin
             $display("XCHECK FAIL unknown order %s", order);
             $finish;
         end
+        dsp_first = order != "fab_then_dsp";
+        gap = order == "together" ? 0.0 : gap_ns;
+        rst_dsp_n = 1'b1;
+        rst_fab_n = 1'b1;
+        fork
+            if (dsp_first ? reset_dsp : reset_fab) pulse_reset(dsp_first);
+            begin
+                #(gap);
+                fork
+                    if (dsp_first ? reset_fab : reset_dsp) pulse_reset(!dsp_first);
+                    arm();
+                join
+            end
+        join
     endtask
 
     // AHB-Lite master, one transfer at a time
@@ -286,6 +290,11 @@ module xcheck_tb;
         logic response;
         ahb(1'b0, address, 32'd0, value, response);
         register_reads++;
+        if (address == STATUS && status_defined != 32'hffff_ffff) begin
+            defined &= status_defined;
+            excluded_reads++;
+            if (!$isunknown(value & ~status_defined)) excluded_known++;
+        end
         if (response !== 1'b0) begin
             fail($sformatf("read of 0x%03h got hresp %b", address, response));
         end
@@ -471,30 +480,47 @@ module xcheck_tb;
         void'($value$plusargs("order=%s", order));
         void'($value$plusargs("skip_reset=%s", skip_reset));
         void'($value$plusargs("reset_ns=%f", reset_ns));
-        void'($value$plusargs("stagger_ns=%f", stagger_ns));
+        void'($value$plusargs("gap_ns=%f", gap_ns));
         void'($value$plusargs("fab_phase_ns=%f", fab_phase_ns));
         void'($value$plusargs("limit_ns=%f", limit_ns));
         void'($value$plusargs("seed=%d", seed));
         // a stitched netlist shows its last chain flops at scan_out, some of which have no reset
         netlist = $test$plusargs("netlist");
+        void'($value$plusargs("exclude=%s", exclude));
+        if (exclude == "tables_ready") begin
+            status_defined[TABLES_READY] = 1'b0;
+            $display("XCHECK EXCLUDED STATUS.TABLES_READY in %s, gap %0.0f ns: pessimism in the set loop of u_regfile.tables_ready after the unreset datapath (Verification, four-state reset simulation)",
+                     order, gap_ns);
+        end else if (exclude != "none") begin
+            $display("XCHECK FAIL unknown exclusion %s", exclude);
+            $finish;
+        end
         run_clocks();
 
         first_resets();
         phase = "first access";
         first_access(1'b1);
         check_registers(1'b0);
-        write_register(SEQLEN, 32'd0, 1'b0);
-        wait_status(TABLES_READY, 1'b1);
-        check_registers(1'b1);
+        if (exclude == "none") begin
+            write_register(SEQLEN, 32'd0, 1'b0);
+            wait_status(TABLES_READY, 1'b1);
+            check_registers(1'b1);
+        end
+        phase = "first weight load";
         load_weights(8'd0);
 
-        phase_cleared_tables();
-        phase_sequence_length();
-        phase_lines();
-        phase_fabric_reset();
+        if (exclude == "none") begin
+            phase_cleared_tables();
+            phase_sequence_length();
+            phase_lines();
+            phase_fabric_reset();
+        end
 
         phase = "end";
         repeat (100) @(posedge clk_fab);
+        if (exclude != "none" && excluded_known == excluded_reads) begin
+            fail($sformatf("the excluded STATUS bits were known in all %0d reads, so the exclusion is stale", excluded_reads));
+        end
         if (failures == 0) begin
             $display("XCHECK PASS order %s: %0d clk_dsp and %0d clk_fab cycles checked, %0d register reads, %0d output beats",
                      order, dsp_checks, fab_checks, register_reads, output_beats);
