@@ -15,7 +15,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flo
 COMMON := flow/setup.tcl constraints/func.sdc constraints/flow.sdc
 PLACED ?= $(STAGES)/3_2_dplace.odb
 
-.PHONY: all synth floorplan pins scan pdn place dplace ci test early check check-test xcheck xcheck-test scan-flush scan-flush-test tm2-spacing tm2-spacing-test signoff fresh clean
+.PHONY: all synth floorplan pins scan pdn place dplace ci test early check check-test xcheck xcheck-test scan-flush scan-flush-test tm2-spacing tm2-spacing-test signoff signoff-frozen signoff-eco power-sources-check power-sources-check-test fresh clean
 
 all: dplace
 
@@ -56,7 +56,7 @@ include flow/views.mk
 
 # checks
 # keep-outs are judged on legal positions, so the checks take the detailed placement
-ci: test dplace check check-test early xcheck kit-check kit-check-test
+ci: test dplace check check-test early early-eco eco-netlist-test xcheck kit-check kit-check-test
 
 # the bench, its coverage and mutants through sign-off
 test:
@@ -64,6 +64,12 @@ test:
 
 early: dplace
 	signoff run signoff/freeport_azr.toml --early $(PLACED) --out build/signoff-early
+
+# The ECO level is not placed in CI, so its early run takes the synthesized
+# netlist with the swaps.
+.PHONY: early-eco
+early-eco: eco-netlist
+	signoff run signoff/freeport_azr_eco.toml --early $(ECO_NETLIST) --out build/signoff-early-eco -j $(THREADS)
 
 check: dplace
 	CHECK_DB=$(PLACED) openroad -no_init -threads $(THREADS) -exit scripts/check_floorplan.tcl
@@ -77,17 +83,24 @@ check-test: dplace
 		echo "check_floorplan.tcl failed on the bad floorplan as it should"; \
 	fi
 
-# four-state reset simulation of the RTL
-xcheck:
+# four-state reset simulation of the RTL and of the synthesized netlist
+xcheck: synth
 	scripts/xcheck.sh
+	scripts/xcheck.sh --netlist $(SYNTH_RESULTS)/1_synth.v
 
-# the reset simulation must fail when one domain is never reset
-xcheck-test:
-	if scripts/xcheck.sh +skip_reset=dsp; then \
-		echo "xcheck.sh passed a datapath that was never reset"; exit 1; \
-	else \
-		echo "xcheck.sh failed on the unreset datapath as it should"; \
-	fi
+# the reset simulation must fail when one domain is never reset, in the run with both resets together
+xcheck-test: synth
+	mkdir -p build/xcheck-gates
+	scripts/xcheck.sh --out build/xcheck-gates/test-rtl +skip_reset=dsp > build/xcheck-gates/test-rtl.log || true
+	scripts/xcheck.sh --out build/xcheck-gates/test-netlist --netlist $(SYNTH_RESULTS)/1_synth.v +skip_reset=dsp \
+		> build/xcheck-gates/test-netlist.log || true
+	for design in rtl netlist; do \
+		if grep -q '^XCHECK FAIL in .*together_0' build/xcheck-gates/test-$$design.log; then \
+			echo "xcheck.sh failed on the unreset datapath ($$design) as it should"; \
+		else \
+			echo "xcheck.sh did not fail on the unreset datapath ($$design)"; exit 1; \
+		fi; \
+	done
 
 # scan shift through every chain of the final netlist
 scan-flush: gds
@@ -116,10 +129,48 @@ tm2-spacing-test:
 		echo "tm2_spacing.py failed on the close lines as it should"; \
 	fi
 
+# The committed feed points must be those of the grid that the flow builds.
+power-sources-check: pdn
+	mkdir -p build/power
+	POWER_DB=$(STAGES)/2_4_pdn.odb POWER_OUT=build/power/power_sources.toml $(OPENROAD) scripts/power_sources.tcl
+	diff signoff/power_sources.toml build/power/power_sources.toml
+
+# the comparison must fail on a list that lacks one feed point
+power-sources-check-test: power-sources-check
+	sed '4d' signoff/power_sources.toml > build/power/short.toml
+	if diff -q build/power/short.toml build/power/power_sources.toml; then \
+		echo "the feed-point comparison passed a list without one point"; exit 1; \
+	fi
+	@echo "the feed-point comparison failed on the short list as it should"
+
 # every result from the committed tree: layout, sign-off and the own checks
-signoff: gds backend-checks check check-test xcheck xcheck-test scan-flush scan-flush-test tm2-spacing tm2-spacing-test views-check views-check-test eco-checks eco-checks-test
-	signoff run signoff/freeport_azr.toml --out build/signoff/freeport_azr -j 8
-	signoff run signoff/freeport_azr_eco.toml --out build/signoff/freeport_azr_eco -j 8
+# Run it as make -j 3 -k signoff. The ECO layout is built while the frozen
+# level is judged, and the ECO's run waits for the frozen one, so that the
+# two never write runs/signoff.csv at once. After a change that moves the
+# figures, RECORD=--record writes them there, and the file is committed.
+# RELEASE=--release judges the release bars in the same runs.
+RECORD ?=
+RELEASE ?=
+
+# Each level's verdict is kept as its exit status, so that one failing level
+# does not stop the other's run.
+signoff: signoff-frozen signoff-eco
+	for level in freeport_azr freeport_azr_eco; do \
+		python3 scripts/path_excerpt.py build/signoff/$$level > build/signoff/$$level/paths.txt || exit 1; \
+	done
+	for level in freeport_azr freeport_azr_eco; do \
+		tail -1 build/signoff/$$level.log; \
+		test "$$(cat build/signoff/$$level.status)" = 0 || exit 1; \
+	done
+
+signoff-frozen: gds backend-checks check check-test power-sources-check power-sources-check-test xcheck xcheck-test scan-flush scan-flush-test tm2-spacing tm2-spacing-test
+	mkdir -p build/signoff
+	status=0; signoff run signoff/freeport_azr.toml --out build/signoff/freeport_azr -j 8 $(RECORD) $(RELEASE) \
+		| tee build/signoff/freeport_azr.log || status=$$?; echo $$status > build/signoff/freeport_azr.status
+
+signoff-eco: eco-checks eco-checks-test views-check views-check-test signoff-frozen
+	status=0; signoff run signoff/freeport_azr_eco.toml --out build/signoff/freeport_azr_eco -j 8 $(RECORD) $(RELEASE) \
+		| tee build/signoff/freeport_azr_eco.log || status=$$?; echo $$status > build/signoff/freeport_azr_eco.status
 
 # rebuild from the committed tree alone
 fresh:

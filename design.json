@@ -41,7 +41,9 @@
       "+test=windows +seed=1",
       "+test=start +seed=1",
       "+test=intervals +seed=1",
-      "+test=ahb +seed=1"
+      "+test=ahb +seed=1",
+      "+test=saturation +seed=1",
+      "+test=windows +seed=2 +power_on_reset +verilator+rand+reset+0"
     ]
   },
   "spec": "doc/interface.rst",

@@ -124,3 +124,78 @@ The second reading worked through the reset and crossing rules and the tap rule 
      - Each scheduled line carries the candidate age nearest its output time and a side for ties.
        The gap code is the blind age nearest that centre.
      - ``+test=windows``, ``+test=seqlen``
+
+Findings on the signed-off implementation
+-----------------------------------------
+
+The frozen layout of run R7, the ECO of run R8 and the repository at that point were read against
+the specification's definition of signed off. Run R9 is the clean ``make signoff`` that followed the
+fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 9 32 28 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-13
+     - high
+     - The ECO passed every group of checks, but in three partial runs and on a layout made before
+       the ECO script's clock-slew step, so it was not signed off.
+     - ``make signoff`` builds both levels from a clean checkout and runs one whole sign-off run on
+       each, recording both.
+     - Run R9
+   * - DR-14
+     - medium
+     - "Floorplan, macros, pins and grid are unchanged" was measured only for ports, pins, pin order,
+       outline and TopMetal1 wires.
+     - ``eco/check_floorplan.tcl`` compares macros, rows, halos, blockages and every supply wire
+       and via with the frozen database.
+     - ``make eco-checks``, ``eco-checks-test`` (a bank moved by one site, one Metal5 strap removed)
+   * - DR-15
+     - medium
+     - The RTL comparison left 80 of 17,690 points on random runs, because synthesis merged or
+       dropped 100 registers of redundant state (equal, inverted, copied or constant once loaded).
+     - The redundant state is out of the RTL (Freeport-AZR specification, section RTL freeze), and
+       the ``[[retimed]]`` list is gone.
+     - ``signoff --only rtl`` on the synthesized netlist of ddbf412, and run R9
+   * - DR-16
+     - high
+     - The four-state reset check ran only on the RTL. On the netlist, with the datapath released
+       1,000 ns before the fabric, LOAD_BUSY stayed unknown: a fabric reset left the datapath's
+       acknowledge toggle, so an early WLOAD or WREAD could take a false acknowledge.
+     - Both ends of the weight handshake are cleared by a fabric reset. The one remaining unknown
+       (TABLES_READY) is simulation pessimism, excluded by name with its reason.
+     - ``make xcheck`` (RTL and netlist, nine release orders and gaps), ``+test=loadreset``
+   * - DR-17
+     - low
+     - A mutant of a constant bit in the tap selector's unreset line registers survived, because the
+       mutant runs start from all ones, the value the RTL always wrote there.
+     - The constant bits are gone with DR-15, and the bench has a run that starts from zeros.
+     - ``+test=windows +seed=2 +power_on_reset``
+   * - DR-18
+     - low
+     - BLIND_COUNT saturation at 65,535 and reads within three ``clk_fab`` cycles of its clear were
+       listed as bench holes.
+     - Directed checks of both.
+     - ``+test=saturation``, ``+test=seqlen``
+   * - DR-19
+     - low
+     - The run records gave no timing path.
+     - ``scripts/path_excerpt.py`` writes the worst endpoints of each sign-off run, and the records
+       quote them.
+     - Run R9 record
+   * - DR-20
+     - low
+     - CI ran ``signoff run --early`` on the frozen level only.
+     - ``make early-eco`` runs it on the ECO level's synthesized netlist with the one-for-one swaps.
+     - CI (``make ci``)
+   * - DR-21
+     - low
+     - The committed feed points of the drop analysis lacked the easternmost VDD strap
+       (x = 1,958.44 um), so R7 and R8 were analysed with 247 VDD points for 260.
+     - The list is written again from the grid, and a check compares it with the flow's grid.
+     - ``make power-sources-check``, ``power-sources-check-test``

@@ -2,95 +2,390 @@ Integration notes
 =================
 
 Freeport-AZR is delivered as a hard block for the top level of the receive processor, which carries
-eight of them. This document gives what the chip needs to place, connect and time one copy. Ports
-and registers are specified in the Freeport-AZR interface document.
+eight of them. Ports and registers are specified in the Freeport-AZR interface document, and the
+structure in the Freeport-AZR specification. Each figure measured on a layout names its run, as
+listed in the table of runs. R7 is the signed-off layout of the frozen level (Leaf buffers for
+registers on branch nets, first passing run) and R8 the first run of the ECO (First run of the
+kit-update ECO).
+
+Levels
+------
+
+The block has two levels. The frozen level, ``freeport_azr``, is built with the installed kit and
+was signed off on the layout of R7. The kit-update ECO level, ``freeport_azr_eco``, is made from the
+frozen routed layout with the restricted kit (see Restricted kit below) and keeps the frozen level's
+ports, pins, pin order, outline and TopMetal1 grid. After the kit update the chip takes the ECO
+level. Its cell is still named ``freeport_azr``, and its floorplan and supply connection are those
+of the frozen level.
+
+The ECO level is not signed off yet. Every group of sign-off checks passed on the R8 layout, but in
+three partial runs that left out the project group. That layout was also made before the ECO gained
+its step that buffers slow register clock pins, so the ECO level is built again in the next layout
+run.
+
+Both levels and their views are rebuilt from the checkout by the make targets below, in this order.
+Each target makes the ones before it, so ``make views`` alone builds everything from a clean
+checkout. A stage runs again only when the content of its inputs has changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 50
+
+   * - Step
+     - Targets
+     - Result
+   * - 1
+     - ``synth``
+     - Synthesized netlist in ``build/flow``
+   * - 2
+     - ``floorplan``, ``pins``, ``scan``, ``pdn``, ``place``, ``dplace``
+     - Stages ``2_1_floorplan`` to ``3_2_dplace`` in ``build/freeport_azr``
+   * - 3
+     - ``stitch``, ``cts``, ``repair``, ``grt``, ``route``, ``gds``
+     - Final database, DEF, netlist and GDS of the frozen level (``6_final``) and the scan chain
+       list ``scan_chains.txt``, in ``build/freeport_azr``
+   * - 4
+     - ``kit``
+     - Restricted kit in ``build/kit``, derived from the installed kit at every call
+   * - 5
+     - ``eco-swap``, ``eco-repair``, ``eco-route``, ``eco-synth``, ``eco``
+     - Final database, DEF, netlist and GDS of the ECO level and the synthesized netlist with the
+       same cell swaps, in ``build/freeport_azr_eco``
+   * - 6
+     - ``views`` (``views-freeport_azr``, then ``views-freeport_azr_eco``)
+     - Hand-off views of each level in ``build/views/<level>/``
+   * - 7
+     - ``views-check``, ``signoff``
+     - Check of both sets of views, and sign-off of both levels (``make -j 3 -k signoff``)
+
+From a clean worktree to GDS the frozen level took 36.5 minutes (R6). The ECO took 33.3 minutes
+(R8). Both used 4 threads, and 8 for detailed routing. ``FROZEN_DIR=DIR`` makes the ECO read the
+final stage of another folder as it is, without building the frozen level.
 
 Outline and pins
 ----------------
 
-The block is a rectangle 1.5 times as wide as it is tall, sized at 52% utilization from the
-synthesized cell area. Pins are placed by interface so that data enters from the west and leaves to
-the east.
+The outline has been fixed since the RTL freeze (Freeport-AZR specification, section RTL freeze).
+The die is 1,981.92 x 1,330.56 um and holds a core of 1,961.76 x 1,307.88 um, 10.08 um in from the
+east and west edges and 11.34 um from the north and south edges. Coordinates below are in um from
+the die's southwest corner.
+
+Pins are placed in fixed regions of each edge, most of them taken from the macro positions. Within a
+region the ports stay together in the order listed, buses from bit 0, running west to east on the
+north and south edges and south to north on the east and west edges, at least 2 um apart (2.1 um on
+Metal3 and 2.4 um on Metal2 in R7). Pins on the east and west edges are on Metal3, pins on the north
+and south edges on Metal2.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 50
+   :widths: 8 36 34 22
 
-   * - Ports
-     - Edge
-     - Placement
-   * - ``rx_*``
-     - west
-     - At the mouths of the two channels between the history banks
-   * - ``az_*``
-     - east
-     - Midway between the two weight SRAMs
-   * - ``h*`` (AHB-Lite)
-     - north
-     - Over the history banks
-   * - ``clk_dsp``, ``clk_fab``
-     - south, west end
-     - At the southwest corner, next to the chip's clock buffer
-   * - ``rst_dsp_n``, ``rst_fab_n``, ``scan_*``
-     - south
-     - West half of the south edge
+   * - Edge
+     - Ports in order
+     - Region
+     - Span in R7
+   * - West
+     - ``rx_pulse[4]``, ``rx_q[15:0]``, ``rx_ready``, ``rx_sol``, ``rx_valid``
+     - Mouth of channel B, between history rows 3 and 4 (y 255.60 to 336.42)
+     - y 295.68 to 335.58
+   * - West
+     - ``rx_i[15:0]``, ``rx_pulse[3:0]``
+     - Mouth of channel A, between history rows 1 and 2 (y 739.44 to 820.26)
+     - y 778.68 to 818.58
+   * - East
+     - ``az_i[15:0]``, ``az_q[15:0]``, ``az_ready``, ``az_sol``, ``az_valid``
+     - Within 80 um of the midpoint between the two weight SRAMs (y 585.28 to 745.28)
+     - y 658.98 to 730.38
+   * - North
+     - The 94 AHB-Lite pins in name order, ``haddr[11:0]`` first and ``hwrite`` last
+     - Over the history banks (x 10.00 to 943.68)
+     - x 719.52 to 942.72
+   * - South
+     - ``clk_dsp``, ``clk_fab``
+     - Southwest corner (x 15 to 35)
+     - x 30.72 and 33.12
+   * - South
+     - ``rst_dsp_n``, ``rst_fab_n``, ``scan_en``, ``scan_mode``, ``scan_in[7:0]``,
+       ``scan_out[7:0]``
+     - West half of the edge (x 60 to 990.96)
+     - x 61.92 to 107.52
 
-Signal pins are on Metal2 (north and south edges) and Metal3 (east and west edges). The exact order
-and position of every pin is in the block's LEF and DEF, written by the flow's final stage.
+The range input is split between the two channels in name order, so ``rx_pulse`` has bits 3 to 0 in
+channel A and bit 4 in channel B. The clock pins stand beside the root buffer of the ``clk_dsp``
+tree.
+
+``make views`` writes the pin order of each level into ``freeport_azr_pins.csv`` in
+``build/views/freeport_azr/`` and ``build/views/freeport_azr_eco/``. Each signal pin has a row with
+the columns ``edge``, ``order``, ``port``, ``direction``, ``layer`` and ``position_um``, the
+position of the pin's centre along its edge. The two files are the same, because the ECO keeps the
+frozen pins.
 
 Supplies
 --------
 
-The block's supply pins are its vertical TopMetal1 straps, in VDD and VSS pairs 20.16 um apart every
-100.8 um. The chip's TopMetal2 straps run east to west over the block and join them where they
-cross; the sign-off drop analysis of the block assumes such a crossing every 100.8 um along each
-strap. The static IR drop limit of 2.5% of the supply is the block's own share. At the chip level the
-drop of the TopMetal2 grid adds to it, so the chip's grid must be budgeted from what is left.
+The block's supply pins are its vertical TopMetal1 straps, 4.0 um wide and running the full height
+of the core. They come in pairs, VSS to the west and VDD 20.16 um east of it, and the pairs repeat
+every 100.8 um. The VSS straps are centred at x = 23.08 + n x 100.8 um and the VDD straps at
+x = 43.24 + n x 100.8 um, for n = 0 to 19.
 
-TopMetal2 belongs to the chip. The block uses no TopMetal2 and keeps signals on Metal1 to Metal5.
+TopMetal2 is left to the chip, and the block's GDS holds no TopMetal2 shape (R7). The chip's
+TopMetal2 straps run east to west over the block and join each TopMetal1 strap of their own net
+where they cross, through TopVia2. They must keep the kit's wide-line spacing rule TM2.bR, which
+asks for 5 um between two TopMetal2 lines where one of them is wider than 5 um and the two run side
+by side for more than 50 um. Over the block the rule applies between the chip's VDD and VSS straps
+and between a strap and any TopMetal2 route beside it. The block's own check of the rule
+(``make tm2-spacing``) reads only the block's GDS, so the chip's DRC must cover it.
 
-Clocks and timing budgets
--------------------------
+The static drop analysis of sign-off feeds each net at ideal supply points on its TopMetal1 straps,
+placed where it assumes the chip's TopMetal2 straps cross them. These rows lie at
+y = 61.74 + n x 100.8 um for n = 0 to 12, beginning 50.4 um above the core's south edge. The chip's
+grid should therefore have a VDD and a VSS strap close to each of these rows, with a via at every
+crossing with a TopMetal1 strap of its net. A sparser grid raises the block's drop above the figures
+below. The feed list of the sign-off configuration (written by ``scripts/power_sources.tcl``) has no
+point on the easternmost VDD strap at x = 1,958.44 um, so R7 and R8 were analysed with 247 VDD and
+260 VSS feed points. Their VDD drop is slightly pessimistic near the east edge for that reason.
+
+The specification limits the static drop to 2.5% of the supply on each rail (30 mV at 1.2 V). That
+limit is the budget of the whole path from the chip's supply pads to the block's cells, shared
+between the two levels, because the drop of the chip's grid up to the feed points and the drop
+inside the block add. The chip's grid must therefore be held to the budget less the block's own
+drop. The block's drop is computed at the workload's power with ideal supplies at the feed points.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 25 50
+   :widths: 10 18 24 24 24
 
-   * - Clock
-     - Period
-     - Notes
-   * - ``clk_dsp``
-     - 8.51 ns
-     - Insertion delay at most 3.0 ns, skew at most 0.6 ns over every sink
-   * - ``clk_fab``
-     - 16.0 ns
-     - Asynchronous to ``clk_dsp``
-   * - Scan shift
-     - 40 ns
-     - Both clock ports
+   * - Run
+     - Power
+     - Block's drop, worst rail
+     - Share of the budget
+     - Left to the chip
+   * - R7
+     - 54.0 mW
+     - 0.18% (2.1 mV)
+     - 7%
+     - 2.32% (27.9 mV)
+   * - R8
+     - 55.0 mW
+     - 0.17% (2.1 mV)
+     - 7%
+     - 2.33% (27.9 mV)
 
-Port budgets count from the mean clock arrival at the block's registers: 3.4 ns in and out on the
-range input, 3.8 ns on the resampled output, 8.0 ns on the AHB-Lite slave, and a quarter of the
-period on the reset and scan ports. Every output is driven from a register, and every input goes
-to a register through at most the logic of its interface (valid/ready decode, address phase
-register).
+Clocks
+------
+
+``clk_dsp`` (8.51 ns) and ``clk_fab`` (16.0 ns) are asynchronous, and the block's crossings assume
+no phase relation between them. ``clk_dsp`` drives a tree with a designed trunk from a root buffer
+at the southwest corner (Freeport-AZR specification, section Clock tree), limited to 3.0 ns of
+insertion delay and 0.6 ns of skew over every sink at every corner. ``clk_fab`` has no such limit.
+
+The insertion delay and skew below are given for balancing the block's clocks at the chip. They are
+measured at the pins by ``scripts/clock_report.tcl`` on the extracted final layout, one corner at a
+time. The insertion delay runs from the clock pin, driven by the ``sg13g2_buf_8`` of the SDC, to the
+latest register or SRAM clock pin, and falling-edge registers count at the arrival of the falling
+edge. The skew is the latest arrival less the earliest. The script measures ``clk_dsp`` only, so no
+record holds a figure for ``clk_fab``. The timing models of the hand-off views carry the same trees
+as clock-tree arcs on the clock pins, without the driver (see Hand-off views).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 20 10
+
+   * - Clock and figure
+     - Slow (1.08 V, 125 C)
+     - Typical (1.20 V, 25 C)
+     - Fast (1.32 V, -40 C)
+     - Run
+   * - ``clk_dsp`` insertion delay
+     - 2.205 ns
+     - 1.465 ns
+     - 1.031 ns
+     - R7
+   * - ``clk_dsp`` skew
+     - 0.314 ns
+     - 0.246 ns
+     - 0.178 ns
+     - R7
+   * - ``clk_dsp`` insertion delay, ECO level
+     - 2.246 ns
+     - 1.492 ns
+     - 1.049 ns
+     - R8
+   * - ``clk_dsp`` skew, ECO level
+     - 0.311 ns
+     - 0.247 ns
+     - 0.180 ns
+     - R8
+   * - ``clk_fab`` insertion delay
+     - measured in the next run
+     - measured in the next run
+     - measured in the next run
+     -
+   * - ``clk_fab`` skew
+     - measured in the next run
+     - measured in the next run
+     - measured in the next run
+     -
+
+Port budgets
+------------
+
+The port budgets are the maximum input and output delays of ``constraints/func.sdc``. They count
+from the mean clock arrival at the block's registers. At each corner this is the mean propagated
+latency of the active edge over the register clock pins of the port's clock, with SRAM clock pins
+and clock gates left out, and it is measured on the layout when the SDC is read. Before the clock
+tree is built it is the clock edge at the pin. An input budget is the time after that
+arrival by which the input must be stable at the pin. An output budget is the time that the chip
+takes from the pin to its capturing register, setup included. Every minimum delay is 0. The
+hand-off copies of the SDC hold the measured arrival as a reference pin of each port delay (see
+Hand-off views).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 14 14 28
+
+   * - Ports
+     - Clock
+     - Budget
+     - Driver or load
+   * - ``rx_valid``, ``rx_sol``, ``rx_pulse``, ``rx_i``, ``rx_q`` (west)
+     - ``clk_dsp``
+     - 3.4 ns
+     - ``sg13g2_buf_4``
+   * - ``rx_ready`` (west)
+     - ``clk_dsp``
+     - 3.4 ns
+     - 20 fF
+   * - ``az_ready`` (east)
+     - ``clk_dsp``
+     - 3.8 ns
+     - ``sg13g2_buf_4``
+   * - ``az_valid``, ``az_sol``, ``az_i``, ``az_q`` (east)
+     - ``clk_dsp``
+     - 3.8 ns
+     - 20 fF
+   * - ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hburst``, ``hprot``,
+       ``hmastlock``, ``hwdata``, ``hready`` (north)
+     - ``clk_fab``
+     - 8.0 ns
+     - ``sg13g2_buf_4``
+   * - ``hreadyout``, ``hrdata``, ``hresp`` (north)
+     - ``clk_fab``
+     - 8.0 ns
+     - 20 fF
+   * - ``rst_dsp_n``, ``scan_en``, ``scan_mode``, ``scan_in[5:0]``
+     - ``clk_dsp``
+     - 2.1275 ns (a quarter period)
+     - ``sg13g2_buf_4``
+   * - ``scan_out[5:0]``
+     - ``clk_dsp``
+     - 2.1275 ns (a quarter period)
+     - 20 fF
+   * - ``rst_fab_n``, ``scan_in[7:6]``
+     - ``clk_fab``
+     - 4.0 ns (a quarter period)
+     - ``sg13g2_buf_4``
+   * - ``scan_out[7:6]``
+     - ``clk_fab``
+     - 4.0 ns (a quarter period)
+     - 20 fF
+   * - ``clk_dsp``, ``clk_fab``
+     -
+     -
+     - ``sg13g2_buf_8``
+
+The budgets hold for these drivers and loads. A heavier load at an output or a slower transition at
+an input lengthens the block's part of the path, which the timing models show but the block's
+sign-off did not cover. Every output is driven from a register, and every input goes to a register
+through at most the logic of its interface (valid/ready decode, address phase register). The reset
+ports also have a bound of 8.51 ns from the pin to every register that they reach and no hold check,
+since they are asserted asynchronously. ``scan_en`` and ``scan_mode`` are held at 0 in the
+functional mode. In the shift mode (``constraints/shift.sdc``) every port has a quarter of the 40 ns
+shift period, 10 ns, against its clock, with the same drivers and loads.
 
 Resets and bus
 --------------
 
-Both resets are asserted asynchronously and must be held low for at least 128 ns with both clocks
-running. The slave's ``hreadyout`` is low while ``rst_fab_n`` is low and for two ``clk_fab`` edges
-after it rises. On a bus shared with other slaves, the block must therefore not be addressed in that
-time. The bus master is expected to share ``rst_fab_n``.
+Both resets are active low and asserted asynchronously. Each is released inside through a
+``reset_sync`` of its own domain, so the chip need not time the release to either clock. Each must
+be held low for at least 128 ns (8 ``clk_fab`` cycles, 15 ``clk_dsp`` cycles) with both clocks
+running, which covers the three cycles that a reset copy needs to reach the other domain and the
+pipelines. Either reset may be applied alone, and the two may be asserted and released in either
+order. The outcome of each is given in the Freeport-AZR interface document, section Resets.
+
+The four-state reset simulation of the synthesized netlist covers both release orders with gaps
+of 0 to 1,000 ns (Freeport-AZR verification document, section Four-state reset simulation). It
+found that a fabric reset cleared only the fabric end of the weight handshake, so that a WLOAD or
+WREAD in the first cycles after the reset could take a false acknowledge. The RTL now clears both
+ends on either reset, and the chip needs no wait beyond the first access given below.
+
+.. list-table:: First access after a reset
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Port
+     - First access
+   * - Range input
+     - ``rx_ready`` rises at the third ``clk_dsp`` rising edge after ``rst_dsp_n`` rises, or the
+       fourth if the release is close to an edge
+   * - AHB-Lite
+     - ``hreadyout`` rises two ``clk_fab`` edges after ``rst_fab_n`` rises, and a transfer then
+       completes with reset values. Table writes get ERROR until TABLES_READY is set.
+   * - Resampled output
+     - No line until RUN and WEIGHTS_VALID are 1 again and seven pulses have completed after the
+       reset
+
+The slave's ``hreadyout`` is low while ``rst_fab_n`` is low and for two ``clk_fab`` edges after it
+rises. On a bus shared with other slaves, the block must therefore not be addressed in that time.
+The bus master is expected to share ``rst_fab_n``.
 
 Test
 ----
 
-Scan uses eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``. Chains 0 to 5 hold the
-``clk_dsp`` registers and chains 6 and 7 the ``clk_fab`` registers. The falling-edge SRAM input
-registers form chain 0. Chain order is written by the flow's stitching stage. In shift mode
-``scan_en`` and ``scan_mode`` are 1 and both resets are held released. ``scan_mode`` bypasses the
-reset synchronizers and must stay 0 in functional operation.
+Full scan uses eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``. In shift mode ``scan_en`` and
+``scan_mode`` are 1, both resets are held high, and both clock ports run at 25 MHz (40 ns).
+``scan_mode`` makes every ``reset_sync`` pass its reset port straight through, so the tester
+controls the registers' resets directly. With ``scan_en`` at 1 every clock gate is open. Both must
+be tied to 0 in functional operation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 26 20
+
+   * - Chains
+     - Registers
+     - Ports timed against
+     - Flops (R7)
+   * - 0
+     - Falling-edge SRAM input registers
+     - ``clk_dsp``
+     - 459
+   * - 1 to 3
+     - Rising-edge ``clk_dsp`` registers
+     - ``clk_dsp``
+     - 603 each
+   * - 4 and 5
+     - Rising-edge ``clk_dsp`` registers
+     - ``clk_dsp``
+     - 602 each
+   * - 6
+     - ``clk_fab`` registers
+     - ``clk_fab``
+     - 860
+   * - 7
+     - ``clk_fab`` registers
+     - ``clk_fab``
+     - 861
+
+The chains hold 5,193 scan flops (R7). The longest sets the length of a load, 861 shifts or 34.4 us
+at 25 MHz (R7). Chain 0 shifts on the falling edge of ``clk_dsp``, so ``scan_in[0]`` is captured and
+``scan_out[0]`` launched at that edge. Both of its ends stand near its ``scan_in`` pin.
+
+The stitching stage writes the flops of each chain in order into ``scan_chains.txt`` in the frozen
+level's build folder. The ECO keeps these chains, and its final stage stops if a chain of its layout
+differs from that list. The list is not among the hand-off views. The project's scan flush
+(``scripts/scan_flush.sh``) checks the length and contents of each chain on the final netlist at
+zero delay, and the shift timing is checked in the shift mode at sign-off.
 
 Hand-off views
 --------------
@@ -182,3 +477,52 @@ from slow to typical to fast. Each SDC must also read against the netlist and th
 without a warning. ``make views-check-test`` shows the check failing on a fast Liberty that holds
 the slow corner's arcs and on a LEF without ``az_valid``, both in copies of the frozen layout's set,
 and on an ECO set whose manifest names the installed kit's extraction rules.
+
+Restricted kit
+--------------
+
+``make kit`` runs ``eco/derive_kit.tcl``, which reads the installed kit in
+``$FLOW_HOME/platforms/ihp-sg13g2`` and writes the restricted kit of the kit update into
+``build/kit``. The kit is derived again at every call, in under a second, and the ECO stages run
+again when a derived file changes. Nothing is written until every file has been derived, so a stop
+leaves the previous kit in place. The SRAM views are not derived, and both levels use the installed
+ones under ``$PDK_ROOT``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - File in ``build/kit``
+     - Change from the installed kit
+   * - ``lib/sg13g2_stdcell_<corner>.lib``, each corner
+     - Six banned cells removed: ``sg13g2_dlygate4sd1_1``, ``sg13g2_dlygate4sd2_1``,
+       ``sg13g2_dlygate4sd3_1``, ``sg13g2_inv_1``, ``sg13g2_buf_1`` and ``sg13g2_mux2_1``
+   * - ``lef/sg13g2_stdcell.lef``
+     - The same six macros removed
+   * - ``lef/sg13g2_tech.lef``
+     - Area and edge capacitance (``CPERSQDIST``, ``EDGECAPACITANCE``) multiplied by 1.12 on every
+       routing layer, Metal1 to TopMetal2
+   * - ``IHP_rcx_patterns.rules``
+     - Coupling and fringe capacitance multiplied by 1.12 in every pattern table of the seven
+       layers
+   * - ``setRC.tcl``
+     - Capacitance of ``set_layer_rc`` (Metal1 to Metal5) and of ``set_wire_rc`` (signal and clock)
+       multiplied by 1.12
+
+Resistance and every other line are copied unchanged. ``make kit-check`` compares the result with
+the installed kit, and ``make kit-check-test`` shows that comparison failing on a Liberty file with
+``sg13g2_buf_1`` put back, an unscaled TopMetal2 edge capacitance and an unscaled Metal3 layer RC.
+
+To derive the kit from another install of the same kit, set ``FLOW_HOME`` to the ``flow`` folder of
+the OpenROAD-flow-scripts install that holds it and ``KIT`` to the folder to write::
+
+    make kit kit-check FLOW_HOME=/path/to/flow KIT=build/kit-other
+
+The script and the check read the install through ``FLOW_HOME`` alone, which make passes on from the
+environment or the command line. ``KIT`` defaults to ``build/kit``. ``KIT_PLATFORM`` follows
+``FLOW_HOME`` and serves only as the installed reference of ``kit-check-test`` and
+``views-check-test``, so setting it alone changes neither the derivation nor the check. The script
+stops on an install whose structure differs: routing layers other than Metal1 to TopMetal2, a banned
+cell that is missing, a delay cell that is not banned, or an extraction table that it cannot read.
+The ECO and its views take the kit named by ``KIT``, but the sign-off configuration of the ECO level
+reads ``build/kit``, so a kit that the ECO level is to be signed off with must be derived there.

@@ -32,10 +32,13 @@ Testbench runs
    * - ``+test=loadreset +seed=1``, ``+seed=2``
      - A datapath, fabric or combined reset at every half cycle of a weight load, then readback of
        the set (old or new, never a mixture) and finally of all 256 sets (DR-6, DR-9); the same after
-       a finished load, in functional and scan mode
+       a finished load, in functional and scan mode. A WREAD and a WLOAD taken at each of the
+       ``clk_fab`` edges 3 to 8 after a fabric reset alone, with the acknowledge toggle at 1 (see the
+       acknowledge toggle defect below).
    * - ``+test=seqlen +seed=1``
      - Sequence lengths 1, 4, 6, 7 and 32 with two or more blind candidates, and BLIND_COUNT read
-       back against the model (DR-4)
+       back against the model (DR-4). At each restart BLIND_COUNT is read in every ``clk_fab``
+       cycle after the write that sets RUN (see the clear of BLIND_COUNT below).
    * - ``+test=windows +seed=1``
      - Every newest value, both grow sides, every centre, ties on both sides, blind candidates on
        each side of the window (DR-1, DR-12)
@@ -49,16 +52,72 @@ Testbench runs
    * - ``+test=ahb +seed=1``
      - AHB-Lite wait states from other slaves, back-to-back transfers, every size and misalignment,
        every ERROR case with its two-cycle response
+   * - ``+test=saturation +seed=1``
+     - BLIND_COUNT up to and past 65,535. Sequence length 2 and a blanking of 500 bins make 506
+       samples of every line count. After 128 lines the count must read 64,768. Eight more lines
+       pass the limit while the count is read every 16 ``clk_fab`` cycles, and no read may fall
+       below the one before. The count must then read 65,535, hold it while RUN is low, and clear
+       when RUN rises.
+   * - ``+test=windows +seed=2 +power_on_reset +verilator+rand+reset+0``
+     - The windows run from a zero start in every kind of run (see below), with both resets asserted
+       before the first clock edge
 
 Figures from ``make test`` at the commit that added this document: all ten runs pass in 5.7 s of
 simulation, coverage is 100% of lines and branches, 28 of 30 mutants over all modules and 20 of 20
 in control logic are caught, and the workload gives 1,000 samples per 1,000 cycles within lines.
+The twelve runs of the table above take 4 to 6 s of simulation together in sign-off, depending on
+the machine's load, and the saturation run is the longest at about 1 s.
+
+Start state
+-----------
+
+Sign-off builds the bench with ``--x-initial unique``, so the registers without reset, the SRAM
+contents and the bench's uninitialized variables take their start values from Verilator's
+``+verilator+rand+reset`` option (0 for zeros, 1 for all ones, 2 for random values). The bench runs
+give none and start from zeros. The mutant runs put ``+verilator+rand+reset+1`` ahead of each run's
+plusargs and start from all ones, so a mutant that changes only a value that the RTL always writes
+as ones into an unreset register passes every one of them. The zero-start run gives
+``+verilator+rand+reset+0`` after sign-off's option, and Verilator takes the last one given, so it
+starts from zeros in the mutant runs too. Any constant that the RTL writes then differs in some bit
+from the start of either the all-ones or the zero-start runs. The windows run prints the start
+state that the ports show (WDATA0, INTERVAL[0], WLOAD and the read-back of a set that was never
+loaded). In the mutant runs it reads all ones in ``+seed=1`` and zeros in the zero-start run.
+
+A random start (``+verilator+rand+reset+2``) was tried first. On the RTL before commit ddbf412 it
+caught the ``ahead`` mutant (see below) with 2 of 8 Verilator seeds, and the zero start caught it
+every time.
+
+The RTL assertions act on the state of the reset synchronizers, which is undefined from a random
+start. With the clocks running and both resets high, as in the other runs, they fail at the first
+``clk_dsp`` edge from a random or all-ones start. ``+power_on_reset`` therefore asserts both resets
+0.1 ns after the start, before any clock edge, and holds them for 128 ns and at least one
+``clk_fab`` cycle more with both clocks running. The run then continues as every other run does.
+The zero-start run uses it, so that its start option can be changed freely, and it is the only run
+whose first reset comes before the first clock edge. No check of the bench is active until its
+first reset.
+
+Clear of BLIND_COUNT
+--------------------
+
+The interface document states that a read within three ``clk_fab`` cycles of the clear of
+BLIND_COUNT at RUN rising can return a mixed value, and it does not define that value. It also
+does not state in which cycle after the write of RUN the datapath clears the count. The bench
+therefore reads BLIND_COUNT in each of the 16 ``clk_fab`` cycles after that write and judges only
+what the document fixes: every read is OKAY with bits 31:16 at 0, reads give the old count until
+the first one that differs, every read from three cycles after that one gives 0, and so does the
+last read. The values inside the window are printed and not judged. In RTL simulation every bit of
+the synchronizer moves on the same edge, so no mixed value is seen there. The runs showed the old
+count in the first three or four reads and 0 from then on, from old counts of 462, 619, 1,252,
+1,264 and 65,535.
 
 Surviving mutants
 -----------------
 
-Two mutants survive every test that was written for them. Both are listed here as weaknesses of the
-bench.
+The draw of mutants follows the RTL text. On the RTL of commit 7b1216a, 28 of 30 mutants over all
+modules and 19 of 20 in control logic are caught. The three survivors are equivalent at the ports:
+no input sequence that the interface document allows makes an output differ, so no run can catch
+them. Sign-off does not prove them equivalent, because each argument rests on the states that the
+design can reach or on the interface's rules for table writes.
 
 .. list-table::
    :header-rows: 1
@@ -67,11 +126,30 @@ bench.
    * - Mutant
      - Why no test catches it
    * - ``u_weights.sram_ren`` stuck at 1 (weight store)
-     - With a load, the SRAM also drives the written word on its output. The kit's model writes
-       through, and no later read uses that output, so no port shows a difference.
-   * - A constant address bit of the ``ahead`` table in the tap selector
-     - Only ``ahead[0][0]`` is then never written. The mutant runs start from all ones, which is the
-       value that the RTL always writes there.
+     - In the kit's functional model of the SRAM, ``A_REN`` acts only with ``A_MEN`` at 1, so
+       ``A_DOUT`` holds in idle cycles as before. In a write cycle with ``A_REN`` at 1 the model
+       writes through, and ``A_DOUT`` shows the written word instead of the last word read. That
+       word stays until the next read replaces it. The capture registers behind both macros are
+       clocked only at the edge after a read of the macros, so they never take it. The
+       model's timing checks are conditioned on ``A_MEN`` and do not change either.
+   * - ``u_writer.bin_count`` never reset (pulse writer)
+     - The count is read only through the beat, surplus and cut decodes, which all require
+       ``pulse_seen``, and through the write address, which the history banks use only with a
+       write enable that needs a beat or a pulse start. ``pulse_seen`` is reset, cleared while RUN
+       is 0, and set only by a pulse start, which loads the count with 1 in the same cycle. A value
+       kept through a reset is therefore never read.
+   * - ``run && pulse_start`` stuck at 1 as the load condition of ``u_mask.threshold`` (blind mask)
+     - The register then follows DELAY minus BLANK in every cycle. It is compared only while
+       ``busy`` is set, which happens at a pulse start, when both versions load the same value, and
+       ``busy`` clears while the datapath sees RUN at 0. DELAY and BLANK can change only while the
+       datapath sees RUN at 0: a table write gets ERROR while RUN is 1, IDLE is 0 or TABLES_READY is
+       0, IDLE needs the datapath to have seen RUN low, and the clear after a fabric reset waits
+       for IDLE.
+
+Before commit ddbf412 the draw held a constant address bit of the ``ahead`` table in the tap
+selector, which left only ``ahead[0][0]`` unwritten. It survived because the mutant runs started
+from all ones, the value that the RTL always writes there. The zero-start run catches it on that
+RTL, which then gives 29 of 30 and 20 of 20.
 
 The project's own checks
 ------------------------
@@ -83,10 +161,10 @@ The project's own checks
    * - Check
      - What it does
    * - ``scripts/xcheck.sh``
-     - Four-state reset simulation of the RTL in Icarus Verilog: both resets together and each
-       alone, from an all-unknown start, with the tables unwritten (DR-5, DR-8). No control output
-       (``rx_ready``, ``az_valid``, ``az_sol``, ``hreadyout``, ``hresp``, ``scan_out``) may be
-       unknown after reset. Fails on a skipped or 1 ns reset.
+     - Four-state reset simulation of the RTL and of the synthesized netlist in Icarus Verilog,
+       from an all-unknown start, with both release orders and release gaps from 0 to 1,000 ns and
+       the tables unwritten (DR-5, DR-8). No control output and no defined bit of CTRL or STATUS may
+       be unknown after reset. Fails on a skipped or 1 ns reset. See below.
    * - ``scripts/scan_flush.sh``
      - Shifts a pattern through every scan chain of the final netlist and checks each chain's
        length and contents at ``scan_out``. Fails on a netlist with two scan inputs exchanged.
@@ -105,23 +183,198 @@ The project's own checks
      - Banned instances in the ECO database (none may remain) and the instances that were added,
        removed or resized beyond one-for-one swaps of banned cells, as a share of the frozen
        database's (at most 8%). Fails on the frozen layout and on a limit of 0.01%.
+   * - ``eco/check_floorplan.tcl``
+     - The floorplan and power grid of the ECO database against the frozen database, exactly in
+       database units: position and orientation of the ten macros, every row with its site, origin,
+       orientation and site count, the macro halos, the placement blockages and every wire and via
+       of the VDD and VSS special nets. Fails on a history bank moved by one site and on a layout
+       with one Metal5 strap removed.
    * - ``eco/check_kit.tcl``
      - The restricted kit of the kit update against the installed one: no banned cell left, every
        other cell kept, capacitance 1.12 times and resistance unchanged on every routing layer.
        Fails on a kit with ``sg13g2_buf_1`` put back, or one layer left unscaled.
 
+Four-state reset simulation
+---------------------------
+
+``scripts/xcheck.sh`` simulates the RTL, or with ``--netlist`` a gate-level netlist, in Icarus
+Verilog with every register and SRAM word unknown at the start. ``make xcheck`` runs the RTL and
+then the synthesized netlist (``1_synth.v``), which is simulated at zero delay with the kit's
+standard-cell and SRAM models. The scan inputs are held at 0 as in functional mode. The RTL runs
+take about 16 s and the netlist runs about 30 s, four at a time.
+
+Each run applies both resets at the minimum length of 128 ns. The second reset is asserted a
+release gap after the first, so the gap separates both the assertions and the releases. The checks
+are armed 48 ns into the second reset, the time a reset copy needs to reach the other domain. From
+then on ``rx_ready``, ``az_valid``, ``az_sol``, ``hreadyout`` and ``hresp`` are checked at every
+falling edge of their clock (and ``scan_out`` at RTL), and ``rx_ready`` and ``hreadyout`` must be
+high by the third edge after their reset. The first AHB transfer reads STATUS while the first range
+beat waits for ``rx_ready``. Every register with a reset value is then read, CTRL and STATUS
+included, and every defined bit must be known. The run continues with table writes, weight loads
+and readbacks, lines with back-pressure, a datapath reset within a line and a fabric reset within a
+pulse.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Runs
+     - Release gap
+     - RTL
+     - Netlist
+   * - ``together_0``
+     - 0
+     - Pass
+     - Pass
+   * - ``dsp_then_fab_16``, ``_48``, ``_128``, ``fab_then_dsp_16``, ``_48``, ``_128``
+     - 1, 3 and 8 ``clk_fab`` periods
+     - Pass
+     - Pass
+   * - ``dsp_then_fab_1000``
+     - 1,000 ns
+     - Pass
+     - Pass since the fix below. Before it, LOAD_BUSY was unknown after the first WLOAD (defect)
+   * - ``fab_then_dsp_1000``
+     - 1,000 ns
+     - Pass
+     - Pass with TABLES_READY excluded (pessimism)
+
+The netlist results hold for the synthesis of the frozen RTL and for that of commit ddbf412, and the
+instance names below are those of the latter; they change with every synthesis. With gaps up to
+8 ``clk_fab`` periods the second reset is asserted before the first domain leaves reset, so neither
+domain runs beside an unreset one. In a sweep of the frozen netlist at one ``clk_fab`` phase, gaps
+of up to 192 ns (datapath first) and 160 ns (fabric first) also passed, and the two unknowns below
+appeared from 224 ns and 176 ns. The RTL is X-optimistic and shows neither of them.
+
+Acknowledge toggle after a fabric reset (defect)
+""""""""""""""""""""""""""""""""""""""""""""""""
+
+With ``rst_dsp_n`` released first, the datapath samples the request toggle of the unreset fabric
+side, takes a request that is unknown, and its acknowledge toggle ``u_weights.acknowledge`` becomes
+unknown. A fabric reset does not clear that register, and its flop keeps the unknown through its
+own toggle loop (``_57785_``, ``sg13g2_xnor2_1``). After the fabric reset the unknown passes the
+synchronizer into ``ack_delayed`` and ``ack_taken``. At the first WLOAD, LOAD_BUSY takes its next
+value from their comparison (``_48910_``, ``sg13g2_xnor2_1``) and stays unknown.
+
+In hardware the acknowledge toggle has a definite value, but a fabric reset clears the fabric end
+of the handshake (the synchronizer, ``ack_delayed`` and ``ack_taken``) and not the datapath end.
+When the toggle is at 1, the fabric side sees a change five ``clk_fab`` edges after ``rst_fab_n``
+rises and takes it as an acknowledge if LOAD_BUSY is set by then. That is the case for a WLOAD or
+WREAD accepted at the third or fourth edge, the first two at which ``hreadyout`` is high. LOAD_BUSY
+then falls before the set is written, and after a WREAD, READ_DONE is set with the previous
+read-back set. The toggle is at 1 after the power-up sequence above and, with a fabric reset alone,
+after any odd number of loads and readbacks since the last datapath reset. A directed RTL
+simulation loaded sets 0 and 1, read back set 0, applied a fabric reset of 128 ns and then
+presented a WREAD of set 1. Presented 0 to 3 ``clk_fab`` edges after the release it gave READ_DONE
+with the words of set 0, and from 4 edges on it gave set 1. Before the check below was added, the
+runs workload, backpressure, resets, loadreset (seeds 1 and 2), seqlen, windows, start, intervals
+and ahb all passed on that RTL.
+
+The loadreset runs end with this sequence. Each repetition starts with a datapath reset, loads
+sets 0 and 1, reads back set 0 and applies a fabric reset alone of 128 ns. A WREAD of set 1 is then
+taken at the third ``clk_fab`` edge after the release (the first with ``hreadyout`` high) or at one
+of the five edges after it, and READ_DONE must come with the words of set 1. A WLOAD of set 1 is
+taken at the same edges, followed at once by three reads of STATUS that must all show LOAD_BUSY,
+and a readback must then give the new words. The request and the acknowledge each pass a two-stage
+synchronizer and the datapath writes the set in between, so LOAD_BUSY cannot fall within three
+``clk_fab`` cycles. The fixed RTL keeps it high for about six.
+
+With the ``weight_store`` of commit 98fd08b in a copy of the RTL, both loadreset runs fail at the
+first repetition. With seed 1:
+
+.. code-block:: text
+
+   BENCH FAIL WREAD of set 1 at clk_fab edge 3 after a fabric reset: set 1 reads back
+   -2355 25862 10694 13669 15655 27339, expected -23820 -19595 -31666 -25720 18058 -23811
+   (loadreset, cycle 39811, 338795000)
+
+The words read back are those of set 0. With the first repetition moved to edge 4, both runs fail
+in the same way, and with the first at edge 5 they pass. With the WREAD repetitions left out, the WLOAD at edge 3 fails in both
+runs with ``LOAD_BUSY low in read 3 after it (STATUS 0x01)``. Without the STATUS reads the readback
+after that WLOAD failed only with seed 1, because with seed 2 the WREAD was taken after the
+datapath's own acknowledge had reached the fabric side.
+
+The fix is in ``weight_store``: the acknowledge toggle is cleared while the fabric reset copy is
+low, so that both ends start from 0 after a fabric reset as they do after a datapath reset.
+
+.. code-block:: systemverilog
+
+   if (!fabric_rst_n) begin
+       acknowledge <= 1'b0;
+   end else if (((load_issue && !hold_op) || readback_s2) && !orphan) begin
+       acknowledge <= !acknowledge;
+   end
+
+The copy is low within three ``clk_dsp`` cycles after ``rst_fab_n`` falls, and the fabric side
+first samples the toggle at the third ``clk_fab`` edge after ``rst_fab_n`` rises, so the cleared
+value is always the one it sees first. With this change the directed simulation gives set 1 at
+every delay, and the testbench runs pass. With the fix in the RTL, ``make xcheck`` passes all nine
+runs on the RTL and on its synthesized netlist (TABLES_READY excluded in one run, below).
+
+TABLES_READY after an unreset datapath (pessimism)
+""""""""""""""""""""""""""""""""""""""""""""""""""
+
+With ``rst_fab_n`` released first, ``u_crossings.u_sync_active`` samples ``active`` of the unreset
+line sequencer, IDLE is unknown, and so is the clear of the tables, which sets ``tables_ready``
+unknown. After the datapath reset, IDLE is 1, LOAD_BUSY is 0 and no write is accepted, yet the flop
+stays unknown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Item
+     - Netlist
+   * - Register
+     - ``u_regfile.tables_ready$_DFFE_PN0P_`` (``sg13g2_dfrbpq_1``), D from ``_57493_``
+   * - Gate
+     - ``_57493_`` (``sg13g2_nand2_1``)
+   * - Input A
+     - ``_24121_``, the inverted clear: ``_59721_`` (``sg13g2_nand2_1``) of the no-write term
+       ``_32414_`` and of ``_59720_`` (``sg13g2_nor3_1`` of LOAD_BUSY, TABLES_READY and the
+       inverted IDLE), through the buffers ``_59722_``, ``_49982_`` and ``_49983_``
+   * - Input B
+     - ``_32389_``, the inverted TABLES_READY (``_59694_``, ``sg13g2_inv_1``)
+
+The gate forms the clear OR TABLES_READY. With IDLE at 1, LOAD_BUSY at 0 and no write accepted,
+input A equals TABLES_READY and input B is its inverse, so one input is always 0 and D is 1. The
+NAND sees two unknowns because TABLES_READY reaches it on two paths. In hardware the register is
+therefore 1 from the first ``clk_fab`` edge at which IDLE is seen after the datapath reset. The clear
+may also happen earlier, on a false IDLE from the unreset datapath, and that is harmless because RUN
+is 0 after the fabric reset and the datapath is reset afterwards. The same unknown clear enables the
+clock gates of DELAY, BLANK, SEQLEN and the schedule counts, which therefore stay unknown in
+simulation, although in hardware they are cleared in either case. A netlist with the set condition
+written without TABLES_READY showed TABLES_READY known and the schedule counts still unknown.
+
+``fab_then_dsp_1000`` therefore judges STATUS without TABLES_READY, names the exclusion in its log,
+judges no cleared table field, and ends after the first weight load and readback. It fails if the
+excluded bit is known in every STATUS read, so the exclusion goes when its cause does. Other runs
+exclude nothing.
+
 Known weaknesses
 ----------------
 
-* The four-state simulation is X-optimistic at RTL (an unknown condition takes the else branch).
-  On a gate-level netlist, releasing one reset long before the other leaves TABLES_READY or
-  LOAD_BUSY unknown, which is taken as gate-level pessimism and was not resolved.
+* The four-state simulation is X-optimistic at RTL (an unknown condition takes the else branch),
+  and it passes the two long-gap runs that show unknowns on the netlist. The netlist runs are at
+  zero delay on the synthesized netlist, so they cover neither the clock tree nor scan stitching.
+* In ``fab_then_dsp_1000`` on the netlist, TABLES_READY and the cleared tables are not judged, and
+  the table, line and mid-traffic reset parts of the run are skipped.
 * The four-state simulation takes ``mac_array`` through Yosys, because Icarus rejects one of its
   variable part-selects, so that module is not simulated from its source there.
 * The scan flush checks connectivity at zero delay. It does not check the order of flops within a
   chain or the shift timing.
-* BLIND_COUNT saturation at 65,535 and a read within three ``clk_fab`` cycles of its clear are not
-  exercised.
+* The value of BLIND_COUNT within three ``clk_fab`` cycles of its clear is left open by the
+  interface document, so the bench does not judge it, and RTL simulation shows no mixed value.
+  From 65,535 the clear changes one bit of the Gray code.
+* Every run except the zero-start one starts with both resets high while the clocks run. From a
+  random or all-ones start the RTL assertions fail at the first ``clk_dsp`` edge in those runs,
+  before any reset, so they pass only from the zero start of the bench runs. The mutant and
+  gate-level runs read no assertions.
+* In the bench runs every run starts from zeros, the zero-start run included, so its start
+  differs from the others' only in the mutant runs. No run starts from random values.
+* The gate-level runs were not made with the zero-start run. If sign-off puts its start options
+  ahead of the run's plusargs there as in the mutant runs, the run's own option wins and its four
+  gate-level runs all start from zeros.
 * The latency of 7 cycles is checked by an assertion in the RTL, since it is not visible at the
   ports.
 * The comparison of the final netlist with the RTL does not prove the registers that synthesis

@@ -5,7 +5,7 @@
 
 set project_dir [file normalize [file join [file dirname [info script]] ..]]
 set database [expr {[info exists ::env(POWER_DB)] ? $::env(POWER_DB) : [file join $project_dir build freeport_azr 2_4_pdn.odb]}]
-set output [file join $project_dir signoff power_sources.toml]
+set output [expr {[info exists ::env(POWER_OUT)] ? $::env(POWER_OUT) : [file join $project_dir signoff power_sources.toml]}]
 set feed_pitch 100.8
 
 read_db $database

@@ -1,6 +1,19 @@
 # written by scripts/power_sources.tcl from the power grid; do not edit
 [power]
 sources.VDD = [
+    ["TopMetal1", 1958.44, 61.74],
+    ["TopMetal1", 1958.44, 162.54],
+    ["TopMetal1", 1958.44, 263.34],
+    ["TopMetal1", 1958.44, 364.14],
+    ["TopMetal1", 1958.44, 464.94],
+    ["TopMetal1", 1958.44, 565.74],
+    ["TopMetal1", 1958.44, 666.54],
+    ["TopMetal1", 1958.44, 767.34],
+    ["TopMetal1", 1958.44, 868.14],
+    ["TopMetal1", 1958.44, 968.94],
+    ["TopMetal1", 1958.44, 1069.74],
+    ["TopMetal1", 1958.44, 1170.54],
+    ["TopMetal1", 1958.44, 1271.34],
     ["TopMetal1", 1857.64, 61.74],
     ["TopMetal1", 1857.64, 162.54],
     ["TopMetal1", 1857.64, 263.34],
