@@ -44,17 +44,43 @@ if {$step eq "global"} {
     # repair on routed wires
     # The slew and load margins cover the step from these estimates to
     # extracted wires and antenna diodes. Long nets that detour round the
-    # banks came out of extraction with half as much slew again.
-    repair_design -slew_margin 40 -cap_margin 20
+    # banks came out of extraction with half as much slew again, and a
+    # read-capture register's net on the channel bus with 1.6 times the
+    # estimated load (339 fF at the slow corner against the cells' 300, at
+    # a load margin of 20%).
+    repair_design -slew_margin 40 -cap_margin 40
     reroute_moved
     estimate_parasitics -global_routing
     repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10 -skip_buffer_removal
-    repair_design -slew_margin 40 -cap_margin 20
+    repair_design -slew_margin 40 -cap_margin 40
     repair_timing -hold -hold_margin 0.1 -max_buffer_percent 10
     reroute_moved
     estimate_parasitics -global_routing
 
     # antennas
+    repair_antennas $diode -iterations 5 -ratio_margin 30
+
+    # Antenna repair reroutes the nets that get a diode, and a write address
+    # bit to the banks left the stage at 0.33 pF after it, so loads are
+    # repaired once more. Diodes count as loads in the timer but not against
+    # the fanout limit of eight, so nets that only their diodes take over it
+    # are left alone, or each diode would get a buffer.
+    estimate_parasitics -global_routing
+    set guarded {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+        set loads [llength [$net getBTerms]]
+        set diodes 0
+        foreach load [loads_of $net] {
+            if {[[[$load getInst] getMaster] getName] eq $diode} { incr diodes } else { incr loads }
+        }
+        if {$loads <= 8 && $loads + $diodes > 8} { lappend guarded [db_name $net] }
+    }
+    set guarded [get_nets -quiet $guarded]
+    if {[llength $guarded]} { set_dont_touch $guarded }
+    repair_design -slew_margin 40 -cap_margin 40
+    if {[llength $guarded]} { unset_dont_touch $guarded }
+    reroute_moved
     repair_antennas $diode -iterations 5 -ratio_margin 30
     check_placement
     check_antennas -report_file [file join $backend_dir 5_1_grt_antennas.rpt]
