@@ -339,7 +339,10 @@ leaves room for one-for-one upsizing when the restricted kit bans the delay cell
 
 The ECO script reads the frozen routed database, swaps each banned cell for its drive-2 version
 (the delay cells for ``sg13g2_buf_2``), legalizes the swapped cells with every other cell locked,
-and builds a database on the derived technology and cell LEF. It then repairs setup and hold with
-the remaining cells at the raised capacitance and reroutes the changed nets incrementally. The
-sign-off configuration of the ECO holds ports, pins, pin order, outline and the TopMetal1 grid to
-the frozen layout.
+and builds a database on the derived technology and cell LEF. It then repairs slew, load, setup and
+hold with the remaining cells at the raised capacitance, gives a register whose clock pin reads over
+170 ps at the slow corner a clock buffer of its own, and reroutes the changed nets incrementally.
+The sign-off configuration of the ECO holds ports, pins, pin order, outline and the TopMetal1 grid to
+the frozen layout. The ECO's own checks add the banned instances, the share of changed instances,
+and an exact comparison of macros, rows, halos, blockages and every supply wire and via with the
+frozen database (Freeport-AZR verification document, section The project's own checks).

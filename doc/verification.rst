@@ -377,8 +377,9 @@ Known weaknesses
   gate-level runs all start from zeros.
 * The latency of 7 cycles is checked by an assertion in the RTL, since it is not visible at the
   ports.
-* The comparison of the final netlist with the RTL does not prove the registers that synthesis
-  merges (listed under ``[[retimed]]``) or what they feed. On the R6 layout, 80 of 17,690 compare
-  points rested on 20,000 random cycles, and 34 registers behind the merged ones never changed in
-  those cycles (``u_taps.select_s0``, ``u_mac.sum_i[19]`` and others), because random port
-  activity never starts a line. For them the gate-level run of the testbench is the only check.
+* Up to R8 the comparison of the final netlist with the RTL did not prove 100 registers that
+  synthesis merged or removed (then listed under ``[[retimed]]``) or what they fed: 80 of 17,690
+  compare points rested on 20,000 random cycles. The redundant state left the RTL at commit ddbf412
+  (Freeport-AZR specification, section RTL freeze), and on the synthesized netlist of that commit
+  the comparison proved every point. Twelve registers of the latency assertion in the top module
+  exist only in simulation and are not compared.

@@ -91,3 +91,12 @@ the SRAMs. A dash means the stage was not reached or the figure was not measured
      - -
      - 757,675
      - First run of the kit-update ECO (R8)
+   * - R9
+     - GDS, sign-off timing and clocks (fail)
+     - +0.226
+     - 0
+     - +0.066
+     - 0
+     - -
+     - 740,667
+     - Layout after the RTL change, two loads over the limit (R9)
