@@ -59,13 +59,15 @@ if {$step eq "global"} {
 
     # antennas
     repair_antennas $diode -iterations 5 -ratio_margin 30
+    check_placement
+    check_antennas -report_file [file join $backend_dir 5_1_grt_antennas.rpt]
+    estimate_parasitics -global_routing
 
     # Antenna repair reroutes the nets that get a diode, and a write address
     # bit to the banks left the stage at 0.33 pF after it, so loads are
     # repaired once more. Diodes count as loads in the timer but not against
     # the fanout limit of eight, so nets that only their diodes take over it
     # are left alone, or each diode would get a buffer.
-    estimate_parasitics -global_routing
     set guarded {}
     foreach net [[ord::get_db_block] getNets] {
         if {[$net getSigType] in {POWER GROUND CLOCK}} continue
