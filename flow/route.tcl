@@ -60,7 +60,7 @@ if {$step eq "global"} {
     # antennas
     repair_antennas $diode -iterations 5 -ratio_margin 30
     check_placement
-    check_antennas -report_file [file join $backend_dir 5_1_grt_antennas.rpt]
+    check_antennas
     estimate_parasitics -global_routing
 
     # Antenna repair reroutes the nets that get a diode, and a write address
@@ -80,6 +80,8 @@ if {$step eq "global"} {
     }
     set guarded [get_nets -quiet $guarded]
     if {[llength $guarded]} { set_dont_touch $guarded }
+    # the resizer refuses to start on parasitics that an edit has invalidated
+    estimate_parasitics -global_routing
     repair_design -slew_margin 40 -cap_margin 40
     if {[llength $guarded]} { unset_dont_touch $guarded }
     reroute_moved
