@@ -57,34 +57,15 @@ if {$step eq "global"} {
     reroute_moved
     estimate_parasitics -global_routing
 
-    # antennas
-    repair_antennas $diode -iterations 5 -ratio_margin 30
-    check_placement
-    check_antennas
+    # Hold repair moves cells and reroutes their nets, and a write address
+    # bit to the banks left the stage at 0.33 pF after it, so loads are
+    # repaired once more on the final global routes. The resizer refuses to
+    # run after repair_antennas (EST-0104), so this comes first.
+    repair_design -slew_margin 40 -cap_margin 40
+    reroute_moved
     estimate_parasitics -global_routing
 
-    # Antenna repair reroutes the nets that get a diode, and a write address
-    # bit to the banks left the stage at 0.33 pF after it, so loads are
-    # repaired once more. Diodes count as loads in the timer but not against
-    # the fanout limit of eight, so nets that only their diodes take over it
-    # are left alone, or each diode would get a buffer.
-    set guarded {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] in {POWER GROUND CLOCK}} continue
-        set loads [llength [$net getBTerms]]
-        set diodes 0
-        foreach load [loads_of $net] {
-            if {[[[$load getInst] getMaster] getName] eq $diode} { incr diodes } else { incr loads }
-        }
-        if {$loads <= 8 && $loads + $diodes > 8} { lappend guarded [db_name $net] }
-    }
-    set guarded [get_nets -quiet $guarded]
-    if {[llength $guarded]} { set_dont_touch $guarded }
-    # the resizer refuses to start on parasitics that an edit has invalidated
-    estimate_parasitics -global_routing
-    repair_design -slew_margin 40 -cap_margin 40
-    if {[llength $guarded]} { unset_dont_touch $guarded }
-    reroute_moved
+    # antennas
     repair_antennas $diode -iterations 5 -ratio_margin 30
     check_placement
     check_antennas -report_file [file join $backend_dir 5_1_grt_antennas.rpt]
