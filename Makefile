@@ -9,7 +9,7 @@ SYNTH_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/freeport_azr/base
 STAGES := build/freeport_azr
 STAGE := flow/stage.sh
 OPENROAD := env QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(THREADS) -exit
-ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+ORFS := $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(CURDIR)/$(FLOW_WORK) NUM_CORES=$(THREADS) VERILOG_FILES="$(abspath $(RTL))"
 
 COMMON := flow/setup.tcl constraints/func.sdc constraints/flow.sdc
@@ -20,6 +20,8 @@ PLACED ?= $(STAGES)/3_2_dplace.odb
 all: dplace
 
 # synthesis
+# ORFS runs its own steps one at a time: under make -j two of its Yosys
+# runs wrote the same files at once.
 synth:
 	@$(STAGE) synth $(SYNTH_RESULTS)/1_synth.odb $(RTL) flow/config.mk -- \
 		bash -c '$(ORFS) clean_synth && $(ORFS) synth && cp $(SYNTH_RESULTS)/1_2_yosys.v $(SYNTH_RESULTS)/1_synth.v'
@@ -75,7 +77,7 @@ check: dplace
 	CHECK_DB=$(PLACED) openroad -no_init -threads $(THREADS) -exit scripts/check_floorplan.tcl
 
 # the check must fail on a copy with one bank turned the wrong way up
-check-test: dplace
+check-test: dplace check
 	openroad -no_init -exit scripts/make_bad_floorplan.tcl
 	if CHECK_DB=$(STAGES)/bad_orientation.odb openroad -no_init -threads $(THREADS) -exit scripts/check_floorplan.tcl; then \
 		echo "check_floorplan.tcl passed a bank in the wrong orientation"; exit 1; \
@@ -89,7 +91,7 @@ xcheck: synth
 	scripts/xcheck.sh --netlist $(SYNTH_RESULTS)/1_synth.v
 
 # the reset simulation must fail when one domain is never reset, in the run with both resets together
-xcheck-test: synth
+xcheck-test: synth xcheck
 	mkdir -p build/xcheck-gates
 	scripts/xcheck.sh --out build/xcheck-gates/test-rtl +skip_reset=dsp > build/xcheck-gates/test-rtl.log || true
 	scripts/xcheck.sh --out build/xcheck-gates/test-netlist --netlist $(SYNTH_RESULTS)/1_synth.v +skip_reset=dsp \
@@ -107,7 +109,7 @@ scan-flush: gds
 	scripts/scan_flush.sh
 
 # the flush must fail on a copy with two scan inputs exchanged
-scan-flush-test: gds
+scan-flush-test: gds scan-flush
 	if scripts/scan_flush.sh --swap; then \
 		echo "scan_flush.sh passed exchanged scan inputs"; exit 1; \
 	else \

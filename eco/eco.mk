@@ -58,7 +58,7 @@ eco-checks: eco
 # Each check must fail on a bad input: the frozen layout with its banned
 # cells, a change limit below the ECO's share, a bank moved by one site, a
 # missing Metal5 strap, and limits that the layout cannot meet.
-eco-checks-test: eco
+eco-checks-test: eco eco-checks
 	mkdir -p $(ECO_CHECKS)
 	if DB=$(FROZEN_DIR)/6_final.odb FROZEN_DB=$(FROZEN_DIR)/6_final.odb $(OPENROAD) eco/check_eco.tcl > $(ECO_CHECKS)/banned.log; then \
 		cat $(ECO_CHECKS)/banned.log; echo "check_eco.tcl passed the frozen layout with its banned cells"; exit 1; \

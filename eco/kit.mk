@@ -17,7 +17,7 @@ kit-check: kit
 # the slow Liberty, with the TopMetal2 edge capacitance of the technology LEF
 # left unscaled and with the Metal3 layer RC left unscaled. Each copy must
 # also fail for that reason, not for some other fault.
-kit-check-test: kit
+kit-check-test: kit kit-check
 	rm -rf $(KIT_BAD)
 	mkdir -p $(KIT_BAD)
 	cp -r $(KIT) $(KIT_BAD)/liberty

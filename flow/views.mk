@@ -59,7 +59,7 @@ views-check: views
 # The check must fail on a set whose fast Liberty holds the slow one's arcs,
 # on a LEF without az_valid and on an ECO set whose manifest names the
 # installed extraction rules, each for that reason.
-views-check-test: views
+views-check-test: views views-check
 	rm -rf $(VIEWS_BAD)
 	mkdir -p $(VIEWS_BAD)/clock $(VIEWS_BAD)/pin $(VIEWS_BAD)/rules
 	for bad in clock pin; do \
