@@ -95,9 +95,12 @@ if {$step eq "global"} {
     set arguments [list -output_drc $drc_report -verbose 1 -droute_end_iter 64]
     detailed_route {*}$arguments
 
-    # Each round of antenna repair reruns the router's first passes.
-    for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
-        repair_antennas $diode
+    # Each round of antenna repair reruns the router's first passes. With no
+    # margin a round gave one diode to a net whose long Metal2 run needed
+    # more, and three rounds left it at a ratio of 247 against 200, so the
+    # rounds work to the same margin as the global-route stage.
+    for {set round 1} {$round <= 5 && [check_antennas]} {incr round} {
+        repair_antennas $diode -ratio_margin 30
         detailed_route {*}$arguments
     }
     set antennas [check_antennas -report_file [file join $backend_dir 5_2_route_antennas.rpt]]
