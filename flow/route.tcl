@@ -103,6 +103,52 @@ if {$step eq "global"} {
         repair_antennas $diode -ratio_margin 30
         detailed_route {*}$arguments
     }
+
+    # A diode protects only the metal of its own layer and below, so a long
+    # Metal2 run that the router joins to its diodes through Metal3 keeps its
+    # ratio. A net that the rounds leave breaking the rule gets a buffer
+    # midway between its driver and each gate that still breaks it.
+    set diode_report [file join $backend_dir 5_2_route_antennas_diodes.rpt]
+    if {[check_antennas -report_file $diode_report]} {
+        set channel [open $diode_report]
+        set net_name ""
+        set pin_name ""
+        set splits {}
+        while {[gets $channel line] >= 0} {
+            if {[regexp {^Net: (\S+)} $line -> net_name]} continue
+            if {[regexp {^  Pin: +(\S+)} $line -> pin_name]} continue
+            if {[string match *VIOLATED* $line]} { dict set splits $pin_name $net_name }
+        }
+        close $channel
+        global_route -start_incremental
+        set count 0
+        dict for {pin_name net_name} $splits {
+            set net [[ord::get_db_block] findNet $net_name]
+            set driver ""
+            set gate ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+                if {"[db_name [$iterm getInst]]/[[$iterm getMTerm] getName]" eq [string map {\\ {}} $pin_name]} {
+                    set gate [$iterm getInst]
+                }
+            }
+            if {$driver eq "" || $gate eq ""} {
+                stop "antenna report names $pin_name on $net_name, which the database does not have"
+            }
+            set load [get_pins $pin_name]
+            lassign [centre_of $driver] driver_x driver_y
+            lassign [centre_of $gate] load_x load_y
+            incr count
+            insert_buffer -net [get_nets $net_name] -load_pins $load -buffer_cell sg13g2_buf_4 \
+                -location [list [expr {($driver_x + $load_x) / 2.0}] [expr {($driver_y + $load_y) / 2.0}]] \
+                -buffer_name antenna_split_$count -net_name antenna_split_$count
+            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+            puts "antenna: $pin_name on $net_name split by a buffer at the midpoint"
+        }
+        detailed_placement
+        global_route -end_incremental
+        detailed_route {*}$arguments
+    }
     set antennas [check_antennas -report_file [file join $backend_dir 5_2_route_antennas.rpt]]
 
     set markers [detailed_route_num_drvs]
