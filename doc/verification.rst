@@ -62,9 +62,11 @@ Testbench runs
      - The windows run from a zero start in every kind of run (see below), with both resets asserted
        before the first clock edge
 
-Figures from ``make test`` at the commit that added this document: all ten runs pass in 5.7 s of
-simulation, coverage is 100% of lines and branches, 28 of 30 mutants over all modules and 20 of 20
-in control logic are caught, and the workload gives 1,000 samples per 1,000 cycles within lines.
+Figures from ``make test`` in CI on a clean clone of commit 820616e: all twelve runs pass in 6.3 s
+of simulation, coverage is 99.7% of lines and 99.6% of branches, 28 of 30 mutants over all modules
+and 19 of 20 in control logic are caught, and the workload gives 1,000 samples per 1,000 cycles
+within lines. The lines not reached are the grow-newer branch of the tap window for a side bit of 1
+(``rtl/tap_selector.sv``), which the sequencer no longer passes on with six taps.
 The twelve runs of the table above take 4 to 6 s of simulation together in sign-off, depending on
 the machine's load, and the saturation run is the longest at about 1 s.
 

@@ -95,22 +95,23 @@ if {$step eq "global"} {
     set arguments [list -output_drc $drc_report -verbose 1 -droute_end_iter 64]
     detailed_route {*}$arguments
 
-    # Each round of antenna repair reruns the router's first passes. With no
-    # margin a round gave one diode to a net whose long Metal2 run needed
-    # more, and three rounds left it at a ratio of 247 against 200, so the
-    # rounds work to the same margin as the global-route stage.
-    for {set round 1} {$round <= 5 && [check_antennas]} {incr round} {
+    # Each round of antenna repair reruns the router's first passes.
+    for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
         repair_antennas $diode -ratio_margin 30
         detailed_route {*}$arguments
     }
 
     # A diode protects only the metal of its own layer and below, so a long
     # Metal2 run that the router joins to its diodes through Metal3 keeps its
-    # ratio. A net that the rounds leave breaking the rule gets a buffer
-    # midway between its driver and each gate that still breaks it.
-    set diode_report [file join $backend_dir 5_2_route_antennas_diodes.rpt]
-    if {[check_antennas -report_file $diode_report]} {
-        set channel [open $diode_report]
+    # ratio: one net stayed at 247 against 200 after five rounds. A gate that
+    # still breaks the rule gets a buffer midway between it and its driver.
+    # Routing the net again can move the long run to another of its gates,
+    # so this repeats up to three times.
+    set count 0
+    for {set pass 1} {$pass <= 3} {incr pass} {
+        set pass_report [file join $backend_dir 5_2_route_antennas_pass$pass.rpt]
+        if {![check_antennas -report_file $pass_report]} break
+        set channel [open $pass_report]
         set net_name ""
         set pin_name ""
         set splits {}
@@ -121,7 +122,6 @@ if {$step eq "global"} {
         }
         close $channel
         global_route -start_incremental
-        set count 0
         dict for {pin_name net_name} $splits {
             set net [[ord::get_db_block] findNet $net_name]
             set driver ""
@@ -135,15 +135,14 @@ if {$step eq "global"} {
             if {$driver eq "" || $gate eq ""} {
                 stop "antenna report names $pin_name on $net_name, which the database does not have"
             }
-            set load [get_pins $pin_name]
             lassign [centre_of $driver] driver_x driver_y
             lassign [centre_of $gate] load_x load_y
             incr count
-            insert_buffer -net [get_nets $net_name] -load_pins $load -buffer_cell sg13g2_buf_4 \
+            insert_buffer -net [get_nets $net_name] -load_pins [get_pins $pin_name] -buffer_cell sg13g2_buf_4 \
                 -location [list [expr {($driver_x + $load_x) / 2.0}] [expr {($driver_y + $load_y) / 2.0}]] \
                 -buffer_name antenna_split_$count -net_name antenna_split_$count
             if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-            puts "antenna: $pin_name on $net_name split by a buffer at the midpoint"
+            puts "antenna: $pin_name on $net_name split by a buffer at the midpoint (pass $pass)"
         }
         detailed_placement
         global_route -end_incremental
