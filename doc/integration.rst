@@ -141,9 +141,10 @@ placed where it assumes the chip's TopMetal2 straps cross them. These rows lie a
 y = 61.74 + n x 100.8 um for n = 0 to 12, beginning 50.4 um above the core's south edge. The chip's
 grid should therefore have a VDD and a VSS strap close to each of these rows, with a via at every
 crossing with a TopMetal1 strap of its net. A sparser grid raises the block's drop above the figures
-below. The feed list of the sign-off configuration (written by ``scripts/power_sources.tcl``) has no
-point on the easternmost VDD strap at x = 1,958.44 um, so R7 and R8 were analysed with 247 VDD and
-260 VSS feed points. Their VDD drop is slightly pessimistic near the east edge for that reason.
+below. The feed list of the sign-off configuration is written by ``scripts/power_sources.tcl`` from
+the grid, 260 points on each net, and ``make power-sources-check`` compares it with the grid that the
+flow builds. Up to R8 the list lacked the easternmost VDD strap (x = 1,958.44 um), so R7 and R8 were
+analysed with 247 VDD points, which made their VDD drop slightly pessimistic near the east edge.
 
 The specification limits the static drop to 2.5% of the supply on each rail (30 mV at 1.2 V). That
 limit is the budget of the whole path from the chip's supply pads to the block's cells, shared

@@ -100,3 +100,12 @@ the SRAMs. A dash means the stage was not reached or the figure was not measured
      - -
      - 740,667
      - Layout after the RTL change, two loads over the limit (R9)
+   * - R10
+     - detailed route (stopped)
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - Clean make signoff stopped by one antenna net (R10)
