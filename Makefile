@@ -150,9 +150,14 @@ power-sources-check-test: power-sources-check
 # level is judged, and the ECO's run waits for the frozen one, so that the
 # two never write runs/signoff.csv at once. After a change that moves the
 # figures, RECORD=--record writes them there, and the file is committed.
-# RELEASE=--release judges the release bars in the same runs.
+# RELEASE=--release judges the release bars instead. signoff takes the two
+# only in runs of their own, since a release compares the figures with the
+# record.
 RECORD ?=
 RELEASE ?=
+ifneq ($(and $(RECORD),$(RELEASE)),)
+$(error RECORD and RELEASE need runs of their own)
+endif
 
 # Each level's verdict is kept as its exit status, so that one failing level
 # does not stop the other's run.

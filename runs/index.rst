@@ -109,3 +109,12 @@ the SRAMs. A dash means the stage was not reached or the figure was not measured
      - -
      - -
      - Clean make signoff stopped by one antenna net (R10)
+   * - R11
+     - GDS, full sign-off (fail, 1 load)
+     - +0.388
+     - 0
+     - +0.063
+     - 0
+     - 0
+     - 742,365
+     - Clean make signoff: frozen level 2.4 fF over one load limit (R11)

@@ -5,82 +5,93 @@ filler. It keeps the last eight range lines of a 512-bin sub-swath in eight SRAM
 bins that were blind because a transmit overlapped their echo, and forms each output sample on the
 uniform azimuth grid as a weighted sum of six of the seven nearest pulses, with weights loaded by
 the radar controller over AHB-Lite. It is implemented flat in IHP SG13G2 at 117.5 MHz
-(`clk_dsp`, 8.51 ns) beside a 62.5 MHz fabric clock, with ten SRAMs and about 31,000 standard cells.
+(`clk_dsp`, 8.51 ns) beside a 62.5 MHz fabric clock, with ten SRAMs and about 31,000 standard cells,
+and then taken through a kit-update ECO.
 
-![Routed layout, run R7](runs/pictures/r7_final.png)
+![Frozen layout, run R11](runs/pictures/r11_final.png)
+
+## Status
+
+Neither level is signed off at the current commit. The last clean `make signoff` (run R11, commit
+5036645) built the frozen level to GDS and passed every own script, and its sign-off run passed 28
+checks, DRC and LVS included, but failed `electrical` on one pin: an `sg13g2_inv_1` output at
+302.4 fF against the 300 fF load limit at the slow corner. The ECO level of that run was still in
+its antenna repair rounds when the runs had to end, so it was not judged. Both items stand in
+`signoff/pending`. The frozen level was last signed off at run R7 (layout of commit 1c5d24e), on
+the RTL before its post-freeze change, and the ECO of that layout passed every group of checks in
+partial runs (R8). Release 1.0 has not been cut.
 
 ## Targets and results
 
-The frozen level is signed off: `signoff run signoff/freeport_azr.toml` on the layout of run R7
-gave SIGNOFF PASS (commit b42cce9, with the layout built from commit 1c5d24e, whose flow is the
-same). `make signoff` on that layout ran every own script with a pass, and `signoff` failed only on
-a row of `signoff/pending` that had become stale, which b42cce9 removed. The kit-update ECO is not
-signed off yet. Figures at the slow corner (1.08 V, 125 C) unless stated.
+Frozen figures come from run R11 (commit 5036645, clean build, record "Clean make signoff: frozen
+level 2.4 fF over one load limit"). No ECO layout of the current RTL exists yet, so the ECO column
+gives run R8 (ECO of the R7 layout, commit 1c5d24e, RTL before the post-freeze change, record
+"First run of the kit-update ECO") and marks it so. Timing is at the slow corner (1.08 V, 125 C)
+for setup and the fast corner for hold, with 5% OCV and the specification's uncertainty (0.26 ns
+setup, 50 ps hold), unless stated. The ECO figures are at the kit update's capacitance.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Frozen, R11 (5036645) | ECO, R8 (1c5d24e layout) |
 |---|---|---|---|
-| `clk_dsp` period, setup slack (func, slow) | 8.51 ns, >= 0 | +0.199 ns | R7 |
-| Hold slack (fast corner) | >= 0 | +0.081 ns | R7 |
-| `clk_dsp` insertion delay, every corner | <= 3.0 ns | 2.205 ns (slow) | R7, `scripts/clock_report.tcl` |
-| `clk_dsp` skew, every corner | <= 0.6 ns | 0.314 ns (slow) | R7, `scripts/clock_report.tcl` |
-| Register clock-pin slew at typical | <= 150 ps | 72 ps | R7 |
-| Hold buffers, share of cell area | < 8% | 0.37% | R7, `scripts/hold_share.tcl` |
-| Static IR drop per rail | <= 2.5% | 0.18% (2.1 mV) | R7 |
-| Throughput within output lines | 1000 samples per 1000 cycles | 1000 | R7, bench workload |
-| Read latency, history address to output register | <= 9 cycles | 7 (RTL assertion) | bench, every run |
-| Size | about 31,000 cells | 31,415 logic cells | R7, synthesis |
-| Outline at 52% utilization, 1.5:1 | fixed at freeze | core 1,961.76 x 1,307.88 um | R7 |
-| DRC, LVS, antenna, routing | clean | clean | R7 |
-| Coverage, lines and branches | >= 90% | 100%, 100% | R7 |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 20 of 20 | R7 |
-| Power, workload at 117.5 MHz | | 54.0 mW | R7 |
+| Clocks and modes | `clk_dsp` 8.51 ns, `clk_fab` 16.0 ns, shift 40 ns; modes func and shift | both modes timed, 0 unconstrained endpoints | both modes timed |
+| Setup slack, slow corner, func / shift | >= 0 | +0.388 / +2.562 ns | +0.363 ns (func) |
+| Hold slack, fast corner, func / shift | >= 0 | +0.063 / +0.063 ns | +0.095 ns (func) |
+| Range input budget, west | 3.4 ns in and out | set in the SDC and met (sign-off `sdc` and `slack`) | met |
+| Resampled output budget, east | 3.8 ns in and out | met, output hold +0.116 ns at fast | met |
+| AHB-Lite budget, north | 8.0 ns in and out | met, worst `hrdata` setup +0.587 ns | met |
+| Clock pins at the southwest corner | southwest | `clk_dsp` and `clk_fab` at x 30.72 and 33.12 um on the south edge, as placed since R7; pin sides held by the floorplan check | unchanged (`[frozen]` pins) |
+| `clk_dsp` insertion, slow / typical / fast | <= 3.0 ns | 2.477 / 1.648 / 1.160 ns | 2.246 / 1.492 / 1.049 ns |
+| `clk_dsp` skew, slow / typical / fast | <= 0.6 ns | 0.500 / 0.353 / 0.254 ns | 0.311 / 0.247 / 0.180 ns |
+| Hold-buffer share of cell area | < 8% | 0.30% | 0.32% |
+| Outline, 1.5:1 at 52% starting utilization | die 2,634,000 to 2,640,000 um2, 1.485 to 1.515 | 1,981.92 x 1,330.56 um (2,637,063 um2, 1.4895), 51.8% at the floorplan | unchanged |
+| Signal layers, grid layers | signals Metal1 to Metal5; grid Metal5 and TopMetal1; TopMetal2 unused | 0 nets above Metal5, grid on Metal1, Metal5, TopMetal1, no TopMetal2 shape | unchanged grid (R8: TopMetal1 wires kept) |
+| Static IR drop, worst rail | <= 2.5% | 0.16% (1.9 mV) | 0.17% (2.1 mV, 247 VDD points) |
+| Latency, history address to output register | <= 9 cycles | 7 (RTL assertion, every bench run) | same RTL |
+| Throughput within output lines | 1 sample per cycle | 1,000 per 1,000 cycles (bench workload) | same RTL |
+| Size | about 31,000 cells | 31,392 logic cells, 5,157 registers | 31,415 logic cells (R7 RTL) |
+| DRC, LVS, antenna, routing | clean | clean, 0 markers | clean (R8, partial runs) |
+| Load and slew limits | Liberty limits | **1 pin at 302.4 fF against 300 (open)** | met |
+| ECO: banned instances | none | | 0 |
+| ECO: change share beyond one-for-one swaps | <= 8% | | 0.28% |
+| ECO: floorplan, macros, pins and grid unchanged | unchanged | | pins, pin order, outline, TopMetal1 kept (sign-off); macros, rows, halos, blockages and supply wires compared by `eco/check_floorplan.tcl` on the R8 layout: 0 differences |
+| Coverage, lines and branches | >= 90% | 99.7%, 99.6% | same RTL |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 19 of 20 | same RTL |
+| Power, workload at 117.5 MHz | | 55.6 mW | 55.0 mW |
 
-The RTL is frozen at commit 0c85bb8. At freeze the netlist had 31,415 logic cells and 552,370 um2
-of standard cells, and the outline was fixed from it: a core of 1,961.76 x 1,307.88 um
-(2,565,747 um2) in a die of 1,981.92 x 1,330.56 um (2,637,063 um2). The RTL freeze section of the
-specification gives the derivation. A later RTL change needs a reason from a report, a review
-finding or a failing test.
+CI runs `make ci`, which passed on a clean clone of commit 820616e in about 9 minutes.
 
-The kit-update ECO (`make eco`, scripts in `eco/`) has run once on the R7 layout (run R8): no
-banned instance is left, 0.28% of the instances changed beyond one-for-one swaps, setup is
-+0.363 ns and hold +0.095 ns at the new capacitance at sign-off, and the timing, layout, function
-and logic groups and the decks of sign-off passed in three partial runs. The ECO is not signed off
-until one whole sign-off run passes, and it is listed in `signoff/pending`. The locked planned size of 62,000 cells
-is twice the specification's 31,000; this is listed there too, and the project keeps to the
-specification's figure by its own count.
-
-## Layout of the repository
+## Repository
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file; top `freeport_azr` |
 | `model/`, `tb/` | Reference model and self-checking testbench |
 | `constraints/` | SDC by mode (`func.sdc`, `shift.sdc`) and the flow's own `flow.sdc` |
-| `flow/` | ORFS synthesis settings and the Tcl stages from floorplan to GDS |
+| `flow/` | ORFS synthesis settings, the Tcl stages from floorplan to GDS, and the hand-off views |
+| `eco/` | The kit update: derivation and check of the restricted kit, the ECO script and its checks |
 | `scripts/`, `tests/` | The project's own checks and their inputs |
-| `signoff/` | Sign-off configuration, locked limits and the list of open items |
-| `eco/` | The kit-update ECO: derivation and check of the restricted kit, the ECO script and its checks |
-| `doc/` | Specification, interface, design review (reStructuredText) |
-| `runs/` | Table of runs and a record of each run that decided something |
+| `signoff/` | Sign-off configurations of both levels, locked limits, feed points and open items |
+| `doc/` | Specification, interface, integration notes, verification, design review |
+| `runs/` | Table of runs, a record of each run that decided something, and sign-off figures |
 
 ## Required tools
 
 The flow uses the tools installed on the build machine: OpenROAD-flow-scripts (`$FLOW_HOME`),
 OpenROAD, Yosys with its built-in `read_slang`, Verilator, Icarus Verilog, KLayout and the IHP SG13G2
 kit (`$PDK_ROOT/ihp-sg13g2`). Sign-off is the installed `signoff` command, which is required: only
-its SIGNOFF PASS signs the design off.
+its SIGNOFF PASS signs a level off.
 
 ## Commands
 
+CI (`.ci/run`) calls `make ci`, the project's test command.
+
 | Command | What it does |
 |---|---|
+| `make ci` | `make test`, the flow through detailed placement, the floorplan check and its failure test, `signoff run --early` on the placed frozen level and on the ECO level's swapped netlist, the four-state reset simulation, and the restricted kit's check and its failure test |
 | `make test` | The lock, design, testbench, coverage and mutant checks of `signoff` |
-| `make dplace` | Synthesis through detailed placement, each stage saved in `build/freeport_azr/` |
-| `make gds` | The back end through routing and the GDS |
-| `make ci` | The test command of CI (`.ci/run`): `make test`, the flow through detailed placement, the floorplan check and its failure test, `signoff run --early` on the placed database, the four-state reset simulation, and the restricted kit's check and its failure test |
-| `make signoff` | Every level from a clean checkout to GDS, then `signoff` and the project's own scripts |
-| `make views` | The hand-off views in `build/views`: GDS, abstract LEF, Liberty and SPEF of each corner, netlist, SDC of each mode and the pin order |
+| `make dplace`, `make gds` | The frozen level through detailed placement, or through routing and the GDS, each stage saved in `build/freeport_azr/` |
 | `make kit`, `make kit-check` | The restricted kit of the kit update in `build/kit`, and its check against the installed one |
-| `make eco`, `make eco-checks` | The kit-update ECO on the frozen layout in `build/freeport_azr_eco`, and its own checks (banned cells, change count, clock insertion and skew, hold share) |
+| `make eco`, `make eco-checks` | The ECO on the frozen layout in `build/freeport_azr_eco`, and its own checks (banned cells, change share, floorplan and grid, clock insertion and skew, hold share) |
+| `make views`, `make views-check` | Hand-off views of both levels in `build/views/freeport_azr/` and `build/views/freeport_azr_eco/` (GDS, abstract LEF, Liberty and SPEF per corner, SDC per mode, netlist, pin order), and their check |
+| `make -j 3 -k signoff` | Both levels from a clean checkout to GDS, every own script with its failure test, then `signoff` on each level and the worst-path excerpts. `RECORD=--record` writes the figures into `runs/signoff.csv`; `RELEASE=--release` judges the release bars, in a run of its own |
 
 `build/` is not committed; each stage reruns when the content of its inputs changes.
