@@ -18,10 +18,10 @@ ports, pins, pin order, outline and TopMetal1 grid. After the kit update the chi
 level. Its cell is still named ``freeport_azr``, and its floorplan and supply connection are those
 of the frozen level.
 
-The ECO level is not signed off yet. Every group of sign-off checks passed on the R8 layout, but in
-three partial runs that left out the project group. That layout was also made before the ECO gained
-its step that buffers slow register clock pins, so the ECO level is built again in the next layout
-run.
+Neither level is signed off on the current RTL. The frozen layout of R11 (the RTL after its change
+of commit ddbf412) failed one load limit by 2.4 fF, and its ECO layout was not finished. Every group
+of sign-off checks passed on the ECO layout of R8, made from the R7 layout, but in three partial
+runs. Figures below name their run, and R7 and R8 figures belong to the RTL before the change.
 
 Both levels and their views are rebuilt from the checkout by the make targets below, in this order.
 Each target makes the ones before it, so ``make views`` alone builds everything from a clean
@@ -184,8 +184,9 @@ The insertion delay and skew below are given for balancing the block's clocks at
 measured at the pins by ``scripts/clock_report.tcl`` on the extracted final layout, one corner at a
 time. The insertion delay runs from the clock pin, driven by the ``sg13g2_buf_8`` of the SDC, to the
 latest register or SRAM clock pin, and falling-edge registers count at the arrival of the falling
-edge. The skew is the latest arrival less the earliest. The script measures ``clk_dsp`` only, so no
-record holds a figure for ``clk_fab``. The timing models of the hand-off views carry the same trees
+edge. The skew is the latest arrival less the earliest. The script measures ``clk_dsp`` only. For
+``clk_fab`` the table gives sign-off's mean arrival at its registers, and its latest arrival and
+skew are not measured yet. The timing models of the hand-off views carry the same trees
 as clock-tree arcs on the clock pins, without the driver (see Hand-off views).
 
 .. list-table::
@@ -217,15 +218,25 @@ as clock-tree arcs on the clock pins, without the driver (see Hand-off views).
      - 0.247 ns
      - 0.180 ns
      - R8
-   * - ``clk_fab`` insertion delay
-     - measured in the next run
-     - measured in the next run
-     - measured in the next run
-     -
-   * - ``clk_fab`` skew
-     - measured in the next run
-     - measured in the next run
-     - measured in the next run
+   * - ``clk_dsp`` insertion delay
+     - 2.477 ns
+     - 1.648 ns
+     - 1.160 ns
+     - R11
+   * - ``clk_dsp`` skew
+     - 0.500 ns
+     - 0.353 ns
+     - 0.254 ns
+     - R11
+   * - ``clk_fab`` mean arrival at its registers (sign-off)
+     - 1.389 ns
+     - 0.907 ns
+     - 0.627 ns
+     - R11
+   * - ``clk_fab`` insertion delay and skew
+     - not measured
+     - not measured
+     - not measured
      -
 
 Port budgets
