@@ -147,8 +147,8 @@ the fixes.
        the ECO script's clock-slew step, so it was not signed off.
      - ``make signoff`` builds both levels from a clean checkout and runs one whole sign-off run on
        each, recording both.
-     - Run R11, still open: the frozen level failed one load limit by 2.4 fF and the ECO layout was
-       not finished
+     - Run R11, still open: the frozen level failed one load limit by 2.4 fF and the ECO's routing
+       stage stopped on one antenna net
    * - DR-14
      - medium
      - "Floorplan, macros, pins and grid are unchanged" was measured only for ports, pins, pin order,

@@ -19,7 +19,8 @@ level. Its cell is still named ``freeport_azr``, and its floorplan and supply co
 of the frozen level.
 
 Neither level is signed off on the current RTL. The frozen layout of R11 (the RTL after its change
-of commit ddbf412) failed one load limit by 2.4 fF, and its ECO layout was not finished. Every group
+of commit ddbf412) failed one load limit by 2.4 fF, and its ECO stopped in routing on one antenna
+net. Every group
 of sign-off checks passed on the ECO layout of R8, made from the R7 layout, but in three partial
 runs. Figures below name their run, and R7 and R8 figures belong to the RTL before the change.
 

@@ -27,9 +27,15 @@ could not run in the global-route session (R10, EST-0104), so the next step is a
 on the extracted routed layout: read the slow corner's parasitics, repair loads and slews over the
 limit, and route the changed nets incrementally, as the ECO does.
 
-The ECO level was still in its routing stage when the session's time for runs ran out: its
-antenna rounds were at the eighth and last, with one net left, after 28 nets in the first round.
-No ECO figure of R11 exists, and the ECO level was not judged.
+The ECO level stopped in its routing stage (56 minutes). Its antenna repair found 28 nets after the
+first detailed route and left one after the eighth and last round::
+
+    record: stage=3_route ... setup_wns_slow=0.605 ... hold_wns_fast=0.071 ... drc_markers=0 antenna_nets=1
+    ERROR: detailed routing left 0 DRC markers, 1 antenna violations and no unrouted net
+
+The net (``net17303`` into ``_57175_/A1``, a ``sg13g2_mux2_2``) kept a Metal2 ratio of 358 against
+200, the kind of net that the frozen route stage now splits with a buffer. The ECO script has no
+such step yet. No ECO layout of R11 exists, so the ECO level was not judged.
 
 .. list-table::
    :header-rows: 1

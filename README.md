@@ -15,8 +15,8 @@ and then taken through a kit-update ECO.
 Neither level is signed off at the current commit. The last clean `make signoff` (run R11, commit
 5036645) built the frozen level to GDS and passed every own script, and its sign-off run passed 28
 checks, DRC and LVS included, but failed `electrical` on one pin: an `sg13g2_inv_1` output at
-302.4 fF against the 300 fF load limit at the slow corner. The ECO level of that run was still in
-its antenna repair rounds when the runs had to end, so it was not judged. Both items stand in
+302.4 fF against the 300 fF load limit at the slow corner. The ECO level of that run stopped in its
+routing stage with one antenna violation after eight diode rounds, so it was not judged. Both items stand in
 `signoff/pending`. The frozen level was last signed off at run R7 (layout of commit 1c5d24e), on
 the RTL before its post-freeze change, and the ECO of that layout passed every group of checks in
 partial runs (R8). Release 1.0 has not been cut.
