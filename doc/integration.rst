@@ -42,14 +42,14 @@ checkout. A stage runs again only when the content of its inputs has changed.
      - ``floorplan``, ``pins``, ``scan``, ``pdn``, ``place``, ``dplace``
      - Stages ``2_1_floorplan`` to ``3_2_dplace`` in ``build/freeport_azr``
    * - 3
-     - ``stitch``, ``cts``, ``repair``, ``grt``, ``route``, ``gds``
+     - ``stitch``, ``cts``, ``repair``, ``grt``, ``route``, ``loads``, ``gds``
      - Final database, DEF, netlist and GDS of the frozen level (``6_final``) and the scan chain
        list ``scan_chains.txt``, in ``build/freeport_azr``
    * - 4
      - ``kit``
      - Restricted kit in ``build/kit``, derived from the installed kit at every call
    * - 5
-     - ``eco-swap``, ``eco-repair``, ``eco-route``, ``eco-synth``, ``eco``
+     - ``eco-swap``, ``eco-repair``, ``eco-route``, ``eco-loads``, ``eco-synth``, ``eco``
      - Final database, DEF, netlist and GDS of the ECO level and the synthesized netlist with the
        same cell swaps, in ``build/freeport_azr_eco``
    * - 6

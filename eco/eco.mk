@@ -14,7 +14,7 @@ SYNTH_NETLIST ?= $(SYNTH_RESULTS)/1_synth.v
 ECO_SWAPS := s/\bsg13g2_buf_1\b/sg13g2_buf_2/g; s/\bsg13g2_inv_1\b/sg13g2_inv_2/g; s/\bsg13g2_mux2_1\b/sg13g2_mux2_2/g; \
 	s/\bsg13g2_dlygate4sd[123]_1\b/sg13g2_buf_2/g
 
-.PHONY: eco eco-synth eco-swap eco-repair eco-route eco-checks eco-checks-test
+.PHONY: eco eco-synth eco-swap eco-repair eco-route eco-loads eco-checks eco-checks-test
 
 # The synthesized netlist with the same one-for-one swaps, so that sign-off
 # can read it with the restricted Liberty for equivalence and size.
@@ -36,8 +36,12 @@ eco-route: eco-repair
 	@$(STAGE) eco-route $(ECO_DIR)/3_route.odb $(STAGES)/eco-repair.hash $(ECO_SCRIPTS) -- \
 		$(ECO_ENV) ECO_STEP=route $(OPENROAD_ROUTE) eco/eco.tcl
 
-eco: eco-route eco-synth
-	@$(STAGE) eco-final $(ECO_DIR)/6_final.gds $(STAGES)/eco-route.hash $(FROZEN_DIR)/scan_chains.txt $(ECO_SCRIPTS) -- \
+eco-loads: eco-route
+	@$(STAGE) eco-loads $(ECO_DIR)/4_loads.odb $(STAGES)/eco-route.hash $(ECO_SCRIPTS) -- \
+		bash -c '$(ECO_ENV) ECO_STEP=extract_route $(OPENROAD) eco/eco.tcl && $(ECO_ENV) ECO_STEP=loads $(OPENROAD_ROUTE) eco/eco.tcl'
+
+eco: eco-loads eco-synth
+	@$(STAGE) eco-final $(ECO_DIR)/6_final.gds $(STAGES)/eco-loads.hash $(FROZEN_DIR)/scan_chains.txt $(ECO_SCRIPTS) -- \
 		$(ECO_ENV) ECO_STEP=final $(OPENROAD) eco/eco.tcl
 
 # own checks at the new capacitance

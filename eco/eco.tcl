@@ -100,15 +100,6 @@ proc routing_settings {} {
     set_global_routing_layer_adjustment Metal5 0.15
 }
 
-proc global_connections {} {
-    add_global_connection -net VDD -pin_pattern {^VDD$} -power
-    add_global_connection -net VDD -pin_pattern {^VDD!$}
-    add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
-    add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-    add_global_connection -net VSS -pin_pattern {^VSS!$}
-    global_connect
-}
-
 proc check_supplies {} {
     set open 0
     foreach inst [[ord::get_db_block] getInsts] {
@@ -135,66 +126,6 @@ proc check_legal {} {
 
 proc is_physical {master} {
     return [expr {[$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL}}]
-}
-
-# Cells named in moving are legalized. Every other placed cell is locked
-# for the run, so that it keeps its site.
-proc legalize {moving} {
-    set block [ord::get_db_block]
-    set free {}
-    foreach inst $moving { dict set free $inst 1 }
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {[dict exists $free $inst] || [$inst getPlacementStatus] ne "PLACED"} continue
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-}
-
-# every net that the router has to take up needs a guide
-proc check_guides {} {
-    set missing 0
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
-        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-        if {![llength [$net getGuides]]} {
-            if {$missing < 10} {
-                puts "no guide for [$net getName]"
-            }
-            incr missing
-        }
-    }
-    if {$missing} {
-        stop "$missing nets without wires have no guides"
-    }
-}
-
-proc signal_nets_of {insts} {
-    set nets {}
-    foreach inst $insts {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-            dict set nets $net 1
-        }
-    }
-    return [dict keys $nets]
-}
-
-proc unroute {nets} {
-    set count 0
-    foreach net $nets {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr count
-        }
-    }
-    return $count
 }
 
 # The frozen wires extracted with the kit's rules, scaled for each corner as
@@ -260,14 +191,6 @@ proc extracted_view {} {
     read_constraints
 }
 
-proc masters {} {
-    set result {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        dict set result $inst [[$inst getMaster] getName]
-    }
-    return $result
-}
-
 proc timing_reports {stage} {
     report_checks -scenes slow -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > [file join $::report_dir ${stage}_setup.rpt]
     report_checks -scenes fast -path_delay min -group_path_count 5 -digits 3 > [file join $::report_dir ${stage}_hold.rpt]
@@ -283,9 +206,7 @@ if {$step eq "extract"} {
     # The frozen wires are extracted with the new rules, so that repair sees
     # the nets that keep their wires as sign-off will.
     read_db [file join $frozen_dir 6_final.odb]
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file [file join $kit_dir IHP_rcx_patterns.rules]
-    write_spef [eco_file 0_frozen.spef]
+    extract_to_spef [file join $kit_dir IHP_rcx_patterns.rules] [eco_file 0_frozen.spef]
 } elseif {$step eq "export"} {
     # The swap and its legalization are made on the frozen database, in the
     # installed kit, whose replacement cells are those of the restricted kit.
@@ -360,29 +281,10 @@ if {$step eq "extract"} {
     global_route -start_incremental
 
     # repair
-    # Antenna diodes count as loads in the timer but not against the fanout
-    # limit of eight. Nets that only the diodes take over it are kept out of
-    # repair_design, which would otherwise give the diodes a buffer of their
-    # own. The margins cover the step from these estimates to extracted
-    # wires, which cost a rerouted hrdata path 0.16 ns of setup.
-    set guarded {}
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND}} continue
-        set loads [llength [lsearch -all [lmap bterm [$net getBTerms] {$bterm getIoType}] OUTPUT]]
-        set diodes 0
-        foreach load [loads_of $net] {
-            if {[[[$load getInst] getMaster] getName] eq $diode} {
-                incr diodes
-            } else {
-                incr loads
-            }
-        }
-        if {$loads <= 8 && $loads + $diodes > 8} {
-            dict set guarded [db_name $net] 1
-        }
-    }
-    puts "repair: [dict size $guarded] nets over the fanout limit only by their diodes"
-    set guarded [get_nets -quiet [dict keys $guarded]]
+    # The margins cover the step from these estimates to extracted wires,
+    # which cost a rerouted hrdata path 0.16 ns of setup.
+    set guarded [diode_fanout_nets]
+    puts "repair: [llength $guarded] nets over the fanout limit only by their diodes"
     if {[llength $guarded]} { set_dont_touch $guarded }
     set before [masters]
     repair_design -slew_margin 20 -cap_margin 20
@@ -465,15 +367,10 @@ if {$step eq "extract"} {
     set arguments [list -output_drc $drc_report -verbose 1 -droute_end_iter 64]
     detailed_route {*}$arguments
 
-    # Each round of antenna repair reruns the router's first passes. Long
-    # rerouted nets into mux inputs took more rounds than the frozen flow's
-    # three, since the router often joins the new diode above the offending
-    # Metal2 run.
-    for {set round 1} {$round <= 8 && [check_antennas]} {incr round} {
-        repair_antennas $diode
-        detailed_route {*}$arguments
-    }
-    set antennas [check_antennas -report_file [file join $report_dir 3_route_antennas.rpt]]
+    # Diode rounds beyond the third cured nothing here. One net into a mux
+    # input kept its Metal2 ratio of 358 through eight rounds, since the
+    # router joined each new diode above the long run.
+    set antennas [repair_routed_antennas $arguments 3 {} [file join $report_dir 3_route_antennas]]
     set markers [detailed_route_num_drvs]
     set unrouted [expr {![design_is_routed]}]
 
@@ -489,9 +386,43 @@ if {$step eq "extract"} {
         file rename -force [eco_file 3_route.odb] [eco_file 3_route_failed.odb]
         stop "detailed routing left $markers DRC markers, $antennas antenna violations and [expr {$unrouted ? "unrouted nets" : "no unrouted net"}]"
     }
-} elseif {$step eq "final"} {
+} elseif {$step eq "extract_route"} {
+    open_eco 3_route.odb
+    extract_to_spef [file join $kit_dir IHP_rcx_patterns.rules] [eco_file 3_route.spef]
+} elseif {$step eq "loads"} {
+    # slew and load on the extracted layout, as in the frozen flow's last
+    # routing step
     set started [clock seconds]
     open_eco 3_route.odb
+    estimate_parasitics -placement
+    read_scaled_spef [eco_file 3_route.spef]
+    read_constraints
+    set violations [electrical_violations [file join $report_dir 4_loads_before.rpt]]
+    puts "loads: $violations slew and load violations on the extracted layout"
+    set changed [repair_routed_loads 10]
+    set antennas 0
+    set markers 0
+    if {$changed} {
+        set arguments [list -output_drc [file join $report_dir 4_loads_drc.rpt] -verbose 1 -droute_end_iter 64]
+        detailed_route {*}$arguments
+        set antennas [repair_routed_antennas $arguments 3 {} [file join $report_dir 4_loads_antennas]]
+        set markers [detailed_route_num_drvs]
+    }
+    set unrouted [expr {![design_is_routed]}]
+    global_connect
+    check_supplies
+    write_db [eco_file 4_loads.odb]
+    extracted_view
+    timing_line "after load repair, extracted"
+    set violations [electrical_violations [file join $report_dir 4_loads.rpt]]
+    record_stage 4_loads $started [list changed_cells $changed slew_cap_violations $violations drc_markers $markers antenna_nets $antennas]
+    if {$violations || $markers || $antennas || $unrouted} {
+        file rename -force [eco_file 4_loads.odb] [eco_file 4_loads_failed.odb]
+        stop "after load repair: $violations slew and load violations, $markers DRC markers, $antennas antenna violations and [expr {$unrouted ? "unrouted nets" : "no unrouted net"}]"
+    }
+} elseif {$step eq "final"} {
+    set started [clock seconds]
+    open_eco 4_loads.odb
     set block [ord::get_db_block]
 
     # fill
@@ -629,5 +560,5 @@ for (layer, datatype), count in sorted(counts.items()):
     }
     record_stage 6_final $started [list slew_cap_violations $violations fanout_violations $overloaded]
 } else {
-    stop "ECO_STEP must be extract, export, swap, repair, route or final, not '$step'"
+    stop "ECO_STEP must be extract, export, swap, repair, route, extract_route, loads or final, not '$step'"
 }

@@ -3,7 +3,7 @@ ROUTE_THREADS := 8
 OPENROAD_ROUTE := env QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(ROUTE_THREADS) -exit
 BACKEND := $(COMMON) flow/backend.tcl
 
-.PHONY: stitch cts repair grt route gds clocks hold-share backend-checks check-backend-scripts
+.PHONY: stitch cts repair grt route loads gds clocks hold-share backend-checks check-backend-scripts
 
 stitch: dplace
 	@$(STAGE) stitch $(STAGES)/3_1_stitch.odb $(STAGES)/dplace.hash $(BACKEND) flow/stitch.tcl -- \
@@ -25,8 +25,12 @@ route: grt
 	@$(STAGE) route $(STAGES)/5_2_route.odb $(STAGES)/grt.hash $(BACKEND) flow/route.tcl -- \
 		env ROUTE_STEP=detail $(OPENROAD_ROUTE) flow/route.tcl
 
-gds: route
-	@$(STAGE) gds $(STAGES)/6_final.gds $(STAGES)/route.hash $(BACKEND) flow/finish.tcl -- \
+loads: route
+	@$(STAGE) loads $(STAGES)/5_3_loads.odb $(STAGES)/route.hash $(BACKEND) flow/route.tcl -- \
+		bash -c 'env ROUTE_STEP=extract $(OPENROAD) flow/route.tcl && env ROUTE_STEP=loads $(OPENROAD_ROUTE) flow/route.tcl'
+
+gds: loads
+	@$(STAGE) gds $(STAGES)/6_final.gds $(STAGES)/loads.hash $(BACKEND) flow/finish.tcl -- \
 		$(OPENROAD) flow/finish.tcl
 
 # own measurements on the final layout

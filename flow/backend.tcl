@@ -250,18 +250,32 @@ proc sink_latencies {clock sinks} {
 # Extracted parasitics of a routed layout for each loaded corner. The rules
 # are nominal, so the capacitance is scaled by 1.12 at the slow corner and
 # 0.88 at the fast one, the spread of the kit's other extraction sets.
+#
+# Extraction rewrites the wires of the database and drops the router's
+# patches, and the detailed router misreads the rewritten wires (DRT-1010,
+# and 360,000 violations in its first pass on a layout that had routed
+# clean). A database is therefore saved before its extraction, and a
+# layout that is routed again takes its parasitics from the SPEF of another
+# session.
 proc read_extracted_parasitics {} {
-    set rules [file join $::platform_dir IHP_rcx_patterns.rules]
     set spef [file join $::backend_dir extracted.spef]
+    extract_to_spef [file join $::platform_dir IHP_rcx_patterns.rules] $spef
+    read_scaled_spef $spef
+}
+
+proc extract_to_spef {rules spef} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $rules
     write_spef $spef
+}
+
+proc read_scaled_spef {spef} {
     set channel [open $spef]
     set text [read $channel]
     close $channel
     foreach corner [sta::scenes] {
         set scale [dict get {slow 1.12 typical 1.0 fast 0.88} $corner]
-        set scaled [file join $::backend_dir extracted_$corner.spef]
+        set scaled [file join $::backend_dir [file rootname [file tail $spef]]_$corner.spef]
         set channel [open $scaled w]
         puts -nonewline $channel [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
         close $channel
@@ -349,4 +363,206 @@ proc trace_chains {} {
         lappend chains [list $index $flops]
     }
     return [lsort -integer -index 0 $chains]
+}
+# supply connections of a database read from DEF
+proc global_connections {} {
+    add_global_connection -net VDD -pin_pattern {^VDD$} -power
+    add_global_connection -net VDD -pin_pattern {^VDD!$}
+    add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+    add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+    add_global_connection -net VSS -pin_pattern {^VSS!$}
+    global_connect
+}
+
+# Cells named in moving are legalized. Every other placed cell is locked
+# for the run, so that it keeps its site.
+proc legalize {moving} {
+    set block [ord::get_db_block]
+    set free {}
+    foreach inst $moving { dict set free $inst 1 }
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $free $inst] || [$inst getPlacementStatus] ne "PLACED"} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# every net that the router has to take up needs a guide
+proc check_guides {} {
+    set missing 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        if {![llength [$net getGuides]]} {
+            if {$missing < 10} {
+                puts "no guide for [$net getName]"
+            }
+            incr missing
+        }
+    }
+    if {$missing} {
+        stop "$missing nets without wires have no guides"
+    }
+}
+
+proc signal_nets_of {insts} {
+    set nets {}
+    foreach inst $insts {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            dict set nets $net 1
+        }
+    }
+    return [dict keys $nets]
+}
+
+proc unroute {nets} {
+    set count 0
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr count
+        }
+    }
+    return $count
+}
+
+proc masters {} {
+    set result {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set result $inst [[$inst getMaster] getName]
+    }
+    return $result
+}
+
+
+# Antenna diodes count as loads in the timer but not against the fanout
+# limit of eight. Nets that only the diodes take over it are kept out of
+# repair_design, which would otherwise give the diodes a buffer of their own.
+proc diode_fanout_nets {} {
+    set guarded {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set loads [llength [lsearch -all [lmap bterm [$net getBTerms] {$bterm getIoType}] OUTPUT]]
+        set diodes 0
+        foreach load [loads_of $net] {
+            if {[[[$load getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
+                incr diodes
+            } else {
+                incr loads
+            }
+        }
+        if {$loads <= 8 && $loads + $diodes > 8} {
+            dict set guarded [db_name $net] 1
+        }
+    }
+    return [get_nets -quiet [dict keys $guarded]]
+}
+
+proc electrical_violations {report} {
+    report_check_types -max_slew -max_capacitance -violators -digits 3 > $report
+    set channel [open $report]
+    set count [regexp -all {VIOLATED} [read $channel]]
+    close $channel
+    return $count
+}
+
+# Load and slew repair on a routed layout whose extracted parasitics are
+# loaded. The resizer estimates the nets that it changes from placement, and
+# every net of a changed or moved cell loses its wires for the router.
+proc repair_routed_loads {margin} {
+    set block [ord::get_db_block]
+    set guarded [diode_fanout_nets]
+    set before [masters]
+    set places {}
+    foreach inst [$block getInsts] { dict set places $inst [$inst getLocation] }
+
+    global_route -start_incremental
+    if {[llength $guarded]} { set_dont_touch $guarded }
+    repair_design -slew_margin $margin -cap_margin $margin
+    if {[llength $guarded]} { unset_dont_touch $guarded }
+    set changed {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $before $inst] || [dict get $before $inst] ne [[$inst getMaster] getName]} {
+            lappend changed $inst
+        }
+    }
+    legalize $changed
+    global_route -end_incremental
+
+    set moved {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $places $inst] && [dict get $places $inst] ne [$inst getLocation]} { lappend moved $inst }
+    }
+    set nets [signal_nets_of [concat $changed $moved]]
+    puts "loads: [llength $changed] cells added or resized, [llength $moved] moved, wires of [unroute $nets] nets removed"
+    check_guides
+    return [llength $changed]
+}
+
+# Diode rounds, then buffers on the nets that diodes cannot cure. Each round
+# reruns the router's first passes.
+#
+# A diode protects only the metal of its own layer and below, so a long
+# Metal2 run that the router joins to its diodes through Metal3 keeps its
+# ratio: one net stayed at 247 against 200 after five rounds. A gate that
+# still breaks the rule gets a buffer midway between it and its driver.
+# Routing the net again can move the long run to another of its gates, so
+# this repeats up to three times. Returns the violations left.
+proc repair_routed_antennas {route_arguments rounds diode_options report_prefix} {
+    for {set round 1} {$round <= $rounds && [check_antennas]} {incr round} {
+        repair_antennas $::diode {*}$diode_options
+        detailed_route {*}$route_arguments
+    }
+
+    set block [ord::get_db_block]
+    for {set pass 1} {$pass <= 3} {incr pass} {
+        set pass_report ${report_prefix}_pass$pass.rpt
+        if {![check_antennas -report_file $pass_report]} break
+        set channel [open $pass_report]
+        set net_name ""
+        set pin_name ""
+        set splits {}
+        while {[gets $channel line] >= 0} {
+            if {[regexp {^Net: (\S+)} $line -> net_name]} continue
+            if {[regexp {^  Pin: +(\S+)} $line -> pin_name]} continue
+            if {[string match *VIOLATED* $line]} { dict set splits $pin_name $net_name }
+        }
+        close $channel
+        global_route -start_incremental
+        dict for {pin_name net_name} $splits {
+            set net [$block findNet $net_name]
+            set driver ""
+            set gate ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+                if {"[db_name [$iterm getInst]]/[[$iterm getMTerm] getName]" eq [string map {\\ {}} $pin_name]} {
+                    set gate [$iterm getInst]
+                }
+            }
+            if {$driver eq "" || $gate eq ""} {
+                stop "antenna report names $pin_name on $net_name, which the database does not have"
+            }
+            lassign [centre_of $driver] driver_x driver_y
+            lassign [centre_of $gate] load_x load_y
+            set index 1
+            while {[$block findInst antenna_split_$index] ne "NULL" || [$block findNet antenna_split_$index] ne "NULL"} { incr index }
+            insert_buffer -net [get_nets $net_name] -load_pins [get_pins $pin_name] -buffer_cell sg13g2_buf_4 \
+                -location [list [expr {($driver_x + $load_x) / 2.0}] [expr {($driver_y + $load_y) / 2.0}]] \
+                -buffer_name antenna_split_$index -net_name antenna_split_$index
+            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+            puts "antenna: $pin_name on $net_name split by antenna_split_$index at the midpoint (pass $pass)"
+        }
+        detailed_placement
+        global_route -end_incremental
+        detailed_route {*}$route_arguments
+    }
+    return [check_antennas -report_file ${report_prefix}.rpt]
 }

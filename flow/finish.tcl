@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] backend.tcl]
 
 set started [clock seconds]
-open_stage 5_2_route.odb
+open_stage 5_3_loads.odb
 set block [ord::get_db_block]
 
 # fill

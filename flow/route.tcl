@@ -95,60 +95,7 @@ if {$step eq "global"} {
     set arguments [list -output_drc $drc_report -verbose 1 -droute_end_iter 64]
     detailed_route {*}$arguments
 
-    # Each round of antenna repair reruns the router's first passes.
-    for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
-        repair_antennas $diode -ratio_margin 30
-        detailed_route {*}$arguments
-    }
-
-    # A diode protects only the metal of its own layer and below, so a long
-    # Metal2 run that the router joins to its diodes through Metal3 keeps its
-    # ratio: one net stayed at 247 against 200 after five rounds. A gate that
-    # still breaks the rule gets a buffer midway between it and its driver.
-    # Routing the net again can move the long run to another of its gates,
-    # so this repeats up to three times.
-    set count 0
-    for {set pass 1} {$pass <= 3} {incr pass} {
-        set pass_report [file join $backend_dir 5_2_route_antennas_pass$pass.rpt]
-        if {![check_antennas -report_file $pass_report]} break
-        set channel [open $pass_report]
-        set net_name ""
-        set pin_name ""
-        set splits {}
-        while {[gets $channel line] >= 0} {
-            if {[regexp {^Net: (\S+)} $line -> net_name]} continue
-            if {[regexp {^  Pin: +(\S+)} $line -> pin_name]} continue
-            if {[string match *VIOLATED* $line]} { dict set splits $pin_name $net_name }
-        }
-        close $channel
-        global_route -start_incremental
-        dict for {pin_name net_name} $splits {
-            set net [[ord::get_db_block] findNet $net_name]
-            set driver ""
-            set gate ""
-            foreach iterm [$net getITerms] {
-                if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-                if {"[db_name [$iterm getInst]]/[[$iterm getMTerm] getName]" eq [string map {\\ {}} $pin_name]} {
-                    set gate [$iterm getInst]
-                }
-            }
-            if {$driver eq "" || $gate eq ""} {
-                stop "antenna report names $pin_name on $net_name, which the database does not have"
-            }
-            lassign [centre_of $driver] driver_x driver_y
-            lassign [centre_of $gate] load_x load_y
-            incr count
-            insert_buffer -net [get_nets $net_name] -load_pins [get_pins $pin_name] -buffer_cell sg13g2_buf_4 \
-                -location [list [expr {($driver_x + $load_x) / 2.0}] [expr {($driver_y + $load_y) / 2.0}]] \
-                -buffer_name antenna_split_$count -net_name antenna_split_$count
-            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-            puts "antenna: $pin_name on $net_name split by a buffer at the midpoint (pass $pass)"
-        }
-        detailed_placement
-        global_route -end_incremental
-        detailed_route {*}$arguments
-    }
-    set antennas [check_antennas -report_file [file join $backend_dir 5_2_route_antennas.rpt]]
+    set antennas [repair_routed_antennas $arguments 3 {-ratio_margin 30} [file join $backend_dir 5_2_route_antennas]]
 
     set markers [detailed_route_num_drvs]
     set unrouted [expr {![design_is_routed]}]
@@ -166,6 +113,46 @@ if {$step eq "global"} {
         file rename -force [file join $build_dir 5_2_route.odb] [file join $build_dir 5_2_route_failed.odb]
         stop "detailed routing left $markers DRC markers, $antennas antenna violations and [expr {$unrouted ? "unrouted nets" : "no unrouted net"}]"
     }
+} elseif {$step eq "extract"} {
+    open_stage 5_2_route.odb
+    extract_to_spef [file join $platform_dir IHP_rcx_patterns.rules] [file join $build_dir 5_2_route.spef]
+} elseif {$step eq "loads"} {
+    # Antenna repair adds diodes and reroutes nets after the last load
+    # repair of the global step, and the resizer refuses to run after
+    # repair_antennas in the same session (EST-0104). One inverter left
+    # routing at 302 fF against the slow-corner limit of 300, so slew and
+    # load are checked on the extracted layout in a session of its own and
+    # repaired there. The margin of 10% covers the spread between this
+    # extraction and sign-off's.
+    open_routing 5_2_route.odb
+    set ::clock_tree_built 1
+    estimate_parasitics -placement
+    read_scaled_spef [file join $build_dir 5_2_route.spef]
+    read_constraints
+    set violations [electrical_violations [file join $backend_dir 5_3_loads_before.rpt]]
+    puts "loads: $violations slew and load violations on the extracted layout"
+    set changed [repair_routed_loads 10]
+    set antennas 0
+    set markers 0
+    if {$changed} {
+        set drc_report [file join $backend_dir 5_3_loads_drc.rpt]
+        set arguments [list -output_drc $drc_report -verbose 1 -droute_end_iter 64]
+        detailed_route {*}$arguments
+        set antennas [repair_routed_antennas $arguments 3 {-ratio_margin 30} [file join $backend_dir 5_3_loads_antennas]]
+        set markers [detailed_route_num_drvs]
+    }
+    set unrouted [expr {![design_is_routed]}]
+    global_connect
+    check_supplies
+    save_stage 5_3_loads.odb
+    read_extracted_parasitics
+    read_constraints
+    set violations [electrical_violations [file join $backend_dir 5_3_loads.rpt]]
+    record_stage 5_3_loads $started [list changed_cells $changed slew_cap_violations $violations drc_markers $markers antenna_nets $antennas]
+    if {$violations || $markers || $antennas || $unrouted} {
+        file rename -force [file join $build_dir 5_3_loads.odb] [file join $build_dir 5_3_loads_failed.odb]
+        stop "after load repair: $violations slew and load violations, $markers DRC markers, $antennas antenna violations and [expr {$unrouted ? "unrouted nets" : "no unrouted net"}]"
+    }
 } else {
-    stop "ROUTE_STEP must be global or detail, not $step"
+    stop "ROUTE_STEP must be global, detail, extract or loads, not $step"
 }
