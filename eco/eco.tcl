@@ -468,6 +468,7 @@ if {$step eq "extract"} {
     }
 
     # views
+    check_unique_names
     write_db [eco_file 6_final.odb]
     write_def [eco_file 6_final.def]
     set physical {}

@@ -466,6 +466,19 @@ proc diode_fanout_nets {} {
     return [get_nets -quiet [dict keys $guarded]]
 }
 
+# A SPEF name map holds instances and nets together, so an instance and a
+# net of one name make the timer drop that net's parasitics (STA-1652).
+proc check_unique_names {} {
+    set block [ord::get_db_block]
+    set clashes {}
+    foreach net [$block getNets] {
+        if {[$block findInst [$net getName]] ne "NULL"} { lappend clashes [db_name $net] }
+    }
+    if {[llength $clashes]} {
+        stop "[llength $clashes] nets share their name with an instance: [lrange $clashes 0 9]"
+    }
+}
+
 proc electrical_violations {report} {
     report_check_types -max_slew -max_capacitance -violators -digits 3 > $report
     set channel [open $report]
@@ -552,17 +565,18 @@ proc repair_routed_antennas {route_arguments rounds diode_options report_prefix}
             }
             lassign [centre_of $driver] driver_x driver_y
             lassign [centre_of $gate] load_x load_y
-            set index 1
-            while {[$block findInst antenna_split_$index] ne "NULL" || [$block findNet antenna_split_$index] ne "NULL"} { incr index }
-            insert_buffer -net [get_nets $net_name] -load_pins [get_pins $pin_name] -buffer_cell sg13g2_buf_4 \
+            # insert_buffer appends its own counter to both names, so the
+            # buffer and its net take different stems
+            set buffer [insert_buffer -net [get_nets $net_name] -load_pins [get_pins $pin_name] -buffer_cell sg13g2_buf_4 \
                 -location [list [expr {($driver_x + $load_x) / 2.0}] [expr {($driver_y + $load_y) / 2.0}]] \
-                -buffer_name antenna_split_$index -net_name antenna_split_$index
+                -buffer_name antenna_split_buffer -net_name antenna_split_net]
             if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-            puts "antenna: $pin_name on $net_name split by antenna_split_$index at the midpoint (pass $pass)"
+            puts "antenna: $pin_name on $net_name split by [get_full_name $buffer] at the midpoint (pass $pass)"
         }
         detailed_placement
         global_route -end_incremental
         detailed_route {*}$route_arguments
     }
+    check_unique_names
     return [check_antennas -report_file ${report_prefix}.rpt]
 }

@@ -42,6 +42,7 @@ if {[llength $chains] != [dict size $written]} {
 }
 
 # views
+check_unique_names
 save_stage 6_final.odb
 write_def [file join $build_dir 6_final.def]
 set physical {}
