@@ -342,6 +342,9 @@ The ECO script reads the frozen routed database, swaps each banned cell for its 
 and builds a database on the derived technology and cell LEF. It then repairs slew, load, setup and
 hold with the remaining cells at the raised capacitance, gives a register whose clock pin reads over
 170 ps at the slow corner a clock buffer of its own, and reroutes the changed nets incrementally.
+As in the frozen flow, a gate whose antenna ratio three rounds of diodes cannot cure gets a buffer
+midway between it and its driver, and a last routing stage repairs slew and load on the extracted
+layout and routes the changed nets again.
 The sign-off configuration of the ECO holds ports, pins, pin order, outline and the TopMetal1 grid to
 the frozen layout. The ECO's own checks add the banned instances, the share of changed instances,
 and an exact comparison of macros, rows, halos, blockages and every supply wire and via with the

@@ -118,3 +118,12 @@ the SRAMs. A dash means the stage was not reached or the figure was not measured
      - 0
      - 742,365
      - Clean make signoff: frozen level 2.4 fF over one load limit (R11)
+   * - R12
+     - GDS, scan flush (fail, name clash)
+     - +0.389
+     - 0
+     - +0.064
+     - 0
+     - 0
+     - 742,423
+     - Load repair on the routed layout, stopped by a name clash (R12)
