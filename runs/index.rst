@@ -127,3 +127,12 @@ the SRAMs. A dash means the stage was not reached or the figure was not measured
      - 0
      - 742,423
      - Load repair on the routed layout, stopped by a name clash (R12)
+   * - R13
+     - GDS, full sign-off (ECO pass, frozen pending row)
+     - +0.389
+     - 0
+     - +0.062
+     - 0
+     - 0
+     - 742,423
+     - Clean make signoff: every check met, the frozen run failed on its pending row (R13)
