@@ -129,8 +129,8 @@ Findings on the signed-off implementation
 -----------------------------------------
 
 The frozen layout of run R7, the ECO of run R8 and the repository at that point were read against
-the specification's definition of signed off. Run R11 is the clean ``make signoff`` that followed
-the fixes.
+the specification's definition of signed off. Runs R11 to R14 are the clean ``make signoff`` runs
+that followed the fixes, and R14 signed both levels off.
 
 .. list-table::
    :header-rows: 1
@@ -147,8 +147,8 @@ the fixes.
        the ECO script's clock-slew step, so it was not signed off.
      - ``make signoff`` builds both levels from a clean checkout and runs one whole sign-off run on
        each, recording both.
-     - Run R11, still open: the frozen level failed one load limit by 2.4 fF and the ECO's routing
-       stage stopped on one antenna net
+     - Run R14: SIGNOFF PASS for both levels, figures recorded (R11 to R13 failed on one load, one
+       antenna net, a name clash and a stale pending row in turn)
    * - DR-14
      - medium
      - "Floorplan, macros, pins and grid are unchanged" was measured only for ports, pins, pin order,
@@ -188,7 +188,7 @@ the fixes.
      - The run records gave no timing path.
      - ``scripts/path_excerpt.py`` writes the worst endpoints of each sign-off run, and the records
        quote them.
-     - Run R11 record
+     - Run records R11, R13 and R14
    * - DR-20
      - low
      - CI ran ``signoff run --early`` on the frozen level only.

@@ -4,25 +4,21 @@ Integration notes
 Freeport-AZR is delivered as a hard block for the top level of the receive processor, which carries
 eight of them. Ports and registers are specified in the Freeport-AZR interface document, and the
 structure in the Freeport-AZR specification. Each figure measured on a layout names its run, as
-listed in the table of runs. R7 is the signed-off layout of the frozen level (Leaf buffers for
-registers on branch nets, first passing run) and R8 the first run of the ECO (First run of the
-kit-update ECO).
+listed in the table of runs. R14 is the clean build in which both levels were signed off (Clean
+make signoff: both levels signed off). Older rows name R7 and R8, the first signed-off frozen
+layout and the first ECO, on the RTL before its change after the freeze.
 
 Levels
 ------
 
-The block has two levels. The frozen level, ``freeport_azr``, is built with the installed kit and
-was signed off on the layout of R7. The kit-update ECO level, ``freeport_azr_eco``, is made from the
-frozen routed layout with the restricted kit (see Restricted kit below) and keeps the frozen level's
-ports, pins, pin order, outline and TopMetal1 grid. After the kit update the chip takes the ECO
-level. Its cell is still named ``freeport_azr``, and its floorplan and supply connection are those
-of the frozen level.
+The block has two levels. The frozen level, ``freeport_azr``, is built with the installed kit. The
+kit-update ECO level, ``freeport_azr_eco``, is made from the frozen routed layout with the
+restricted kit (see Restricted kit below) and keeps the frozen level's ports, pins, pin order,
+outline and TopMetal1 grid. After the kit update the chip takes the ECO level. Its cell is still
+named ``freeport_azr``, and its floorplan and supply connection are those of the frozen level.
 
-Neither level is signed off on the current RTL. The frozen layout of R11 (the RTL after its change
-of commit ddbf412) failed one load limit by 2.4 fF, and its ECO stopped in routing on one antenna
-net. Every group
-of sign-off checks passed on the ECO layout of R8, made from the R7 layout, but in three partial
-runs. Figures below name their run, and R7 and R8 figures belong to the RTL before the change.
+Both levels were signed off in R14, a ``make signoff`` from a clean checkout, and passed
+``signoff run --release``. Figures below name their run.
 
 Both levels and their views are rebuilt from the checkout by the make targets below, in this order.
 Each target makes the ones before it, so ``make views`` alone builds everything from a clean
@@ -59,8 +55,9 @@ checkout. A stage runs again only when the content of its inputs has changed.
      - ``views-check``, ``signoff``
      - Check of both sets of views, and sign-off of both levels (``make -j 3 -k signoff``)
 
-From a clean worktree to GDS the frozen level took 36.5 minutes (R6). The ECO took 33.3 minutes
-(R8). Both used 4 threads, and 8 for detailed routing. ``FROZEN_DIR=DIR`` makes the ECO read the
+From a clean worktree to GDS the frozen level took 50 minutes, 32 of them in detailed routing and 7
+in the routed load repair (R13). The ECO took 37 minutes, 32 of them in routing (R13). Both used 4
+threads, and 8 for the routing stages. ``FROZEN_DIR=DIR`` makes the ECO read the
 final stage of another folder as it is, without building the frozen level.
 
 Outline and pins
@@ -172,6 +169,16 @@ drop. The block's drop is computed at the workload's power with ideal supplies a
      - 0.17% (2.1 mV)
      - 7%
      - 2.33% (27.9 mV)
+   * - R14, frozen level
+     - 55.6 mW
+     - 0.16% (1.9 mV)
+     - 6%
+     - 2.34% (28.1 mV)
+   * - R14, ECO level
+     - 56.7 mW
+     - 0.21% (2.5 mV)
+     - 8%
+     - 2.29% (27.5 mV)
 
 Clocks
 ------
@@ -220,20 +227,35 @@ as clock-tree arcs on the clock pins, without the driver (see Hand-off views).
      - 0.180 ns
      - R8
    * - ``clk_dsp`` insertion delay
-     - 2.477 ns
-     - 1.648 ns
-     - 1.160 ns
-     - R11
+     - 2.475 ns
+     - 1.646 ns
+     - 1.158 ns
+     - R14
    * - ``clk_dsp`` skew
      - 0.500 ns
      - 0.353 ns
-     - 0.254 ns
-     - R11
+     - 0.253 ns
+     - R14
+   * - ``clk_dsp`` insertion delay, ECO level
+     - 2.532 ns
+     - 1.683 ns
+     - 1.184 ns
+     - R14
+   * - ``clk_dsp`` skew, ECO level
+     - 0.513 ns
+     - 0.362 ns
+     - 0.262 ns
+     - R14
    * - ``clk_fab`` mean arrival at its registers (sign-off)
      - 1.389 ns
      - 0.907 ns
      - 0.627 ns
-     - R11
+     - R14
+   * - ``clk_fab`` mean arrival at its registers, ECO level (sign-off)
+     - 1.441 ns
+     - 0.939 ns
+     - 0.649 ns
+     - R14
    * - ``clk_fab`` insertion delay and skew
      - not measured
      - not measured
@@ -368,7 +390,7 @@ be tied to 0 in functional operation.
    * - Chains
      - Registers
      - Ports timed against
-     - Flops (R7)
+     - Flops (R14)
    * - 0
      - Falling-edge SRAM input registers
      - ``clk_dsp``
@@ -376,11 +398,11 @@ be tied to 0 in functional operation.
    * - 1 to 3
      - Rising-edge ``clk_dsp`` registers
      - ``clk_dsp``
-     - 603 each
+     - 595 each
    * - 4 and 5
      - Rising-edge ``clk_dsp`` registers
      - ``clk_dsp``
-     - 602 each
+     - 596 each
    * - 6
      - ``clk_fab`` registers
      - ``clk_fab``
@@ -390,8 +412,8 @@ be tied to 0 in functional operation.
      - ``clk_fab``
      - 861
 
-The chains hold 5,193 scan flops (R7). The longest sets the length of a load, 861 shifts or 34.4 us
-at 25 MHz (R7). Chain 0 shifts on the falling edge of ``clk_dsp``, so ``scan_in[0]`` is captured and
+The chains hold 5,157 scan flops (R14). The longest sets the length of a load, 861 shifts or
+34.4 us at 25 MHz. Chain 0 shifts on the falling edge of ``clk_dsp``, so ``scan_in[0]`` is captured and
 ``scan_out[0]`` launched at that edge. Both of its ends stand near its ``scan_in`` pin.
 
 The stitching stage writes the flops of each chain in order into ``scan_chains.txt`` in the frozen

@@ -8,54 +8,49 @@ the radar controller over AHB-Lite. It is implemented flat in IHP SG13G2 at 117.
 (`clk_dsp`, 8.51 ns) beside a 62.5 MHz fabric clock, with ten SRAMs and about 31,000 standard cells,
 and then taken through a kit-update ECO.
 
-![Frozen layout, run R11](runs/pictures/r11_final.png)
+![Frozen layout, run R14](runs/pictures/r14_final.png)
 
 ## Status
 
-Neither level is signed off at the current commit. The last clean `make signoff` (run R11, commit
-5036645) built the frozen level to GDS and passed every own script, and its sign-off run passed 28
-checks, DRC and LVS included, but failed `electrical` on one pin: an `sg13g2_inv_1` output at
-302.4 fF against the 300 fF load limit at the slow corner. The ECO level of that run stopped in its
-routing stage with one antenna violation after eight diode rounds, so it was not judged. Both items stand in
-`signoff/pending`. The frozen level was last signed off at run R7 (layout of commit 1c5d24e), on
-the RTL before its post-freeze change, and the ECO of that layout passed every group of checks in
-partial runs (R8). Release 1.0 has not been cut.
+Release 1.0 is commit RELEASE_COMMIT. Both levels are signed off: the clean `make signoff` of run R14
+(commit R14_COMMIT, empty `build/`) gave SIGNOFF PASS for `freeport_azr` and `freeport_azr_eco`
+with every own script and its failure test passing, and recorded both levels' figures in
+`runs/signoff.csv`. `signoff run --release` then passed on both levels (record "Release 1.0").
+`signoff/pending` is empty.
 
 ## Targets and results
 
-Frozen figures come from run R11 (commit 5036645, clean build, record "Clean make signoff: frozen
-level 2.4 fF over one load limit"). No ECO layout of the current RTL exists yet, so the ECO column
-gives run R8 (ECO of the R7 layout, commit 1c5d24e, RTL before the post-freeze change, record
-"First run of the kit-update ECO") and marks it so. Timing is at the slow corner (1.08 V, 125 C)
-for setup and the fast corner for hold, with 5% OCV and the specification's uncertainty (0.26 ns
-setup, 50 ps hold), unless stated. The ECO figures are at the kit update's capacitance.
+Figures come from run R14 for both levels (record "Clean make signoff: both levels signed off").
+Timing is at the slow corner (1.08 V, 125 C) for setup and the fast corner for hold, with 5% OCV
+and the specification's uncertainty (0.26 ns setup, 50 ps hold), unless stated. The ECO figures
+are at the kit update's capacitance.
 
-| Target | Limit | Frozen, R11 (5036645) | ECO, R8 (1c5d24e layout) |
+| Target | Limit | Frozen, R14 | ECO, R14 |
 |---|---|---|---|
-| Clocks and modes | `clk_dsp` 8.51 ns, `clk_fab` 16.0 ns, shift 40 ns; modes func and shift | both modes timed, 0 unconstrained endpoints | both modes timed |
-| Setup slack, slow corner, func / shift | >= 0 | +0.388 / +2.562 ns | +0.363 ns (func) |
-| Hold slack, fast corner, func / shift | >= 0 | +0.063 / +0.063 ns | +0.095 ns (func) |
+| Clocks and modes | `clk_dsp` 8.51 ns, `clk_fab` 16.0 ns, shift 40 ns; modes func and shift | both modes timed, 0 unconstrained endpoints | both modes timed, 0 unconstrained endpoints |
+| Setup slack, slow corner, func / shift | >= 0 | +0.389 / +2.562 ns | +0.636 / +2.331 ns |
+| Hold slack, fast corner, func / shift | >= 0 | +0.062 / +0.062 ns | +0.069 / +0.069 ns |
 | Range input budget, west | 3.4 ns in and out | set in the SDC and met (sign-off `sdc` and `slack`) | met |
-| Resampled output budget, east | 3.8 ns in and out | met, output hold +0.116 ns at fast | met |
-| AHB-Lite budget, north | 8.0 ns in and out | met, worst `hrdata` setup +0.587 ns | met |
-| Clock pins at the southwest corner | southwest | `clk_dsp` and `clk_fab` at x 30.72 and 33.12 um on the south edge, as placed since R7; pin sides held by the floorplan check | unchanged (`[frozen]` pins) |
-| `clk_dsp` insertion, slow / typical / fast | <= 3.0 ns | 2.477 / 1.648 / 1.160 ns | 2.246 / 1.492 / 1.049 ns |
-| `clk_dsp` skew, slow / typical / fast | <= 0.6 ns | 0.500 / 0.353 / 0.254 ns | 0.311 / 0.247 / 0.180 ns |
-| Hold-buffer share of cell area | < 8% | 0.30% | 0.32% |
-| Outline, 1.5:1 at 52% starting utilization | die 2,634,000 to 2,640,000 um2, 1.485 to 1.515 | 1,981.92 x 1,330.56 um (2,637,063 um2, 1.4895), 51.8% at the floorplan | unchanged |
-| Signal layers, grid layers | signals Metal1 to Metal5; grid Metal5 and TopMetal1; TopMetal2 unused | 0 nets above Metal5, grid on Metal1, Metal5, TopMetal1, no TopMetal2 shape | unchanged grid (R8: TopMetal1 wires kept) |
-| Static IR drop, worst rail | <= 2.5% | 0.16% (1.9 mV) | 0.17% (2.1 mV, 247 VDD points) |
+| Resampled output budget, east | 3.8 ns in and out | met | met |
+| AHB-Lite budget, north | 8.0 ns in and out | met, worst `hrdata` setup +0.586 ns | met |
+| Clock pins at the southwest corner | southwest | `clk_dsp` and `clk_fab` at x 30.72 and 33.12 um on the south edge; pin sides held by the floorplan check | unchanged (`[frozen]` pins: 0 changes) |
+| `clk_dsp` insertion, slow / typical / fast | <= 3.0 ns | 2.475 / 1.646 / 1.158 ns | 2.532 / 1.683 / 1.184 ns |
+| `clk_dsp` skew, slow / typical / fast | <= 0.6 ns | 0.500 / 0.353 / 0.253 ns | 0.513 / 0.362 / 0.262 ns |
+| Hold-buffer share of cell area | < 8% | 0.30% | 0.35% |
+| Outline, 1.5:1 at 52% starting utilization | die 2,634,000 to 2,640,000 um2, 1.485 to 1.515 | 1,981.92 x 1,330.56 um (2,637,063 um2, 1.4895), 51.8% at the floorplan | unchanged (`[frozen]` outline: 0 changes) |
+| Signal layers, grid layers | signals Metal1 to Metal5; grid Metal5 and TopMetal1; TopMetal2 unused | 0 nets above Metal5, grid on Metal1, Metal5, TopMetal1, no TopMetal2 shape | unchanged grid (TopMetal1 and TopVia1: 0 changes) |
+| Static IR drop, worst rail | <= 2.5% | 0.16% (1.9 mV) | 0.21% (2.5 mV) |
 | Latency, history address to output register | <= 9 cycles | 7 (RTL assertion, every bench run) | same RTL |
 | Throughput within output lines | 1 sample per cycle | 1,000 per 1,000 cycles (bench workload) | same RTL |
-| Size | about 31,000 cells | 31,392 logic cells, 5,157 registers | 31,415 logic cells (R7 RTL) |
-| DRC, LVS, antenna, routing | clean | clean, 0 markers | clean (R8, partial runs) |
-| Load and slew limits | Liberty limits | **1 pin at 302.4 fF against 300 (open)** | met |
+| Size | about 31,000 cells | 31,392 logic cells, 5,157 registers | 31,392 logic cells, 5,157 registers |
+| DRC, LVS, antenna, routing | clean | clean, 0 markers | clean, 0 markers |
+| Load, slew and fanout limits | Liberty limits | met, worst load 260.6 fF of 300 | met, worst load 273 fF of 300 |
 | ECO: banned instances | none | | 0 |
-| ECO: change share beyond one-for-one swaps | <= 8% | | 0.28% |
-| ECO: floorplan, macros, pins and grid unchanged | unchanged | | pins, pin order, outline, TopMetal1 kept (sign-off); macros, rows, halos, blockages and supply wires compared by `eco/check_floorplan.tcl` on the R8 layout: 0 differences |
+| ECO: change share beyond one-for-one swaps | <= 8% | | 0.39% (175 of 44,460 cells, beside 8,003 swaps) |
+| ECO: floorplan, macros, pins and grid unchanged | unchanged | | pins, pin order, outline, TopMetal1 kept (sign-off); macros, rows, halos, blockages and supply wires equal (`eco/check_floorplan.tcl`) |
 | Coverage, lines and branches | >= 90% | 99.7%, 99.6% | same RTL |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 19 of 20 | same RTL |
-| Power, workload at 117.5 MHz | | 55.6 mW | 55.0 mW |
+| Power, workload at 117.5 MHz | | 55.6 mW | 56.7 mW |
 
 CI runs `make ci`, which passed on a clean clone of commit 820616e in about 9 minutes.
 
