@@ -136,3 +136,12 @@ the SRAMs. A dash means the stage was not reached or the figure was not measured
      - 0
      - 742,423
      - Clean make signoff: every check met, the frozen run failed on its pending row (R13)
+   * - R14
+     - GDS, full sign-off of both levels (pass)
+     - +0.389
+     - 0
+     - +0.062
+     - 0
+     - 0
+     - 742,423
+     - Clean make signoff: both levels signed off (R14)
