@@ -145,3 +145,12 @@ the SRAMs. A dash means the stage was not reached or the figure was not measured
      - 0
      - 742,423
      - Clean make signoff: both levels signed off (R14)
+   * - Release 1.0
+     - release bars of both levels on the R14 build (pass)
+     - +0.389
+     - 0
+     - +0.062
+     - 0
+     - 0
+     - 742,423
+     - Release 1.0

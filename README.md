@@ -12,10 +12,10 @@ and then taken through a kit-update ECO.
 
 ## Status
 
-Both levels are signed off. The clean `make signoff` of run R14 (commit 0a9792b, empty `build/`)
+Release 1.0 is commit fd3a8a9. Both levels are signed off. The clean `make signoff` of run R14 (commit 0a9792b, empty `build/`)
 gave SIGNOFF PASS for `freeport_azr` and `freeport_azr_eco`, with every own script and its
-failure test passing, and recorded both levels' figures in `runs/signoff.csv`. `signoff/pending`
-is empty.
+failure test passing, and recorded both levels' figures in `runs/signoff.csv`. `signoff run --release` then passed on
+both levels at commit fd3a8a9 (record "Release 1.0"). `signoff/pending` is empty.
 
 ## Targets and results
 
@@ -51,7 +51,7 @@ are at the kit update's capacitance.
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 19 of 20 | same RTL |
 | Power, workload at 117.5 MHz | | 55.6 mW | 56.7 mW |
 
-CI runs `make ci`, which passed on a clean clone of commit 820616e in about 9 minutes.
+CI runs `make ci`, which passed on a clean clone of commit fd3a8a9 in about 9 minutes.
 
 ## Repository
 
