@@ -12,10 +12,11 @@ and then taken through a kit-update ECO.
 
 ## Status
 
-Release 1.0 is commit fd3a8a9. Both levels are signed off. The clean `make signoff` of run R14 (commit 0a9792b, empty `build/`)
-gave SIGNOFF PASS for `freeport_azr` and `freeport_azr_eco`, with every own script and its
-failure test passing, and recorded both levels' figures in `runs/signoff.csv`. `signoff run --release` then passed on
-both levels at commit fd3a8a9 (record "Release 1.0"). `signoff/pending` is empty.
+Release 1.0 is commit fd3a8a9. Both levels are signed off. The clean `make signoff` of run R14
+(commit 0a9792b, empty `build/`) gave SIGNOFF PASS for `freeport_azr` and `freeport_azr_eco`, with
+every own script and its failure test passing, and recorded both levels' figures in
+`runs/signoff.csv`. `signoff run --release` then passed on both levels at commit fd3a8a9 (record
+"Release 1.0"). `signoff/pending` is empty.
 
 ## Targets and results
 
