@@ -89,6 +89,31 @@ Worst paths of the frozen run (``scripts/path_excerpt.py`` on the sign-off repor
        0.0755  clk_fab  hwdata[22] -> u_regfile.g_staging[1].staging_word[22]$_DFF_P_
     setup in shift at slow_1p08V_125C
        2.5618  path delay  u_regfile.blank[0]$_DFF_P_ -> u_mask.high[1][1]$_DFFE_PP_
+    hold in shift at fast_1p32V_m40C
+       0.0619  clk_dsp  scan_in[1] -> u_taps.taps[153]$_SDFF_PP0_
+
+The worst setup path is the half-cycle path from the pulse writer's write data to the
+falling-edge input register of bank 3. Its clock paths, shortened to the trunk, the centre and the
+leaf::
+
+    Startpoint: u_writer.write_data[22]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk_dsp)
+    Endpoint: g_bank[3].u_bank.sram_din[22]$_DFFE_NP_ (rising edge-triggered flip-flop clocked by clk_dsp')
+       1   20.6147    0.0357    0.0148    0.0148 ^ clk_dsp (in)
+       1   48.9029    0.0396    0.1111    0.1259 ^ clock_root/X (sg13g2_buf_16)
+       1  166.3425    0.0788    0.1365    0.6242 ^ clock_trunk_buffer_4/X (sg13g2_buf_16)
+       2   59.6266    0.0469    0.2189    0.8430 ^ clock_centre/X (sg13g2_buf_16)
+       8   37.1456    0.0501    0.3860    2.3591 ^ clkbuf_leaf_16_clk_dsp_centre_regs/X (sg13g2_buf_16)
+                      0.0502    0.0014    2.3605 ^ u_writer.write_data[22]$_DFF_P_/CLK (sg13g2_sdfrbpq_1)
+                                          5.4354   data arrival time
+       1   19.9881    0.0356    0.0123    4.2673 v clk_dsp (in)
+       2   58.6881    0.0439    0.2012    5.0523 v clock_centre/X (sg13g2_buf_16)
+       8  114.0540    0.0583    0.1680    6.2561 v clkbuf_leaf_79_clk_dsp_centre_regs/X (sg13g2_buf_16)
+       1    3.4914    0.0236    0.0391    6.2952 ^ _57161__19383/Y (sg13g2_inv_4)
+                      0.0236    0.0001    6.2953 ^ g_bank[3].u_bank.sram_din[22]$_DFFE_NP_/CLK (sg13g2_sdfrbpq_1)
+                               -0.2600    6.0353   clock uncertainty
+                                0.1258    6.1611   clock reconvergence pessimism
+                               -0.3372    5.8240   library setup time
+                                          0.3886   slack (MET)
 
 Worst paths of the ECO run, at the raised capacitance::
 
@@ -100,6 +125,8 @@ Worst paths of the ECO run, at the raised capacitance::
        0.0756  clk_dsp  rx_pulse[4] -> u_writer.skid_pulse[4]$_DFF_P_
     setup in shift at slow_1p08V_125C
        2.3309  path delay  u_regfile.blank[0]$_DFF_P_ -> u_mask.high[1][1]$_DFFE_PP_
+    hold in shift at fast_1p32V_m40C
+       0.0691  clk_fab  u_regfile.g_sched[26].schedule_lines[8]$_DFF_P_ -> u_regfile.g_staging[1].staging_word[1]$_DFF_P_
 
 The ECO's worst setup path moved from the half-cycle bank input path to an AHB read-data output,
 since the swapped drive-2 cells sped up the history write path more than the added wire
@@ -109,7 +136,11 @@ The clock skew at the slow corner (0.500 ns frozen, 0.513 ns ECO) is the figure 
 margin, 87 ps under its limit at the ECO level. Its latest sink is the falling-edge input register
 of bank 1 and its earliest an output-buffer register.
 
+Frozen layout, then the ECO layout:
+
 .. image:: pictures/r14_final.png
+
+.. image:: pictures/r14_eco_final.png
 
 Not checked in R14: DRC density rules and the inside of the SRAM macros in both decks, glitch
 power, and equivalence with ``scan_en`` at 1 (sign-off's notes). ``signoff run --release`` is

@@ -4,7 +4,8 @@ Release 1.0
 Release 1.0 is commit fd3a8a9. ``signoff run --release`` judged each level at that commit, on the
 build of R14 (a clean ``make signoff`` of commit 0a9792b, record "Clean make signoff: both levels
 signed off"). Commit fd3a8a9 differs from 0a9792b only in run records, documents and the README,
-so the build is that of its files. Later commits on main change only documents and run records.
+so the build is that of its files, but ``make signoff`` was not run again from a clean checkout
+of fd3a8a9 itself. Later commits on main change only documents and run records.
 
 The release bars add the record check, which compares the main figures with
 ``runs/signoff.csv``, and refuse any open item. The two runs, side by side with ``-j 6`` each, gave::

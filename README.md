@@ -8,15 +8,22 @@ the radar controller over AHB-Lite. It is implemented flat in IHP SG13G2 at 117.
 (`clk_dsp`, 8.51 ns) beside a 62.5 MHz fabric clock, with ten SRAMs and about 31,000 standard cells,
 and then taken through a kit-update ECO.
 
-![Frozen layout, run R14](runs/pictures/r14_final.png)
+![ECO layout, run R14](runs/pictures/r14_eco_final.png)
 
 ## Status
 
 Release 1.0 is commit fd3a8a9. Both levels are signed off. The clean `make signoff` of run R14
 (commit 0a9792b, empty `build/`) gave SIGNOFF PASS for `freeport_azr` and `freeport_azr_eco`, with
 every own script and its failure test passing, and recorded both levels' figures in
-`runs/signoff.csv`. `signoff run --release` then passed on both levels at commit fd3a8a9 (record
-"Release 1.0"). `signoff/pending` is empty.
+`runs/signoff.csv`. `signoff run --release` then passed on both levels at commit fd3a8a9, on the
+build of R14 (record "Release 1.0"). Commit fd3a8a9 changes only run records, documents and the
+recorded figures against 0a9792b, and `make signoff` was not run again from a clean checkout of it.
+The figures below come from R14. `signoff/pending` is empty.
+
+Left open: `make signoff` on the release commit itself, DRC density rules and the kit's extra
+rules (not run by sign-off at this size), the inside of the SRAM macros in DRC and LVS, and three
+surviving mutants with the reasons given in the verification document. The `clk_dsp` skew of the
+ECO level (0.513 ns at the slow corner) is the target with the least margin.
 
 ## Targets and results
 
@@ -25,7 +32,7 @@ Timing is at the slow corner (1.08 V, 125 C) for setup and the fast corner for h
 and the specification's uncertainty (0.26 ns setup, 50 ps hold), unless stated. The ECO figures
 are at the kit update's capacitance.
 
-| Target | Limit | Frozen, R14 | ECO, R14 |
+| Target | Limit | Frozen, R14 (0a9792b) | ECO, R14 (0a9792b) |
 |---|---|---|---|
 | Clocks and modes | `clk_dsp` 8.51 ns, `clk_fab` 16.0 ns, shift 40 ns; modes func and shift | both modes timed, 0 unconstrained endpoints | both modes timed, 0 unconstrained endpoints |
 | Setup slack, slow corner, func / shift | >= 0 | +0.389 / +2.562 ns | +0.636 / +2.331 ns |
