@@ -90,9 +90,16 @@ xcheck: synth
 	scripts/xcheck.sh
 	scripts/xcheck.sh --netlist $(SYNTH_RESULTS)/1_synth.v
 
-# the reset simulation must fail when one domain is never reset, in the run with both resets together
+# the reset simulation must fail when one domain is never reset, in the run with both resets
+# together, and when both resets last 1 ns
 xcheck-test: synth xcheck
 	mkdir -p build/xcheck-gates
+	scripts/xcheck.sh --out build/xcheck-gates/test-short +reset_ns=1 > build/xcheck-gates/test-short.log || true
+	if grep -q '^XCHECK FAIL' build/xcheck-gates/test-short.log; then \
+		echo "xcheck.sh failed on the 1 ns reset as it should"; \
+	else \
+		echo "xcheck.sh did not fail on the 1 ns reset"; exit 1; \
+	fi
 	scripts/xcheck.sh --out build/xcheck-gates/test-rtl +skip_reset=dsp > build/xcheck-gates/test-rtl.log || true
 	scripts/xcheck.sh --out build/xcheck-gates/test-netlist --netlist $(SYNTH_RESULTS)/1_synth.v +skip_reset=dsp \
 		> build/xcheck-gates/test-netlist.log || true

@@ -236,7 +236,7 @@ not used. With ``x_k`` the tap's I (or Q) sample, or 0 when forced to zero:
 
    S = \sum_{k=0}^{TAPS-1} w_k x_k, \qquad y = \mathrm{sat}_{16}\left(\lfloor (S + 2^{13}) / 2^{14} \rfloor\right)
 
-The sum is exact (35 bits). Rounding is half up, and ``sat16`` clips to -32768 and 32767. I and Q
+The sum is exact (34 bits). Rounding is half up, and ``sat16`` clips to -32768 and 32767. I and Q
 use the same weights.
 
 Latency
@@ -406,16 +406,17 @@ Tables
 
 The tables are DELAY, BLANK, SEQLEN, INTERVAL and SCHED. They are written only while RUN is 0 and the
 datapath is idle, and the datapath reads them only while it sees RUN at 1, so they cross between the
-clocks as held data. After a fabric reset, the number of lines in every SCHED entry, DELAY, BLANK and SEQLEN are cleared
+clocks as held data. The datapath reads SCHED only when it takes a pulse and the other tables only
+at a pulse's start, both while it sees RUN at 1.
+
+After a fabric reset, the number of lines in every SCHED entry, DELAY, BLANK and SEQLEN are cleared
 in one cycle once the datapath reports IDLE and no load is pending, and TABLES_READY is then set.
-The datapath reads SCHED only when it takes a pulse and the other tables only at a pulse's start,
-both while it sees RUN at 1.
-Until then table writes get ERROR. INTERVAL and the line fields of SCHED keep their values, and so do
-WLOAD, WREAD and WDATA0 to WDATA2, which are never cleared and are unknown after power-up until
-written. None of these registers has a reset, so that a fabric reset never changes a value that the
-datapath may be reading or copying. The clear
-waits for IDLE because a fabric reset makes RUN fall only two or three ``clk_dsp`` cycles later in
-the datapath, which can take a pulse or start one in that time.
+Until then table writes get ERROR. The clear waits for IDLE because a fabric reset makes RUN fall
+only two or three ``clk_dsp`` cycles later in the datapath, which can take a pulse or start one in
+that time. INTERVAL and the line fields of SCHED keep their values, and so do WLOAD, WREAD and
+WDATA0 to WDATA2, which are never cleared and are unknown after power-up until written. None of
+these registers has a reset, so that a fabric reset never changes a value that the datapath may be
+reading or copying.
 
 RUN is held high internally until the datapath has seen it, so a RUN pulse of one cycle still starts
 and stops the datapath, and IDLE is 0 throughout.
@@ -426,10 +427,10 @@ Weight load and readback
 A set crosses to the datapath under a toggle handshake. A write to WLOAD sets LOAD_BUSY and requests
 the datapath to copy the index and WDATA0 to WDATA2 into its own holding register. The datapath then
 writes the set into both weight SRAMs in the first cycle in which it issues no history read, and
-acknowledges; LOAD_BUSY falls two or three ``clk_fab`` cycles later. A read issued after that write
-cycle uses the new set. A write to WREAD works alike, and the datapath reads the set in a free cycle
-and returns it; RDATA0 to RDATA2 are then loaded and READ_DONE is set as LOAD_BUSY falls. Readback
-never inserts wait states.
+acknowledges. LOAD_BUSY falls at the fourth or fifth ``clk_fab`` edge after the acknowledge. A read
+issued after that write cycle uses the new set. A write to WREAD works alike, and the datapath reads
+the set in a free cycle and returns it. RDATA0 to RDATA2 are then loaded, and READ_DONE is set as
+LOAD_BUSY falls. Readback never inserts wait states.
 
 Free cycles come between lines and whenever the line sequencer waits for room in the output buffer,
 so ``az_ready`` held low never blocks a load or a readback.
@@ -489,7 +490,7 @@ needs to see the other domain's reset, the handshake ends that it clears, and th
    * - Resampled output
      - ``az_valid`` is low in reset and stays low until a line is produced
    * - AHB-Lite
-     - ``hreadyout`` is low in reset and for two ``clk_fab`` edges after; a transfer then completes
+     - ``hreadyout`` is low in reset and for two ``clk_fab`` edges after. A transfer then completes
        with reset values. Table writes get ERROR until TABLES_READY is set.
 
 Scan

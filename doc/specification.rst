@@ -6,8 +6,8 @@ slices, and each slice owns a 512-bin range sub-swath. The pulse intervals of th
 a staggered sequence of up to 32 values, so every range bin is blind in some pulses, when a transmit
 overlapped its echo. The slice keeps the last eight pulses of its sub-swath, marks the blind bins, and
 forms each output sample on the uniform azimuth grid as a weighted sum of the nearest valid pulses.
-The radar controller solves the weights from its azimuth spectrum model and loads them; the block
-only selects and applies them.
+The radar controller solves the weights from its azimuth spectrum model and loads them, and the
+block only selects and applies them.
 
 The block is implemented flat in IHP SG13G2 and closed at 117.5 MHz. What is visible at the ports
 and registers, and the exact output rule, are given in the Freeport-AZR interface document. This
@@ -126,16 +126,16 @@ Pipeline
      - Tap-select register (``TAPS`` x 32 bits) and weights, after the transit of the channels
    * - S4
      - rise
-     - Partial products
+     - Products in carry-save form
    * - S5
      - rise
-     - Products
+     - Adder trees in carry-save form, with the rounding constant added
    * - S6
      - rise
-     - Adder trees
+     - Carry-propagate sums, kept from bit 14 up
    * - S7
      - rise
-     - Rounded and saturated sample into the output buffer
+     - Saturated sample into the output buffer
 
 The sequencer issues a read only when the output buffer has room for every sample in flight, so the
 pipeline never stalls and ``az_ready`` low only fills the buffer. The two cycles between the planned
@@ -162,7 +162,7 @@ Memories and their timing
      - 596.48 x 118.78
      - Weights 0 to 2 and 3 to 5 of each set
 
-The macro area is 779,460 um2. All pins are on one long edge. BIST ports are tied inactive, the bit
+The macro area is 779,459 um2. All pins are on one long edge. BIST ports are tied inactive, the bit
 mask and ``A_DLY`` are tied high.
 
 Read path. At the slow corner the clock-to-output of the 512 x 32 macro is 6.38 to 6.52 ns. With
@@ -174,7 +174,7 @@ cycle.
 Input hold. The macro's inputs need up to 0.91 ns of hold at the slow corner and 0.36 ns at the fast
 one. Every SRAM input is launched from a register on the falling edge of ``clk_dsp`` placed at the
 macro. The path from the rising-edge logic is a half cycle (4.25 ns), and the macro gets half a cycle
-of hold, so no hold buffer is needed on the 460 SRAM input pins. The falling-edge registers have no
+of hold, so no hold buffer is needed on the 470 SRAM input pins. The falling-edge registers have no
 reset: they are loaded from reset registers half a cycle later, and a reset can therefore never move
 an SRAM input between the falling and the rising edge.
 
@@ -191,7 +191,7 @@ Clock gates (``clock_gate``) serve the read-capture registers, each multiply-acc
 register-file entry and each output-buffer entry. They pass the clock whenever ``scan_en`` is high.
 
 ``rst_dsp_n`` and ``rst_fab_n`` are asserted asynchronously and released through ``reset_sync`` in
-their own domain; ``scan_mode`` bypasses the synchronizers. Each reset also reaches the other domain
+their own domain, and ``scan_mode`` bypasses the synchronizers. Each reset also reaches the other domain
 through a ``reset_sync`` that asserts and releases it on that domain's clock. The weight write path
 of the datapath uses such a synchronously asserted copy of the datapath reset too.
 
@@ -235,7 +235,7 @@ Test
 ----
 
 Full scan covers both domains with eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``. No chain
-mixes clock domains or edges, the falling-edge bank registers form their own chain, and no chain
+mixes clock domains or edges, the falling-edge SRAM input registers of the banks and the weight store form their own chain, and no chain
 ends on the first stage of a synchronizer. In the ``shift`` mode the constraints hold ``scan_en`` and
 ``scan_mode`` at 1, in ``func`` at 0.
 
@@ -247,7 +247,7 @@ with a width of 1.5 times its height:
 
 .. math::
 
-   A_{core} = (A_{cells} + 779{,}460\,\mu m^2) / 0.52
+   A_{core} = (A_{cells} + 779{,}459\,\mu m^2) / 0.52
 
 The history banks stand in the west in two columns of four. Rows 1 and 2 face each other across
 channel A, rows 3 and 4 across channel B, and the lower bank of each pair is flipped (MX) so that its
@@ -309,8 +309,8 @@ come from that synthesis (sign-off's size check) and its floorplan stage.
 
    * - Item
      - Value
-   * - Synthesized logic cells (sign-off count, ABC buffers removed)
-     - 31,200 (31,415 at 0c85bb8)
+   * - Synthesized logic cells (sign-off count, buffers and ties aside)
+     - 31,200 (31,415 at 0c85bb8, and 31,392 at 7b1216a in R14)
    * - Registers
      - 5,157
    * - Standard-cell area at the floorplan (ties included)

@@ -62,13 +62,12 @@ Testbench runs
      - The windows run from a zero start in every kind of run (see below), with both resets asserted
        before the first clock edge
 
-Figures from ``make test`` in CI on a clean clone of commit 820616e: all twelve runs pass in 6.3 s
-of simulation, coverage is 99.7% of lines and 99.6% of branches, 28 of 30 mutants over all modules
-and 19 of 20 in control logic are caught, and the workload gives 1,000 samples per 1,000 cycles
-within lines. The lines not reached are the grow-newer branch of the tap window for a side bit of 1
-(``rtl/tap_selector.sv``), which the sequencer no longer passes on with six taps.
-The twelve runs of the table above take 4 to 6 s of simulation together in sign-off, depending on
-the machine's load, and the saturation run is the longest at about 1 s.
+In sign-off of run R14 (commit 0a9792b) all twelve runs pass, coverage is 99.7% of lines and 99.6%
+of branches, 28 of 30 mutants over all modules and 19 of 20 in control logic are caught, and the
+workload gives 1,000 samples per 1,000 cycles within lines. The lines not reached are the
+grow-newer branch of the tap window for a side bit of 1 (``rtl/tap_selector.sv``), which the
+sequencer no longer passes on with six taps. The twelve runs take 4 to 7 s of simulation together,
+depending on the machine's load, and the saturation run is the longest at about 1 s.
 
 Start state
 -----------
@@ -242,11 +241,16 @@ pulse.
      - Pass with TABLES_READY excluded (pessimism)
 
 The netlist results hold for the synthesis of the frozen RTL and for that of commit ddbf412, and the
-instance names below are those of the latter; they change with every synthesis. With gaps up to
+instance names below are those of the latter. They change with every synthesis. With gaps up to
 8 ``clk_fab`` periods the second reset is asserted before the first domain leaves reset, so neither
 domain runs beside an unreset one. In a sweep of the frozen netlist at one ``clk_fab`` phase, gaps
 of up to 192 ns (datapath first) and 160 ns (fabric first) also passed, and the two unknowns below
 appeared from 224 ns and 176 ns. The RTL is X-optimistic and shows neither of them.
+
+``make xcheck-test`` gives the script two bad inputs, and each run must fail. With the datapath
+never reset, ``together_0`` must fail on the RTL and on the netlist. With both resets 1 ns long, the
+RTL runs must fail. They fail in the first weight load, where LOAD_BUSY never falls and the WREAD
+that follows gets ERROR.
 
 Acknowledge toggle after a fabric reset (defect)
 """"""""""""""""""""""""""""""""""""""""""""""""

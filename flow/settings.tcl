@@ -18,7 +18,7 @@ set column_gap 40.0
 # at an estimated 100 mW a VDD rail carries some 0.2 uA per um, so between
 # TopMetal1 straps 100.8 um apart it drops under 0.1 mV, far inside the 2.5 %
 # (30 mV) limit even at ten times that density. widths follow current density
-# and via room instead. a strap pair is 20.16 um apart, so the 50 um west
+# and via room instead. a strap pair is 20.16 um apart, so the 60 um west
 # column meets both nets
 set rail_width 0.44
 set metal5_width 1.0

@@ -40,6 +40,14 @@ Both runs wrote their figures to ``runs/signoff.csv``, equal to those of R13.
      - 0.500 / 0.353 / 0.253 ns
      - 0.513 / 0.362 / 0.262 ns
      - 0.6 ns
+   * - ``clk_fab`` mean arrival, slow / typical / fast (sign-off)
+     - 1.389 / 0.907 / 0.627 ns
+     - 1.441 / 0.939 / 0.649 ns
+     -
+   * - ``clk_dsp`` and ``clk_fab`` pins on the south edge (final DEF)
+     - x 30.72 and 33.12 um
+     - x 30.72 and 33.12 um
+     - southwest corner
    * - Register clock-pin slew at typical (sign-off)
      - 76 ps
      - 86 ps

@@ -43,7 +43,7 @@ load once more after antenna repair, and the load margin is 40% where it was 20%
      - R9 (7b1216a)
    * - Synthesized logic cells, registers
      - 31,415, 5,193
-     - 31,200, 5,157
+     - 31,392, 5,157
    * - Setup slack, slow corner (sign-off)
      - +0.199 ns
      - +0.226 ns
@@ -56,5 +56,8 @@ load once more after antenna repair, and the load margin is 40% where it was 20%
    * - Clock-pin slew at typical (sign-off)
      - 72 ps
      - 81 ps
+
+The first version of this record gave 31,200 logic cells for R9, which is the count of the
+synthesis of ddbf412. The synthesis of 7b1216a gives 31,392, as R11 and R14 show.
 
 Only the timing and clock groups of sign-off were run on this layout. The ECO was not run on it.

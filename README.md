@@ -59,7 +59,7 @@ are at the kit update's capacitance.
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 19 of 20 | same RTL |
 | Power, workload at 117.5 MHz | | 55.6 mW | 56.7 mW |
 
-CI runs `make ci`, which passed on a clean clone of commit fd3a8a9 in about 9 minutes.
+CI runs `make ci` on every commit that lands. It takes 6 to 9 minutes.
 
 ## Repository
 
@@ -88,7 +88,7 @@ CI (`.ci/run`) calls `make ci`, the project's test command.
 
 | Command | What it does |
 |---|---|
-| `make ci` | `make test`, the flow through detailed placement, the floorplan check and its failure test, `signoff run --early` on the placed frozen level and on the ECO level's swapped netlist, the four-state reset simulation, and the restricted kit's check and its failure test |
+| `make ci` | `make test`, the flow through detailed placement, the floorplan check and its failure test, `signoff run --early` on the placed frozen level and on the ECO level's swapped netlist, the restricted kit's check of that netlist and its failure test (one banned cell put in), the four-state reset simulation, and the restricted kit's check and its failure test |
 | `make test` | The lock, design, testbench, coverage and mutant checks of `signoff` |
 | `make dplace`, `make gds` | The frozen level through detailed placement, or through routing and the GDS, each stage saved in `build/freeport_azr/` |
 | `make kit`, `make kit-check` | The restricted kit of the kit update in `build/kit`, and its check against the installed one |
