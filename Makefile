@@ -79,11 +79,11 @@ check: dplace
 # the check must fail on a copy with one bank turned the wrong way up
 check-test: dplace check
 	openroad -no_init -exit scripts/make_bad_floorplan.tcl
-	if CHECK_DB=$(STAGES)/bad_orientation.odb openroad -no_init -threads $(THREADS) -exit scripts/check_floorplan.tcl; then \
-		echo "check_floorplan.tcl passed a bank in the wrong orientation"; exit 1; \
-	else \
-		echo "check_floorplan.tcl failed on the bad floorplan as it should"; \
+	if CHECK_DB=$(STAGES)/bad_orientation.odb openroad -no_init -threads $(THREADS) -exit scripts/check_floorplan.tcl > $(STAGES)/bad_orientation.log; then \
+		cat $(STAGES)/bad_orientation.log; echo "check_floorplan.tcl passed a bank in the wrong orientation"; exit 1; \
 	fi
+	grep -E '^FAIL bank orientation ' $(STAGES)/bad_orientation.log
+	@echo "check_floorplan.tcl failed on the bad floorplan as it should"
 
 # four-state reset simulation of the RTL and of the synthesized netlist
 xcheck: synth
@@ -95,7 +95,7 @@ xcheck: synth
 xcheck-test: synth xcheck
 	mkdir -p build/xcheck-gates
 	scripts/xcheck.sh --out build/xcheck-gates/test-short +reset_ns=1 > build/xcheck-gates/test-short.log || true
-	if grep -q '^XCHECK FAIL' build/xcheck-gates/test-short.log; then \
+	if grep -q '^XCHECK FAIL STATUS bit 2 never reached 0' build/xcheck-gates/test-short.log; then \
 		echo "xcheck.sh failed on the 1 ns reset as it should"; \
 	else \
 		echo "xcheck.sh did not fail on the 1 ns reset"; exit 1; \
@@ -117,11 +117,11 @@ scan-flush: gds
 
 # the flush must fail on a copy with two scan inputs exchanged
 scan-flush-test: gds scan-flush
-	if scripts/scan_flush.sh --swap; then \
-		echo "scan_flush.sh passed exchanged scan inputs"; exit 1; \
-	else \
-		echo "scan_flush.sh failed on exchanged scan inputs as it should"; \
+	if scripts/scan_flush.sh --swap > $(STAGES)/scan_swap.log 2>&1; then \
+		cat $(STAGES)/scan_swap.log; echo "scan_flush.sh passed exchanged scan inputs"; exit 1; \
 	fi
+	grep -E '^SCAN FAIL chain [0-9]+: scan_out ' $(STAGES)/scan_swap.log
+	@echo "scan_flush.sh failed on exchanged scan inputs as it should"
 
 # TopMetal2 wide-line spacing of the final layout
 PYTHON_EXE ?= python3
@@ -132,11 +132,11 @@ tm2-spacing: gds
 tm2-spacing-test:
 	mkdir -p build/cases
 	$(PYTHON_EXE) tests/cases/tm2_close_lines.py build/cases/tm2_close_lines.gds
-	if $(PYTHON_EXE) scripts/tm2_spacing.py build/cases/tm2_close_lines.gds; then \
-		echo "tm2_spacing.py passed two wide lines 3 um apart"; exit 1; \
-	else \
-		echo "tm2_spacing.py failed on the close lines as it should"; \
+	if $(PYTHON_EXE) scripts/tm2_spacing.py build/cases/tm2_close_lines.gds > build/cases/tm2_close_lines.log; then \
+		cat build/cases/tm2_close_lines.log; echo "tm2_spacing.py passed two wide lines 3 um apart"; exit 1; \
 	fi
+	grep -F 'FAIL: 1 places closer than 5.0 um beside a wide TopMetal2 line' build/cases/tm2_close_lines.log
+	@echo "tm2_spacing.py failed on the close lines as it should"
 
 # The committed feed points must be those of the grid that the flow builds.
 power-sources-check: pdn

@@ -88,15 +88,18 @@ eco-checks-test: eco eco-checks
 	if ! grep -q 'KIT_DIR' scripts/clock_report.tcl; then \
 		echo "scripts/clock_report.tcl does not read KIT_DIR and cannot time the ECO with the derived kit"; exit 1; \
 	fi
-	if CORNER=slow SKEW_LIMIT=0.01 KIT_DIR=$(KIT) DB=$(ECO_FINAL) $(OPENROAD) scripts/clock_report.tcl; then \
-		echo "clock_report.tcl passed a skew limit of 10 ps"; exit 1; \
+	if CORNER=slow SKEW_LIMIT=0.01 KIT_DIR=$(KIT) DB=$(ECO_FINAL) $(OPENROAD) scripts/clock_report.tcl > $(ECO_CHECKS)/skew.log; then \
+		cat $(ECO_CHECKS)/skew.log; echo "clock_report.tcl passed a skew limit of 10 ps"; exit 1; \
 	fi
-	if CORNER=fast INSERTION_LIMIT=0.1 KIT_DIR=$(KIT) DB=$(ECO_FINAL) $(OPENROAD) scripts/clock_report.tcl; then \
-		echo "clock_report.tcl passed an insertion limit of 100 ps"; exit 1; \
+	grep -F 'FAIL: skew over the limit at slow' $(ECO_CHECKS)/skew.log
+	if CORNER=fast INSERTION_LIMIT=0.1 KIT_DIR=$(KIT) DB=$(ECO_FINAL) $(OPENROAD) scripts/clock_report.tcl > $(ECO_CHECKS)/insertion.log; then \
+		cat $(ECO_CHECKS)/insertion.log; echo "clock_report.tcl passed an insertion limit of 100 ps"; exit 1; \
 	fi
-	if LIMIT=0.01 DB=$(ECO_FINAL) $(OPENROAD) scripts/hold_share.tcl; then \
-		echo "hold_share.tcl passed a limit of 0.01 %"; exit 1; \
+	grep -F 'FAIL: insertion delay over the limit at fast' $(ECO_CHECKS)/insertion.log
+	if LIMIT=0.01 DB=$(ECO_FINAL) $(OPENROAD) scripts/hold_share.tcl > $(ECO_CHECKS)/hold_share.log; then \
+		cat $(ECO_CHECKS)/hold_share.log; echo "hold_share.tcl passed a limit of 0.01 %"; exit 1; \
 	fi
+	grep -F 'FAIL: hold buffers exceed the limit' $(ECO_CHECKS)/hold_share.log
 	@echo "check_eco.tcl, check_floorplan.tcl, clock_report.tcl and hold_share.tcl failed on the bad inputs as they should"
 
 # The swapped netlist for the early sign-off run in CI, which has no layout,

@@ -44,15 +44,21 @@ hold-share: gds
 
 backend-checks: clocks hold-share check-backend-scripts
 
-# Each script must fail on a limit that the layout cannot meet.
+# Each script must fail on a limit that the layout cannot meet, and for
+# that reason.
+BACKEND_TESTS := build/backend/tests
 check-backend-scripts: gds
-	if CORNER=slow SKEW_LIMIT=0.01 $(OPENROAD) scripts/clock_report.tcl; then \
-		echo "clock_report.tcl passed a skew limit of 10 ps"; exit 1; \
+	mkdir -p $(BACKEND_TESTS)
+	if CORNER=slow SKEW_LIMIT=0.01 $(OPENROAD) scripts/clock_report.tcl > $(BACKEND_TESTS)/skew.log; then \
+		cat $(BACKEND_TESTS)/skew.log; echo "clock_report.tcl passed a skew limit of 10 ps"; exit 1; \
 	fi
-	if CORNER=fast INSERTION_LIMIT=0.1 $(OPENROAD) scripts/clock_report.tcl; then \
-		echo "clock_report.tcl passed an insertion limit of 100 ps"; exit 1; \
+	grep -F 'FAIL: skew over the limit at slow' $(BACKEND_TESTS)/skew.log
+	if CORNER=fast INSERTION_LIMIT=0.1 $(OPENROAD) scripts/clock_report.tcl > $(BACKEND_TESTS)/insertion.log; then \
+		cat $(BACKEND_TESTS)/insertion.log; echo "clock_report.tcl passed an insertion limit of 100 ps"; exit 1; \
 	fi
-	if LIMIT=0.01 $(OPENROAD) scripts/hold_share.tcl; then \
-		echo "hold_share.tcl passed a limit of 0.01 %"; exit 1; \
+	grep -F 'FAIL: insertion delay over the limit at fast' $(BACKEND_TESTS)/insertion.log
+	if LIMIT=0.01 $(OPENROAD) scripts/hold_share.tcl > $(BACKEND_TESTS)/hold_share.log; then \
+		cat $(BACKEND_TESTS)/hold_share.log; echo "hold_share.tcl passed a limit of 0.01 %"; exit 1; \
 	fi
+	grep -F 'FAIL: hold buffers exceed the limit' $(BACKEND_TESTS)/hold_share.log
 	@echo "clock_report.tcl and hold_share.tcl failed on the tightened limits as they should"

@@ -257,10 +257,19 @@ proc sink_latencies {clock sinks} {
 # clean). A database is therefore saved before its extraction, and a
 # layout that is routed again takes its parasitics from the SPEF of another
 # session.
-proc read_extracted_parasitics {} {
-    set spef [file join $::backend_dir extracted.spef]
+#
+# Make runs several sessions on one layout side by side (the clock reports
+# and their failure tests), so each session writes SPEF files of its own
+# name and deletes them once read, unless asked to keep the scaled ones.
+proc read_extracted_parasitics {{keep 0}} {
+    set spef [file join $::backend_dir extracted_[pid].spef]
     extract_to_spef [file join $::platform_dir IHP_rcx_patterns.rules] $spef
-    read_scaled_spef $spef
+    set scaled [read_scaled_spef $spef]
+    file delete $spef
+    if {!$keep} {
+        file delete {*}[dict values $scaled]
+    }
+    return $scaled
 }
 
 proc extract_to_spef {rules spef} {
@@ -270,6 +279,7 @@ proc extract_to_spef {rules spef} {
 }
 
 proc read_scaled_spef {spef} {
+    set files {}
     set channel [open $spef]
     set text [read $channel]
     close $channel
@@ -280,7 +290,9 @@ proc read_scaled_spef {spef} {
         puts -nonewline $channel [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
         close $channel
         read_spef -corner $corner $scaled
+        dict set files $corner $scaled
     }
+    return $files
 }
 
 # The platform's wire RC, with the capacitance scaled as in extraction at

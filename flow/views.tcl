@@ -233,10 +233,9 @@ switch -- $view {
 
         # parasitics
         reads rules [file join $platform_dir IHP_rcx_patterns.rules]
-        read_extracted_parasitics
+        set scaled [read_extracted_parasitics 1]
         set spef [file join $views_dir ${design}_$label.spef]
-        file rename -force [file join $backend_dir extracted_$corner.spef] $spef
-        file delete [file join $backend_dir extracted.spef]
+        file rename -force [dict get $scaled $corner] $spef
 
         # constraints
         # The clock ports' set_driving_cell is dropped while func.sdc is
