@@ -145,12 +145,30 @@ the SRAMs. A dash means the stage was not reached or the figure was not measured
      - 0
      - 742,423
      - Clean make signoff: both levels signed off (R14)
-   * - Release 1.0
-     - release bars of both levels on the R14 build (pass)
+   * - R15
+     - GDS, full sign-off with release bars (pass, one failure test void)
      - +0.389
      - 0
      - +0.062
      - 0
      - 0
      - 742,423
-     - Release 1.0
+     - Release bars on a clean checkout: a failure test failed for the wrong reason (R15)
+   * - R16
+     - GDS, full sign-off with release bars (pass)
+     - +0.389
+     - 0
+     - +0.062
+     - 0
+     - 0
+     - 742,423
+     - Release bars on a clean checkout: a failure test failed for the wrong reason (R15)
+   * - R17
+     - GDS, full sign-off with release bars of both levels (pass), release 1.0
+     - +0.389
+     - 0
+     - +0.062
+     - 0
+     - 0
+     - 742,423
+     - Release 1.0 (R17)

@@ -151,5 +151,5 @@ Frozen layout, then the ECO layout:
 .. image:: pictures/r14_eco_final.png
 
 Not checked in R14: DRC density rules and the inside of the SRAM macros in both decks, glitch
-power, and equivalence with ``scan_en`` at 1 (sign-off's notes). ``signoff run --release`` is
-recorded in "Release 1.0".
+power, and equivalence with ``scan_en`` at 1 (sign-off's notes). The release bars on this
+build are noted in "Release 1.0 (R17)".

@@ -8,31 +8,31 @@ the radar controller over AHB-Lite. It is implemented flat in IHP SG13G2 at 117.
 (`clk_dsp`, 8.51 ns) beside a 62.5 MHz fabric clock, with ten SRAMs and about 31,000 standard cells,
 and then taken through a kit-update ECO.
 
-![ECO layout, run R14](runs/pictures/r14_eco_final.png)
+![ECO layout, runs R14 and R17](runs/pictures/r14_eco_final.png)
 
 ## Status
 
-Release 1.0 is commit fd3a8a9. Both levels are signed off. The clean `make signoff` of run R14
-(commit 0a9792b, empty `build/`) gave SIGNOFF PASS for `freeport_azr` and `freeport_azr_eco`, with
-every own script and its failure test passing, and recorded both levels' figures in
-`runs/signoff.csv`. `signoff run --release` then passed on both levels at commit fd3a8a9, on the
-build of R14 (record "Release 1.0"). Commit fd3a8a9 changes only run records, documents and the
-recorded figures against 0a9792b, and `make signoff` was not run again from a clean checkout of it.
-The figures below come from R14. `signoff/pending` is empty.
+Release 1.0 is commit 55e7b85, and both levels are signed off. Run R17 was `make signoff` with the
+release bars (`RELEASE=--release`) from a clean checkout of that commit. It gave SIGNOFF PASS for
+`freeport_azr` (30 passed) and `freeport_azr_eco` (31 passed), and every own script and its failure
+test passed (record "Release 1.0 (R17)"). Every figure of both sign-off reports equals R14's, and
+`runs/signoff.csv` holds them. Later commits change only run records and this README.
+`signoff/pending` is empty.
 
-Left open: `make signoff` on the release commit itself, DRC density rules and the kit's extra
-rules (not run by sign-off at this size), the inside of the SRAM macros in DRC and LVS, and three
-surviving mutants with the reasons given in the verification document. The `clk_dsp` skew of the
-ECO level (0.513 ns at the slow corner) is the target with the least margin.
+Left open: DRC density rules and the kit's extra rules (sign-off does not run them at this size),
+the inside of the SRAM macros in DRC and LVS, glitch power, equivalence with `scan_en` at 1, and
+three surviving mutants with the reasons given in the verification document. The `clk_dsp` skew of
+the ECO level (0.513 ns at the slow corner) is the target with the least margin.
 
 ## Targets and results
 
-Figures come from run R14 for both levels (record "Clean make signoff: both levels signed off").
+Figures come from run R17 for both levels (record "Release 1.0 (R17)"), which gave the same figures
+as R14 (record "Clean make signoff: both levels signed off").
 Timing is at the slow corner (1.08 V, 125 C) for setup and the fast corner for hold, with 5% OCV
 and the specification's uncertainty (0.26 ns setup, 50 ps hold), unless stated. The ECO figures
 are at the kit update's capacitance.
 
-| Target | Limit | Frozen, R14 (0a9792b) | ECO, R14 (0a9792b) |
+| Target | Limit | Frozen, R17 (55e7b85) | ECO, R17 (55e7b85) |
 |---|---|---|---|
 | Clocks and modes | `clk_dsp` 8.51 ns, `clk_fab` 16.0 ns, shift 40 ns; modes func and shift | both modes timed, 0 unconstrained endpoints | both modes timed, 0 unconstrained endpoints |
 | Setup slack, slow corner, func / shift | >= 0 | +0.389 / +2.562 ns | +0.636 / +2.331 ns |
