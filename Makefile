@@ -182,7 +182,7 @@ signoff-frozen: gds backend-checks check check-test power-sources-check power-so
 	status=0; signoff run signoff/freeport_azr.toml --out build/signoff/freeport_azr -j 8 $(RECORD) $(RELEASE) \
 		| tee build/signoff/freeport_azr.log || status=$$?; echo $$status > build/signoff/freeport_azr.status
 
-signoff-eco: eco-checks eco-checks-test views-check views-check-test signoff-frozen
+signoff-eco: eco-checks eco-checks-test views-check views-check-test views-compare-test signoff-frozen
 	status=0; signoff run signoff/freeport_azr_eco.toml --out build/signoff/freeport_azr_eco -j 8 $(RECORD) $(RELEASE) \
 		| tee build/signoff/freeport_azr_eco.log || status=$$?; echo $$status > build/signoff/freeport_azr_eco.status
 

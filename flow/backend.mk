@@ -62,3 +62,10 @@ check-backend-scripts: gds
 	fi
 	grep -F 'FAIL: hold buffers exceed the limit' $(BACKEND_TESTS)/hold_share.log
 	@echo "clock_report.tcl and hold_share.tcl failed on the tightened limits as they should"
+
+# Workload power of the clock tree stage by group, tree level, master and
+# clock gate. The activity is that of an earlier sign-off run
+# (ACTIVITY=.../activity/activity.tcl), matched by pin name.
+.PHONY: cts-power
+cts-power: cts
+	REPORT=build/backend/4_1_cts_power.rpt $(OPENROAD) scripts/clock_power.tcl

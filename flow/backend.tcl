@@ -317,6 +317,44 @@ proc corner_rc {} {
     }
 }
 
+# One corner's views, the layout, the functional constraints with the tree
+# built, and its parasitics. A routed layout is extracted, and a placed one
+# gets the estimate of the clock tree stage. Returns which of the two.
+proc open_timed_layout {database corner} {
+    set views {
+        slow    {sg13g2_stdcell_slow_1p08V_125C _slow_1p08V_125C}
+        typical {sg13g2_stdcell_typ_1p20V_25C _typ_1p20V_25C}
+        fast    {sg13g2_stdcell_fast_1p32V_m40C _fast_1p32V_m55C}
+    }
+    if {![dict exists $views $corner]} {
+        stop "CORNER must be one of [dict keys $views]"
+    }
+    if {![file exists $database]} {
+        stop "$database does not exist"
+    }
+    lassign [dict get $views $corner] cells macros
+    define_corners $corner
+    read_liberty -corner $corner [file join $::platform_dir lib $cells.lib]
+    foreach master {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist} {
+        read_liberty -corner $corner [file join $::sram_dir lib $master$macros.lib]
+    }
+    read_db $database
+    set ::clock_tree_built 1
+    read_sdc [file join $::project_dir constraints func.sdc]
+    source [file join $::platform_dir setRC.tcl]
+    set_propagated_clock [all_clocks]
+
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+            read_extracted_parasitics
+            return "extracted"
+        }
+    }
+    corner_rc
+    estimate_parasitics -placement
+    return "placement estimate"
+}
+
 # The scan inputs and scan_out pins that a net reaches through buffers and
 # delay cells.
 proc scan_successors {net} {

@@ -22,7 +22,7 @@ set root_master sg13g2_buf_16
 set trunk_master sg13g2_buf_16
 set trunk_spacing 300.0
 set branch_master sg13g2_buf_8
-set leaf_inverter sg13g2_inv_4
+set leaf_inverter sg13g2_inv_2
 # buf_1 and inv_1 stay out of the tree because the kit update bans them.
 set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set fanout 8
@@ -93,8 +93,9 @@ proc middle_of {insts} {
 # falling-edge registers
 # Each clock inverter is cloned beside its register, so the clones' inputs
 # are ordinary sinks of the tree and every falling-edge register sits one
-# inverter behind its rising-edge neighbours. The clones are sized up from
-# the synthesis inverter to keep that step short.
+# inverter behind its rising-edge neighbours. A clone drives one register
+# only, so sg13g2_inv_2 keeps that step short at half the input load of
+# sg13g2_inv_4.
 repair_clock_inverters
 set tree_root [port_net $tree_clock]
 foreach load [loads_of $tree_root] {
@@ -326,6 +327,80 @@ foreach net [$block getNets] {
     }
 }
 
+# buffer sizes
+# The builder characterizes one buffer and uses it at every level, so a
+# leaf with two registers got an sg13g2_buf_16. Each tree buffer below the
+# trunk is sized here to its load at the slow corner, leaves first, so that
+# its parent sees the smaller inputs. Loads are the pins and the wires of
+# the placement estimate. Each size takes loads up to the one at which its
+# slow-corner delay reaches 0.25 ns, so every stage stays within about
+# 0.1 ns of an sg13g2_buf_16's delay and the builder's balance holds.
+# At 37 fF an sg13g2_buf_2 leaf also keeps its output slew under 0.14 ns,
+# below the 0.17 ns at which the ECO gives a clock pin a buffer of its own.
+# sg13g2_buf_4 is slower than sg13g2_buf_2 up to 37 fF, so it serves only
+# from there to 45 fF.
+set load_limits {sg13g2_buf_2 0.037 sg13g2_buf_4 0.045 sg13g2_buf_8 0.145}
+set buffer_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+proc output_net {inst} {
+    return [[get_pins "[db_name $inst]/[[[output_of $inst] getMTerm] getName]"] net]
+}
+
+proc pin_capacitance {iterm} {
+    set pin [lindex [get_lib_pins -quiet "*/[[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]"] 0]
+    if {$pin eq ""} { return 0.0 }
+    return [expr {[get_property $pin capacitance] * 1e-12}]
+}
+
+proc size_for_load {load} {
+    foreach {size limit} $::load_limits {
+        if {$load <= $limit * 1e-12} {
+            return $size
+        }
+    }
+    return sg13g2_buf_16
+}
+
+# A swap drops the estimate of the nets around the cell, so each net's wire
+# is read once, before the first swap, and its pins are added as they stand.
+proc wire_capacitance {net} {
+    set pins 0.0
+    foreach load [loads_of $net] { set pins [expr {$pins + [pin_capacitance $load]}] }
+    set driver [driver_of $net]
+    return [expr {[[output_net [$driver getInst]] capacitance [sta::find_scene slow] max] - $pins}]
+}
+
+# The builder's dummy loads have no output net and keep their size.
+proc size_below {net} {
+    set count 0
+    foreach load [loads_of $net] {
+        set inst [$load getInst]
+        set cell [liberty_cell [$inst getMaster]]
+        if {$cell eq "" || ![$cell is_buffer]} continue
+        set below [[output_of $inst] getNet]
+        if {$below eq "NULL"} continue
+        set wire [wire_capacitance $below]
+        incr count [size_below $below]
+        set load $wire
+        foreach pin [loads_of $below] { set load [expr {$load + [pin_capacitance $pin]}] }
+        set master [size_for_load $load]
+        if {[[$inst getMaster] getName] ne $master} {
+            $inst swapMaster [[ord::get_db] findMaster $master]
+            incr count
+        }
+    }
+    return $count
+}
+
+# Ideal clock nets get no wire estimate, so the clocks are propagated first.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set resized 0
+foreach net $tree_nets {
+    incr resized [size_below $net]
+}
+puts "tree buffers resized to their loads: $resized"
+
 set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement
@@ -485,6 +560,27 @@ proc disconnect_tap {sink} {
     dict incr ::taps_on $net -1
 }
 
+# A tap adds a macro clock pin or a tap buffer to a net whose driver was
+# sized without it, so the driver is sized up where the load now needs it.
+proc fit_tap_drivers {} {
+    set resized 0
+    dict for {net count} $::taps_on {
+        if {$count <= 0} continue
+        set driver [[driver_of $net] getInst]
+        set current [[$driver getMaster] getName]
+        set master [size_for_load [[output_net $driver] capacitance [sta::find_scene slow] max]]
+        if {$current in $::buffer_sizes && [lsearch $::buffer_sizes $master] > [lsearch $::buffer_sizes $current]} {
+            $driver swapMaster [[ord::get_db] findMaster $master]
+            incr resized
+        }
+    }
+    if {$resized} {
+        detailed_placement
+        estimate_parasitics -placement
+    }
+    puts "tap drivers sized up: $resized"
+}
+
 set choices {}
 foreach sink $held {
     set choice [choose_tap $sink 0.0]
@@ -493,6 +589,7 @@ foreach sink $held {
 }
 detailed_placement
 estimate_parasitics -placement
+fit_tap_drivers
 foreach sink $held {
     set latency [slow_latency [list [pin_of $sink]]]
     if {abs($latency - $target) < 0.05e-9} continue
@@ -503,6 +600,7 @@ foreach sink $held {
 }
 detailed_placement
 estimate_parasitics -placement
+fit_tap_drivers
 foreach sink $held {
     lassign [dict get $choices $sink] net mode
     puts [format "tap %-44s %-8s from %-40s %.3f ns" [db_name [$sink getInst]] $mode [$net getName] [expr {[slow_latency [list [pin_of $sink]]] * 1e9}]]

@@ -90,3 +90,25 @@ views-check-test: views views-check
 	fi
 	grep -F 'FAIL: timing_slow read $(KIT_PLATFORM)/IHP_rcx_patterns.rules, not from' $(VIEWS_BAD)/rules.log
 	@echo "views.tcl failed on the slow arcs in the fast Liberty, on the missing pin and on the installed rules as it should"
+
+# Outline, pins and obstructions of both levels' abstracts against the views
+# of another build, such as a release's (BASE_VIEWS=.../build/views).
+.PHONY: views-compare views-compare-test
+VIEWS_COMPARE := build/views-compare
+
+views-compare: views
+	test -n "$(BASE_VIEWS)" || { echo "views-compare needs BASE_VIEWS"; exit 1; }
+	for level in freeport_azr freeport_azr_eco; do \
+		python3 scripts/compare_lef.py $(BASE_VIEWS)/$$level/freeport_azr.lef $(VIEWS)/$$level/freeport_azr.lef || exit 1; \
+	done
+
+# the comparison must fail on a copy with az_valid one track further east
+views-compare-test: views
+	rm -rf $(VIEWS_COMPARE)
+	mkdir -p $(VIEWS_COMPARE)
+	python3 tests/cases/shifted_pin_lef.py $(VIEWS)/freeport_azr/freeport_azr.lef $(VIEWS_COMPARE)/shifted_pin.lef
+	if python3 scripts/compare_lef.py $(VIEWS)/freeport_azr/freeport_azr.lef $(VIEWS_COMPARE)/shifted_pin.lef > $(VIEWS_COMPARE)/shifted_pin.log; then \
+		cat $(VIEWS_COMPARE)/shifted_pin.log; echo "compare_lef.py passed a LEF with az_valid moved"; exit 1; \
+	fi
+	grep -F 'pin az_valid differs in shape, layer or use' $(VIEWS_COMPARE)/shifted_pin.log
+	@echo "compare_lef.py failed on the moved pin as it should"

@@ -24,82 +24,54 @@ set insertion_limit [setting INSERTION_LIMIT 3.0]
 set skew_limit [setting SKEW_LIMIT 0.6]
 set tree_clock clk_dsp
 
-set views {
-    slow    {sg13g2_stdcell_slow_1p08V_125C _slow_1p08V_125C}
-    typical {sg13g2_stdcell_typ_1p20V_25C _typ_1p20V_25C}
-    fast    {sg13g2_stdcell_fast_1p32V_m40C _fast_1p32V_m55C}
-}
-if {![dict exists $views $corner]} {
-    stop "CORNER must be one of [dict keys $views]"
-}
-if {![file exists $database]} {
-    stop "$database does not exist"
-}
 # One corner is loaded a session, so that no latency mixes corners.
-lassign [dict get $views $corner] cells macros
-define_corners $corner
-read_liberty -corner $corner [file join $platform_dir lib $cells.lib]
-foreach master {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist} {
-    read_liberty -corner $corner [file join $sram_dir lib $master$macros.lib]
-}
-read_db $database
-set ::clock_tree_built 1
-read_sdc [file join $project_dir constraints func.sdc]
-source [file join $platform_dir setRC.tcl]
-set_propagated_clock [all_clocks]
+set parasitics [open_timed_layout $database $corner]
 
-# Routed layouts are extracted; a placed one gets the estimate that the
-# clock tree stage uses.
-set routed 0
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        set routed 1
-        break
+# Both clocks are measured. Only clk_dsp has limits in the specification,
+# so clk_fab is reported and not judged.
+proc measure {clock} {
+    set port [get_full_name [get_property [get_clocks $clock] sources]]
+    set sinks [clock_sinks $port]
+    set latencies [sink_latencies $clock $sinks]
+    if {![dict exists $latencies $::corner] || [dict size [dict get $latencies $::corner]] != [llength $sinks]} {
+        stop "$clock reaches [llength $sinks] sinks, but only some have a propagated latency"
     }
-}
-if {$routed} {
-    read_extracted_parasitics
-    set parasitics "extracted"
-} else {
-    corner_rc
-    estimate_parasitics -placement
-    set parasitics "placement estimate"
-}
 
-set port [get_full_name [get_property [get_clocks $tree_clock] sources]]
-set sinks [clock_sinks $port]
-set latencies [sink_latencies $tree_clock $sinks]
-if {![dict exists $latencies $corner] || [dict size [dict get $latencies $corner]] != [llength $sinks]} {
-    stop "$tree_clock reaches [llength $sinks] sinks, but only some have a propagated latency"
-}
-
-set kinds {}
-set late {}
-set early {}
-dict for {pin latency} [dict get $latencies $corner] {
-    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
-        set kind "macro clock pins"
-    } elseif {$::sink_source_edge($pin) eq "fall"} {
-        set kind "falling-edge registers"
-    } else {
-        set kind "rising-edge registers"
+    set kinds {}
+    set late {}
+    set early {}
+    dict for {pin latency} [dict get $latencies $::corner] {
+        if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+            set kind "macro clock pins"
+        } elseif {$::sink_source_edge($pin) eq "fall"} {
+            set kind "falling-edge registers"
+        } else {
+            set kind "rising-edge registers"
+        }
+        dict lappend kinds $kind $latency
+        if {$late eq "" || $latency > [lindex $late 0]} { set late [list $latency [get_full_name $pin]] }
+        if {$early eq "" || $latency < [lindex $early 0]} { set early [list $latency [get_full_name $pin]] }
     }
-    dict lappend kinds $kind $latency
-    if {$late eq "" || $latency > [lindex $late 0]} { set late [list $latency [get_full_name $pin]] }
-    if {$early eq "" || $latency < [lindex $early 0]} { set early [list $latency [get_full_name $pin]] }
-}
-set insertion [expr {[lindex $late 0] * 1e9}]
-set skew [expr {([lindex $late 0] - [lindex $early 0]) * 1e9}]
+    set all [concat {*}[dict values $kinds]]
 
-puts "clock $tree_clock, corner $corner, [file tail $database], $parasitics"
-dict for {kind values} $kinds {
-    puts [format "  %-24s %5d  earliest %.3f  mean %.3f  latest %.3f ns" $kind [llength $values] \
-        [expr {[tcl::mathfunc::min {*}$values] * 1e9}] \
-        [expr {[tcl::mathop::+ {*}$values] / [llength $values] * 1e9}] \
-        [expr {[tcl::mathfunc::max {*}$values] * 1e9}]]
+    puts "clock $clock, corner $::corner, [file tail $::database], $::parasitics"
+    dict for {kind values} $kinds {
+        puts [format "  %-24s %5d  earliest %.3f  mean %.3f  latest %.3f ns" $kind [llength $values] \
+            [expr {[tcl::mathfunc::min {*}$values] * 1e9}] \
+            [expr {[tcl::mathop::+ {*}$values] / [llength $values] * 1e9}] \
+            [expr {[tcl::mathfunc::max {*}$values] * 1e9}]]
+    }
+    return [list [expr {[lindex $late 0] * 1e9}] [expr {([lindex $late 0] - [lindex $early 0]) * 1e9}] \
+        [lindex $late 1] [lindex $early 1] [expr {[tcl::mathop::+ {*}$all] / [llength $all] * 1e9}]]
 }
-puts [format "  insertion %.3f ns at %s (limit %.3f ns)" $insertion [lindex $late 1] $insertion_limit]
-puts [format "  skew      %.3f ns from %s (limit %.3f ns)" $skew [lindex $early 1] $skew_limit]
+
+lassign [measure clk_fab] insertion skew late_pin early_pin mean
+puts [format "  insertion %.3f ns at %s, mean %.3f ns (no limit)" $insertion $late_pin $mean]
+puts [format "  skew      %.3f ns from %s (no limit)" $skew $early_pin]
+
+lassign [measure $tree_clock] insertion skew late_pin early_pin mean
+puts [format "  insertion %.3f ns at %s, mean %.3f ns (limit %.3f ns)" $insertion $late_pin $mean $insertion_limit]
+puts [format "  skew      %.3f ns from %s (limit %.3f ns)" $skew $early_pin $skew_limit]
 
 set failed 0
 if {$insertion > $insertion_limit} {

@@ -26,6 +26,16 @@ figure = "core_height_um"
 min = 1307.875
 max = 1307.885
 
+# workload power at most 85% of release 1.0's, and cell area at most
+# release 1.0's (55.57 mW and 742,423 um2)
+[[goal]]
+figure = "power_mw"
+max = 47.2
+
+[[goal]]
+figure = "cell_area_um2"
+max = 742423
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]

@@ -41,6 +41,16 @@ start = "$frozen_dir/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline"]
 layers = ["TopMetal1", "TopVia1"]
 
+# workload power at most 85% of release 1.0's, and cell area at most
+# release 1.0's (56.71 mW and 758,149 um2)
+[[goal]]
+figure = "power_mw"
+max = 48.2
+
+[[goal]]
+figure = "cell_area_um2"
+max = 758149
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
