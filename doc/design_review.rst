@@ -200,3 +200,39 @@ that followed the fixes, and R14 signed both levels off.
        (x = 1,958.44 um), so R7 and R8 were analysed with 247 VDD points for 260.
      - The list is written again from the grid, and a check compares it with the flow's grid.
      - ``make power-sources-check``, ``power-sources-check-test``
+
+Findings on the clock tree of release 1.1
+-----------------------------------------
+
+The clock tree stage of release 1.1 sizes every tree buffer below the trunk to its load and drives
+each falling-edge register from an ``sg13g2_inv_2``. The change was read against the specification
+alone, at the first version of the sizing, which took each wire at the half-perimeter of its net.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 9 32 28 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-22
+     - high
+     - The macro taps join tree nets after the buffers are sized. A leaf sized to
+       ``sg13g2_buf_2`` near two banks can take two direct taps up to 150 um away, and then drives
+       over 66 fF with a late and slow edge on its falling-edge registers.
+     - Once the taps of a round are placed, each tapped net's driver is sized up again where its
+       load needs it, before the latencies of the next round are measured.
+     - Clock tree stage log (tap drivers sized up), and the sign-off clock-pin slew at typical on
+       both levels (run R20)
+   * - DR-23
+     - medium
+     - The half-perimeter of a cluster with a pin at each corner is two thirds of its shortest
+       tree, so a leaf could be given ``sg13g2_buf_2`` at a real load 45% over its limit, and the
+       ECO's 12% more wire capacitance adds to that. The ECO does not size clock buffers again.
+     - Loads are the pins and the wires of the placement estimate at the slow corner, read before
+       the first swap, and each size stops at 0.25 ns of delay, where an ``sg13g2_buf_2`` leaf
+       gives 0.14 ns of slew against the ECO's 0.17 ns.
+     - The ECO run's count of clock pins buffered for slew, its clock report and the sign-off
+       clock checks of the ECO level (run R20)

@@ -276,6 +276,45 @@ centre near the channel mouths, and a balanced tree from there. Macro clock pins
 the registers, and the falling-edge bank registers count at their falling-edge arrival. Insertion
 delay is at most 3.0 ns and skew at most 0.6 ns over every ``clk_dsp`` sink at every corner.
 
+Below the trunk the tree builder places the buffers, and each one is then sized to its load at the
+slow corner, leaves first. A size takes loads up to the one at which its slow-corner delay reaches
+0.25 ns, so every stage stays close to the delay for which the builder balanced the tree.
+
+.. list-table:: Tree buffer sizes
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Cell
+     - Load at the slow corner
+     - Delay at that load
+   * - ``sg13g2_buf_2``
+     - up to 37 fF
+     - 0.25 ns
+   * - ``sg13g2_buf_4``
+     - 37 to 45 fF
+     - 0.25 ns
+   * - ``sg13g2_buf_8``
+     - 45 to 145 fF
+     - 0.25 ns
+   * - ``sg13g2_buf_16``
+     - over 145 fF
+     - 0.16 ns plus 0.31 ns/pF
+
+The delays are those of the slow Liberty at an input slew of 0.17 ns. An ``sg13g2_buf_2`` leaf at
+37 fF gives an output slew of 0.14 ns at the slow corner, below the 0.17 ns at which the ECO gives a
+clock pin a buffer of its own. A macro tap that joins a net sizes its driver up again where the load
+needs it. Each falling-edge register has its own ``sg13g2_inv_2`` beside it, so that the inverters'
+inputs are ordinary sinks of the tree.
+
+Power
+-----
+
+Power is that of the testbench's workload run at 117.5 MHz and the typical corner. Release 1.1 holds
+it at 85% of release 1.0's or less, 47.2 mW at the frozen level and 48.2 mW at the ECO level, with no
+more cell area than release 1.0 (742,423 and 758,149 um2). Both bounds are goals of the sign-off
+configurations. Release 1.0's clock tree drew 19.9 of its 55.6 mW, with an ``sg13g2_buf_16`` at
+every level (record "Release 1.1", section Before and after).
+
 Power grid
 ----------
 

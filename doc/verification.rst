@@ -173,7 +173,9 @@ The project's own checks
      - Utilization, keep-outs, pin sides, macro orientation, capture-register distance to its pins,
        routing layers and scan flops of the placed design. Fails on a bank turned the wrong way up.
    * - ``scripts/clock_report.tcl``
-     - ``clk_dsp`` insertion delay and skew over every sink at each corner, one corner per session
+     - ``clk_dsp`` insertion delay and skew over every sink at each corner, one corner per session,
+       against the specification's limits. Fails on a skew limit of 10 ps and on an insertion limit
+       of 100 ps. ``clk_fab`` is measured the same way and reported without a limit.
    * - ``scripts/hold_share.tcl``
      - Hold-buffer area as a share of the cell area
    * - ``scripts/tm2_spacing.py``
@@ -190,6 +192,10 @@ The project's own checks
        orientation and site count, the macro halos, the placement blockages and every wire and via
        of the VDD and VSS special nets. Fails on a history bank moved by one site and on a layout
        with one Metal5 strap removed.
+   * - ``scripts/compare_lef.py``
+     - Outline, pins and obstructions of each level's abstract LEF against another build's, with
+       the blocks compared as sets (``make views-compare BASE_VIEWS=...``). Fails on a copy with
+       ``az_valid`` moved by one track.
    * - ``eco/check_kit.tcl``
      - The restricted kit of the kit update against the installed one: no banned cell left, every
        other cell kept, capacitance 1.12 times and resistance unchanged on every routing layer.

@@ -537,6 +537,44 @@ proc electrical_violations {report} {
     return $count
 }
 
+# The resizer judges a net that it has not changed by its global route,
+# which can be far shorter than the routed net: a buffer left at 311 fF
+# against 300 drove 291 fF of routed wire over a half-perimeter of 550 um.
+# The driver of each pin still over its limit on the extracted wires is
+# sized up one step in its family.
+proc size_up_leftover_drivers {} {
+    set report [file join $::backend_dir leftover_[pid].rpt]
+    electrical_violations $report
+    set channel [open $report]
+    set lines [split [read $channel] "\n"]
+    close $channel
+    file delete $report
+
+    set drivers {}
+    foreach line $lines {
+        if {![regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> name]} continue
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+        if {$pin eq ""} {
+            stop "the load report names $name, which the timer does not find"
+        }
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+            dict set drivers [sta::sta_to_db_inst [$driver instance]] 1
+        }
+    }
+    foreach inst [dict keys $drivers] {
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(.*_)(\d+)$} $master -> family drive]} continue
+        foreach larger [list [expr {$drive * 2}] [expr {$drive * 4}] [expr {$drive * 8}]] {
+            set bigger [[ord::get_db] findMaster $family$larger]
+            if {$bigger ne "NULL" && [llength [get_lib_cells -quiet */$family$larger]]} {
+                $inst swapMaster $bigger
+                puts "loads: [db_name $inst] sized up from $master to $family$larger"
+                break
+            }
+        }
+    }
+}
+
 # Load and slew repair on a routed layout whose extracted parasitics are
 # loaded. The resizer estimates the nets that it changes from placement, and
 # every net of a changed or moved cell loses its wires for the router.
@@ -551,6 +589,7 @@ proc repair_routed_loads {margin} {
     if {[llength $guarded]} { set_dont_touch $guarded }
     repair_design -slew_margin $margin -cap_margin $margin
     if {[llength $guarded]} { unset_dont_touch $guarded }
+    size_up_leftover_drivers
     set changed {}
     foreach inst [$block getInsts] {
         if {![dict exists $before $inst] || [dict get $before $inst] ne [[$inst getMaster] getName]} {

@@ -337,8 +337,7 @@ foreach net [$block getNets] {
 # 0.1 ns of an sg13g2_buf_16's delay and the builder's balance holds.
 # At 37 fF an sg13g2_buf_2 leaf also keeps its output slew under 0.14 ns,
 # below the 0.17 ns at which the ECO gives a clock pin a buffer of its own.
-# sg13g2_buf_4 is slower than sg13g2_buf_2 up to 37 fF, so it serves only
-# from there to 45 fF.
+# sg13g2_buf_4 therefore serves only from 37 to 45 fF.
 set load_limits {sg13g2_buf_2 0.037 sg13g2_buf_4 0.045 sg13g2_buf_8 0.145}
 set buffer_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
