@@ -225,7 +225,7 @@ alone, at the first version of the sizing, which took each wire at the half-peri
      - Once the taps of a round are placed, each tapped net's driver is sized up again where its
        load needs it, before the latencies of the next round are measured.
      - Clock tree stage log (tap drivers sized up), and the sign-off clock-pin slew at typical on
-       both levels (run R20)
+       both levels (run R21)
    * - DR-23
      - medium
      - The half-perimeter of a cluster with a pin at each corner is two thirds of its shortest
@@ -235,4 +235,4 @@ alone, at the first version of the sizing, which took each wire at the half-peri
        the first swap, and each size stops at 0.25 ns of delay, where an ``sg13g2_buf_2`` leaf
        gives 0.14 ns of slew against the ECO's 0.17 ns.
      - The ECO run's count of clock pins buffered for slew, its clock report and the sign-off
-       clock checks of the ECO level (run R20)
+       clock checks of the ECO level (run R21)

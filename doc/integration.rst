@@ -4,9 +4,10 @@ Integration notes
 Freeport-AZR is delivered as a hard block for the top level of the receive processor, which carries
 eight of them. Ports and registers are specified in the Freeport-AZR interface document, and the
 structure in the Freeport-AZR specification. Each figure measured on a layout names its run, as
-listed in the table of runs. R14 is the clean build in which both levels were signed off (Clean
-make signoff: both levels signed off). Older rows name R7 and R8, the first signed-off frozen
-layout and the first ECO, on the RTL before its change after the freeze.
+listed in the table of runs. R21 is the clean build of release 1.1 whose figures were recorded
+(record "Release 1.1"), and R14 that of release 1.0 (Clean make signoff: both levels signed off).
+Older rows name R7 and R8, the first signed-off frozen layout and the first ECO, on the RTL before
+its change after the freeze.
 
 Levels
 ------
@@ -17,8 +18,11 @@ restricted kit (see Restricted kit below) and keeps the frozen level's ports, pi
 outline and TopMetal1 grid. After the kit update the chip takes the ECO level. Its cell is still
 named ``freeport_azr``, and its floorplan and supply connection are those of the frozen level.
 
-Both levels were signed off in R14, a ``make signoff`` from a clean checkout, and passed
-``signoff run --release``. Figures below name their run.
+Both levels of release 1.1 were signed off in R21, a ``make signoff`` from a clean checkout, and
+those of release 1.0 in R14. Release 1.1 differs from release 1.0 only in its clock tree, whose
+buffers are sized to their loads (Freeport-AZR specification, section Clock tree), and in the load
+repair after routing. Function, floorplan, pins and grid are those of release 1.0. Figures below
+name their run.
 
 Both levels and their views are rebuilt from the checkout by the make targets below, in this order.
 Each target makes the ones before it, so ``make views`` alone builds everything from a clean
@@ -179,6 +183,16 @@ drop. The block's drop is computed at the workload's power with ideal supplies a
      - 0.21% (2.5 mV)
      - 8%
      - 2.29% (27.5 mV)
+   * - R21, frozen level (release 1.1)
+     - 46.6 mW
+     - 0.16% (2.0 mV)
+     - 7%
+     - 2.34% (28.0 mV)
+   * - R21, ECO level (release 1.1)
+     - 47.7 mW
+     - 0.16% (2.0 mV)
+     - 7%
+     - 2.34% (28.0 mV)
 
 Clocks
 ------
@@ -192,75 +206,85 @@ The insertion delay and skew below are given for balancing the block's clocks at
 measured at the pins by ``scripts/clock_report.tcl`` on the extracted final layout, one corner at a
 time. The insertion delay runs from the clock pin, driven by the ``sg13g2_buf_8`` of the SDC, to the
 latest register or SRAM clock pin, and falling-edge registers count at the arrival of the falling
-edge. The skew is the latest arrival less the earliest. The script measures ``clk_dsp`` only. For
-``clk_fab`` the table gives sign-off's mean arrival at its registers, and its latest arrival and
-skew are not measured yet. The timing models of the hand-off views carry the same trees
-as clock-tree arcs on the clock pins, without the driver (see Hand-off views).
+edge. The skew is the latest arrival less the earliest, and the mean is taken over every sink of
+the clock. ``clk_fab`` is measured the same way and is reported without a limit. The timing models
+of the hand-off views carry the same trees as clock-tree arcs on the clock pins, without the driver
+(see Hand-off views).
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 20 20 10
+   :widths: 34 18 18 18 12
 
-   * - Clock and figure
+   * - Clock, level and figure
      - Slow (1.08 V, 125 C)
      - Typical (1.20 V, 25 C)
      - Fast (1.32 V, -40 C)
      - Run
-   * - ``clk_dsp`` insertion delay
-     - 2.205 ns
-     - 1.465 ns
-     - 1.031 ns
-     - R7
-   * - ``clk_dsp`` skew
-     - 0.314 ns
-     - 0.246 ns
-     - 0.178 ns
-     - R7
-   * - ``clk_dsp`` insertion delay, ECO level
-     - 2.246 ns
-     - 1.492 ns
-     - 1.049 ns
-     - R8
-   * - ``clk_dsp`` skew, ECO level
-     - 0.311 ns
-     - 0.247 ns
-     - 0.180 ns
-     - R8
-   * - ``clk_dsp`` insertion delay
-     - 2.475 ns
-     - 1.646 ns
-     - 1.158 ns
-     - R14
-   * - ``clk_dsp`` skew
-     - 0.500 ns
-     - 0.353 ns
-     - 0.253 ns
-     - R14
-   * - ``clk_dsp`` insertion delay, ECO level
-     - 2.532 ns
+   * - ``clk_dsp``, frozen, insertion delay
+     - 2.452 ns
+     - 1.601 ns
+     - 1.102 ns
+     - R21
+   * - ``clk_dsp``, frozen, skew
+     - 0.451 ns
+     - 0.324 ns
+     - 0.230 ns
+     - R21
+   * - ``clk_dsp``, frozen, mean arrival
+     - 2.163 ns
+     - 1.382 ns
+     - 0.943 ns
+     - R21
+   * - ``clk_dsp``, ECO, insertion delay
+     - 2.516 ns
+     - 1.647 ns
+     - 1.135 ns
+     - R21
+   * - ``clk_dsp``, ECO, skew
+     - 0.463 ns
+     - 0.337 ns
+     - 0.242 ns
+     - R21
+   * - ``clk_dsp``, ECO, mean arrival
+     - 2.235 ns
+     - 1.428 ns
+     - 0.972 ns
+     - R21
+   * - ``clk_fab``, frozen, insertion delay
      - 1.683 ns
-     - 1.184 ns
-     - R14
-   * - ``clk_dsp`` skew, ECO level
-     - 0.513 ns
-     - 0.362 ns
+     - 1.075 ns
+     - 0.734 ns
+     - R21
+   * - ``clk_fab``, frozen, skew
+     - 0.411 ns
+     - 0.270 ns
+     - 0.191 ns
+     - R21
+   * - ``clk_fab``, frozen, mean arrival
+     - 1.513 ns
+     - 0.965 ns
+     - 0.651 ns
+     - R21
+   * - ``clk_fab``, ECO, insertion delay
+     - 1.872 ns
+     - 1.206 ns
+     - 0.820 ns
+     - R21
+   * - ``clk_fab``, ECO, skew
+     - 0.555 ns
+     - 0.375 ns
      - 0.262 ns
-     - R14
-   * - ``clk_fab`` mean arrival at its registers (sign-off)
-     - 1.389 ns
-     - 0.907 ns
-     - 0.627 ns
-     - R14
-   * - ``clk_fab`` mean arrival at its registers, ECO level (sign-off)
-     - 1.441 ns
-     - 0.939 ns
-     - 0.649 ns
-     - R14
-   * - ``clk_fab`` insertion delay and skew
-     - not measured
-     - not measured
-     - not measured
-     -
+     - R21
+   * - ``clk_fab``, ECO, mean arrival
+     - 1.573 ns
+     - 1.002 ns
+     - 0.673 ns
+     - R21
+
+Release 1.0 gave ``clk_dsp`` 2.475 ns of insertion delay and 0.500 ns of skew at the slow corner
+(2.532 and 0.513 ns at the ECO level, R14), and ``clk_fab`` 1.703 ns and 0.434 ns (1.779 and
+0.470 ns at the ECO level, measured on the layouts of R17). The port budgets below count from a
+different mean, that of the registers alone (see Port budgets).
 
 Port budgets
 ------------
@@ -472,6 +496,12 @@ over the whole outline on Metal1 to TopMetal1. The chip can therefore route over
 TopMetal2 only. The abstract has no antenna values, and the nets that cross the block's edge must
 be protected by diodes placed in the chip. In the pin order, the north and south edges count from
 west to east and the east and west edges from south to north. The supply pins are not listed there.
+
+The abstract of release 1.1 has the outline, pins and obstructions of release 1.0's at both levels.
+``make views-compare BASE_VIEWS=DIR`` compares each level's LEF with the one in ``DIR``, the
+``build/views`` folder of another build, and the comparison with the views of release 1.0 (R17)
+passed on those of R21. A chip that has placed release 1.0 can therefore take release 1.1 without
+a change to its floorplan or routing over the block.
 
 The parasitics are extracted with the level's rules, which are nominal for its kit. The slow and
 fast files scale the capacitance by 1.12 and 0.88 through their ``*C_UNIT`` line (``1.12 PF``,

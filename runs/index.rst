@@ -172,3 +172,39 @@ the SRAMs. A dash means the stage was not reached or the figure was not measured
      - 0
      - 742,423
      - Release 1.0 (R17)
+   * - R18
+     - clock tree stage, twelve trials
+     - +0.046
+     - 0
+     - -0.025
+     - -
+     - -
+     - 695,585
+     - Clock tree trials: buffer sizes against skew (R18)
+   * - R19
+     - GDS, frozen level signed off (ECO stopped)
+     - +0.126
+     - 0
+     - +0.073
+     - 0
+     - 0
+     - 700,837
+     - Clock tree sized to load, first full pass (R19)
+   * - R20
+     - routing, stopped at the load repair
+     - +0.059
+     - 0
+     - +0.047
+     - 0
+     - 0
+     - 701,320
+     - Load repair left one buffer over its limit (R20)
+   * - R21
+     - GDS, full sign-off of both levels with the power and area goals (pass), figures recorded
+     - +0.055
+     - 0
+     - +0.045
+     - 0
+     - 0
+     - 701,322
+     - Release 1.1

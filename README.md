@@ -8,56 +8,68 @@ the radar controller over AHB-Lite. It is implemented flat in IHP SG13G2 at 117.
 (`clk_dsp`, 8.51 ns) beside a 62.5 MHz fabric clock, with ten SRAMs and about 31,000 standard cells,
 and then taken through a kit-update ECO.
 
-![ECO layout, runs R14 and R17](runs/pictures/r14_eco_final.png)
+![Frozen layout of release 1.1, run R21](runs/pictures/r21_final.png)
 
 ## Status
 
-Release 1.0 is commit 55e7b85, and both levels are signed off. Run R17 was `make signoff` with the
-release bars (`RELEASE=--release`) from a clean checkout of that commit. It gave SIGNOFF PASS for
-`freeport_azr` (30 passed) and `freeport_azr_eco` (31 passed), and every own script and its failure
-test passed (record "Release 1.0 (R17)"). Every figure of both sign-off reports equals R14's, and
-`runs/signoff.csv` holds them. Later commits change only run records and this README.
-`signoff/pending` is empty.
+Release 1.1 is a power and area recovery of release 1.0 with the same function, floorplan, pins and
+grid: every clock-tree buffer is now sized to its load. Run R21, `make signoff` from a clean
+checkout of commit 94dfe44 with `RECORD=--record`, gave SIGNOFF PASS for both levels with the
+power and area goals, and every own script and its failure test passed. It wrote the figures into
+`runs/signoff.csv` (record "Release 1.1"). `signoff/pending` is empty.
+
+| Workload power at 117.5 MHz | Release 1.0 (55e7b85, R17) | Release 1.1 (R21) | Goal |
+|---|---|---|---|
+| `freeport_azr` | 55.57 mW | 46.55 mW | <= 47.2 mW |
+| `freeport_azr_eco` | 56.71 mW | 47.73 mW | <= 48.2 mW |
+
+Release 1.0 (commit 55e7b85) stays buildable from its own commit. Its clock tree drew 19.9 of its
+55.6 mW with an `sg13g2_buf_16` at every level, against 11.0 mW in release 1.1.
 
 Left open: DRC density rules and the kit's extra rules (sign-off does not run them at this size),
 the inside of the SRAM macros in DRC and LVS, glitch power, equivalence with `scan_en` at 1, and
-three surviving mutants with the reasons given in the verification document. The `clk_dsp` skew of
-the ECO level (0.513 ns at the slow corner) is the target with the least margin.
+three surviving mutants with the reasons given in the verification document. The targets with
+the least margin are hold at the ECO level's AHB write-data input (`hwdata[30]`, +0.001 ns) and
+setup at the frozen level's read-data output (`hrdata[1]`, +0.055 ns).
 
 ## Targets and results
 
-Figures come from run R17 for both levels (record "Release 1.0 (R17)"), which gave the same figures
-as R14 (record "Clean make signoff: both levels signed off").
+Figures come from run R21 for both levels (record "Release 1.1"), from commit 94dfe44.
 Timing is at the slow corner (1.08 V, 125 C) for setup and the fast corner for hold, with 5% OCV
 and the specification's uncertainty (0.26 ns setup, 50 ps hold), unless stated. The ECO figures
 are at the kit update's capacitance.
 
-| Target | Limit | Frozen, R17 (55e7b85) | ECO, R17 (55e7b85) |
+| Target | Limit | Frozen, R21 | ECO, R21 |
 |---|---|---|---|
 | Clocks and modes | `clk_dsp` 8.51 ns, `clk_fab` 16.0 ns, shift 40 ns; modes func and shift | both modes timed, 0 unconstrained endpoints | both modes timed, 0 unconstrained endpoints |
-| Setup slack, slow corner, func / shift | >= 0 | +0.389 / +2.562 ns | +0.636 / +2.331 ns |
-| Hold slack, fast corner, func / shift | >= 0 | +0.062 / +0.062 ns | +0.069 / +0.069 ns |
+| Setup slack, slow corner, func / shift | >= 0 | +0.055 / +2.325 ns | +0.621 / +2.151 ns |
+| Hold slack, fast corner, func / shift | >= 0 | +0.045 / +0.045 ns | +0.001 / +0.001 ns |
 | Range input budget, west | 3.4 ns in and out | set in the SDC and met (sign-off `sdc` and `slack`) | met |
 | Resampled output budget, east | 3.8 ns in and out | met | met |
-| AHB-Lite budget, north | 8.0 ns in and out | met, worst `hrdata` setup +0.586 ns | met |
+| AHB-Lite budget, north | 8.0 ns in and out | met, worst `hrdata` setup +0.055 ns | met |
 | Clock pins at the southwest corner | southwest | `clk_dsp` and `clk_fab` at x 30.72 and 33.12 um on the south edge; pin sides held by the floorplan check | unchanged (`[frozen]` pins: 0 changes) |
-| `clk_dsp` insertion, slow / typical / fast | <= 3.0 ns | 2.475 / 1.646 / 1.158 ns | 2.532 / 1.683 / 1.184 ns |
-| `clk_dsp` skew, slow / typical / fast | <= 0.6 ns | 0.500 / 0.353 / 0.253 ns | 0.513 / 0.362 / 0.262 ns |
-| Hold-buffer share of cell area | < 8% | 0.30% | 0.35% |
+| `clk_dsp` insertion, slow / typical / fast | <= 3.0 ns | 2.452 / 1.601 / 1.102 ns | 2.516 / 1.647 / 1.135 ns |
+| `clk_dsp` skew, slow / typical / fast | <= 0.6 ns | 0.451 / 0.324 / 0.230 ns | 0.463 / 0.337 / 0.242 ns |
+| `clk_fab` insertion, slow / typical / fast | none | 1.683 / 1.075 / 0.734 ns | 1.872 / 1.206 / 0.820 ns |
+| `clk_fab` skew, slow / typical / fast | none | 0.411 / 0.270 / 0.191 ns | 0.555 / 0.375 / 0.262 ns |
+| Hold-buffer share of cell area | < 8% | 0.29% | 0.37% |
 | Outline, 1.5:1 at 52% starting utilization | die 2,634,000 to 2,640,000 um2, 1.485 to 1.515 | 1,981.92 x 1,330.56 um (2,637,063 um2, 1.4895), 51.8% at the floorplan | unchanged (`[frozen]` outline: 0 changes) |
+| Outline, macros, pins and grid of release 1.0 | unchanged | LEF outline, pins and obstructions equal (`scripts/compare_lef.py`); macros, rows and supply wires equal (`eco/check_floorplan.tcl`) | LEF outline, pins and obstructions equal |
 | Signal layers, grid layers | signals Metal1 to Metal5; grid Metal5 and TopMetal1; TopMetal2 unused | 0 nets above Metal5, grid on Metal1, Metal5, TopMetal1, no TopMetal2 shape | unchanged grid (TopMetal1 and TopVia1: 0 changes) |
-| Static IR drop, worst rail | <= 2.5% | 0.16% (1.9 mV) | 0.21% (2.5 mV) |
+| Static IR drop, worst rail | <= 2.5% | 0.16% (2.0 mV) | 0.16% (2.0 mV) |
 | Latency, history address to output register | <= 9 cycles | 7 (RTL assertion, every bench run) | same RTL |
 | Throughput within output lines | 1 sample per cycle | 1,000 per 1,000 cycles (bench workload) | same RTL |
 | Size | about 31,000 cells | 31,392 logic cells, 5,157 registers | 31,392 logic cells, 5,157 registers |
 | DRC, LVS, antenna, routing | clean | clean, 0 markers | clean, 0 markers |
-| Load, slew and fanout limits | Liberty limits | met, worst load 260.6 fF of 300 | met, worst load 273 fF of 300 |
+| Load, slew and fanout limits | Liberty limits | met, worst load 284.1 fF of 300 | met, worst load 263.5 fF of 300 |
+| Register clock-pin slew at typical | <= 150 ps | 100 ps | 105 ps |
 | ECO: banned instances | none | | 0 |
-| ECO: change share beyond one-for-one swaps | <= 8% | | 0.39% (175 of 44,460 cells, beside 8,003 swaps) |
+| ECO: change share beyond one-for-one swaps | <= 8% | | 0.44% (195 of 44,439 cells, beside 7,986 swaps) |
 | ECO: floorplan, macros, pins and grid unchanged | unchanged | | pins, pin order, outline, TopMetal1 kept (sign-off); macros, rows, halos, blockages and supply wires equal (`eco/check_floorplan.tcl`) |
 | Coverage, lines and branches | >= 90% | 99.7%, 99.6% | same RTL |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 19 of 20 | same RTL |
-| Power, workload at 117.5 MHz | | 55.6 mW | 56.7 mW |
+| Power, workload at 117.5 MHz | goal <= 47.2 / 48.2 mW | 46.55 mW | 47.73 mW |
+| Cell area | goal <= 742,423 / 758,149 um2 | 701,322 um2 | 717,354 um2 |
 
 CI runs `make ci` on every commit that lands. It takes 6 to 9 minutes.
 
@@ -93,6 +105,8 @@ CI (`.ci/run`) calls `make ci`, the project's test command.
 | `make dplace`, `make gds` | The frozen level through detailed placement, or through routing and the GDS, each stage saved in `build/freeport_azr/` |
 | `make kit`, `make kit-check` | The restricted kit of the kit update in `build/kit`, and its check against the installed one |
 | `make eco`, `make eco-checks` | The ECO on the frozen layout in `build/freeport_azr_eco`, and its own checks (banned cells, change share, floorplan and grid, clock insertion and skew, hold share) |
+| `make cts-power` | Workload power of the clock tree stage by group, tree level, master and clock gate, with the activity of an earlier sign-off run (`ACTIVITY=...`) |
+| `make views-compare BASE_VIEWS=DIR` | Outline, pins and obstructions of both levels' abstracts against the views of another build, such as release 1.0's |
 | `make views`, `make views-check` | Hand-off views of both levels in `build/views/freeport_azr/` and `build/views/freeport_azr_eco/` (GDS, abstract LEF, Liberty and SPEF per corner, SDC per mode, netlist, pin order), and their check |
 | `make -j 3 -k signoff` | Both levels from a clean checkout to GDS, every own script with its failure test, then `signoff` on each level and the worst-path excerpts. `RECORD=--record` writes the figures into `runs/signoff.csv`; `RELEASE=--release` judges the release bars, in a run of its own |
 
