@@ -208,3 +208,12 @@ the SRAMs. A dash means the stage was not reached or the figure was not measured
      - 0
      - 701,322
      - Release 1.1
+   * - R22
+     - GDS, full sign-off of both levels with release bars (pass), release 1.1
+     - +0.055
+     - 0
+     - +0.045
+     - 0
+     - 0
+     - 701,322
+     - Release 1.1

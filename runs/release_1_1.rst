@@ -21,6 +21,23 @@ figures into ``runs/signoff.csv``::
     PASS  goals        11 of 11 items passed, 0 s
     SIGNOFF PASS freeport_azr_eco: 30 passed; not applicable: rebuilt, levels, faults, record
 
+R22 is ``make -j 3 -k signoff RELEASE=--release`` from a new clone of commit a2c3ed1, the release
+commit, which adds the recorded figures and documents to 94dfe44. It rebuilt both levels to GDS,
+ran every own script with its failure test, and judged both levels with the release bars, which
+add the record check against ``runs/signoff.csv`` and refuse any open item. It took 1 h 31 min::
+
+    PASS  goals        11 of 11 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS freeport_azr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS freeport_azr_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Every figure of both sign-off reports of R22 (88 for the frozen level, 93 for the ECO) equals that
+of R21, apart from the simulation time of the bench, and the final picture of the frozen layout is
+byte for byte R21's. Commits after a2c3ed1 change only run records and the README.
+
 Release 1.0's figures below come from run R17 and its build of commit 55e7b85, and release 1.1's
 from R21. Power is that of sign-off's power check: the workload run of the testbench at 117.5 MHz,
 the typical corner and the extracted layout. The clock insertion and skew come from

@@ -12,13 +12,16 @@ and then taken through a kit-update ECO.
 
 ## Status
 
-Release 1.1 is a power and area recovery of release 1.0 with the same function, floorplan, pins and
-grid: every clock-tree buffer is now sized to its load. Run R21, `make signoff` from a clean
-checkout of commit 94dfe44 with `RECORD=--record`, gave SIGNOFF PASS for both levels with the
-power and area goals, and every own script and its failure test passed. It wrote the figures into
-`runs/signoff.csv` (record "Release 1.1"). `signoff/pending` is empty.
+Release 1.1 is commit a2c3ed1, and both levels are signed off. It is a power and area recovery of
+release 1.0 with the same function, floorplan, pins and grid: every clock-tree buffer is now sized
+to its load. Run R22 was `make signoff` with the release bars (`RELEASE=--release`) from a clean
+checkout of that commit. It gave SIGNOFF PASS for `freeport_azr` (30 passed) and
+`freeport_azr_eco` (31 passed), power and area goals included, and every own script and its
+failure test passed (record "Release 1.1"). Run R21 recorded the figures in `runs/signoff.csv`,
+and the record check of R22 found its figures within the bars. Later commits change only run
+records and this README. `signoff/pending` is empty.
 
-| Workload power at 117.5 MHz | Release 1.0 (55e7b85, R17) | Release 1.1 (R21) | Goal |
+| Workload power at 117.5 MHz | Release 1.0 (55e7b85, R17) | Release 1.1 (a2c3ed1, R21 and R22) | Goal |
 |---|---|---|---|
 | `freeport_azr` | 55.57 mW | 46.55 mW | <= 47.2 mW |
 | `freeport_azr_eco` | 56.71 mW | 47.73 mW | <= 48.2 mW |
