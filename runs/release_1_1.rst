@@ -24,7 +24,7 @@ figures into ``runs/signoff.csv``::
 R22 is ``make -j 3 -k signoff RELEASE=--release`` from a new clone of commit a2c3ed1, the release
 commit, which adds the recorded figures and documents to 94dfe44. It rebuilt both levels to GDS,
 ran every own script with its failure test, and judged both levels with the release bars, which
-add the record check against ``runs/signoff.csv`` and refuse any open item. It took 1 h 31 min::
+add the record check against ``runs/signoff.csv`` and refuse any open item. It took 1 h 28 min::
 
     PASS  goals        11 of 11 items passed, 0 s
     PASS  record       17 of 17 items passed, 0 s
