@@ -4,26 +4,46 @@ SHELL := /usr/bin/env bash
 RTL ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 THREADS := 4
 
+# level
+# LEVEL=freeport_azr_fast builds the speed grade in folders of its own:
+# clk_dsp at 7.69 ns, in the restricted kit of the kit update from synthesis
+# on. The platform names sg13g2_buf_1 as the buffer that synthesis inserts,
+# so the speed grade names the smallest one left in its kit.
+LEVEL ?= freeport_azr
+export LEVEL
 FLOW_WORK := build/flow
+STAGES := build/$(LEVEL)
+LEVEL_KIT :=
+ORFS_LEVEL :=
+ifeq ($(LEVEL),freeport_azr_fast)
+FLOW_WORK := build/flow_fast
+LEVEL_KIT := kit
+ORFS_LEVEL := MIN_BUF_CELL_AND_PORTS="sg13g2_buf_2 A X"
+export KIT_DIR := build/kit
+export DSP_PERIOD := 7.69
+else ifneq ($(LEVEL),freeport_azr)
+$(error LEVEL must be freeport_azr or freeport_azr_fast)
+endif
+export STAGES
+
 SYNTH_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/freeport_azr/base
-STAGES := build/freeport_azr
 STAGE := flow/stage.sh
 OPENROAD := env QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(THREADS) -exit
 ORFS := $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-	WORK_HOME=$(CURDIR)/$(FLOW_WORK) NUM_CORES=$(THREADS) VERILOG_FILES="$(abspath $(RTL))"
+	WORK_HOME=$(CURDIR)/$(FLOW_WORK) NUM_CORES=$(THREADS) VERILOG_FILES="$(abspath $(RTL))" $(ORFS_LEVEL)
 
 COMMON := flow/setup.tcl constraints/func.sdc constraints/flow.sdc
 PLACED ?= $(STAGES)/3_2_dplace.odb
 
-.PHONY: all synth floorplan pins scan pdn place dplace ci test early check check-test xcheck xcheck-test scan-flush scan-flush-test tm2-spacing tm2-spacing-test signoff signoff-frozen signoff-eco power-sources-check power-sources-check-test fresh clean
+.PHONY: all synth floorplan pins scan pdn place dplace ci test early check check-test xcheck xcheck-test scan-flush scan-flush-test tm2-spacing tm2-spacing-test signoff signoff-frozen signoff-eco signoff-fast power-sources-check power-sources-check-test fresh clean
 
 all: dplace
 
 # synthesis
 # ORFS runs its own steps one at a time: under make -j two of its Yosys
 # runs wrote the same files at once.
-synth:
-	@$(STAGE) synth $(SYNTH_RESULTS)/1_synth.odb $(RTL) flow/config.mk -- \
+synth: $(LEVEL_KIT)
+	@$(STAGE) synth $(SYNTH_RESULTS)/1_synth.odb $(RTL) flow/config.mk $(if $(LEVEL_KIT),$(ECO_KIT)) -- \
 		bash -c '$(ORFS) clean_synth && $(ORFS) synth && cp $(SYNTH_RESULTS)/1_2_yosys.v $(SYNTH_RESULTS)/1_synth.v'
 
 # own stages
@@ -52,20 +72,27 @@ dplace: place
 		$(OPENROAD) flow/dplace.tcl
 
 include flow/backend.mk
+include flow/fast.mk
 include eco/kit.mk
 include eco/eco.mk
 include flow/views.mk
 
 # checks
 # keep-outs are judged on legal positions, so the checks take the detailed placement
-ci: test dplace check check-test early early-eco eco-netlist-test xcheck kit-check kit-check-test
+ci: test dplace check check-test early early-eco eco-netlist-test xcheck kit-check kit-check-test ci-fast
+
+# the speed grade through detailed placement, its floorplan check and its
+# early sign-off run
+.PHONY: ci-fast
+ci-fast:
+	$(FAST) dplace check early
 
 # the bench, its coverage and mutants through sign-off
 test:
 	signoff run signoff/freeport_azr.toml --only lock,design,bench,coverage,mutants --out build/signoff-test -j 8
 
 early: dplace
-	signoff run signoff/freeport_azr.toml --early $(PLACED) --out build/signoff-early
+	signoff run signoff/$(LEVEL).toml --early $(PLACED) --out build/signoff-early/$(LEVEL)
 
 # The ECO level is not placed in CI, so its early run takes the synthesized
 # netlist with the swaps.
@@ -113,11 +140,11 @@ xcheck-test: synth xcheck
 
 # scan shift through every chain of the final netlist
 scan-flush: gds
-	scripts/scan_flush.sh
+	scripts/scan_flush.sh $(STAGES)/6_final.v
 
 # the flush must fail on a copy with two scan inputs exchanged
 scan-flush-test: gds scan-flush
-	if scripts/scan_flush.sh --swap > $(STAGES)/scan_swap.log 2>&1; then \
+	if scripts/scan_flush.sh --swap $(STAGES)/6_final.v > $(STAGES)/scan_swap.log 2>&1; then \
 		cat $(STAGES)/scan_swap.log; echo "scan_flush.sh passed exchanged scan inputs"; exit 1; \
 	fi
 	grep -E '^SCAN FAIL chain [0-9]+: scan_out ' $(STAGES)/scan_swap.log
@@ -140,51 +167,65 @@ tm2-spacing-test:
 
 # The committed feed points must be those of the grid that the flow builds.
 power-sources-check: pdn
-	mkdir -p build/power
-	POWER_DB=$(STAGES)/2_4_pdn.odb POWER_OUT=build/power/power_sources.toml $(OPENROAD) scripts/power_sources.tcl
-	diff signoff/power_sources.toml build/power/power_sources.toml
+	mkdir -p build/power/$(LEVEL)
+	POWER_DB=$(STAGES)/2_4_pdn.odb POWER_OUT=build/power/$(LEVEL)/power_sources.toml $(OPENROAD) scripts/power_sources.tcl
+	diff signoff/power_sources.toml build/power/$(LEVEL)/power_sources.toml
 
 # the comparison must fail on a list that lacks one feed point
 power-sources-check-test: power-sources-check
-	sed '4d' signoff/power_sources.toml > build/power/short.toml
-	if diff -q build/power/short.toml build/power/power_sources.toml; then \
+	sed '4d' signoff/power_sources.toml > build/power/$(LEVEL)/short.toml
+	if diff -q build/power/$(LEVEL)/short.toml build/power/$(LEVEL)/power_sources.toml; then \
 		echo "the feed-point comparison passed a list without one point"; exit 1; \
 	fi
 	@echo "the feed-point comparison failed on the short list as it should"
 
 # every result from the committed tree: layout, sign-off and the own checks
-# Run it as make -j 3 -k signoff. The ECO layout is built while the frozen
-# level is judged, and the ECO's run waits for the frozen one, so that the
-# two never write runs/signoff.csv at once. After a change that moves the
-# figures, RECORD=--record writes them there, and the file is committed.
-# RELEASE=--release judges the release bars instead. signoff takes the two
-# only in runs of their own, since a release compares the figures with the
-# record.
+# Run it as make -j 3 -k signoff. The ECO and the speed grade are built while
+# the frozen level is judged. The sign-off runs take a lock, so that they run
+# one at a time and never write runs/signoff.csv at once, and a failing own
+# check of one level holds back no other level's run. After a change that
+# moves the figures, RECORD=--record writes them there, and the file is
+# committed. RELEASE=--release judges the release bars instead. signoff takes
+# the two only in runs of their own, since a release compares the figures
+# with the record.
 RECORD ?=
 RELEASE ?=
 ifneq ($(and $(RECORD),$(RELEASE)),)
 $(error RECORD and RELEASE need runs of their own)
 endif
+LEVELS := freeport_azr freeport_azr_eco freeport_azr_fast
+SIGNOFF_LOCK := build/signoff/.lock
+define signoff_level
+mkdir -p build/signoff
+status=0; flock $(SIGNOFF_LOCK) signoff run signoff/$(1).toml --out build/signoff/$(1) -j 8 $(RECORD) $(RELEASE) \
+	| tee build/signoff/$(1).log || status=$$?; echo $$status > build/signoff/$(1).status
+endef
 
 # Each level's verdict is kept as its exit status, so that one failing level
-# does not stop the other's run.
-signoff: signoff-frozen signoff-eco
-	for level in freeport_azr freeport_azr_eco; do \
+# does not stop another's run.
+signoff: signoff-frozen signoff-eco signoff-fast
+	for level in $(LEVELS); do \
 		python3 scripts/path_excerpt.py build/signoff/$$level > build/signoff/$$level/paths.txt || exit 1; \
 	done
-	for level in freeport_azr freeport_azr_eco; do \
+	for level in $(LEVELS); do \
 		tail -1 build/signoff/$$level.log; \
 		test "$$(cat build/signoff/$$level.status)" = 0 || exit 1; \
 	done
 
 signoff-frozen: gds backend-checks check check-test power-sources-check power-sources-check-test xcheck xcheck-test scan-flush scan-flush-test tm2-spacing tm2-spacing-test
-	mkdir -p build/signoff
-	status=0; signoff run signoff/freeport_azr.toml --out build/signoff/freeport_azr -j 8 $(RECORD) $(RELEASE) \
-		| tee build/signoff/freeport_azr.log || status=$$?; echo $$status > build/signoff/freeport_azr.status
+	$(call signoff_level,freeport_azr)
 
-signoff-eco: eco-checks eco-checks-test views-check views-check-test views-compare-test signoff-frozen
-	status=0; signoff run signoff/freeport_azr_eco.toml --out build/signoff/freeport_azr_eco -j 8 $(RECORD) $(RELEASE) \
-		| tee build/signoff/freeport_azr_eco.log || status=$$?; echo $$status > build/signoff/freeport_azr_eco.status
+signoff-eco: eco-checks eco-checks-test views-check views-check-test views-compare-test
+	$(call signoff_level,freeport_azr_eco)
+
+# The speed grade's [frozen] table reads the frozen level's layout, and its
+# banned-cell check must fail on that layout, which keeps its banned cells.
+signoff-fast: fast-checks gds views-check views-footprint
+	if DB=$(STAGES)/6_final.odb COMPARE=0 $(OPENROAD) eco/check_eco.tcl > $(FAST_DIR)/banned_frozen.log; then \
+		cat $(FAST_DIR)/banned_frozen.log; echo "check_eco.tcl passed the frozen layout with its banned cells"; exit 1; \
+	fi
+	grep -F 'FAIL: banned instances remain' $(FAST_DIR)/banned_frozen.log
+	$(call signoff_level,freeport_azr_fast)
 
 # rebuild from the committed tree alone
 fresh:
@@ -194,4 +235,4 @@ fresh:
 	$(MAKE) -C build/fresh dplace
 
 clean:
-	rm -rf $(FLOW_WORK) $(STAGES) build/signoff-early build/fresh
+	rm -rf $(FLOW_WORK) $(STAGES) build/signoff-early/$(LEVEL) build/fresh

@@ -1,5 +1,7 @@
 # clocks
-create_clock -name clk_dsp -period 8.51 [get_ports clk_dsp]
+# the speed grade runs clk_dsp at 7.69 ns and sets DSP_PERIOD
+set dsp_period [expr {[info exists ::env(DSP_PERIOD)] && $::env(DSP_PERIOD) ne "" ? $::env(DSP_PERIOD) : 8.51}]
+create_clock -name clk_dsp -period $dsp_period [get_ports clk_dsp]
 create_clock -name clk_fab -period 16.0 [get_ports clk_fab]
 set_clock_uncertainty -setup 0.26 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -50,7 +52,7 @@ set_output_delay {*}$fab -min 0.0 $ahb_outputs
 
 # reset and test ports, a quarter of the period
 # scan chains 6 and 7 hold the clk_fab registers
-set dsp_quarter [expr {0.25 * 8.51}]
+set dsp_quarter [expr {0.25 * $dsp_period}]
 set fab_quarter [expr {0.25 * 16.0}]
 set dsp_test_inputs [get_ports {rst_dsp_n scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
 set dsp_test_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
@@ -68,14 +70,14 @@ set_output_delay {*}$fab -min 0.0 $fab_test_outputs
 # asynchronous resets
 # the reset ports assert without regard to either clock and are released
 # through reset_sync in each domain, so they get a bound and no hold check
-set_max_delay 8.51 -ignore_clock_latency -from [get_ports {rst_dsp_n rst_fab_n}]
+set_max_delay $dsp_period -ignore_clock_latency -from [get_ports {rst_dsp_n rst_fab_n}]
 set_false_path -hold -from [get_ports {rst_dsp_n rst_fab_n}]
 
 # clock domain crossings
 # every path between the clocks ends on a sync_2ff first stage or is held data
 # (tables, staged and read-back weights) qualified by a synchronizer, so it is
 # bounded by the faster clock's period and has no hold check
-set_max_delay 8.51 -ignore_clock_latency -from [get_clocks clk_dsp] -to [get_clocks clk_fab]
-set_max_delay 8.51 -ignore_clock_latency -from [get_clocks clk_fab] -to [get_clocks clk_dsp]
+set_max_delay $dsp_period -ignore_clock_latency -from [get_clocks clk_dsp] -to [get_clocks clk_fab]
+set_max_delay $dsp_period -ignore_clock_latency -from [get_clocks clk_fab] -to [get_clocks clk_dsp]
 set_false_path -hold -from [get_clocks clk_dsp] -to [get_clocks clk_fab]
 set_false_path -hold -from [get_clocks clk_fab] -to [get_clocks clk_dsp]

@@ -46,10 +46,13 @@ set_output_delay {*}$fab -max $quarter $fab_outputs
 set_output_delay {*}$fab -min 0.0 $fab_outputs
 
 # clock domain crossings
+# the bound is the functional clk_dsp period of the level
+set dsp_period [expr {[info exists ::env(DSP_PERIOD)] && $::env(DSP_PERIOD) ne "" ? $::env(DSP_PERIOD) : 8.51}]
+
 # chains never mix the clocks, and the functional paths between them end on a
 # sync_2ff first stage or are held data, so they keep the functional bound and
 # have no hold check
-set_max_delay 8.51 -ignore_clock_latency -from [get_clocks clk_dsp] -to [get_clocks clk_fab]
-set_max_delay 8.51 -ignore_clock_latency -from [get_clocks clk_fab] -to [get_clocks clk_dsp]
+set_max_delay $dsp_period -ignore_clock_latency -from [get_clocks clk_dsp] -to [get_clocks clk_fab]
+set_max_delay $dsp_period -ignore_clock_latency -from [get_clocks clk_fab] -to [get_clocks clk_dsp]
 set_false_path -hold -from [get_clocks clk_dsp] -to [get_clocks clk_fab]
 set_false_path -hold -from [get_clocks clk_fab] -to [get_clocks clk_dsp]

@@ -185,7 +185,8 @@ The project's own checks
    * - ``eco/check_eco.tcl``
      - Banned instances in the ECO database (none may remain) and the instances that were added,
        removed or resized beyond one-for-one swaps of banned cells, as a share of the frozen
-       database's (at most 8%). Fails on the frozen layout and on a limit of 0.01%.
+       database's (at most 8%). Fails on the frozen layout and on a limit of 0.01%. At the speed
+       grade it counts banned instances alone (``COMPARE=0``), and fails on the frozen layout.
    * - ``eco/check_floorplan.tcl``
      - The floorplan and power grid of the ECO database against the frozen database, exactly in
        database units: position and orientation of the ten macros, every row with its site, origin,
@@ -196,6 +197,13 @@ The project's own checks
      - Outline, pins and obstructions of each level's abstract LEF against another build's, with
        the blocks compared as sets (``make views-compare BASE_VIEWS=...``). Fails on a copy with
        ``az_valid`` moved by one track.
+   * - ``scripts/read_path_report.tcl``
+     - A report, not a check: the worst read path out of each macro at the slow corner, split into
+       the macro's clock arrival, its clock-to-output, the wire, the capture clock and the rest of
+       the required time (setup and uncertainty less the reconvergence credit).
+   * - ``scripts/path_classes.tcl``
+     - A report, not a check: the worst setup or hold path of each path class (history read, writer
+       to banks, channel transit, multiply and adder stages, ports, crossings and the rest).
    * - ``eco/check_kit.tcl``
      - The restricted kit of the kit update against the installed one: no banned cell left, every
        other cell kept, capacitance 1.12 times and resistance unchanged on every routing layer.

@@ -13,6 +13,10 @@ set database [setting DB [file join $project_dir build freeport_azr_eco 6_final.
 set frozen_database [setting FROZEN_DB [file join $project_dir build freeport_azr 6_final.odb]]
 set limit [setting LIMIT 8.0]
 
+# The speed grade is built in the restricted kit from synthesis on and has no
+# start layout, so COMPARE=0 counts only its banned instances.
+set compare [setting COMPARE 1]
+
 # banned masters and the replacement that counts as a one-for-one swap
 set replacement {
     sg13g2_buf_1 sg13g2_buf_2
@@ -23,7 +27,7 @@ set replacement {
     sg13g2_dlygate4sd3_1 sg13g2_buf_2
 }
 
-foreach path [list $database $frozen_database] {
+foreach path [expr {$compare ? [list $database $frozen_database] : [list $database]}] {
     if {![file exists $path]} {
         stop "$path does not exist"
     }
@@ -43,12 +47,6 @@ proc logic_cells {block} {
 
 read_db $database
 set cells [logic_cells [ord::get_db_block]]
-set frozen_db [odb::dbDatabase_create]
-odb::read_db $frozen_db $frozen_database
-set frozen [logic_cells [[$frozen_db getChip] getBlock]]
-if {[dict size $frozen] == 0} {
-    stop "$frozen_database holds no cells"
-}
 
 # banned instances
 set banned {}
@@ -57,6 +55,30 @@ dict for {name cell} $cells {
     if {[dict exists $replacement $master]} {
         dict lappend banned $master $name
     }
+}
+proc report_banned {} {
+    puts [format "banned instances %d" [tcl::mathop::+ 0 {*}[lmap {master names} $::banned {llength $names}]]]
+    dict for {master names} $::banned {
+        puts "  $master [llength $names], e.g. [lindex $names 0]"
+    }
+}
+
+if {!$compare} {
+    puts "[file tail $database]: [dict size $cells] cells (fill and antenna cells excluded)"
+    report_banned
+    if {[dict size $banned]} {
+        puts "FAIL: banned instances remain"
+        exit 1
+    }
+    puts "PASS: no banned instances"
+    exit 0
+}
+
+set frozen_db [odb::dbDatabase_create]
+odb::read_db $frozen_db $frozen_database
+set frozen [logic_cells [[$frozen_db getChip] getBlock]]
+if {[dict size $frozen] == 0} {
+    stop "$frozen_database holds no cells"
 }
 
 # changes against the frozen layout
@@ -109,10 +131,7 @@ foreach example $examples {
     puts "    $example"
 }
 puts [format "  cells moved           %6d  (%d of them swapped cells)" $moved $swapped_moved]
-puts [format "banned instances %d" [tcl::mathop::+ 0 {*}[lmap {master names} $banned {llength $names}]]]
-dict for {master names} $banned {
-    puts "  $master [llength $names], e.g. [lindex $names 0]"
-}
+report_banned
 puts [format "changed cells %d of %d, %.2f %% (limit %.2f %%)" $changes [dict size $frozen] $share $limit]
 
 set failed 0

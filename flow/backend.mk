@@ -36,28 +36,28 @@ gds: loads
 # own measurements on the final layout
 clocks: gds
 	for corner in slow typical fast; do \
-		CORNER=$$corner $(OPENROAD) scripts/clock_report.tcl || exit 1; \
+		CORNER=$$corner DB=$(STAGES)/6_final.odb $(OPENROAD) scripts/clock_report.tcl || exit 1; \
 	done
 
 hold-share: gds
-	$(OPENROAD) scripts/hold_share.tcl
+	DB=$(STAGES)/6_final.odb $(OPENROAD) scripts/hold_share.tcl
 
 backend-checks: clocks hold-share check-backend-scripts
 
 # Each script must fail on a limit that the layout cannot meet, and for
 # that reason.
-BACKEND_TESTS := build/backend/tests
+BACKEND_TESTS := $(STAGES)/backend-tests
 check-backend-scripts: gds
 	mkdir -p $(BACKEND_TESTS)
-	if CORNER=slow SKEW_LIMIT=0.01 $(OPENROAD) scripts/clock_report.tcl > $(BACKEND_TESTS)/skew.log; then \
+	if CORNER=slow SKEW_LIMIT=0.01 DB=$(STAGES)/6_final.odb $(OPENROAD) scripts/clock_report.tcl > $(BACKEND_TESTS)/skew.log; then \
 		cat $(BACKEND_TESTS)/skew.log; echo "clock_report.tcl passed a skew limit of 10 ps"; exit 1; \
 	fi
 	grep -F 'FAIL: skew over the limit at slow' $(BACKEND_TESTS)/skew.log
-	if CORNER=fast INSERTION_LIMIT=0.1 $(OPENROAD) scripts/clock_report.tcl > $(BACKEND_TESTS)/insertion.log; then \
+	if CORNER=fast INSERTION_LIMIT=0.1 DB=$(STAGES)/6_final.odb $(OPENROAD) scripts/clock_report.tcl > $(BACKEND_TESTS)/insertion.log; then \
 		cat $(BACKEND_TESTS)/insertion.log; echo "clock_report.tcl passed an insertion limit of 100 ps"; exit 1; \
 	fi
 	grep -F 'FAIL: insertion delay over the limit at fast' $(BACKEND_TESTS)/insertion.log
-	if LIMIT=0.01 $(OPENROAD) scripts/hold_share.tcl > $(BACKEND_TESTS)/hold_share.log; then \
+	if LIMIT=0.01 DB=$(STAGES)/6_final.odb $(OPENROAD) scripts/hold_share.tcl > $(BACKEND_TESTS)/hold_share.log; then \
 		cat $(BACKEND_TESTS)/hold_share.log; echo "hold_share.tcl passed a limit of 0.01 %"; exit 1; \
 	fi
 	grep -F 'FAIL: hold buffers exceed the limit' $(BACKEND_TESTS)/hold_share.log

@@ -1,4 +1,7 @@
 set backend_dir [file join $project_dir build backend]
+if {[info exists level] && $level ne "freeport_azr"} {
+    set backend_dir [file join $project_dir build backend_$level]
+}
 file mkdir $backend_dir
 if {![info exists ::env(QT_QPA_PLATFORM)]} {
     set ::env(QT_QPA_PLATFORM) offscreen

@@ -63,15 +63,15 @@ write_verilog -remove_cells $physical [file join $build_dir 6_final.v]
 set klayout_dir [file join $backend_dir klayout]
 file mkdir $klayout_dir
 set lefs [list [file join $platform_dir lef sg13g2_tech.lef] [file join $platform_dir lef sg13g2_stdcell.lef]]
-set gds [list [file join $platform_dir gds sg13g2_stdcell.gds]]
+set gds [list [file join $installed_dir gds sg13g2_stdcell.gds]]
 foreach master [list $bank_master $weight_master] {
     lappend lefs [file join $sram_dir lef $master.lef]
     lappend gds [file join $sram_dir gds $master.gds]
 }
 set technology [file join $klayout_dir freeport_azr.lyt]
 exec python3 [file join $::env(FLOW_HOME) util generate_klayout_tech.py] \
-    --template [file join $platform_dir sg13g2.lyt] --output $technology \
-    --lef-files {*}$lefs --reference-dir $build_dir --map-files [file join $platform_dir sg13g2.map]
+    --template [file join $installed_dir sg13g2.lyt] --output $technology \
+    --lef-files {*}$lefs --reference-dir $build_dir --map-files [file join $installed_dir sg13g2.map]
 set ::env(GDS_ALLOW_EMPTY) {RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)}
 set stream_log [file join $backend_dir 6_gds.log]
 if {[catch {exec klayout -zz -rd design_name=[$block getName] -rd in_def=[file join $build_dir 6_final.def] \

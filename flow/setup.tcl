@@ -1,6 +1,15 @@
 set project_dir [file normalize [file join [file dirname [info script]] ..]]
-set build_dir [file join $project_dir build freeport_azr]
-set platform_dir [file join $::env(FLOW_HOME) platforms ihp-sg13g2]
+set level [expr {[info exists ::env(LEVEL)] && $::env(LEVEL) ne "" ? $::env(LEVEL) : "freeport_azr"}]
+set build_dir [file join $project_dir build $level]
+set installed_dir [file join $::env(FLOW_HOME) platforms ihp-sg13g2]
+
+# Liberty, LEF, layer RC and extraction rules. The speed grade is built in the
+# restricted kit of the kit update, whose folder has the platform's layout for
+# these files.
+set platform_dir $installed_dir
+if {[info exists ::env(KIT_DIR)] && $::env(KIT_DIR) ne ""} {
+    set platform_dir [file normalize $::env(KIT_DIR)]
+}
 set sram_dir [file join $::env(PDK_ROOT) ihp-sg13g2 libs.ref sg13g2_sram]
 set bank_master RM_IHPSG13_1P_512x32_c2_bm_bist
 set weight_master RM_IHPSG13_1P_256x48_c2_bm_bist

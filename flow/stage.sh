@@ -23,7 +23,7 @@ for input in "${inputs[@]}"; do
     fi
 done
 
-stages=build/freeport_azr
+stages=${STAGES:-build/freeport_azr}
 mkdir -p "$stages/logs"
 stamp=$stages/$name.hash
 

@@ -12,10 +12,14 @@ VIEWS_LIBS := freeport_azr_slow_1p08V_125C.lib freeport_azr_typ_1p20V_25C.lib fr
 # source and kit of each level
 VIEWS_SOURCE_freeport_azr = $(VIEWS_FROM)
 VIEWS_SOURCE_freeport_azr_eco = $(ECO_VIEWS_FROM)
+VIEWS_SOURCE_freeport_azr_fast = build/freeport_azr_fast
 VIEWS_KIT_freeport_azr =
 VIEWS_KIT_freeport_azr_eco = $(KIT)
-views_tcl = env DB=$(VIEWS_SOURCE_$(1))/6_final.odb VIEWS_DIR=$(VIEWS)/$(1) KIT_DIR=$(VIEWS_KIT_$(1)) $(OPENROAD) flow/views.tcl
-check_tcl = env VIEWS_DIR=$(VIEWS)/$(1) KIT_DIR=$(VIEWS_KIT_$(1)) $(OPENROAD) flow/views.tcl
+VIEWS_KIT_freeport_azr_fast = $(KIT)
+VIEWS_PERIOD_freeport_azr_fast = 7.69
+views_tcl = env DB=$(VIEWS_SOURCE_$(1))/6_final.odb VIEWS_DIR=$(VIEWS)/$(1) KIT_DIR=$(VIEWS_KIT_$(1)) \
+	DSP_PERIOD=$(VIEWS_PERIOD_$(1)) $(OPENROAD) flow/views.tcl
+check_tcl = env VIEWS_DIR=$(VIEWS)/$(1) KIT_DIR=$(VIEWS_KIT_$(1)) DSP_PERIOD=$(VIEWS_PERIOD_$(1)) $(OPENROAD) flow/views.tcl
 
 define check_views
 VIEW=check $(call check_tcl,$(1))
@@ -24,19 +28,20 @@ for mode in func shift; do \
 done
 endef
 
-.PHONY: views views-freeport_azr views-freeport_azr_eco views-check views-check-test
+.PHONY: views views-freeport_azr views-freeport_azr_eco views-freeport_azr_fast views-check views-check-test
 
 # hand-off views of each level's final layout
 # Each set is written again from one database each time, so that it never
-# mixes views of two layouts. The two sets take about five minutes and are
-# written one after the other to keep the load at four threads.
+# mixes views of two layouts. A set takes about five minutes, and the sets
+# are written one after the other to keep the load at four threads.
 .NOTPARALLEL: views
-views: views-freeport_azr views-freeport_azr_eco
+views: views-freeport_azr views-freeport_azr_eco views-freeport_azr_fast
 
 views-freeport_azr: $(VIEWS_FINAL)
 views-freeport_azr_eco: kit $(ECO_VIEWS_FINAL)
+views-freeport_azr_fast: kit fast-gds
 
-views-freeport_azr views-freeport_azr_eco: views-%:
+views-freeport_azr views-freeport_azr_eco views-freeport_azr_fast: views-%:
 	rm -rf $(VIEWS)/$*
 	mkdir -p $(VIEWS)/$*/logs
 	cp $(VIEWS_SOURCE_$*)/6_final.v $(VIEWS)/$*/freeport_azr.v
@@ -51,10 +56,11 @@ views-freeport_azr views-freeport_azr_eco: views-%:
 	done
 
 # manifest, LEF and Liberty read back against the netlist, and each SDC
-# read alone, for both levels
+# read alone, for every level
 views-check: views
 	$(call check_views,freeport_azr)
 	$(call check_views,freeport_azr_eco)
+	$(call check_views,freeport_azr_fast)
 
 # The check must fail on a set whose fast Liberty holds the slow one's arcs,
 # on a LEF without az_valid and on an ECO set whose manifest names the
@@ -91,9 +97,10 @@ views-check-test: views views-check
 	grep -F 'FAIL: timing_slow read $(KIT_PLATFORM)/IHP_rcx_patterns.rules, not from' $(VIEWS_BAD)/rules.log
 	@echo "views.tcl failed on the slow arcs in the fast Liberty, on the missing pin and on the installed rules as it should"
 
-# Outline, pins and obstructions of both levels' abstracts against the views
-# of another build, such as a release's (BASE_VIEWS=.../build/views).
-.PHONY: views-compare views-compare-test
+# Outline, pins and obstructions of each level's abstract against the views
+# of another build, such as a release's (BASE_VIEWS=.../build/views). The
+# speed grade is compared with the 117.5 MHz slice, whose place it takes.
+.PHONY: views-compare views-compare-test views-footprint
 VIEWS_COMPARE := build/views-compare
 
 views-compare: views
@@ -101,6 +108,11 @@ views-compare: views
 	for level in freeport_azr freeport_azr_eco; do \
 		python3 scripts/compare_lef.py $(BASE_VIEWS)/$$level/freeport_azr.lef $(VIEWS)/$$level/freeport_azr.lef || exit 1; \
 	done
+	python3 scripts/compare_lef.py $(BASE_VIEWS)/freeport_azr/freeport_azr.lef $(VIEWS)/freeport_azr_fast/freeport_azr.lef
+
+# the speed grade's abstract against this build's frozen level
+views-footprint: views
+	python3 scripts/compare_lef.py $(VIEWS)/freeport_azr/freeport_azr.lef $(VIEWS)/freeport_azr_fast/freeport_azr.lef
 
 # the comparison must fail on a copy with az_valid one track further east
 views-compare-test: views

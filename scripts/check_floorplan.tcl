@@ -1,7 +1,7 @@
 set project_dir [file normalize [file join [file dirname [info script]] ..]]
 source [file join $project_dir flow settings.tcl]
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : [file join $project_dir build freeport_azr 3_2_dplace.odb]}]
-set floorplan_database [file join $project_dir build freeport_azr 2_1_floorplan.odb]
+set floorplan_database [file join [file dirname $database] 2_1_floorplan.odb]
 
 set failures 0
 proc result {ok item detail} {

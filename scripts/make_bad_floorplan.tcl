@@ -1,5 +1,5 @@
 set project_dir [file normalize [file join [file dirname [info script]] ..]]
-set stages [file join $project_dir build freeport_azr]
+set stages [file join $project_dir [expr {[info exists ::env(STAGES)] ? $::env(STAGES) : {build/freeport_azr}}]]
 
 # turn the lowest bank of the west column upright, so its pins face the south band
 read_db [file join $stages 3_2_dplace.odb]

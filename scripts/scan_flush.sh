@@ -2,8 +2,6 @@
 # usage: scripts/scan_flush.sh [--swap] [NETLIST [CHAIN_LIST]]
 
 cd "$(dirname "$0")/.." || exit 1
-out=build/scan
-mkdir -p "$out"
 
 fail() {
     echo "SCAN FAIL $*"
@@ -17,6 +15,8 @@ if [ "${1:-}" = "--swap" ]; then
 fi
 netlist=${1:-build/freeport_azr/6_final.v}
 chain_list=${2:-$(dirname "$netlist")/scan_chains.txt}
+out=build/scan/$(basename "$(dirname "$netlist")")
+mkdir -p "$out"
 
 for tool in iverilog vvp yosys awk; do
     command -v "$tool" >/dev/null || fail "missing tool $tool"
