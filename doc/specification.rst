@@ -388,3 +388,44 @@ The sign-off configuration of the ECO holds ports, pins, pin order, outline and 
 the frozen layout. The ECO's own checks add the banned instances, the share of changed instances,
 and an exact comparison of macros, rows, halos, blockages and every supply wire and via with the
 frozen database (Freeport-AZR verification document, section The project's own checks).
+
+Speed grade
+-----------
+
+The speed grade ``freeport_azr_fast`` serves the chip's high-PRF mode. It is the same RTL, scan and
+constraints closed with ``clk_dsp`` at 7.69 ns (130 MHz), 0.26 ns setup and 50 ps hold
+uncertainty and 5% OCV. ``clk_fab`` (16.0 ns), scan shift (40 ns) and the port budgets in ns are
+those of the other levels, and the longest ``set_max_delay`` is the ``clk_dsp`` period. The
+constraints of every level take that period from ``DSP_PERIOD``, which only the speed grade sets.
+
+A new implementation starts in the current kit, so the speed grade is built in the restricted kit
+of the kit update from synthesis on. Synthesis maps to the restricted Liberty at 7.69 ns, with
+``sg13g2_buf_2`` as the buffer that it inserts, and placement, the clock tree, the repairs, routing
+and extraction see the raised layer capacitance. No banned cell is ever placed.
+
+The slice takes the place of the 117.5 MHz slice on the chip. Its outline, pins, pin order and
+TopMetal1 grid are those of the frozen level, and its sign-off configuration holds them to the
+frozen layout. The floorplan inside the outline is also the frozen level's: macros, channels,
+rows, keep-outs and the clock trunk. No timing or congestion report of the speed grade called for
+a change (record "Speed grade, first pass").
+
+History read. The 512 x 32 macro's clock-to-output at the slow corner is 6.38 to 6.52 ns in its
+Liberty, and 6.73 to 6.77 ns on the layout with the late derate. The capture register
+(``sg13g2_sdfrbpq_1``) needs 0.32 ns of setup, and with the 0.26 ns of uncertainty less about
+0.08 ns of reconvergence credit 0.50 ns of the period goes to the capture. That leaves about
+0.42 ns at 7.69 ns for the wire from ``A_DOUT`` and for the clock difference between the macro and
+its capture registers. The wire is a few picoseconds, since each capture register sits within 50 um
+of its pin. Each macro clock pin is tapped off the register tree at about the mean register
+latency, and the capture registers, which sit behind their bank's clock gate, come 0.11 to 0.27 ns
+earlier at the slow corner. The history read path is the slowest path of the level, with 0.15 to
+0.35 ns of slack over the eight banks. The weight macro's read (5.58 to 5.61 ns on the layout) has
+1.3 ns to spare.
+
+Half-cycle paths. The writer's data reaches the bank input registers on the falling edge, half a
+period (3.85 ns) after its rising-edge launch. At the global route stage this class had 0.84 ns of
+slack.
+
+Hold. The hold repair aims at 0.1 ns at both corners on the estimated parasitics of the repair and
+global route stages. At the frozen level, a margin of 0.05 ns left 13 ps after extraction, and the
+AHB inputs' hold depends on how far each register's ``clk_fab`` arrival lies from the mean arrival
+from which the port budget counts (0.54 ns of spread at the slow corner).

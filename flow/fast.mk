@@ -12,7 +12,7 @@ fast-gds:
 fast-dplace:
 	$(FAST) dplace
 
-fast-checks:
+fast-checks: fast-gds
 	$(FAST) level-checks
 
 # own checks of one level's layout
