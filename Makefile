@@ -220,11 +220,14 @@ signoff-eco: eco-checks eco-checks-test views-check views-check-test views-compa
 
 # The speed grade's [frozen] table reads the frozen level's layout, and its
 # banned-cell check must fail on that layout, which keeps its banned cells.
-signoff-fast: fast-checks gds views-check views-footprint
+# Its macros, rows and grid are compared with the frozen layout's as the
+# ECO's are.
+signoff-fast: fast-checks gds views-check-fast views-footprint
 	if DB=$(STAGES)/6_final.odb COMPARE=0 $(OPENROAD) eco/check_eco.tcl > $(FAST_DIR)/banned_frozen.log; then \
 		cat $(FAST_DIR)/banned_frozen.log; echo "check_eco.tcl passed the frozen layout with its banned cells"; exit 1; \
 	fi
 	grep -F 'FAIL: banned instances remain' $(FAST_DIR)/banned_frozen.log
+	DB=$(FAST_DIR)/6_final.odb FROZEN_DB=$(STAGES)/6_final.odb LABEL=fast $(OPENROAD) eco/check_floorplan.tcl
 	$(call signoff_level,freeport_azr_fast)
 
 # rebuild from the committed tree alone

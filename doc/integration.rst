@@ -4,19 +4,27 @@ Integration notes
 Freeport-AZR is delivered as a hard block for the top level of the receive processor, which carries
 eight of them. Ports and registers are specified in the Freeport-AZR interface document, and the
 structure in the Freeport-AZR specification. Each figure measured on a layout names its run, as
-listed in the table of runs. R21 is the clean build of release 1.1 whose figures were recorded
-(record "Release 1.1"), and R14 that of release 1.0 (Clean make signoff: both levels signed off).
+listed in the table of runs. R24 is the build of release 1.2 whose figures were recorded, the first
+with the speed grade (record "Release 1.2"). R21 is the clean build of release 1.1 whose figures
+were recorded (record "Release 1.1"), and R14 that of release 1.0 (Clean make signoff: both levels
+signed off).
 Older rows name R7 and R8, the first signed-off frozen layout and the first ECO, on the RTL before
 its change after the freeze.
 
 Levels
 ------
 
-The block has two levels. The frozen level, ``freeport_azr``, is built with the installed kit. The
+The block has three levels. The frozen level, ``freeport_azr``, is built with the installed kit. The
 kit-update ECO level, ``freeport_azr_eco``, is made from the frozen routed layout with the
 restricted kit (see Restricted kit below) and keeps the frozen level's ports, pins, pin order,
 outline and TopMetal1 grid. After the kit update the chip takes the ECO level. Its cell is still
 named ``freeport_azr``, and its floorplan and supply connection are those of the frozen level.
+
+The speed grade, ``freeport_azr_fast``, runs ``clk_dsp`` at 7.69 ns (130 MHz) for the chip's
+high-PRF mode. It is built from the same RTL in the restricted kit from synthesis on (Freeport-AZR
+specification, section Speed grade). Its cell is also named ``freeport_azr``, and its outline, pins,
+pin order, TopMetal1 grid and floorplan are those of the frozen level, so it drops into the same
+place on the chip. ``clk_fab``, scan shift and the port budgets in ns are those of the other levels.
 
 Both levels of release 1.1 were signed off in R21, a ``make signoff`` from a clean checkout, and
 those of release 1.0 in R14. Release 1.1 differs from release 1.0 only in its clock tree, whose
@@ -24,7 +32,8 @@ buffers are sized to their loads (Freeport-AZR specification, section Clock tree
 repair after routing. Function, floorplan, pins and grid are those of release 1.0. Figures below
 name their run.
 
-Both levels and their views are rebuilt from the checkout by the make targets below, in this order.
+The frozen and ECO levels and their views are rebuilt from the checkout by the make targets below,
+in this order.
 Each target makes the ones before it, so ``make views`` alone builds everything from a clean
 checkout. A stage runs again only when the content of its inputs has changed.
 
@@ -57,7 +66,13 @@ checkout. A stage runs again only when the content of its inputs has changed.
      - Hand-off views of each level in ``build/views/<level>/``
    * - 7
      - ``views-check``, ``signoff``
-     - Check of both sets of views, and sign-off of both levels (``make -j 3 -k signoff``)
+     - Check of every set of views, and sign-off of every level (``make -j 3 -k signoff``)
+
+The speed grade is built by the same targets in a make of its own, ``make LEVEL=freeport_azr_fast
+gds``, which synthesizes into ``build/flow_fast`` and writes its stages into
+``build/freeport_azr_fast``. The main make calls it for the speed grade's views (``fast-gds``) and
+own checks (``fast-checks``). In R23 it took 42 minutes from a clean folder to GDS, 19 of them in
+detailed routing and 11 in the routed load repair.
 
 From a clean worktree to GDS the frozen level took 50 minutes, 32 of them in detailed routing and 7
 in the routed load repair (R13). The ECO took 37 minutes, 32 of them in routing (R13). Both used 4
@@ -117,10 +132,9 @@ channel A and bit 4 in channel B. The clock pins stand beside the root buffer of
 tree.
 
 ``make views`` writes the pin order of each level into ``freeport_azr_pins.csv`` in
-``build/views/freeport_azr/`` and ``build/views/freeport_azr_eco/``. Each signal pin has a row with
-the columns ``edge``, ``order``, ``port``, ``direction``, ``layer`` and ``position_um``, the
-position of the pin's centre along its edge. The two files are the same, because the ECO keeps the
-frozen pins.
+``build/views/<level>/``. Each signal pin has a row with the columns ``edge``, ``order``, ``port``,
+``direction``, ``layer`` and ``position_um``, the position of the pin's centre along its edge. The
+three files are the same, because the ECO and the speed grade keep the frozen pins.
 
 Supplies
 --------
@@ -193,12 +207,17 @@ drop. The block's drop is computed at the workload's power with ideal supplies a
      - 0.16% (2.0 mV)
      - 7%
      - 2.34% (28.0 mV)
+   * - R24, speed grade (release 1.2)
+     - 51.5 mW
+     - 0.09% (1.1 mV)
+     - 4%
+     - 2.41% (28.9 mV)
 
 Clocks
 ------
 
-``clk_dsp`` (8.51 ns) and ``clk_fab`` (16.0 ns) are asynchronous, and the block's crossings assume
-no phase relation between them. ``clk_dsp`` drives a tree with a designed trunk from a root buffer
+``clk_dsp`` (8.51 ns, 7.69 ns at the speed grade) and ``clk_fab`` (16.0 ns) are asynchronous, and
+the block's crossings assume no phase relation between them. ``clk_dsp`` drives a tree with a designed trunk from a root buffer
 at the southwest corner (Freeport-AZR specification, section Clock tree), limited to 3.0 ns of
 insertion delay and 0.6 ns of skew over every sink at every corner. ``clk_fab`` has no such limit.
 
@@ -280,6 +299,41 @@ of the hand-off views carry the same trees as clock-tree arcs on the clock pins,
      - 1.002 ns
      - 0.673 ns
      - R21
+   * - ``clk_dsp``, speed grade, insertion delay
+     - 2.450 ns
+     - 1.591 ns
+     - 1.091 ns
+     - R24
+   * - ``clk_dsp``, speed grade, skew
+     - 0.429 ns
+     - 0.314 ns
+     - 0.225 ns
+     - R24
+   * - ``clk_dsp``, speed grade, mean arrival
+     - 2.163 ns
+     - 1.371 ns
+     - 0.929 ns
+     - R24
+   * - ``clk_fab``, speed grade, insertion delay
+     - 1.850 ns
+     - 1.179 ns
+     - 0.793 ns
+     - R24
+   * - ``clk_fab``, speed grade, skew
+     - 0.542 ns
+     - 0.346 ns
+     - 0.228 ns
+     - R24
+   * - ``clk_fab``, speed grade, mean arrival
+     - 1.571 ns
+     - 1.003 ns
+     - 0.678 ns
+     - R24
+
+The speed grade's ``clk_fab`` spreads as far as the ECO level's. Its gated register-file entries
+arrive from 1.31 ns at the slow corner and the read-back registers, two levels below their gate, at
+up to 1.85 ns (record "Speed grade, first pass"). Its worst hold slack at the AHB inputs is
++0.072 ns (R24).
 
 Release 1.0 gave ``clk_dsp`` 2.475 ns of insertion delay and 0.500 ns of skew at the slow corner
 (2.532 and 0.513 ns at the ECO level, R14), and ``clk_fab`` 1.703 ns and 0.434 ns (1.779 and
@@ -334,11 +388,11 @@ Hand-off views).
      - 20 fF
    * - ``rst_dsp_n``, ``scan_en``, ``scan_mode``, ``scan_in[5:0]``
      - ``clk_dsp``
-     - 2.1275 ns (a quarter period)
+     - 2.1275 ns (a quarter period; 1.9225 ns at the speed grade)
      - ``sg13g2_buf_4``
    * - ``scan_out[5:0]``
      - ``clk_dsp``
-     - 2.1275 ns (a quarter period)
+     - 2.1275 ns (a quarter period; 1.9225 ns at the speed grade)
      - 20 fF
    * - ``rst_fab_n``, ``scan_in[7:6]``
      - ``clk_fab``
@@ -357,8 +411,9 @@ The budgets hold for these drivers and loads. A heavier load at an output or a s
 an input lengthens the block's part of the path, which the timing models show but the block's
 sign-off did not cover. Every output is driven from a register, and every input goes to a register
 through at most the logic of its interface (valid/ready decode, address phase register). The reset
-ports also have a bound of 8.51 ns from the pin to every register that they reach and no hold check,
-since they are asserted asynchronously. ``scan_en`` and ``scan_mode`` are held at 0 in the
+ports also have a bound of one ``clk_dsp`` period (8.51 ns, 7.69 ns at the speed grade) from the pin
+to every register that they reach and no hold check, since they are asserted asynchronously. The
+speed grade's port budgets are the other levels' in ns. ``scan_en`` and ``scan_mode`` are held at 0 in the
 functional mode. In the shift mode (``constraints/shift.sdc``) every port has a quarter of the 40 ns
 shift period, 10 ns, against its clock, with the same drivers and loads.
 
@@ -450,13 +505,15 @@ Hand-off views
 --------------
 
 ``make views`` writes one set of views for each level of the block, from that level's final
-database, netlist and GDS. The frozen layout's set is written into ``build/views/freeport_azr/`` and
-the kit-update ECO's set into ``build/views/freeport_azr_eco/``. Both sets hold the same files under
-the same names, since the cell is ``freeport_azr`` at both levels. Each set is written again on every
+database, netlist and GDS. The frozen layout's set is written into ``build/views/freeport_azr/``,
+the kit-update ECO's set into ``build/views/freeport_azr_eco/`` and the speed grade's into
+``build/views/freeport_azr_fast/``. The sets hold the same files under the same names, since the
+cell is ``freeport_azr`` at every level. Each set is written again on every
 run, so that it never mixes views of two layouts. ``VIEWS_FROM=DIR`` and ``ECO_VIEWS_FROM=DIR`` take
 the final files of another folder as they are, without building the flow or the ECO.
 
-The ECO set is extracted and timed with the restricted kit of the kit update (``build/kit``): its
+The ECO and speed grade sets are extracted and timed with the restricted kit of the kit update
+(``build/kit``): its
 standard-cell Liberty, its extraction rules and its technology LEF, whose capacitance is 12% above
 the installed kit's. The SRAM views are the installed ones at both levels. Every session prints the
 files that it reads (``reads:`` lines in ``logs/``), and the sessions that write views list them in
@@ -501,7 +558,10 @@ The abstract of release 1.1 has the outline, pins and obstructions of release 1.
 ``make views-compare BASE_VIEWS=DIR`` compares each level's LEF with the one in ``DIR``, the
 ``build/views`` folder of another build, and the comparison with the views of release 1.0 (R17)
 passed on those of R21. A chip that has placed release 1.0 can therefore take release 1.1 without
-a change to its floorplan or routing over the block.
+a change to its floorplan or routing over the block. ``make views-footprint`` compares the speed
+grade's LEF with the frozen level's of the same build, and ``make views-compare`` compares it with
+the frozen level's in ``DIR``. Both passed on the views of R24, the second against release 1.1's
+(R22).
 
 The parasitics are extracted with the level's rules, which are nominal for its kit. The slow and
 fast files scale the capacitance by 1.12 and 0.88 through their ``*C_UNIT`` line (``1.12 PF``,

@@ -192,7 +192,7 @@ The project's own checks
        database units: position and orientation of the ten macros, every row with its site, origin,
        orientation and site count, the macro halos, the placement blockages and every wire and via
        of the VDD and VSS special nets. Fails on a history bank moved by one site and on a layout
-       with one Metal5 strap removed.
+       with one Metal5 strap removed. The speed grade's database is compared the same way.
    * - ``scripts/compare_lef.py``
      - Outline, pins and obstructions of each level's abstract LEF against another build's, with
        the blocks compared as sets (``make views-compare BASE_VIEWS=...``). Fails on a copy with

@@ -106,7 +106,7 @@ proc differences {frozen eco} {
         if {$balance > 0} {
             lappend found [list frozen $record]
         } elseif {$balance < 0} {
-            lappend found [list ECO $record]
+            lappend found [list $::label $record]
         }
     }
     return $found
@@ -119,6 +119,9 @@ proc per_layer {records} {
     }
     return $count
 }
+
+# the layout compared with the frozen one: the ECO, or the speed grade
+set label [setting LABEL ECO]
 
 set frozen [floorplan_of $frozen_database]
 set eco [floorplan_of $database]
@@ -142,7 +145,7 @@ set labels {
 set failed {}
 set examples {}
 puts "$database against the frozen $frozen_database, in database units"
-puts [format "  %-26s %8s %8s %12s" "" frozen ECO differences]
+puts [format "  %-26s %8s %8s %12s" "" frozen $label differences]
 dict for {item label} $labels {
     set found [differences [dict get $frozen $item] [dict get $eco $item]]
     puts [format "  %-26s %8d %8d %12d" $label [llength [dict get $frozen $item]] [llength [dict get $eco $item]] [llength $found]]

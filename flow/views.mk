@@ -28,7 +28,7 @@ for mode in func shift; do \
 done
 endef
 
-.PHONY: views views-freeport_azr views-freeport_azr_eco views-freeport_azr_fast views-check views-check-test
+.PHONY: views views-freeport_azr views-freeport_azr_eco views-freeport_azr_fast views-check views-check-fast views-check-test
 
 # hand-off views of each level's final layout
 # Each set is written again from one database each time, so that it never
@@ -56,10 +56,12 @@ views-freeport_azr views-freeport_azr_eco views-freeport_azr_fast: views-%:
 	done
 
 # manifest, LEF and Liberty read back against the netlist, and each SDC
-# read alone, for every level
-views-check: views
+# read alone, for each level
+views-check: views-freeport_azr views-freeport_azr_eco
 	$(call check_views,freeport_azr)
 	$(call check_views,freeport_azr_eco)
+
+views-check-fast: views-freeport_azr_fast
 	$(call check_views,freeport_azr_fast)
 
 # The check must fail on a set whose fast Liberty holds the slow one's arcs,
@@ -111,7 +113,7 @@ views-compare: views
 	python3 scripts/compare_lef.py $(BASE_VIEWS)/freeport_azr/freeport_azr.lef $(VIEWS)/freeport_azr_fast/freeport_azr.lef
 
 # the speed grade's abstract against this build's frozen level
-views-footprint: views
+views-footprint: views-freeport_azr views-freeport_azr_fast
 	python3 scripts/compare_lef.py $(VIEWS)/freeport_azr/freeport_azr.lef $(VIEWS)/freeport_azr_fast/freeport_azr.lef
 
 # the comparison must fail on a copy with az_valid one track further east

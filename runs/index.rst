@@ -217,3 +217,12 @@ the SRAMs. A dash means the stage was not reached or the figure was not measured
      - 0
      - 701,322
      - Release 1.1
+   * - R23
+     - GDS, speed grade at 7.69 ns, sign-off of that level (29 checks passed, record row missing)
+     - +0.152
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - 717,653
+     - Speed grade, first pass (R23)
