@@ -315,6 +315,10 @@ more cell area than release 1.0 (742,423 and 758,149 um2). Both bounds are goals
 configurations. Release 1.0's clock tree drew 19.9 of its 55.6 mW, with an ``sg13g2_buf_16`` at
 every level (record "Release 1.1", section Before and after).
 
+The speed grade's power is that of the same workload with ``clk_dsp`` at 7.69 ns. Its goal is
+55.4 mW: release 1.1's ECO level (47.73 mW, in the same kit) scaled by 130/117.5, plus 5% for the
+faster logic. Its cell area is held to release 1.0's ECO level, 758,149 um2.
+
 Power grid
 ----------
 
@@ -410,7 +414,7 @@ rows, keep-outs and the clock trunk. No timing or congestion report of the speed
 a change (record "Speed grade, first pass").
 
 History read. The 512 x 32 macro's clock-to-output at the slow corner is 6.38 to 6.52 ns in its
-Liberty, and 6.73 to 6.77 ns on the layout with the late derate. The capture register
+Liberty, and 6.73 to 6.77 ns on the layout of R24 with the late derate. The capture register
 (``sg13g2_sdfrbpq_1``) needs 0.32 ns of setup, and with the 0.26 ns of uncertainty less about
 0.08 ns of reconvergence credit 0.50 ns of the period goes to the capture. That leaves about
 0.42 ns at 7.69 ns for the wire from ``A_DOUT`` and for the clock difference between the macro and
@@ -418,14 +422,15 @@ its capture registers. The wire is a few picoseconds, since each capture registe
 of its pin. Each macro clock pin is tapped off the register tree at about the mean register
 latency, and the capture registers, which sit behind their bank's clock gate, come 0.11 to 0.27 ns
 earlier at the slow corner. The history read path is the slowest path of the level, with 0.15 to
-0.35 ns of slack over the eight banks. The weight macro's read (5.58 to 5.61 ns on the layout) has
+0.35 ns of slack over the eight banks (R24). The weight macro's read (5.58 to 5.61 ns on the layout) has
 1.3 ns to spare.
 
 Half-cycle paths. The writer's data reaches the bank input registers on the falling edge, half a
-period (3.85 ns) after its rising-edge launch. At the global route stage this class had 0.84 ns of
-slack.
+period (3.85 ns) after its rising-edge launch. On the final layout of R23 this class had 0.56 ns of
+slack, and the class report of every path class is in that run's record.
 
 Hold. The hold repair aims at 0.1 ns at both corners on the estimated parasitics of the repair and
 global route stages. At the frozen level, a margin of 0.05 ns left 13 ps after extraction, and the
 AHB inputs' hold depends on how far each register's ``clk_fab`` arrival lies from the mean arrival
-from which the port budget counts (0.54 ns of spread at the slow corner).
+from which the port budget counts (0.54 ns of spread at the slow corner in R24). The worst hold
+slack after extraction is +0.058 ns, and +0.072 ns at the AHB inputs (R24).

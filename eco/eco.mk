@@ -45,14 +45,14 @@ eco: eco-loads eco-synth
 		$(ECO_ENV) ECO_STEP=final $(OPENROAD) eco/eco.tcl
 
 # own checks at the new capacitance
-# clock_report.tcl times the layout with the kit named by KIT_DIR. A copy
-# that does not read it would time the ECO with the installed kit, so the
-# check stops instead.
+# clock_report.tcl times the layout with the kit named by KIT_DIR, through
+# report_setup.tcl. A copy that does not read it would time the ECO with the
+# installed kit, so the check stops instead.
 eco-checks: eco
 	DB=$(ECO_FINAL) FROZEN_DB=$(FROZEN_DIR)/6_final.odb $(OPENROAD) eco/check_eco.tcl
 	DB=$(ECO_FINAL) FROZEN_DB=$(FROZEN_DIR)/6_final.odb $(OPENROAD) eco/check_floorplan.tcl
-	if ! grep -q 'KIT_DIR' scripts/clock_report.tcl; then \
-		echo "scripts/clock_report.tcl does not read KIT_DIR and cannot time the ECO with the derived kit"; exit 1; \
+	if ! grep -q 'KIT_DIR' scripts/report_setup.tcl; then \
+		echo "scripts/report_setup.tcl does not read KIT_DIR, so clock_report.tcl cannot time the ECO with the derived kit"; exit 1; \
 	fi
 	for corner in slow typical fast; do \
 		CORNER=$$corner KIT_DIR=$(KIT) DB=$(ECO_FINAL) $(OPENROAD) scripts/clock_report.tcl || exit 1; \
@@ -85,8 +85,8 @@ eco-checks-test: eco eco-checks
 	fi
 	grep -F 'FAIL: special wires differ from the frozen layout' $(ECO_CHECKS)/missing_strap.log
 	echo "check_floorplan.tcl failed on the missing strap as it should"
-	if ! grep -q 'KIT_DIR' scripts/clock_report.tcl; then \
-		echo "scripts/clock_report.tcl does not read KIT_DIR and cannot time the ECO with the derived kit"; exit 1; \
+	if ! grep -q 'KIT_DIR' scripts/report_setup.tcl; then \
+		echo "scripts/report_setup.tcl does not read KIT_DIR, so clock_report.tcl cannot time the ECO with the derived kit"; exit 1; \
 	fi
 	if CORNER=slow SKEW_LIMIT=0.01 KIT_DIR=$(KIT) DB=$(ECO_FINAL) $(OPENROAD) scripts/clock_report.tcl > $(ECO_CHECKS)/skew.log; then \
 		cat $(ECO_CHECKS)/skew.log; echo "clock_report.tcl passed a skew limit of 10 ps"; exit 1; \

@@ -226,3 +226,12 @@ the SRAMs. A dash means the stage was not reached or the figure was not measured
      - 0
      - 717,653
      - Speed grade, first pass (R23)
+   * - R24
+     - GDS, full sign-off of the three levels (pass), figures recorded, release 1.2
+     - +0.152
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - 717,653
+     - Release 1.2

@@ -29,3 +29,18 @@ freeport_azr_eco,setup_slack_ns,0.621268
 freeport_azr_eco,synth_cells,40155
 freeport_azr_eco,timed_endpoints,22495
 freeport_azr_eco,wire_length_um,2.7597e+06
+freeport_azr_fast,bench_samples_per_kcycle,1000
+freeport_azr_fast,cell_area_um2,717653
+freeport_azr_fast,core_area_um2,2.56575e+06
+freeport_azr_fast,die_area_um2,2.63706e+06
+freeport_azr_fast,die_aspect_ratio,1.48954
+freeport_azr_fast,excepted_endpoints,1618
+freeport_azr_fast,exceptions,16
+freeport_azr_fast,hold_slack_ns,0.057831
+freeport_azr_fast,max_delays_ns,7.69
+freeport_azr_fast,period_ns,7.69
+freeport_azr_fast,power_mw,51.5018
+freeport_azr_fast,setup_slack_ns,0.15191
+freeport_azr_fast,synth_cells,39954
+freeport_azr_fast,timed_endpoints,22495
+freeport_azr_fast,wire_length_um,2.7233e+06

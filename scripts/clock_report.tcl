@@ -1,22 +1,4 @@
-set project_dir [file normalize [file join [file dirname [info script]] ..]]
-set build_dir [file join $project_dir build freeport_azr]
-set platform_dir [file join $::env(FLOW_HOME) platforms ihp-sg13g2]
-set sram_dir [file join $::env(PDK_ROOT) ihp-sg13g2 libs.ref sg13g2_sram]
-
-proc stop {message} {
-    puts "ERROR: $message"
-    exit 1
-}
-
-proc setting {name default} {
-    return [expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}]
-}
-
-source [file join $project_dir flow backend.tcl]
-
-# The ECO is timed with the restricted kit, whose folder has the layout of
-# the platform's for Liberty, layer RC and extraction rules.
-set platform_dir [setting KIT_DIR $platform_dir]
+source [file join [file dirname [info script]] report_setup.tcl]
 
 set corner [setting CORNER slow]
 set database [setting DB [file join $build_dir 6_final.odb]]

@@ -1,18 +1,5 @@
-set project_dir [file normalize [file join [file dirname [info script]] ..]]
-set platform_dir [file join $::env(FLOW_HOME) platforms ihp-sg13g2]
-set sram_dir [file join $::env(PDK_ROOT) ihp-sg13g2 libs.ref sg13g2_sram]
+source [file join [file dirname [info script]] report_setup.tcl]
 
-proc stop {message} {
-    puts "ERROR: $message"
-    exit 1
-}
-
-proc setting {name default} {
-    return [expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}]
-}
-
-source [file join $project_dir flow backend.tcl]
-set platform_dir [setting KIT_DIR $platform_dir]
 set corner [setting CORNER slow]
 set database [setting DB [file join $project_dir build freeport_azr 6_final.odb]]
 set parasitics [open_timed_layout $database $corner]
