@@ -26,8 +26,9 @@ specification, section Speed grade). Its cell is also named ``freeport_azr``, an
 pin order, TopMetal1 grid and floorplan are those of the frozen level, so it drops into the same
 place on the chip. ``clk_fab``, scan shift and the port budgets in ns are those of the other levels.
 
-Both levels of release 1.1 were signed off in R21, a ``make signoff`` from a clean checkout, and
-those of release 1.0 in R14. Release 1.1 differs from release 1.0 only in its clock tree, whose
+The three levels of release 1.2 were signed off in R24, a ``make signoff`` that recorded their
+figures, both levels of release 1.1 in R21, a ``make signoff`` from a clean checkout, and those of
+release 1.0 in R14. Release 1.1 differs from release 1.0 only in its clock tree, whose
 buffers are sized to their loads (Freeport-AZR specification, section Clock tree), and in the load
 repair after routing. Function, floorplan, pins and grid are those of release 1.0. Figures below
 name their run.
@@ -515,7 +516,7 @@ the final files of another folder as they are, without building the flow or the 
 The ECO and speed grade sets are extracted and timed with the restricted kit of the kit update
 (``build/kit``): its
 standard-cell Liberty, its extraction rules and its technology LEF, whose capacitance is 12% above
-the installed kit's. The SRAM views are the installed ones at both levels. Every session prints the
+the installed kit's. The SRAM views are the installed ones at every level. Every session prints the
 files that it reads (``reads:`` lines in ``logs/``), and the sessions that write views list them in
 ``freeport_azr_manifest.tsv``. A session stops if the technology held in the database differs from
 the level's technology LEF on TopMetal1 and TopMetal2, because the flow's ``set_layer_rc`` rewrites
@@ -592,7 +593,8 @@ register clock pin nearest the mean arrival at all three corners. The reference 
 of the block, and the copies must be read against ``freeport_azr.v``. The comments of the source
 SDCs are not kept.
 
-``make views-check`` checks both sets. It first fails unless the manifest shows every Liberty file,
+``make views-check`` checks the frozen and ECO sets, and ``make views-check-fast`` the speed
+grade's. Each first fails unless the manifest shows every Liberty file,
 extraction rules file and technology LEF taken from the level's kit, each timing session reading
 the cell Liberty of its own corner alone, and every session reading the same database. It then
 reads the LEF and the three Liberty files back in a new session and fails if a port of
@@ -610,7 +612,7 @@ Restricted kit
 ``$FLOW_HOME/platforms/ihp-sg13g2`` and writes the restricted kit of the kit update into
 ``build/kit``. The kit is derived again at every call, in under a second, and the ECO stages run
 again when a derived file changes. Nothing is written until every file has been derived, so a stop
-leaves the previous kit in place. The SRAM views are not derived, and both levels use the installed
+leaves the previous kit in place. The SRAM views are not derived, and every level uses the installed
 ones under ``$PDK_ROOT``.
 
 .. list-table::

@@ -69,6 +69,11 @@ grow-newer branch of the tap window for a side bit of 1 (``rtl/tap_selector.sv``
 sequencer no longer passes on with six taps. The twelve runs take 4 to 7 s of simulation together,
 depending on the machine's load, and the saturation run is the longest at about 1 s.
 
+The bench runs at the period of ``design.json`` (8.51 ns) at every level, since its checks count
+cycles. For the speed grade's power the sign-off configuration runs the workload with
+``+period_ns=7.69``, so its activity is that of 130 MHz. That run also gave 1,000 samples per 1,000
+cycles (R24).
+
 Start state
 -----------
 
