@@ -227,7 +227,16 @@ the SRAMs. A dash means the stage was not reached or the figure was not measured
      - 717,653
      - Speed grade, first pass (R23)
    * - R24
-     - GDS, full sign-off of the three levels (pass), figures recorded, release 1.2
+     - GDS, full sign-off of the three levels (pass), figures recorded, release 1.2; the speed grade's figures
+     - +0.152
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - 717,653
+     - Release 1.2
+   * - R25
+     - GDS, full sign-off of the three levels with release bars (pass), release 1.2; the speed grade's figures
      - +0.152
      - 0
      - +0.058

@@ -37,7 +37,30 @@ The comparison of the speed grade's floorplan with the frozen layout's (``eco/ch
 with ``LABEL=fast``) joined ``make signoff`` after R24 had started, so R24 ran it by hand on the
 same databases, and it passed.
 
-R25 is the release run (see the end of this record).
+R25 is ``make -j 3 -k signoff RELEASE=--release`` from a new clone of commit 284174c, the release
+commit, which adds the recorded figures and documents to acda70c. It rebuilt the three levels to
+GDS, ran every own script with its failure test, and judged each level with the release bars,
+which add the record check against ``runs/signoff.csv`` and refuse any open item. It took 1 h
+35 min::
+
+    PASS  goals        11 of 11 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS freeport_azr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+    PASS  frozen       6 of 6 items passed, 197 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS freeport_azr_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+    PASS  frozen       6 of 6 items passed, 147 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS freeport_azr_fast: 31 passed; not applicable: rebuilt, levels, faults
+
+Every figure of the three sign-off reports of R25 (88 for the frozen level, 93 for each of the
+others) equals that of R24, apart from the simulation time of the bench, and the final picture of
+the speed grade is byte for byte R23's. Commits after 284174c change only run records, documents
+and the README.
 
 Speed grade against release 1.1
 -------------------------------
@@ -118,6 +141,10 @@ check: the workload run of the testbench at the typical corner on the extracted 
      - 100 ps
      - 105 ps
      - 121 ps
+   * - Worst load, slow corner (limit 300 fF)
+     - 284.1 fF
+     - 263.5 fF
+     - 296.1 fF (``g_bank[4].u_bank.read_data[18]``)
 
 Scaled to 117.5 MHz, the speed grade's 51.50 mW would be 46.55 mW, the frozen level's figure and
 1.2 mW below the ECO level's in the same kit. Its clock network draws 11.55 mW at 130 MHz, against
@@ -135,6 +162,9 @@ configuration holds ports, pins, pin order, outline and the TopMetal1 grid to th
 
 Left open
 ---------
+
+The speed grade's worst load is a read-capture register that drives the channel transit across
+the die, at 296.1 of 300 fF, which leaves 1% of its limit.
 
 The speed grade shares the open items of the other levels: DRC density rules and the kit's extra
 rules, the inside of the SRAMs, glitch power, equivalence with ``scan_en`` at 1, and the three

@@ -13,15 +13,18 @@ the same RTL in the kit update's restricted kit, on the same footprint.
 
 ## Status
 
-Release 1.2 is built from the commit that records run R24. It adds the speed grade `freeport_azr_fast`, the same RTL
-closed with `clk_dsp` at 7.69 ns (130 MHz) in the kit update's restricted kit, on release 1.1's
-outline, pins, pin order and grid. The frozen level `freeport_azr` and the ECO level
+Release 1.2 is commit 284174c, and all three levels are signed off. It adds the speed grade
+`freeport_azr_fast`, the same RTL closed with `clk_dsp` at 7.69 ns (130 MHz) in the kit update's
+restricted kit, on release 1.1's outline, pins, pin order and grid. The frozen level `freeport_azr` and the ECO level
 `freeport_azr_eco` are release 1.1's, with the same figures. Run R24 recorded the figures of all
-three levels in `runs/signoff.csv`, and gave SIGNOFF PASS for each of them with every own script
-and its failure test (record "Release 1.2"). The release run R25 (`RELEASE=--release` from a
-new clone) follows. `signoff/pending` is empty.
+three levels in `runs/signoff.csv`. Run R25 was `make signoff` with the release bars
+(`RELEASE=--release`) from a clean checkout of 284174c. It gave SIGNOFF PASS for `freeport_azr`
+(30 passed), `freeport_azr_eco` (31 passed) and `freeport_azr_fast` (31 passed), with the power
+and area goals and the record check, and every own script and its failure test passed (record
+"Release 1.2"). Every sign-off figure of R25 equals R24's. Later commits change only run records,
+documents and this README. `signoff/pending` is empty.
 
-| Workload power | Release 1.0 (55e7b85, R17) | Release 1.1 (a2c3ed1, R21 and R22) | Release 1.2 (R24) | Goal |
+| Workload power | Release 1.0 (55e7b85, R17) | Release 1.1 (a2c3ed1, R21 and R22) | Release 1.2 (284174c, R24 and R25) | Goal |
 |---|---|---|---|---|
 | `freeport_azr`, 117.5 MHz | 55.57 mW | 46.55 mW | 46.55 mW | <= 47.2 mW |
 | `freeport_azr_eco`, 117.5 MHz | 56.71 mW | 47.73 mW | 47.73 mW | <= 48.2 mW |
@@ -35,12 +38,14 @@ the inside of the SRAM macros in DRC and LVS, glitch power, equivalence with `sc
 three surviving mutants with the reasons given in the verification document. The targets with
 the least margin are hold at the ECO level's AHB write-data input (`hwdata[30]`, +0.001 ns),
 setup at the frozen level's read-data output (`hrdata[1]`, +0.055 ns), and at the speed grade the
-history read of bank 0 (+0.152 ns) and hold at the range input (`rx_sol`, +0.058 ns).
+history read of bank 0 (+0.152 ns), hold at the range input (`rx_sol`, +0.058 ns) and the load of
+the read-capture register `g_bank[4].u_bank.read_data[18]` (296.1 of 300 fF at the slow corner).
 
 ## Targets and results
 
-Figures come from run R24 (record "Release 1.2") unless stated; the frozen and ECO levels gave the
-same figures as release 1.1's R21. Timing is at the slow corner (1.08 V, 125 C) for setup and the
+Figures come from run R24, in the working tree of commit acda70c, whose flow and RTL are those of
+284174c (record "Release 1.2"), unless stated. R25 gave the same sign-off figures at every level,
+and the frozen and ECO levels gave the same as release 1.1's R21. Timing is at the slow corner (1.08 V, 125 C) for setup and the
 fast corner for hold, with 5% OCV and the specification's uncertainty (0.26 ns setup, 50 ps hold),
 unless stated. The ECO and speed grade figures are at the kit update's capacitance.
 
@@ -66,7 +71,7 @@ unless stated. The ECO and speed grade figures are at the kit update's capacitan
 | Throughput within output lines | 1 sample per cycle | 1,000 per 1,000 cycles (bench workload) | same RTL | 1,000 per 1,000 cycles (workload at 7.69 ns) |
 | Size | about 31,000 cells | 31,392 logic cells, 5,157 registers | 31,392 logic cells, 5,157 registers | 31,359 logic cells, 5,157 registers |
 | DRC, LVS, antenna, routing | clean | clean, 0 markers | clean, 0 markers | clean, 0 markers |
-| Load, slew and fanout limits | Liberty limits | met, worst load 284.1 fF of 300 | met, worst load 263.5 fF of 300 | met |
+| Load, slew and fanout limits | Liberty limits | met, worst load 284.1 fF of 300 | met, worst load 263.5 fF of 300 | met, worst load 296.1 fF of 300 |
 | Register clock-pin slew at typical | <= 150 ps | 100 ps | 105 ps | 121 ps |
 | Banned instances | none at the ECO and speed grade | | 0 | 0 (built without them) |
 | ECO: change share beyond one-for-one swaps | <= 8% | | 0.44% (195 of 44,439 cells, beside 7,986 swaps) | |
