@@ -38,7 +38,9 @@ with ``LABEL=fast``) joined ``make signoff`` after R24 had started, so R24 ran i
 same databases, and it passed.
 
 R25 is ``make -j 3 -k signoff RELEASE=--release`` from a new clone of commit 284174c, the release
-commit, which adds the recorded figures and documents to acda70c. It rebuilt the three levels to
+commit. To acda70c it adds the recorded figures, the documents, the floorplan comparison of the
+speed grade inside ``make signoff``, an earlier start of the speed grade's sign-off run, and one
+set-up file shared by the report scripts. None of these is an input of a layout stage. It rebuilt the three levels to
 GDS, ran every own script with its failure test, and judged each level with the release bars,
 which add the record check against ``runs/signoff.csv`` and refuse any open item. It took 1 h
 35 min::

@@ -43,8 +43,8 @@ the read-capture register `g_bank[4].u_bank.read_data[18]` (296.1 of 300 fF at t
 
 ## Targets and results
 
-Figures come from run R24, in the working tree of commit acda70c, whose flow and RTL are those of
-284174c (record "Release 1.2"), unless stated. R25 gave the same sign-off figures at every level,
+Figures come from run R24, in the working tree of commit acda70c, whose layout stages and RTL are
+those of 284174c (record "Release 1.2"), unless stated. R25 gave the same sign-off figures at every level,
 and the frozen and ECO levels gave the same as release 1.1's R21. Timing is at the slow corner (1.08 V, 125 C) for setup and the
 fast corner for hold, with 5% OCV and the specification's uncertainty (0.26 ns setup, 50 ps hold),
 unless stated. The ECO and speed grade figures are at the kit update's capacitance.
