@@ -234,8 +234,10 @@ fast one on the flow's estimates:
      - 717,653 um2
      - 10.4
 
-Not checked in R23: the project's own scan flush, floorplan and banned-cell checks and the
-hand-off views of the speed grade, which first ran in R24 through ``make signoff``.
+Not run in R23: the project's scan flush, the banned-cell check and the hand-off views of the
+speed grade, which first ran in R24 through ``make signoff``. The floorplan check
+(``scripts/check_floorplan.tcl``) passed on R23's placed database, 52.0% utilization at the
+floorplan included.
 
 .. image:: pictures/r23_fast_final.png
    :width: 600
