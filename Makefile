@@ -64,7 +64,7 @@ pdn: scan
 		$(OPENROAD) flow/pdn.tcl
 
 place: pdn
-	@$(STAGE) place $(STAGES)/3_1_gplace.odb $(STAGES)/pdn.hash $(COMMON) flow/settings.tcl flow/report.tcl flow/place.tcl -- \
+	@$(STAGE) place $(STAGES)/3_1_gplace.odb $(STAGES)/pdn.hash $(COMMON) flow/settings.tcl flow/report.tcl flow/spares.tcl flow/place.tcl -- \
 		$(OPENROAD) flow/place.tcl
 
 dplace: place
@@ -79,13 +79,19 @@ include flow/views.mk
 
 # checks
 # keep-outs are judged on legal positions, so the checks take the detailed placement
-ci: test dplace check check-test early early-eco eco-netlist-test xcheck kit-check kit-check-test ci-fast
+ci: test dplace check check-test early early-eco eco-netlist-test xcheck kit-check kit-check-test ci-spares ci-fast
+
+# the spare field of the placed layout, and the report's failure test
+.PHONY: ci-spares
+ci-spares: dplace
+	$(MAKE) --no-print-directory spare-report spare-report-test SPARE_DB=$(PLACED)
 
 # the speed grade through detailed placement, its floorplan check and its
 # early sign-off run
 .PHONY: ci-fast
 ci-fast:
 	$(FAST) dplace check early
+	$(FAST) spare-report SPARE_DB=$(FAST_DIR)/3_2_dplace.odb
 
 # the bench, its coverage and mutants through sign-off
 test:
@@ -111,6 +117,32 @@ check-test: dplace check
 	fi
 	grep -E '^FAIL bank orientation ' $(STAGES)/bad_orientation.log
 	@echo "check_floorplan.tcl failed on the bad floorplan as it should"
+
+# spare field: cells, places and pins as planned, and every register's
+# reach to a cluster; SPARE_DB picks the database
+SPARE_DB ?= $(STAGES)/6_final.odb
+.PHONY: spare-report spare-report-test
+SPARE_DIR = $(dir $(SPARE_DB))spares
+spare-report:
+	mkdir -p $(SPARE_DIR)
+	DB=$(SPARE_DB) REPORT=$(SPARE_DIR)/$(notdir $(basename $(SPARE_DB))).txt $(OPENROAD) scripts/spare_report.tcl
+
+# the layout picture with the clusters marked
+.PHONY: spare-picture
+spare-picture:
+	DB=$(SPARE_DB) PICTURE=$(dir $(SPARE_DB))spares.png $(OPENROAD) scripts/spare_picture.tcl
+
+# the report must fail on a copy with one spare moved and one spare output
+# connected
+spare-report-test: spare-report
+	DB=$(SPARE_DB) BAD_DB=$(SPARE_DIR)/bad_spares.odb openroad -no_init -exit scripts/make_bad_spares.tcl
+	if DB=$(SPARE_DIR)/bad_spares.odb REPORT=$(SPARE_DIR)/bad_spares.txt $(OPENROAD) scripts/spare_report.tcl \
+		> $(SPARE_DIR)/bad_spares.log; then \
+		cat $(SPARE_DIR)/bad_spares.log; echo "spare_report.tcl passed a moved spare and a connected spare output"; exit 1; \
+	fi
+	grep -E '^FAIL moved spare_0_nand2_0 ' $(SPARE_DIR)/bad_spares.log
+	grep -E '^FAIL new load on spare output spare_1_inv_0/Y' $(SPARE_DIR)/bad_spares.log
+	@echo "spare_report.tcl failed on the bad spare field as it should"
 
 # four-state reset simulation of the RTL and of the synthesized netlist
 xcheck: synth
@@ -201,6 +233,25 @@ status=0; flock $(SIGNOFF_LOCK) signoff run signoff/$(1).toml --out build/signof
 	| tee build/signoff/$(1).log || status=$$?; echo $$status > build/signoff/$(1).status
 endef
 
+# After each level's run, the load margin on sign-off's slow-corner
+# extraction and the spare field with the workload's activity. The load
+# margin's failure test asks for 50% on the frozen level.
+SIGNOFF_SPEF = build/signoff/$(1)/parasitics/slow_1p08V_125C.spef
+define after_signoff
+DB=$(2) SPEF=$(SIGNOFF_SPEF) $(3) $(OPENROAD) scripts/load_margin.tcl | tee build/signoff/$(1)-load-margin.log
+DB=$(2) ACTIVITY=build/signoff/$(1)/activity/activity.tcl REPORT=build/signoff/$(1)-spares.txt $(3) $(OPENROAD) scripts/spare_report.tcl \
+	> build/signoff/$(1)-spares.log || { cat build/signoff/$(1)-spares.log; exit 1; }
+endef
+
+.PHONY: load-margin-test
+load-margin-test:
+	if DB=$(STAGES)/6_final.odb SPEF=$(call SIGNOFF_SPEF,freeport_azr) SHARE=0.5 $(OPENROAD) scripts/load_margin.tcl \
+		> build/signoff/load_margin_half.log; then \
+		cat build/signoff/load_margin_half.log; echo "load_margin.tcl passed a margin of 50%"; exit 1; \
+	fi
+	grep -E '^FAIL: [0-9]+ outputs over 50% of their limit' build/signoff/load_margin_half.log
+	@echo "load_margin.tcl failed on a margin of 50% as it should"
+
 # Each level's verdict is kept as its exit status, so that one failing level
 # does not stop another's run.
 signoff: signoff-frozen signoff-eco signoff-fast
@@ -212,11 +263,15 @@ signoff: signoff-frozen signoff-eco signoff-fast
 		test "$$(cat build/signoff/$$level.status)" = 0 || exit 1; \
 	done
 
-signoff-frozen: gds backend-checks check check-test power-sources-check power-sources-check-test xcheck xcheck-test scan-flush scan-flush-test tm2-spacing tm2-spacing-test
+signoff-frozen: gds backend-checks check check-test power-sources-check power-sources-check-test xcheck xcheck-test scan-flush scan-flush-test tm2-spacing tm2-spacing-test spare-report spare-report-test
 	$(call signoff_level,freeport_azr)
+	$(call after_signoff,freeport_azr,$(STAGES)/6_final.odb,)
+	$(MAKE) --no-print-directory load-margin-test
 
 signoff-eco: eco-checks eco-checks-test views-check views-check-test views-compare-test
+	$(MAKE) --no-print-directory spare-report SPARE_DB=$(ECO_FINAL)
 	$(call signoff_level,freeport_azr_eco)
+	$(call after_signoff,freeport_azr_eco,$(ECO_FINAL),KIT_DIR=$(KIT))
 
 # The speed grade's [frozen] table reads the frozen level's layout, and its
 # banned-cell check must fail on that layout, which keeps its banned cells.
@@ -228,7 +283,9 @@ signoff-fast: fast-checks gds views-check-fast views-footprint
 	fi
 	grep -F 'FAIL: banned instances remain' $(FAST_DIR)/banned_frozen.log
 	DB=$(FAST_DIR)/6_final.odb FROZEN_DB=$(STAGES)/6_final.odb LABEL=fast $(OPENROAD) eco/check_floorplan.tcl
+	$(FAST) spare-report
 	$(call signoff_level,freeport_azr_fast)
+	$(call after_signoff,freeport_azr_fast,$(FAST_DIR)/6_final.odb,KIT_DIR=$(KIT))
 
 # rebuild from the committed tree alone
 fresh:

@@ -19,6 +19,18 @@ set_timing_derate -late 1.05 -net_delay
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
 
+# spare registers
+# The clock gate of each group of spare registers has its functional enable
+# tied low, and the timer holds the gate's output at 0 from that tie alone,
+# even with the test enable at 1. The enable is taken as 1, so the spare
+# registers and their chain links are timed as clocked. In shift that is
+# what the test enable does; in function the spares get no clock, and the
+# checks on them only add to the ones that matter.
+set spare_enables [get_pins -quiet spare_gate_*/GATE]
+if {[llength $spare_enables]} {
+    set_case_analysis 1 $spare_enables
+}
+
 # drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {clk_dsp clk_fab}]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]

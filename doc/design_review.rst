@@ -236,3 +236,63 @@ alone, at the first version of the sizing, which took each wire at the half-peri
        gives 0.14 ns of slew against the ECO's 0.17 ns.
      - The ECO run's count of clock pins buffered for slew, its clock report and the sign-off
        clock checks of the ECO level (run R21)
+
+Findings on the spare field and the margins of release 1.3
+----------------------------------------------------------
+
+Release 1.3 adds a spare field to every level and two margins to the signed-off result
+(Freeport-AZR specification, sections Spare cells and Margins). The plan of that release was read
+in ordinary operation, at limits and mode changes, and against the budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 9 32 28 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-24
+     - high
+     - The margins were asked of the stage that already holds them. The repair stage keeps 0.1 ns
+       of hold and 20% of load margin and the loads stage 10%, yet release 1.2 ended at +0.001 ns
+       of hold (ECO level, ``hwdata[30]``) and 296.1 of 300 fF (speed grade). The margin is lost
+       after the repair: unchanged nets are judged by their global routes, only pins over 100% were
+       sized up, detailed routing and the diode rounds follow, no hold repair sees extracted wires,
+       and the ECO's clock pin buffers came after its hold repair.
+     - The margins are targets of the signed-off layout. The last routing stage of every level
+       repairs both on the extracted wires before the resizer estimates them, routes again, and
+       stops on a miss. The ECO buffers clock pins before its hold repair.
+     - Stage records of run R26 (hold and worst load after every stage from the repair to the
+       final layout), the hold goal of each sign-off configuration and ``scripts/load_margin.tcl``
+       on sign-off's extraction
+   * - DR-25
+     - high
+     - Free-running spare registers broke the power goal. About 50 clocked spares cost 0.25 to
+       0.5 mW with their pins, wires and leaf buffers, and the ECO level had 0.47 mW left under
+       its 48.2 mW goal.
+     - The spare registers of a group share an ``sg13g2_slgcp_1`` with its enable tied low and its
+       test enable on ``scan_en``, so they get no clock in function and shift in scan.
+     - Workload power of each level against its goal and the field's share of it
+       (``scripts/spare_report.tcl`` after sign-off); the scan flush through the chains that hold
+       the spares
+   * - DR-26
+     - high
+     - A metal-only fix could not cure an antenna violation. A new net of 100 to 300 um into a
+       spare input breaks the antenna rule as long nets of this design do, and a diode or a split
+       buffer would be a new cell.
+     - Each cluster holds two ``sg13g2_antennanp``. The metal-only fix cures antennas only with
+       these and with jumps to a higher layer, and the procedure is proven once on a scratch copy
+       of the ECO level.
+     - ``make metal-fix`` and ``metal-fix-signoff`` (record "Metal-only fix")
+   * - DR-27
+     - medium
+     - The spare report failed in ordinary operation. Detailed placement runs in several stages
+       and moves cells marked dont_touch, the ECO buffers clock pins over 0.17 ns of slew, and the
+       hold repair buffers scan nets, so "moved" or "connected" fired at every level.
+     - Spares are FIRM from their creation, so no legalization and no ECO moves them. The report
+       judges each pin and allows buffers on ``scan_en``, chain nets and gated branches. It fails on
+       a new load on a spare output, and on a moved, resized or removed spare.
+     - ``scripts/spare_report.tcl`` at every level in ``make signoff`` and on the placed layouts in
+       CI, and its failure test (``make spare-report-test``)

@@ -502,6 +502,43 @@ differs from that list. The list is not among the hand-off views. The project's 
 (``scripts/scan_flush.sh``) checks the length and contents of each chain on the final netlist at
 zero delay, and the shift timing is checked in the shift mode at sign-off.
 
+Spare field
+-----------
+
+Every level of release 1.3 carries the same spare field: 59 clusters of 24 cells each and nine
+clock gates, 1,434 cells in all, at the same places (Freeport-AZR specification, section Spare
+cells). The field sits in the base layers, so a functional fix found after the masks are made needs
+new masks for Metal1 to Metal5 and their vias only. The clusters are listed with their places
+and clock gates by ``make spare-report`` in ``spares/`` beside each level's final
+database, and ``make spare-picture`` draws them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Names
+   * - Cluster ``N``
+     - ``spare_N_inv_0``, ``spare_N_inv_1``, ``spare_N_nand2_0``, ``spare_N_nand2_1``,
+       ``spare_N_nor2_0``, ``spare_N_nor2_1``, ``spare_N_and2``, ``spare_N_or2``, ``spare_N_xor``,
+       ``spare_N_xnor``, ``spare_N_mux``, ``spare_N_a21oi``, ``spare_N_o21ai``, ``spare_N_nand4``,
+       ``spare_N_nor4``, ``spare_N_buffer``, ``spare_N_flop``, ``spare_N_diode_0``,
+       ``spare_N_diode_1``
+   * - Ties of cluster ``N``
+     - ``spare_N_high`` and ``spare_N_low_0`` to ``spare_N_low_3``, each on a net of its own name
+   * - Clock gate ``G``
+     - ``spare_gate_G``, its tie ``spare_gate_G_low``, its gated branch ``spare_clock_G``
+
+A fix follows the procedure of the specification. Inputs are lifted from their ties and outputs
+joined in metal, only the changed nets are routed again, and antennas are cured with the cluster's
+two diodes or a jump to a higher layer. A fix that needs a register lifts the enable of its group's
+gate from ``spare_gate_G_low``, which starts the clock of the group's other spare registers too.
+Their D inputs are tied low, so they load zeros and change nothing but power. The spare registers
+stay in their chains, and a fix must keep the chain order, since the test program follows
+``scan_chains.txt``.
+
+The procedure was carried out once on a scratch copy of the ECO level (record "Metal-only fix").
+
 Hand-off views
 --------------
 

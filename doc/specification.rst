@@ -434,3 +434,110 @@ global route stages. At the frozen level, a margin of 0.05 ns left 13 ps after e
 AHB inputs' hold depends on how far each register's ``clk_fab`` arrival lies from the mean arrival
 from which the port budget counts (0.54 ns of spread at the slow corner in R24). The worst hold
 slack after extraction is +0.058 ns, and +0.072 ns at the AHB inputs (R24).
+
+Spare cells
+-----------
+
+Every level carries a field of spare cells in its base layers, so that a functional fix after the
+masks are made can be done in Metal1 to Metal5 and their vias alone. The field is created by the
+placement stage and is the same at every level, cell for cell and place for place.
+
+Clusters. A cluster holds cells that both kits allow, so the kit update swaps none of them:
+
+.. list-table:: Contents of one cluster
+   :header-rows: 1
+   :widths: 34 10 56
+
+   * - Cell
+     - Count
+     - Use
+   * - ``sg13g2_inv_2``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - logic
+   * - ``sg13g2_and2_1``, ``sg13g2_or2_1``, ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``, ``sg13g2_mux2_2``,
+       ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_nand4_1``, ``sg13g2_nor4_1``
+     - 1 each
+     - logic
+   * - ``sg13g2_buf_4``
+     - 1
+     - a repeater or a stronger driver
+   * - ``sg13g2_sdfrbpq_1``
+     - 1
+     - a register, of the design's own register type
+   * - ``sg13g2_antennanp``
+     - 2
+     - antenna diodes for the nets of a fix
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 4 and 1
+     - ties for every input
+
+A cluster is 24 instances and 276 um2, in two abutted rows of about 37 um. Every input, the diodes'
+included, is on one of the cluster's ties, and no tie drives more than the kit's fanout limit of
+eight. The register's D is tied low and its reset high, so it is never reset. Every output is open.
+
+Grid. Clusters stand on a grid of 120 um by 70 um from (35, 33) um. The datapath region takes every
+second column and every fourth row, with the alternate columns offset by two rows, so its clusters
+are staggered 240 um apart along a row and 280 um between rows of the same columns. The north and
+south bands take every second column and every sixth row in the same way, and the west column every
+second row. A node that falls on a macro, its keep-out, the bank array or within 50 um of a macro's
+signal pin moves to the nearest legal point of the quarter-pitch grid within three quarters of a
+pitch, unless a cluster already stands within half a pitch of it. No cluster stands in the bank
+array: its channels, the gap between the bank columns and the gap between the backs of rows 2 and
+3 belong to the capture and input registers. The grid gives 59 clusters (38 in the datapath, 10 in
+the north band, 6 in the west column and 5 in the south band). Every register outside the bank
+array lies within 200 um (x plus y) of the middle of a cluster.
+
+Clock and scan. The spare registers of one clock domain are cut into groups of at most eight
+clusters by halving the group along its longer spread. Each group shares an ``sg13g2_slgcp_1``
+placed in a third row of its middle cluster, with its own tie. The gate's enable is tied low and
+its test enable is on ``scan_en``, so the spare registers get no clock in function and shift with
+the chains in scan. The north band's spares belong to ``clk_fab``, all others to ``clk_dsp``. The
+chain stitching takes each spare register into a chain of its domain and edge like any other
+register, so the scan flush passes through every spare. The field has nine gates: two on
+``clk_fab`` and seven on ``clk_dsp``. The timer holds a gate's output at 0 from its tied enable
+alone, even with the test enable at 1, so the constraints of both modes take the spare gates'
+enables as 1 and the spare registers are timed as clocked.
+
+How the stages keep the field. The placement stage creates the field after global placement, with
+every spare cell FIRM, so that legalization moves the cells under it aside. The logic cells, ties
+and diodes and their tie nets are marked dont_touch at once. The spare registers and clock gates are
+left free, because stitching connects their scan pins and the tree builder their clock pins. No
+later stage moves, resizes, removes or connects a spare: the FIRM status holds the places through
+every detailed placement and the kit update, and no resizer step changes a cell whose only nets are
+ties, chain nets or its clock. Buffers that the repairs put on ``scan_en``, on a chain net or on a
+gated branch are allowed. The spare report checks this at every level (Freeport-AZR verification
+document, section The project's own checks).
+
+Metal-only fix. A fix changes only Metal1 to Metal5 and their vias:
+
+#. The changed function is mapped onto spare cells near the logic that it changes. Each used input
+   is lifted from its tie and joined to its new net, and each used output gets its net. A register
+   that the fix needs has its group's gate enable lifted from its tie, its D and Q moved onto the
+   fix's nets and its reset joined where the fix needs one, and it stays in its chain.
+#. Only the nets that the fix changes lose their wires. Every other wire, the TopMetal1 grid, the
+   pins and every cell with its place stay as they are, fill included.
+#. The changed nets are routed again on Metal2 to Metal5.
+#. An antenna violation on a changed net is cured by a jump to a higher layer near the gate or by
+   one of the cluster's diodes. No new cell is placed.
+#. The result is judged by sign-off with a frozen table that keeps the base layers, the pins, the
+   pin order, the outline and the TopMetal1 grid, and by routing, antenna and equivalence checks
+   against the changed RTL.
+
+Margins
+-------
+
+Every level keeps at least +0.010 ns of hold slack at every endpoint in both modes at the fast
+corner, because the chip times the block flat and loses a few picoseconds at its ports. Every
+signal net's load is at most 90% of its driver's Liberty limit at the slow corner (270 fF where the
+limit is 300 fF). Both are judged on the signed-off layout: the hold margin is a goal of each
+sign-off configuration, and the load margin is measured on sign-off's slow-corner extraction by an
+own script.
+
+The repair stage aims at 0.1 ns of hold and 20% of load margin on estimated wires, and the margins
+are lost after it: detailed routing moves the wires, and at the ECO level the clock pin buffers
+used to follow the hold repair. The last routing stage therefore repairs both on the extracted
+wires before the resizer estimates them. A driver over 90% of its limit is sized up to the first
+size of its family whose limit takes the load at 90%, and an endpoint below +0.03 ns of hold gets an
+``sg13g2_buf_2`` beside it, in up to two rounds. The changed nets are routed again, the layout is
+extracted once more, and the stage stops if any endpoint is below +0.010 ns or any output over 90%.
+At the ECO level the clock pin buffers now come before the hold repair.

@@ -209,6 +209,21 @@ The project's own checks
    * - ``scripts/path_classes.tcl``
      - A report, not a check: the worst setup or hold path of each path class (history read, writer
        to banks, channel transit, multiply and adder stages, ports, crossings and the rest).
+   * - ``scripts/spare_report.tcl``
+     - The spare field of a database against its plan, which it derives from the floorplan as the
+       placement stage does: every spare's master, place, orientation and FIRM status, and each pin.
+       Gate inputs and diodes must be on their cluster's ties and gate outputs open. A spare
+       register's D and reset must be on its ties, its scan enable on ``scan_en``, its clock on its
+       group's gated branch, its scan input and output on chain nets of its domain (buffers allowed
+       on all four), and each clock gate on its domain's tree. Reports the field's cells and area by
+       master, its share of logic cells, cell area and workload power, and the distance (x plus y)
+       from every register to the middle of its nearest cluster, at most 200 um outside the bank
+       array. Runs on the placed layouts in CI and on the final layout of every level. Fails on a
+       copy with one spare moved by four sites and one spare output driving another spare.
+   * - ``scripts/load_margin.tcl``
+     - Load of every output at the slow corner on sign-off's extraction, against 90% of its
+       driver's Liberty limit, on the final layout of every level after its sign-off run. Fails on
+       the frozen layout with a margin of 50%.
    * - ``eco/check_kit.tcl``
      - The restricted kit of the kit update against the installed one: no banned cell left, every
        other cell kept, capacitance 1.12 times and resistance unchanged on every routing layer.
@@ -378,6 +393,13 @@ exclude nothing.
 
 Known weaknesses
 ----------------
+
+* The timer holds the output of an ``sg13g2_slgcp_1`` at 0 when its enable is tied low, even with
+  its test enable at 1, so it would leave the spare registers without a clock in the shift mode.
+  The constraints of both modes take the spare gates' enables as 1 (Freeport-AZR specification,
+  section Spare cells), so the spare registers and their chain links are timed as clocked in both
+  modes. In function they get no clock, so their functional checks are stricter than needed. The
+  scan flush passes through every spare register.
 
 * The four-state simulation is X-optimistic at RTL (an unknown condition takes the else branch),
   and it passes the two long-gap runs that show unknowns on the netlist. The netlist runs are at

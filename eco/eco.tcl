@@ -62,6 +62,8 @@ proc read_views {} {
 # any warning while reading is a name that matches nothing or a dropped command
 proc read_constraints {} {
     tee -variable messages [list read_sdc [file join $::project_dir constraints flow.sdc]]
+    # the spare clock gates' enables are tied low and taken as 1 by the constraints
+    regsub -all -line {^\[WARNING STA-1521\] .* on pin spare_gate_\d+/GATE\.$} $messages {} messages
     if {[regexp {WARNING|ERROR|Error} $messages]} {
         stop "constraints/flow.sdc reads with warnings"
     }
@@ -292,9 +294,6 @@ if {$step eq "extract"} {
     timing_line "after repair_design"
     repair_timing -setup -setup_margin 0.3 -repair_tns 100 -max_passes 10 -skip_buffer_removal
     timing_line "after setup repair"
-    repair_timing -hold -hold_margin 0.1 -max_buffer_percent 10
-    timing_line "after hold repair"
-
     # clock pin slew
     # The limit of 150 ps holds at the typical corner, where clock pins read
     # about 0.84 times their slow-corner slew. A register that the tree left
@@ -313,6 +312,12 @@ if {$step eq "extract"} {
         if {[string match clock_slew* [$net getName]]} { $net setSigType CLOCK }
     }
     puts "repair: $slow_pins clock pins buffered for slew"
+
+    # Hold comes after the clock pin buffers, which move the arrival of the
+    # registers behind them. Repaired before them, the AHB inputs lost their
+    # margin to 1 ps in release 1.2.
+    repair_timing -hold -hold_margin 0.1 -max_buffer_percent 10
+    timing_line "after hold repair"
 
     set changed {}
     set added 0
@@ -415,10 +420,12 @@ if {$step eq "extract"} {
     extracted_view
     timing_line "after load repair, extracted"
     set violations [electrical_violations [file join $report_dir 4_loads.rpt]]
-    record_stage 4_loads $started [list changed_cells $changed slew_cap_violations $violations drc_markers $markers antenna_nets $antennas]
-    if {$violations || $markers || $antennas || $unrouted} {
+    set misses [margin_misses]
+    record_stage 4_loads $started [list changed_cells $changed slew_cap_violations $violations drc_markers $markers antenna_nets $antennas margin_misses [llength $misses]]
+    if {$violations || $markers || $antennas || $unrouted || [llength $misses]} {
         file rename -force [eco_file 4_loads.odb] [eco_file 4_loads_failed.odb]
-        stop "after load repair: $violations slew and load violations, $markers DRC markers, $antennas antenna violations and [expr {$unrouted ? "unrouted nets" : "no unrouted net"}]"
+        puts [join [lrange $misses 0 19] "\n"]
+        stop "after load repair: $violations slew and load violations, [llength $misses] margin misses, $markers DRC markers, $antennas antenna violations and [expr {$unrouted ? "unrouted nets" : "no unrouted net"}]"
     }
 } elseif {$step eq "final"} {
     set started [clock seconds]

@@ -142,7 +142,8 @@ proc record_stage {stage started {extra {}}} {
         hold_wns_fast [format %.3f [slack_ns fast min]] \
         hold_tns_fast [format %.2f [tns_ns fast min]] \
         cell_area_um2 [format %.0f [std_cell_area]] \
-        instances [llength [[ord::get_db_block] getInsts]]]
+        instances [llength [[ord::get_db_block] getInsts]] \
+        worst_load_slow [string map {" " ","} [worst_load]]]
     lappend fields {*}$extra
     set line [join [lmap {key value} $fields {string cat $key=$value}] "\t"]
     puts "record: $line"
@@ -540,6 +541,134 @@ proc electrical_violations {report} {
     return $count
 }
 
+# margins on the signed-off layout: hold at the fast corner and load at the
+# slow one, with a few ps kept for the step to sign-off's extraction
+set load_share 0.9
+set hold_floor 0.010
+set hold_margin 0.03
+
+# Each output's load limit in the slow corner's Liberty, by cell and pin (a
+# bus by its name), in farads. A cell's pin without a limit of its own takes
+# the library's default.
+proc liberty_load_limits {} {
+    if {[info exists ::liberty_load_limits]} { return $::liberty_load_limits }
+    set files [list [file join $::platform_dir lib sg13g2_stdcell_slow_1p08V_125C.lib]]
+    foreach master {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist} {
+        lappend files [file join $::sram_dir lib ${master}_slow_1p08V_125C.lib]
+    }
+    set limits {}
+    foreach file $files {
+        set default ""
+        set cell ""
+        set pin ""
+        set channel [open $file]
+        while {[gets $channel line] >= 0} {
+            if {[regexp {^\s*default_max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> value]} {
+                set default $value
+            } elseif {[regexp {^\s*cell\s*\(\s*"?([^")]+)"?\s*\)} $line -> cell]} {
+                set pin ""
+            } elseif {[regexp {^\s*(?:pin|bus)\s*\(\s*"?([^")\[\s]+)} $line -> pin]} {
+            } elseif {[regexp {^\s*direction\s*:\s*"?output} $line] && $cell ne "" && $pin ne "" && $default ne ""} {
+                if {![dict exists $limits $cell/$pin]} { dict set limits $cell/$pin [expr {$default * 1e-12}] }
+            } elseif {[regexp {^\s*max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> value] && $cell ne "" && $pin ne ""} {
+                dict set limits $cell/$pin [expr {$value * 1e-12}]
+            }
+        }
+        close $channel
+    }
+    set ::liberty_load_limits $limits
+    return $limits
+}
+
+# Output pins loaded over a share of their Liberty limit at the slow corner,
+# worst first, as {share pin cell}. The loads are the timer's, so they are
+# extracted where parasitics have been read.
+proc loads_over {share} {
+    set limits [liberty_load_limits]
+    set scene [sta::find_scene slow]
+    set found {}
+    foreach pin [get_pins -hierarchical -filter "direction==output" *] {
+        set net [$pin net]
+        if {$net eq "NULL" || $net eq ""} continue
+        set cell [get_property [$pin instance] ref_name]
+        regsub {\[\d+\]$} [get_property $pin lib_pin_name] {} port
+        if {![dict exists $limits $cell/$port]} continue
+        set ratio [expr {[$net capacitance $scene max] / [dict get $limits $cell/$port]}]
+        if {$ratio > $share} { lappend found [list $ratio [get_full_name $pin] $cell] }
+    }
+    return [lsort -real -decreasing -index 0 $found]
+}
+
+proc worst_load {} {
+    set worst [lindex [loads_over 0.0] 0]
+    return [format "%.1f%% %s" [expr {100.0 * [lindex $worst 0]}] [lindex $worst 1]]
+}
+
+# A driver loaded over its share on the extracted wires is sized up in its
+# family to the first size whose limit takes the load with that share to
+# spare. The resizer's own margin judges unchanged nets by their global
+# routes, which left a capture register at 296 of 300 fF after extraction.
+proc size_up_over {share} {
+    set limits [liberty_load_limits]
+    set sized 0
+    foreach item [loads_over $share] {
+        lassign $item ratio name cell
+        set pin [get_pins $name]
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        regsub {\[\d+\]$} [get_property $pin lib_pin_name] {} port
+        set load [expr {$ratio * [dict get $limits $cell/$port]}]
+        if {![regexp {^(.*_)(\d+)$} $cell -> family drive]} {
+            puts [format "loads: %s (%s) at %.0f%% has no larger size" $name $cell [expr {100 * $ratio}]]
+            continue
+        }
+        set chosen ""
+        foreach larger [list [expr {$drive * 2}] [expr {$drive * 4}] [expr {$drive * 8}]] {
+            if {![dict exists $limits $family$larger/$port] || [llength [get_lib_cells -quiet */$family$larger]] == 0} continue
+            if {[[ord::get_db] findMaster $family$larger] eq "NULL"} continue
+            set chosen $family$larger
+            if {$load <= $share * [dict get $limits $family$larger/$port]} break
+        }
+        if {$chosen eq ""} {
+            puts [format "loads: %s (%s) at %.0f%% has no larger size" $name $cell [expr {100 * $ratio}]]
+            continue
+        }
+        $inst swapMaster [[ord::get_db] findMaster $chosen]
+        incr sized
+        puts [format "loads: %s at %.0f%% of its limit, %s sized up to %s" $name [expr {100 * $ratio}] [db_name $inst] $chosen]
+    }
+    return $sized
+}
+
+# Hold on the extracted wires. Each endpoint short of the margin gets a
+# buffer in front of it, beside it, and a second round takes what one buffer
+# did not cure. The resizer would judge these paths by estimated wires, which
+# left the ECO level's hwdata[30] at +1 ps in release 1.2.
+proc hold_buffers_at {margin buffer_cell} {
+    set added 0
+    for {set round 1} {$round <= 2} {incr round} {
+        set short {}
+        foreach path_end [find_timing_paths -path_delay min -scenes fast -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
+            set pin [$path_end pin]
+            if {[$pin is_top_level_port]} {
+                puts "hold: output port [get_full_name $pin] at [format %.3f [expr {[$path_end slack] * 1e9}]] ns is left to the port budget"
+                continue
+            }
+            dict set short [get_full_name $pin] [$path_end slack]
+        }
+        if {[dict size $short] == 0} break
+        dict for {name slack} $short {
+            set pin [get_pins $name]
+            set inst [sta::sta_to_db_inst [$pin instance]]
+            lassign [centre_of $inst] x y
+            incr added
+            insert_buffer -buffer_cell $buffer_cell -net [get_nets -of_objects $pin] -load_pins $pin \
+                -location [list $x $y] -buffer_name hold_margin_$added -net_name hold_margin
+            puts [format "hold: %s at %.3f ns gets hold_margin_%d (round %d)" $name [expr {$slack * 1e9}] $added $round]
+        }
+    }
+    return $added
+}
+
 # The resizer judges a net that it has not changed by its global route,
 # which can be far shorter than the routed net: a buffer left at 311 fF
 # against 300 drove 291 fF of routed wire over a half-perimeter of 550 um.
@@ -589,6 +718,9 @@ proc repair_routed_loads {margin} {
     foreach inst [$block getInsts] { dict set places $inst [$inst getLocation] }
 
     global_route -start_incremental
+    # the margins, on the extracted wires, before the resizer estimates them
+    puts "loads: [size_up_over $::load_share] drivers sized up for the load margin"
+    puts "loads: [hold_buffers_at $::hold_margin sg13g2_buf_2] buffers added for the hold margin"
     if {[llength $guarded]} { set_dont_touch $guarded }
     repair_design -slew_margin $margin -cap_margin $margin
     if {[llength $guarded]} { unset_dont_touch $guarded }
@@ -610,6 +742,17 @@ proc repair_routed_loads {margin} {
     puts "loads: [llength $changed] cells added or resized, [llength $moved] moved, wires of [unroute $nets] nets removed"
     check_guides
     return [llength $changed]
+}
+
+# Hold and load margins on the extracted layout, as findings.
+proc margin_misses {} {
+    set misses {}
+    set hold [slack_ns fast min]
+    if {$hold < $::hold_floor} { lappend misses [format "hold %.3f ns at the fast corner, below %.3f" $hold $::hold_floor] }
+    foreach item [loads_over $::load_share] {
+        lappend misses [format "load of %s (%s) at %.1f%% of its limit" [lindex $item 1] [lindex $item 2] [expr {100 * [lindex $item 0]}]]
+    }
+    return $misses
 }
 
 # Diode rounds, then buffers on the nets that diodes cannot cure. Each round

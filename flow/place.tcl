@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] report.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 
 open_stage 2_4_pdn.odb
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
@@ -62,6 +63,11 @@ global_placement -density $place_density -timing_driven -routability_driven -pad
 foreach flop $captured {
     $flop setPlacementStatus PLACED
 }
+
+# spare field
+# created on the global placement, so the cells under each cluster move
+# aside in legalization
+create_spare_field
 
 # electrical repair
 estimate_parasitics -placement

@@ -123,7 +123,8 @@ if {$step eq "global"} {
     # routing at 302 fF against the slow-corner limit of 300, so slew and
     # load are checked on the extracted layout in a session of its own and
     # repaired there. The margin of 10% covers the spread between this
-    # extraction and sign-off's.
+    # extraction and sign-off's. The hold and load margins of the signed-off
+    # layout are taken here as well, on the extracted wires.
     open_routing 5_2_route.odb
     set ::clock_tree_built 1
     estimate_parasitics -placement
@@ -148,10 +149,12 @@ if {$step eq "global"} {
     read_extracted_parasitics
     read_constraints
     set violations [electrical_violations [file join $backend_dir 5_3_loads.rpt]]
-    record_stage 5_3_loads $started [list changed_cells $changed slew_cap_violations $violations drc_markers $markers antenna_nets $antennas]
-    if {$violations || $markers || $antennas || $unrouted} {
+    set misses [margin_misses]
+    record_stage 5_3_loads $started [list changed_cells $changed slew_cap_violations $violations drc_markers $markers antenna_nets $antennas margin_misses [llength $misses]]
+    if {$violations || $markers || $antennas || $unrouted || [llength $misses]} {
         file rename -force [file join $build_dir 5_3_loads.odb] [file join $build_dir 5_3_loads_failed.odb]
-        stop "after load repair: $violations slew and load violations, $markers DRC markers, $antennas antenna violations and [expr {$unrouted ? "unrouted nets" : "no unrouted net"}]"
+        puts [join [lrange $misses 0 19] "\n"]
+        stop "after load repair: $violations slew and load violations, [llength $misses] margin misses, $markers DRC markers, $antennas antenna violations and [expr {$unrouted ? "unrouted nets" : "no unrouted net"}]"
     }
 } else {
     stop "ROUTE_STEP must be global, detail, extract or loads, not $step"

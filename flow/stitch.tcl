@@ -250,6 +250,27 @@ foreach index [lsort -integer [dict keys $assigned]] {
     place_near $out_buffer {*}[port_location "scan_out\[$index\]"]
 }
 
+# spare registers
+# Each spare register drives its chain through a buffer beside it. The last
+# register of a chain drives the wire to its scan_out pin, and the resizer
+# took a spare there to sg13g2_sdfrbpq_2, which the spare field forbids.
+set spare_buffers 0
+foreach flop [scan_flops] {
+    if {![string match spare_* [db_name $flop]]} continue
+    set net [[$flop findITerm Q] getNet]
+    set buffer [odb::dbInst_create $block $buffer_master scan_spare_buffer_$spare_buffers]
+    set below [odb::dbNet_create $block scan_spare_$spare_buffers]
+    foreach load [loads_of $net] {
+        $load disconnect
+        $load connect $below
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $below
+    place_near $buffer {*}[centre_of $flop]
+    incr spare_buffers
+}
+puts "spare registers buffered: $spare_buffers"
+
 # check by tracing
 # Every chain is followed from its scan_in pin through SCD and Q to its
 # scan_out pin, independently of the lists above.

@@ -503,6 +503,8 @@ switch -- $view {
             stop "$sdc does not exist"
         }
         tee -variable messages [list read_sdc $sdc]
+        # the spare clock gates' enables are tied low and taken as 1 by the constraints
+        regsub -all -line {^\[WARNING STA-1521\] .* on pin spare_gate_\d+/GATE\.$} $messages {} messages
         if {[regexp {WARNING|ERROR|Error} $messages]} {
             stop "${design}_$mode.sdc reads with warnings"
         }

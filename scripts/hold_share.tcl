@@ -6,8 +6,9 @@ proc setting {name default} {
 
 set database [setting DB [file join $project_dir build freeport_azr 6_final.odb]]
 set limit [setting LIMIT 8.0]
-# repair_timing -hold names every buffer it inserts hold<number>
-set pattern [setting PATTERN {^hold[0-9]+$}]
+# repair_timing -hold names every buffer it inserts hold<number>, and the
+# hold margin step of the routed layout hold_margin_<number>
+set pattern [setting PATTERN {^hold([0-9]+|_margin_.*)$}]
 
 if {![file exists $database]} {
     puts "ERROR: $database does not exist"

@@ -47,6 +47,12 @@ max = 55.4
 figure = "cell_area_um2"
 max = 758149
 
+# The chip times the block flat and loses a few ps at its ports, so every
+# endpoint keeps 10 ps of hold in both modes at the fast corner.
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.010
+
 [power]
 workload = "test=workload +period_ns=7.69"
 
