@@ -525,9 +525,11 @@ database, and ``make spare-picture`` draws them.
        ``spare_N_nor4``, ``spare_N_buffer``, ``spare_N_flop``, ``spare_N_diode_0``,
        ``spare_N_diode_1``
    * - Ties of cluster ``N``
-     - ``spare_N_high`` and ``spare_N_low_0`` to ``spare_N_low_3``, each on a net of its own name
+     - ``spare_N_high`` and ``spare_N_low_0`` to ``spare_N_low_3``, each driving the net of its
+       name with ``_net`` added
    * - Clock gate ``G``
-     - ``spare_gate_G``, its tie ``spare_gate_G_low``, its gated branch ``spare_clock_G``
+     - ``spare_gate_G``, its tie ``spare_gate_G_low`` on ``spare_gate_G_low_net``, its gated
+       branch ``spare_clock_G``
 
 A fix follows the procedure of the specification. Inputs are lifted from their ties and outputs
 joined in metal, only the changed nets are routed again, and antennas are cured with the cluster's

@@ -718,13 +718,16 @@ proc repair_routed_loads {margin} {
     foreach inst [$block getInsts] { dict set places $inst [$inst getLocation] }
 
     global_route -start_incremental
-    # the margins, on the extracted wires, before the resizer estimates them
-    puts "loads: [size_up_over $::load_share] drivers sized up for the load margin"
-    puts "loads: [hold_buffers_at $::hold_margin sg13g2_buf_2] buffers added for the hold margin"
     if {[llength $guarded]} { set_dont_touch $guarded }
     repair_design -slew_margin $margin -cap_margin $margin
     if {[llength $guarded]} { unset_dont_touch $guarded }
     size_up_leftover_drivers
+
+    # The margins are judged on the timer, which keeps the extracted wires of
+    # every net that the resizer left unchanged. Sizing up first makes the
+    # resizer stop on its parasitics (EST-0104).
+    puts "loads: [size_up_over $::load_share] drivers sized up for the load margin"
+    puts "loads: [hold_buffers_at $::hold_margin sg13g2_buf_2] buffers added for the hold margin"
     set changed {}
     foreach inst [$block getInsts] {
         if {![dict exists $before $inst] || [dict get $before $inst] ne [[$inst getMaster] getName]} {

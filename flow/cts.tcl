@@ -501,6 +501,10 @@ set taps_per_net 2
 set wire_delay 0.1e-12
 set tap_delay 0.12e-9
 set direct_reach 150.0
+# A buffered tap's input wire from a driver further away runs round the
+# banks: at 840 um the routed tap came 0.36 ns later than its estimate, and
+# the history read of that bank missed setup at the speed grade.
+set buffered_reach 400.0
 set taps_on {}
 set tap_index 0
 
@@ -517,6 +521,7 @@ proc choose_tap {sink correction} {
         set distance [expr {abs($cx - $x) + abs($cy - $y)}]
         foreach mode {direct buffered} {
             if {$mode eq "direct" && $distance > $::direct_reach} continue
+            if {$mode eq "buffered" && $distance > $::buffered_reach} continue
             set estimate [expr {$arrival + $::wire_delay * $distance + $correction}]
             if {$mode eq "buffered"} { set estimate [expr {$estimate + $::tap_delay}] }
             set cost [expr {abs($estimate - $::target) + 0.05e-12 * $distance}]

@@ -300,6 +300,16 @@ proc spare_nearest_net {candidates inst} {
     return [lindex $best 1]
 }
 
+# A net never takes an instance's name, since the SPEF name map holds both
+# and the timer drops the parasitics of such a net.
+proc spare_net {name} {
+    set block [ord::get_db_block]
+    if {[$block findInst $name] ne "NULL" || [$block findNet $name] ne "NULL"} {
+        stop "spare field: the name $name is taken"
+    }
+    return [odb::dbNet_create $block $name]
+}
+
 proc create_spare_field {} {
     set block [ord::get_db_block]
     set plan [spare_plan]
@@ -333,7 +343,7 @@ proc create_spare_field {} {
     foreach site [dict get $plan sites] {
         set cluster [lsearch -exact [dict get $plan sites] $site]
         dict for {tie pins} $::spare_ties {
-            set net [odb::dbNet_create $block spare_${cluster}_$tie]
+            set net [spare_net spare_${cluster}_${tie}_net]
             [[$block findInst spare_${cluster}_$tie] findITerm [expr {$tie eq "high" ? "L_HI" : "L_LO"}]] connect $net
             foreach pin $pins {
                 lassign [split $pin /] name port
@@ -349,13 +359,13 @@ proc create_spare_field {} {
         lassign $gate number cluster domain members
         set inst [$block findInst spare_gate_$number]
         set tie [$block findInst spare_gate_${number}_low]
-        set low [odb::dbNet_create $block spare_gate_${number}_low]
+        set low [spare_net spare_gate_${number}_low_net]
         [$tie findITerm L_LO] connect $low
         [$inst findITerm GATE] connect $low
         lappend fixed $low
         [$inst findITerm SCE] connect [spare_nearest_net $enables $inst]
         [$inst findITerm CLK] connect [[$block findBTerm $domain] getNet]
-        set clock [odb::dbNet_create $block spare_clock_$number]
+        set clock [spare_net spare_clock_$number]
         $clock setSigType CLOCK
         [$inst findITerm GCLK] connect $clock
         foreach member $members {

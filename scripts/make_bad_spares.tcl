@@ -13,12 +13,17 @@ if {$moved eq "NULL" || $driver eq "NULL" || $load eq "NULL"} {
     puts "ERROR: $database has no spare field"
     exit 1
 }
+foreach iterm [$moved getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
 lassign [$moved getLocation] x y
 $moved setPlacementStatus PLACED
 $moved setLocation [expr {$x + 4 * round(0.48 * [$block getDbUnitsPerMicron])}] $y
 $moved setPlacementStatus FIRM
 
 foreach inst [list $driver $load] { $inst setDoNotTouch 0 }
+[[$load findITerm A] getNet] setDoNotTouch 0
 set net [odb::dbNet_create $block bad_spare_net]
 [$driver findITerm Y] connect $net
 [$load findITerm A] disconnect

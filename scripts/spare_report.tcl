@@ -9,9 +9,21 @@ set activity [setting ACTIVITY ""]
 set report [setting REPORT [file join $build_dir spare_report.txt]]
 set reach_limit [setting REACH_LIMIT 200.0]
 
-# Power needs the workload's activity and the typical corner. Without an
-# activity the report gives counts, places, pins and reach only.
-set parasitics [open_timed_layout $database typical]
+# Power needs the workload's activity, the typical corner and the
+# parasitics. Without an activity the report gives counts, places, pins and
+# reach, which need the cells' functions alone.
+if {$activity eq ""} {
+    if {![file exists $database]} { stop "$database does not exist" }
+    define_corners typical
+    read_liberty -corner typical [file join $platform_dir lib sg13g2_stdcell_typ_1p20V_25C.lib]
+    foreach master {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist} {
+        read_liberty -corner typical [file join $sram_dir lib ${master}_typ_1p20V_25C.lib]
+    }
+    read_db $database
+    set parasitics "no parasitics"
+} else {
+    set parasitics [open_timed_layout $database typical]
+}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set plan [spare_plan]
@@ -41,6 +53,8 @@ proc ends_through_buffers {net} {
             foreach bterm [$net getBTerms] { lappend ends [$bterm getName] }
             foreach load [loads_of $net] {
                 set inst [$load getInst]
+                # antenna diodes of the routing stages load a net without reading it
+                if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL" && ![string match spare_* [db_name $inst]]} continue
                 set cell [liberty_cell [$inst getMaster]]
                 if {$cell ne "" && ([$cell is_buffer] || [$cell is_inverter]) && ![string match spare_* [db_name $inst]]} {
                     foreach output [$inst getITerms] {
