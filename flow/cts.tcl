@@ -327,6 +327,75 @@ foreach net [$block getNets] {
     }
 }
 
+# stray leaf buffers
+# The builder can hang a leaf buffer on a branch that serves another region.
+# A leaf in channel A sat on a channel B branch, 890 um from its driver, and
+# once routed its falling-edge registers came 0.64 ns after the earliest
+# register, over the skew limit. A leaf buffer that stands more than 400 um
+# from the middle of its siblings moves to the net of the same depth and the
+# same branch below the centre whose leaves' middle lies nearest to it, if
+# that net has room.
+set stray_reach 400.0
+proc buffer_loads {net} {
+    set found {}
+    foreach load [loads_of $net] {
+        set inst [$load getInst]
+        set cell [liberty_cell [$inst getMaster]]
+        if {$cell ne "" && [$cell is_buffer] && [[output_of $inst] getNet] ne "NULL"} { lappend found $load }
+    }
+    return $found
+}
+set place_of {}
+set front {}
+foreach load [buffer_loads $centre_net] {
+    lappend front [list [[output_of [$load getInst]] getNet] [db_name [$load getInst]]]
+}
+for {set depth 1} {[llength $front]} {incr depth} {
+    set next {}
+    foreach item $front {
+        lassign $item net branch
+        dict set place_of $net [list $depth $branch]
+        foreach load [buffer_loads $net] { lappend next [list [[output_of [$load getInst]] getNet] $branch] }
+    }
+    set front $next
+}
+proc is_leaf_net {net} {
+    foreach load [buffer_loads $net] {
+        if {[llength [buffer_loads [[output_of [$load getInst]] getNet]]]} { return 0 }
+    }
+    return [expr {[llength [buffer_loads $net]] > 0}]
+}
+set moved_buffers 0
+dict for {net place} $place_of {
+    if {![is_leaf_net $net]} continue
+    set loads [buffer_loads $net]
+    if {[llength $loads] < 2} continue
+    foreach load $loads {
+        set inst [$load getInst]
+        lassign [centre_of $inst] x y
+        set others [lmap other [buffer_loads $net] {if {$other eq $load} continue; $other getInst}]
+        if {[llength $others] == 0} continue
+        lassign [middle_of $others] mx my
+        set stray [expr {abs($x - $mx) + abs($y - $my)}]
+        if {$stray <= $stray_reach} continue
+        set best {}
+        dict for {candidate candidate_place} $place_of {
+            if {$candidate eq $net || $candidate_place ne $place || [llength [loads_of $candidate]] >= $fanout} continue
+            if {![is_leaf_net $candidate]} continue
+            lassign [middle_of [lmap other [buffer_loads $candidate] {$other getInst}]] cx cy
+            set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+            if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $candidate] }
+        }
+        if {$best eq "" || [lindex $best 0] >= $stray} continue
+        $load disconnect
+        $load connect [lindex $best 1]
+        incr moved_buffers
+        puts [format "leaf buffer %s moved from %s to %s, %.0f um from its siblings there, %.0f um before" \
+            [db_name $inst] [$net getName] [[lindex $best 1] getName] [lindex $best 0] $stray]
+    }
+}
+puts "stray leaf buffers moved: $moved_buffers"
+
 # buffer sizes
 # The builder characterizes one buffer and uses it at every level, so a
 # leaf with two registers got an sg13g2_buf_16. Each tree buffer below the

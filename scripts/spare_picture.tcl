@@ -22,11 +22,11 @@ gui::fit
 gui::set_display_controls "*" visible false
 gui::set_display_controls "Layers/*" visible true
 gui::set_display_controls "Instances/Macro" visible true
-gui::set_display_controls "Instances/StdCells/*" visible true
+gui::set_display_controls "Instances/StdCells/*" visible false
 gui::set_display_controls "Nets/Power" visible true
 gui::set_display_controls "Nets/Ground" visible true
 gui::set_display_controls "Shape Types/*" visible true
 gui::set_display_controls "Shape Types/Routing/*" visible false
 gui::set_display_controls "Misc/Highlight selected" visible true
 select -name "spare_*" -type Inst -highlight 0
-save_image -width 900 $::env(PICTURE)
+save_image -width 600 $::env(PICTURE)
