@@ -285,7 +285,7 @@ signoff-fast: fast-checks gds views-check-fast views-footprint
 	DB=$(FAST_DIR)/6_final.odb FROZEN_DB=$(STAGES)/6_final.odb LABEL=fast $(OPENROAD) eco/check_floorplan.tcl
 	$(FAST) spare-report
 	$(call signoff_level,freeport_azr_fast)
-	$(call after_signoff,freeport_azr_fast,$(FAST_DIR)/6_final.odb,KIT_DIR=$(KIT))
+	$(call after_signoff,freeport_azr_fast,$(FAST_DIR)/6_final.odb,KIT_DIR=$(KIT) DSP_PERIOD=7.69)
 
 # rebuild from the committed tree alone
 fresh:

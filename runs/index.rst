@@ -244,3 +244,12 @@ the SRAMs. A dash means the stage was not reached or the figure was not measured
      - 0
      - 717,653
      - Release 1.2
+   * - R26
+     - GDS of the frozen level and the speed grade with the spare field; frozen clock skew 0.638 ns (fail); speed grade signed off, not kept
+     - +0.190
+     - 0
+     - +0.065
+     - 0
+     - 0
+     - 737,376
+     - Spare field, first pass (R26)
