@@ -539,6 +539,11 @@ Their D inputs are tied low, so they load zeros and change nothing but power. Th
 stay in their chains, and a fix must keep the chain order, since the test program follows
 ``scan_chains.txt``.
 
+The block's constraints in both modes take the enables of the spare clock gates as 1, because the
+timer holds a gate's output at 0 from its tied enable even while ``scan_en`` is 1. The SDC views
+carry this ``set_case_analysis`` on ``spare_gate_*/GATE``, and a flat run of the chip must keep it,
+or the spare registers are left without a clock and their scan inputs unconstrained.
+
 The procedure was carried out once on a scratch copy of the ECO level (record "Metal-only fix").
 
 Hand-off views

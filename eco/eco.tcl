@@ -264,6 +264,7 @@ if {$step eq "extract"} {
     read_views
     timing_setup
     global_connections
+    protect_spares
     read_guides [eco_file 0_swapped.guide]
     check_guides
     check_legal

@@ -816,5 +816,41 @@ proc repair_routed_antennas {route_arguments rounds diode_options report_prefix}
         detailed_route {*}$route_arguments
     }
     check_unique_names
+    firm_spares
     return [check_antennas -report_file ${report_prefix}.rpt]
+}
+
+# A database read from DEF has lost its dont_touch marks, as the ECO level
+# of R27 did, so the spare field's gates, ties, diodes and tie nets get them
+# again. Spare registers and clock gates stay free, as at their creation.
+proc protect_spares {} {
+    set block [ord::get_db_block]
+    set cells 0
+    set nets 0
+    foreach inst [$block getInsts] {
+        if {![string match spare_* [db_name $inst]]} continue
+        if {[$inst findITerm SCD] ne "NULL" || [$inst findITerm GCLK] ne "NULL"} continue
+        $inst setDoNotTouch 1
+        incr cells
+    }
+    foreach net [$block getNets] {
+        if {[regexp {^spare_.*_net$} [db_name $net]]} {
+            $net setDoNotTouch 1
+            incr nets
+        }
+    }
+    puts "spare field: $cells cells and $nets tie nets marked dont_touch"
+}
+
+# The ECO's routing stage of R27 left one spare register PLACED at its place
+# after the diode rounds, so every spare is made FIRM again. The spare report
+# judges the places.
+proc firm_spares {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match spare_* [db_name $inst]] || [$inst getPlacementStatus] eq "FIRM"} continue
+        $inst setPlacementStatus FIRM
+        incr count
+    }
+    if {$count} { puts "spares made FIRM again: $count" }
 }

@@ -107,6 +107,7 @@ foreach cell [dict get $plan cells] {
             [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $orient [expr {$ax / double($dbu)}] [expr {$ay / double($dbu)}] [$inst getOrient]]
     }
     if {[$inst getPlacementStatus] ne "FIRM"} { fail "$name is [$inst getPlacementStatus], not FIRM" }
+    if {$master ni [list $spare_flop_master sg13g2_slgcp_1] && ![$inst isDoNotTouch]} { fail "$name is not dont_touch" }
     set master_db [$inst getMaster]
     set area [expr {double([$master_db getWidth]) * [$master_db getHeight] / $dbu / $dbu}]
     set spare_area [expr {$spare_area + $area}]
