@@ -264,9 +264,10 @@ in ordinary operation, at limits and mode changes, and against the budgets.
      - The margins are targets of the signed-off layout. The last routing stage of every level
        repairs both on the extracted wires before the resizer estimates them, routes again, and
        stops on a miss. The ECO buffers clock pins before its hold repair.
-     - Stage records of run R26 (hold and worst load after every stage from the repair to the
-       final layout), the hold goal of each sign-off configuration and ``scripts/load_margin.tcl``
-       on sign-off's extraction
+     - Stage records of runs R26 and R27 (hold and worst load after every stage from the repair to
+       the final layout), the hold goal of each sign-off configuration and
+       ``scripts/load_margin.tcl`` on sign-off's extraction (R27: +0.038, +0.060 and +0.048 ns;
+       89.4%, 89.7% and 87.5%)
    * - DR-25
      - high
      - Free-running spare registers broke the power goal. About 50 clocked spares cost 0.25 to
@@ -275,8 +276,8 @@ in ordinary operation, at limits and mode changes, and against the budgets.
      - The spare registers of a group share an ``sg13g2_slgcp_1`` with its enable tied low and its
        test enable on ``scan_en``, so they get no clock in function and shift in scan.
      - Workload power of each level against its goal and the field's share of it
-       (``scripts/spare_report.tcl`` after sign-off); the scan flush through the chains that hold
-       the spares
+       (``scripts/spare_report.tcl`` after sign-off; R27: 0.024 to 0.026 mW, 0.05%); the scan flush
+       through the chains that hold the spares (R27, every level)
    * - DR-26
      - high
      - A metal-only fix could not cure an antenna violation. A new net of 100 to 300 um into a
@@ -285,7 +286,8 @@ in ordinary operation, at limits and mode changes, and against the budgets.
      - Each cluster holds two ``sg13g2_antennanp``. The metal-only fix cures antennas only with
        these and with jumps to a higher layer, and the procedure is proven once on a scratch copy
        of the ECO level.
-     - ``make metal-fix`` and ``metal-fix-signoff`` (record "Metal-only fix")
+     - Scratch run of the procedure on the ECO level, judged by sign-off with base layers, pins and
+       the TopMetal1 grid frozen, and by the routing, antenna and equivalence checks: not yet run
    * - DR-27
      - medium
      - The spare report failed in ordinary operation. Detailed placement runs in several stages

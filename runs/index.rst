@@ -253,3 +253,12 @@ the SRAMs. A dash means the stage was not reached or the figure was not measured
      - 0
      - 737,376
      - Spare field, first pass (R26)
+   * - R27
+     - GDS and sign-off of the three levels with the spare field, figures recorded (pass at every level; ECO spare report fails)
+     - +0.117
+     - 0
+     - +0.038
+     - 0
+     - 0
+     - 735,220
+     - Spare field, record run (R27)
