@@ -75,6 +75,7 @@ include flow/backend.mk
 include flow/fast.mk
 include eco/kit.mk
 include eco/eco.mk
+include eco/metal_fix.mk
 include flow/views.mk
 
 # checks

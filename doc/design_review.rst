@@ -286,8 +286,10 @@ in ordinary operation, at limits and mode changes, and against the budgets.
      - Each cluster holds two ``sg13g2_antennanp``. The metal-only fix cures antennas only with
        these and with jumps to a higher layer, and the procedure is proven once on a scratch copy
        of the ECO level.
-     - Scratch run of the procedure on the ECO level, judged by sign-off with base layers, pins and
-       the TopMetal1 grid frozen, and by the routing, antenna and equivalence checks: not yet run
+     - Run R28 (``make metal-fix``, ``metal-fix-signoff``): an inverter pair in metal alone on a
+       scratch copy of the ECO level, judged by sign-off with base layers, pins and the TopMetal1
+       grid frozen, and by the routing, antenna and equivalence checks. The cluster's diodes were
+       not needed there, so their use is not yet exercised
    * - DR-27
      - medium
      - The spare report failed in ordinary operation. Detailed placement runs in several stages

@@ -544,8 +544,10 @@ timer holds a gate's output at 0 from its tied enable even while ``scan_en`` is 
 carry this ``set_case_analysis`` on ``spare_gate_*/GATE``, and a flat run of the chip must keep it,
 or the spare registers are left without a clock and their scan inputs unconstrained.
 
-The procedure is yet to be proven on a scratch copy of the ECO level; until then no fix has been
-made with the field.
+The procedure was carried out once on a scratch copy of the ECO level (record "Metal-only fix"):
+two spare inverters in front of one load pin 200 um from their cluster, with four nets routed
+again and every other wire, cell and the grid as they were. ``make metal-fix`` and
+``make metal-fix-signoff`` repeat it.
 
 Hand-off views
 --------------

@@ -262,3 +262,12 @@ the SRAMs. A dash means the stage was not reached or the figure was not measured
      - 0
      - 735,220
      - Spare field, record run (R27)
+   * - R28
+     - Metal-only fix on a scratch copy of R27's ECO level; frozen, routing, antenna and equivalence checks pass
+     - +0.118
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 735,220
+     - Metal-only fix (R28)

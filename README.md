@@ -27,8 +27,11 @@ own script and its failure test passed, except the spare report at the ECO level
 place and wired as planned, but the ECO's database, built from a DEF, lost their dont_touch marks,
 and one spare register was left PLACED rather than FIRM (`signoff/pending`, record "Spare field,
 record run"). Later commits mark the field again in the ECO and make every spare FIRM again after
-the diode rounds; no layout of those scripts is built yet. Release 1.3 also needs the scratch proof
-of the metal-only procedure and a clean release run, neither of which has been made.
+the diode rounds; no layout of those scripts is built yet. Run R28 carried out the metal-only
+procedure once on a scratch copy of R27's ECO level: two spare inverters put in front of one load
+pin in Metal1 to Metal4 alone, four nets routed again, and sign-off's `frozen` (base layers, pins,
+pin order, outline, TopMetal1), `routing`, `antenna` and `equiv` checks passed (record "Metal-only
+fix"). Release 1.3 still needs a clean release run, which has not been made.
 
 | Workload power | Release 1.1 (a2c3ed1, R21) | Release 1.2 (284174c, R24 and R25) | R27 (d7304ae), spare field | Goal |
 |---|---|---|---|---|
@@ -116,6 +119,7 @@ CI (`.ci/run`) calls `make ci`, the project's test command.
 | Command | What it does |
 |---|---|
 | `make ci` | `make test`, the flow through detailed placement, the floorplan check and its failure test, the spare report of the placed layout and its failure test, `signoff run --early` on the placed frozen level and on the ECO level's swapped netlist, the restricted kit's check of that netlist and its failure test (one banned cell put in), the four-state reset simulation, the restricted kit's check and its failure test, and the speed grade through detailed placement with its floorplan check, early run and spare report |
+| `make metal-fix`, `make metal-fix-signoff` | The metal-only procedure on a scratch copy of the ECO level in `build/metal_fix` (two spare inverters in front of one load pin), and its sign-off with base layers, pins and grid frozen |
 | `make spare-report`, `make spare-picture` | The spare field of a layout against its plan (`SPARE_DB=...`, the level's final layout by default), and its picture with the clusters marked |
 | `make test` | The lock, design, testbench, coverage and mutant checks of `signoff` |
 | `make dplace`, `make gds` | The frozen level through detailed placement, or through routing and the GDS, each stage saved in `build/freeport_azr/` |
