@@ -3,8 +3,10 @@ Metal-only fix (R28)
 
 R28 carries out the metal-only procedure of the spare field once, on a scratch copy of the ECO
 level of R27 (Freeport-AZR specification, section Spare cells), with ``eco/metal_fix.tcl`` in the
-working tree of commit 6932deb (its comments were shortened after the run), and judges it with
+working tree of commit 6932deb, and judges it with
 ``signoff run signoff/metal_fix.toml --only frozen,routing,antenna,equiv``. It is no released level.
+``make metal-fix-signoff`` at commit f2f1194, whose script differs only in its comments, gave the
+same choice, the same four nets, no changed cell and the same four passing checks.
 
 The change is function-neutral: two spare inverters of one cluster in series in front of one load
 pin. The stage chose the net by its rule (one driver and one load, both ordinary logic, the load
