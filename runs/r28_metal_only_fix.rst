@@ -57,4 +57,7 @@ What was not run or not met
 * The fix was not taken through DRC, LVS, timing sign-off or power, and its GDS was not compared
   with the ECO level's beyond the frozen table.
 * The curing of an antenna violation with a cluster's diodes was not exercised: the fix's nets
-  needed none.
+  needed none. ``eco/metal_fix.tcl`` has no cure by a jump to a higher layer, which the procedure
+  of the specification also allows.
+* The sign-off folder of the first run was removed before this record was written; the lines
+  above are from its log, and the repeat's folder holds the same verdicts.
