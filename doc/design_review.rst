@@ -288,8 +288,10 @@ in ordinary operation, at limits and mode changes, and against the budgets.
        of the ECO level.
      - Run R28 (``make metal-fix``, ``metal-fix-signoff``): an inverter pair in metal alone on a
        scratch copy of the ECO level, judged by sign-off with base layers, pins and the TopMetal1
-       grid frozen, and by the routing, antenna and equivalence checks. The cluster's diodes were
-       not needed there, so their use is not yet exercised
+       grid frozen, and by the routing, antenna and equivalence checks. Run R30: detours of 600 to
+       1,400 um broke no antenna rule, and a cluster diode put on a changed net in metal alone
+       passed the same checks. No violation has been cured yet, and the cure by a jump to a
+       higher layer is not implemented
    * - DR-27
      - medium
      - The spare report failed in ordinary operation. Detailed placement runs in several stages

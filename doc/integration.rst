@@ -547,7 +547,11 @@ or the spare registers are left without a clock and their scan inputs unconstrai
 The procedure was carried out once on a scratch copy of the ECO level (record "Metal-only fix"):
 two spare inverters in front of one load pin 200 um from their cluster, with four nets routed
 again and every other wire, cell and the grid as they were. ``make metal-fix`` and
-``make metal-fix-signoff`` repeat it.
+``make metal-fix-signoff`` repeat it. Detours of 600 to 1,400 um broke no antenna rule, and one
+of the cluster's diodes was put on a changed net in metal alone (record "Metal-only fix, longer
+detours and a diode"). The stage refuses a fix whose extracted setup or hold slack is negative.
+A jump to a higher layer is not yet a step of the stage: on a violation it uses the diodes and
+stops once both are taken.
 
 Hand-off views
 --------------

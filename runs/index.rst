@@ -271,3 +271,12 @@ the SRAMs. A dash means the stage was not reached or the figure was not measured
      - 0
      - 735,220
      - Metal-only fix (R28)
+   * - R30
+     - Metal-only fix again on R28's start: detours of 600, 1,000 and 1,400 um with no antenna violation (the last refused at -2.748 ns setup), and a cluster diode put on a changed net; frozen, routing, antenna and equivalence checks pass
+     - +0.118
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 735,220
+     - Metal-only fix, longer detours and a diode (R30)

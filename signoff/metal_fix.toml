@@ -6,12 +6,16 @@
 include = ["signoff/freeport_azr_eco.limits.toml", "signoff/power_sources.toml", "signoff/common.toml"]
 design = "design.json"
 
+# the fix's folder (METAL_FIX_DIR of make metal-fix)
+[vars]
+fix_dir = "build/metal_fix"
+
 # The fix leaves the function as it was, so the ECO level's synthesized
 # netlist is the reference for equivalence.
 [files]
 synth = "build/freeport_azr_eco/1_synth.v"
-odb = "build/metal_fix/6_final.odb"
-gds = "build/metal_fix/6_final.gds"
+odb = "$fix_dir/6_final.odb"
+gds = "$fix_dir/6_final.gds"
 
 # restricted kit, derived from the installed one by make kit
 [platform]
