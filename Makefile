@@ -264,7 +264,10 @@ signoff: signoff-frozen signoff-eco signoff-fast
 		test "$$(cat build/signoff/$$level.status)" = 0 || exit 1; \
 	done
 
-signoff-frozen: gds backend-checks check check-test power-sources-check power-sources-check-test xcheck xcheck-test scan-flush scan-flush-test tm2-spacing tm2-spacing-test spare-report spare-report-test
+# The spare report reads the final layout, so it runs after gds and not
+# beside it under -j.
+signoff-frozen: gds backend-checks check check-test power-sources-check power-sources-check-test xcheck xcheck-test scan-flush scan-flush-test tm2-spacing tm2-spacing-test
+	$(MAKE) --no-print-directory spare-report spare-report-test
 	$(call signoff_level,freeport_azr)
 	$(call after_signoff,freeport_azr,$(STAGES)/6_final.odb,)
 	$(MAKE) --no-print-directory load-margin-test

@@ -227,7 +227,7 @@ Spare field
      - 3.08%
    * - Area and share of cell area
      - 16,614 um2, 2.31%
-     - 735,220SHARE
+     - 16,614 um2, 2.26%
      - 16,614 um2, 2.25%
    * - Workload power of the field
      - 0.024 mW (0.05%)
