@@ -271,6 +271,15 @@ the SRAMs. A dash means the stage was not reached or the figure was not measured
      - 0
      - 735,220
      - Metal-only fix (R28)
+   * - R29
+     - GDS and sign-off of the three levels from commit 2a48ee4, figures recorded (pass at every level, ECO spare report passes; figures equal R27's; frozen sign-off by hand after a make ordering fault)
+     - +0.117
+     - 0
+     - +0.038
+     - 0
+     - 0
+     - 735,220
+     - Spare field, record run from the committed scripts (R29)
    * - R30
      - Metal-only fix again on R28's start: detours of 600, 1,000 and 1,400 um with no antenna violation (the last refused at -2.748 ns setup), and a cluster diode put on a changed net; frozen, routing, antenna and equivalence checks pass
      - +0.118
