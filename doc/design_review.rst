@@ -266,8 +266,8 @@ in ordinary operation, at limits and mode changes, and against the budgets.
        stops on a miss. The ECO buffers clock pins before its hold repair.
      - Stage records of runs R26 and R27 (hold and worst load after every stage from the repair to
        the final layout), the hold goal of each sign-off configuration and
-       ``scripts/load_margin.tcl`` on sign-off's extraction (R27: +0.038, +0.060 and +0.048 ns;
-       89.4%, 89.7% and 87.5%)
+       ``scripts/load_margin.tcl`` on sign-off's extraction (R27, R29 and R31: +0.038, +0.060 and
+       +0.048 ns; 89.4%, 89.7% and 87.5%)
    * - DR-25
      - high
      - Free-running spare registers broke the power goal. About 50 clocked spares cost 0.25 to
@@ -276,8 +276,8 @@ in ordinary operation, at limits and mode changes, and against the budgets.
      - The spare registers of a group share an ``sg13g2_slgcp_1`` with its enable tied low and its
        test enable on ``scan_en``, so they get no clock in function and shift in scan.
      - Workload power of each level against its goal and the field's share of it
-       (``scripts/spare_report.tcl`` after sign-off; R27: 0.024 to 0.026 mW, 0.05%); the scan flush
-       through the chains that hold the spares (R27, every level)
+       (``scripts/spare_report.tcl`` after sign-off; R27 and R29: 0.024 to 0.026 mW, 0.05%); the
+       scan flush through the chains that hold the spares (R27, R29 and R31, every level)
    * - DR-26
      - high
      - A metal-only fix could not cure an antenna violation. A new net of 100 to 300 um into a
@@ -301,4 +301,5 @@ in ordinary operation, at limits and mode changes, and against the budgets.
        judges each pin and allows buffers on ``scan_en``, chain nets and gated branches. It fails on
        a new load on a spare output, and on a moved, resized or removed spare.
      - ``scripts/spare_report.tcl`` at every level in ``make signoff`` and on the placed layouts in
-       CI, and its failure test (``make spare-report-test``)
+       CI, and its failure test (``make spare-report-test``); PASS at every level in R29 and R31,
+       after the ECO's miss in R27

@@ -504,7 +504,9 @@ and diodes and their tie nets are marked dont_touch at once. The spare registers
 left free, because stitching connects their scan pins and the tree builder their clock pins. No
 later stage moves, resizes, removes or connects a spare: the FIRM status holds the places through
 every detailed placement and the kit update, and no resizer step changes a cell whose only nets are
-ties, chain nets or its clock. Buffers that the repairs put on ``scan_en``, on a chain net or on a
+ties, chain nets or its clock. The kit update reads the frozen layout from DEF, which carries no
+dont_touch, so it marks the field again at once, and every round of diodes in a routing stage ends
+by setting the spares FIRM again. Buffers that the repairs put on ``scan_en``, on a chain net or on a
 gated branch are allowed. The spare report checks this at every level (Freeport-AZR verification
 document, section The project's own checks).
 

@@ -289,3 +289,12 @@ the SRAMs. A dash means the stage was not reached or the figure was not measured
      - 0
      - 735,220
      - Metal-only fix, longer detours and a diode (R30)
+   * - R31
+     - Clean release run of the three levels from commit 5de4a31 (release 1.3): SIGNOFF PASS at every level with the release bars, every own script and failure test passing; figures equal R29's
+     - +0.117
+     - 0
+     - +0.038
+     - 0
+     - 0
+     - 735,220
+     - Release 1.3

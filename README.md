@@ -9,31 +9,30 @@ the radar controller over AHB-Lite. It is implemented flat in IHP SG13G2 at 117.
 and then taken through a kit-update ECO. A 130 MHz speed grade (`clk_dsp`, 7.69 ns) is built from
 the same RTL in the kit update's restricted kit, on the same footprint.
 
-![Frozen level of run R27, spare clusters in green](runs/pictures/r27_spares.png)
+![Frozen level of release 1.3 (run R31, drawn alike in R27), spare clusters in green](runs/pictures/r27_spares.png)
 
 ## Status
 
-Release 1.2 (commit 284174c, runs R24 and R25) is the latest release, and all three of its levels
-are signed off. Release 1.3 is in preparation. It adds a spare field to the base layers of every
-level, so that a later functional fix can be made in Metal1 to Metal5 alone, and holds two margins on
-the signed-off layouts: at least +0.010 ns of hold at every endpoint at the fast corner, and every
-output's load at most 90% of its Liberty limit at the slow corner (Freeport-AZR specification,
-sections Spare cells and Margins).
+Release 1.3 (commit 5de4a31, runs R29 and R31) is the latest release, and all three of its levels
+are signed off. It adds a spare field to the base layers of every level: 59 clusters of 24 cells
+and 9 clock gates, so that a later functional fix can be made in Metal1 to Metal5 alone. It also
+holds two margins on the signed-off layouts: at least +0.010 ns of hold at every endpoint at the
+fast corner, and every output's load at most 90% of its Liberty limit at the slow corner
+(Freeport-AZR specification, sections Spare cells and Margins). The release run R31, a clean
+`make -j 3 -k signoff RELEASE=--release` of commit 5de4a31, gave SIGNOFF PASS with the release
+bars for `freeport_azr` (30 passed), `freeport_azr_eco` (31) and `freeport_azr_fast` (31), and every
+own script and failure test passed, the spare report and the load margin included (record "Release
+1.3"). The record run R29 at commit 2a48ee4 gave the same figures.
 
-Run R27 built all three levels with the field in the working tree of d7304ae and signed them off
-with the figures recorded: SIGNOFF PASS for `freeport_azr` (29 passed), `freeport_azr_eco`
-(30 passed) and `freeport_azr_fast` (30 passed), with the power, area and hold goals. Every
-own script and its failure test passed, except the spare report at the ECO level: its spares are in
-place and wired as planned, but the ECO's database, built from a DEF, lost their dont_touch marks,
-and one spare register was left PLACED rather than FIRM (`signoff/pending`, record "Spare field,
-record run"). Later commits mark the field again in the ECO and make every spare FIRM again after
-the diode rounds; no layout of those scripts is built yet. Run R28 carried out the metal-only
-procedure once on a scratch copy of R27's ECO level: two spare inverters put in front of one load
-pin in Metal1 to Metal4 alone, four nets routed again, and sign-off's `frozen` (base layers, pins,
-pin order, outline, TopMetal1), `routing`, `antenna` and `equiv` checks passed (record "Metal-only
-fix"). Release 1.3 still needs a clean release run, which has not been made.
+The metal-only procedure was carried out on a scratch copy of the ECO level: two spare inverters
+put in front of one load pin in Metal1 to Metal4 alone (R28), and the same change with one of the
+cluster's diodes joined to a changed net (R30). Sign-off's `frozen` (base layers, pins, pin order,
+outline, TopMetal1), `routing`, `antenna` and `equiv` checks passed on both (records "Metal-only
+fix" and "Metal-only fix, longer detours and a diode"). Detours of 600 to 1,400 um routed with no
+antenna violation, and the stage refused the 1,400 um one for its setup slack (-2.748 ns). No
+violation has been cured, and the cure by a jump to a higher layer is not a step of the script.
 
-| Workload power | Release 1.1 (a2c3ed1, R21) | Release 1.2 (284174c, R24 and R25) | R27 (d7304ae), spare field | Goal |
+| Workload power | Release 1.1 (a2c3ed1, R21) | Release 1.2 (284174c, R24 and R25) | Release 1.3 (5de4a31, R29 and R31) | Goal |
 |---|---|---|---|---|
 | `freeport_azr`, 117.5 MHz | 46.55 mW | 46.55 mW | 45.76 mW | <= 47.2 mW |
 | `freeport_azr_eco`, 117.5 MHz | 47.73 mW | 47.73 mW | 46.88 mW | <= 48.2 mW |
@@ -44,15 +43,16 @@ Releases 1.0 (55e7b85), 1.1 (a2c3ed1) and 1.2 (284174c) stay buildable from thei
 Left open: DRC density rules and the kit's extra rules (sign-off does not run them at this size),
 the inside of the SRAM macros in DRC and LVS, glitch power, equivalence with `scan_en` at 1, and
 three surviving mutants with the reasons given in the verification document. The smallest margins
-of R27 are setup at the speed grade's history read of bank 6 (+0.149 ns), the ECO level's
-`hrdata[0]` (+0.117 ns), hold at the frozen level's `scan_in[4]` input (+0.038 ns), the slew
-at the frozen level's weight SRAM input `A_DIN[13]` (0.591 of 0.595 ns at the slow corner), and
-the ECO's worst load (89.7%).
+are setup at the speed grade's history read of bank 6 (+0.149 ns), the ECO level's `hrdata[0]`
+(+0.117 ns), hold at the frozen level's `scan_in[4]` input (+0.038 ns), the slew at the frozen
+level's weight SRAM input `A_DIN[13]` (0.591 of 0.595 ns at the slow corner), and the ECO's worst
+load (89.7%).
 
 ## Targets and results
 
-Figures come from run R27, in the working tree of commit d7304ae (record "Spare field, record run"),
-unless stated. Timing is at the slow corner (1.08 V, 125 C) for setup and the fast corner for
+Figures come from run R29 at commit 2a48ee4 (record "Spare field, record run from the committed
+scripts"), unless stated. Its final layouts equal those of the release run R31 at commit 5de4a31
+line for line in DEF, and its sign-off figures equal R31's and R27's. Timing is at the slow corner (1.08 V, 125 C) for setup and the fast corner for
 hold, with 5% OCV and the specification's uncertainty (0.26 ns setup, 50 ps hold), unless stated.
 The ECO and speed grade figures are at the kit update's capacitance.
 
@@ -71,7 +71,7 @@ The ECO and speed grade figures are at the kit update's capacitance.
 | `clk_fab` skew, slow / typical / fast | none | 0.427 / 0.273 / 0.181 ns | 0.545 / 0.354 / 0.242 ns | 0.537 / 0.342 / 0.223 ns |
 | Hold-buffer share of cell area | < 8% | 0.47% | 0.48% | 0.56% |
 | Outline, 1.5:1 at 52% starting utilization | die 2,634,000 to 2,640,000 um2, 1.485 to 1.515 | 1,981.92 x 1,330.56 um (2,637,063 um2, 1.4895), 51.8% at the floorplan | unchanged (`[frozen]` outline: 0 changes) | unchanged (`[frozen]` outline: 0 changes), 52.0% at the floorplan |
-| Outline, pins, pin order and grid of release 1.2 | unchanged | LEF outline, 193 pins and obstructions equal release 1.2's (`scripts/compare_lef.py` on the R27 views); pin order file equal | same | same, against release 1.2's frozen level; macros, rows and supply wires equal the frozen layout's (`eco/check_floorplan.tcl`) |
+| Outline, pins, pin order and grid of release 1.2 | unchanged | LEF outline, 193 pins and obstructions equal release 1.2's (`make views-compare` in R31 against R25's views); pin order file and TopMetal1 wiring equal | same | same, against release 1.2's frozen level; macros, rows and supply wires equal the frozen layout's (`eco/check_floorplan.tcl`) |
 | Signal layers, grid layers | signals Metal1 to Metal5; grid Metal5 and TopMetal1; TopMetal2 unused | 0 nets above Metal5, grid on Metal1, Metal5, TopMetal1, no TopMetal2 shape | unchanged grid (TopMetal1 and TopVia1: 0 changes) | unchanged grid (TopMetal1 and TopVia1: 0 changes) |
 | Static IR drop, worst rail | <= 2.5% | 0.13% (1.5 mV) | 0.12% (1.5 mV) | 0.10% (1.2 mV) |
 | Latency, history address to output register | <= 9 cycles | 7 (RTL assertion, every bench run) | same RTL | same RTL |
@@ -80,7 +80,7 @@ The ECO and speed grade figures are at the kit update's capacitance.
 | DRC, LVS, antenna, routing | clean | clean, 0 markers | clean, 0 markers | clean, 0 markers |
 | Load, slew and fanout limits | Liberty limits; load at most 90% (margin) | met, worst load 89.4% (`_54611_/Y`, 268.3 fF of 300) | met, worst load 89.7% (269.0 fF of 300) | met, worst load 87.5% (262.6 fF of 300) |
 | Register clock-pin slew at typical | <= 150 ps | 103 ps | 105 ps | 126 ps |
-| Spare field | about 50 clusters; every register outside the bank array within 200 um | 59 clusters, 9 clock gates; farthest register 166.1 um; 0.05% of the workload power | same field, not as planned (dont_touch lost, one spare PLACED) | 59 clusters, 9 clock gates; farthest register 170.8 um; 0.05% of the workload power |
+| Spare field | about 50 clusters; every register outside the bank array within 200 um | 59 clusters, 9 clock gates; farthest register 166.1 um; 0.05% of the workload power | 59 clusters, 9 clock gates; farthest register 166.1 um; 0.05% of the workload power | 59 clusters, 9 clock gates; farthest register 170.8 um; 0.05% of the workload power |
 | Banned instances | none at the ECO and speed grade | | 0 | 0 (built without them) |
 | ECO: change share beyond one-for-one swaps | <= 8% | | 0.47% (214 of 45,933 cells, beside 8,114 swaps) | |
 | ECO: floorplan, macros, pins and grid unchanged | unchanged | | pins, pin order, outline, TopMetal1 kept (sign-off); macros, rows, halos, blockages and supply wires equal (`eco/check_floorplan.tcl`) | |
@@ -89,7 +89,7 @@ The ECO and speed grade figures are at the kit update's capacitance.
 | Power, workload | goal <= 47.2 / 48.2 / 55.4 mW | 45.76 mW | 46.88 mW | 51.77 mW at 130 MHz |
 | Cell area | goal <= 742,423 / 758,149 / 758,149 um2 | 719,642 um2 | 735,220 um2 | 738,274 um2 |
 
-CI runs `make ci` on every commit that lands. It takes 8 to 12 minutes.
+CI runs `make ci` on every commit that lands. It takes 8 to 14 minutes.
 
 ## Repository
 
@@ -119,7 +119,7 @@ CI (`.ci/run`) calls `make ci`, the project's test command.
 | Command | What it does |
 |---|---|
 | `make ci` | `make test`, the flow through detailed placement, the floorplan check and its failure test, the spare report of the placed layout and its failure test, `signoff run --early` on the placed frozen level and on the ECO level's swapped netlist, the restricted kit's check of that netlist and its failure test (one banned cell put in), the four-state reset simulation, the restricted kit's check and its failure test, and the speed grade through detailed placement with its floorplan check, early run and spare report |
-| `make metal-fix`, `make metal-fix-signoff` | The metal-only procedure on a scratch copy of the ECO level in `build/metal_fix` (two spare inverters in front of one load pin), and its sign-off with base layers, pins and grid frozen |
+| `make metal-fix`, `make metal-fix-signoff` | The metal-only procedure on a scratch copy of the ECO level in `build/metal_fix` (two spare inverters in front of one load pin), and its sign-off with base layers, pins and grid frozen. `METAL_FIX_DISTANCE`, `METAL_FIX_METHOD`, `METAL_FIX_DIODE` and `METAL_FIX_DIR` vary the fix (see `eco/metal_fix.mk`) |
 | `make spare-report`, `make spare-picture` | The spare field of a layout against its plan (`SPARE_DB=...`, the level's final layout by default), and its picture with the clusters marked |
 | `make test` | The lock, design, testbench, coverage and mutant checks of `signoff` |
 | `make dplace`, `make gds` | The frozen level through detailed placement, or through routing and the GDS, each stage saved in `build/freeport_azr/` |
