@@ -52,9 +52,10 @@ load (89.7%).
 
 Figures come from run R29 at commit 2a48ee4 (record "Spare field, record run from the committed
 scripts"), unless stated. Its final layouts equal those of the release run R31 at commit 5de4a31
-line for line in DEF, and its sign-off figures equal R31's and R27's. Timing is at the slow corner (1.08 V, 125 C) for setup and the fast corner for
-hold, with 5% OCV and the specification's uncertainty (0.26 ns setup, 50 ps hold), unless stated.
-The ECO and speed grade figures are at the kit update's capacitance.
+line for line in DEF, and its sign-off figures equal R31's and R27's. Timing is at the slow corner
+(1.08 V, 125 C) for setup and the fast corner for hold, with 5% OCV and the specification's
+uncertainty (0.26 ns setup, 50 ps hold), unless stated. The ECO and speed grade figures are at the
+kit update's capacitance.
 
 | Target | Limit | Frozen | ECO | Speed grade |
 |---|---|---|---|---|
