@@ -237,7 +237,10 @@ not used. With ``x_k`` the tap's I (or Q) sample, or 0 when forced to zero:
    S = \sum_{k=0}^{TAPS-1} w_k x_k, \qquad y = \mathrm{sat}_{16}\left(\lfloor (S + 2^{13}) / 2^{14} \rfloor\right)
 
 The sum is exact (34 bits). Rounding is half up, and ``sat16`` clips to -32768 and 32767. I and Q
-use the same weights.
+use the same weights. A sample is clipped when the rounded value of its I or of its Q,
+:math:`\lfloor (S + 2^{13}) / 2^{14} \rfloor`, lies outside -32768 to 32767, so that ``sat16``
+changes it. A rounded value of exactly 32767 or -32768 is not clipped. Where the level has it,
+CLIPPED in STATUS records a clipped sample (see Levels).
 
 Latency
 """""""
@@ -381,12 +384,20 @@ Bits not named read as 0 and ignore writes. Every other address in the 4 KB spac
    * - 6
      - FRAME_ERROR
      - Sticky. A pulse was cut short, or beats came after bin 511.
+   * - 7
+     - CLIPPED
+     - Sticky. An output sample was clipped. Reads 0 at the levels without it (see Levels).
 
-PULSE_ERROR, FRAME_ERROR and BLIND_COUNT belong to the datapath. They are cleared by a datapath reset
-and when RUN rises, and reach STATUS through synchronizers two or three ``clk_fab`` cycles after the
+PULSE_ERROR, FRAME_ERROR, CLIPPED and BLIND_COUNT belong to the datapath. They are cleared by a
+datapath reset and when RUN rises, and reach STATUS through synchronizers two or three ``clk_fab`` cycles after the
 event. BLIND_COUNT crosses in Gray code, which is exact for counting. Its clear when RUN rises changes
 several bits at once, so a read within three ``clk_fab`` cycles of that clear can return a mixed
 value.
+
+CLIPPED is set in the cycle after a sample with ``valid`` in the last stage of the multiply-accumulate
+array (S6) is clipped, and only by such a sample, whether or not ``az_ready`` is high. A clipped
+sample in the cycle in which the datapath sees RUN rise sets it, since the set wins over the clear,
+as for PULSE_ERROR. Writes to bit 7 are ignored.
 
 .. list-table:: SCHED[k]
    :header-rows: 1
@@ -460,8 +471,8 @@ needs to see the other domain's reset, the handshake ends that it clears, and th
      - Fabric side
    * - ``rst_dsp_n`` alone
      - Pulse writer, line sequencer, pipeline and output buffer are cleared. A line in progress ends
-       at once; the next line starts with ``az_sol``. Written bits, PULSE_ERROR, FRAME_ERROR and
-       BLIND_COUNT are cleared. A weight write already in the SRAM's input registers completes;
+       at once; the next line starts with ``az_sol``. Written bits, PULSE_ERROR, FRAME_ERROR,
+       CLIPPED and BLIND_COUNT are cleared. A weight write already in the SRAM's input registers completes;
        any other pending load or readback is dropped.
      - DSP_RESET is set, WEIGHTS_VALID and LOAD_BUSY are cleared. RUN keeps its value, so the
        datapath runs again after the reset, and its first lines follow the seventh complete pulse
@@ -498,3 +509,32 @@ Scan
 
 In functional mode ``scan_en`` and ``scan_mode`` are 0. With ``scan_mode`` at 1 the reset
 synchronizers pass the reset ports straight through. With ``scan_en`` at 1 every clock gate is open.
+
+Levels
+------
+
+The block is made at five levels with the same ports, timing at the ports and register map. They
+differ only in ``clk_dsp`` and in STATUS bit 7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Level
+     - ``clk_dsp``
+     - STATUS bit 7
+   * - ``freeport_azr``
+     - 8.51 ns
+     - Reads 0
+   * - ``freeport_azr_eco``
+     - 8.51 ns
+     - Reads 0
+   * - ``freeport_azr_fast``
+     - 7.69 ns
+     - Reads 0
+   * - ``freeport_azr_metal_eco``
+     - 8.51 ns
+     - CLIPPED
+   * - ``freeport_azr_metal_fast``
+     - 7.69 ns
+     - CLIPPED
