@@ -21,7 +21,7 @@ METAL_FIX_KIT ?= $(KIT)
 METAL_FIX_KIT_FILES := $(METAL_FIX_KIT)/lef/sg13g2_tech.lef $(METAL_FIX_KIT)/lef/sg13g2_stdcell.lef \
 	$(METAL_FIX_KIT)/IHP_rcx_patterns.rules $(METAL_FIX_KIT)/setRC.tcl \
 	$(foreach corner,slow_1p08V_125C fast_1p32V_m40C,$(METAL_FIX_KIT)/lib/sg13g2_stdcell_$(corner).lib)
-METAL_FIX_SCRIPTS := eco/metal_fix.tcl flow/backend.tcl constraints/flow.sdc constraints/func.sdc
+METAL_FIX_SCRIPTS := eco/metal_fix.tcl eco/metal_start.tcl eco/metal_route.tcl flow/backend.tcl constraints/flow.sdc constraints/func.sdc
 METAL_FIX_SIGNOFF ?= build/signoff-metal-fix
 
 .PHONY: metal-fix metal-fix-signoff
