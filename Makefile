@@ -76,11 +76,13 @@ include flow/fast.mk
 include eco/kit.mk
 include eco/eco.mk
 include eco/metal_fix.mk
+include eco/clip.mk
+include eco/digest.mk
 include flow/views.mk
 
 # checks
 # keep-outs are judged on legal positions, so the checks take the detailed placement
-ci: test dplace check check-test early early-eco eco-netlist-test xcheck kit-check kit-check-test ci-spares ci-fast
+ci: test dplace check check-test early early-eco eco-netlist-test xcheck kit-check kit-check-test ci-spares ci-fast ci-clip
 
 # the spare field of the placed layout, and the report's failure test
 .PHONY: ci-spares
@@ -93,6 +95,15 @@ ci-spares: dplace
 ci-fast:
 	$(FAST) dplace check early
 	$(FAST) spare-report SPARE_DB=$(FAST_DIR)/3_2_dplace.odb
+
+# CLIPPED: the patched copy's design and bench checks, and the early run of
+# both metal levels on the patched RTL's synthesized netlist
+.PHONY: ci-clip
+ci-clip: clip-netlist
+	signoff run signoff/freeport_azr_metal_eco.toml --only lock,design,bench --out build/signoff-clip-bench -j 8
+	for level in freeport_azr_metal_eco freeport_azr_metal_fast; do \
+		signoff run signoff/$$level.toml --early $(CLIP_NETLIST) --out build/signoff-early/$$level -j $(THREADS) || exit 1; \
+	done
 
 # the bench, its coverage and mutants through sign-off
 test:
@@ -226,7 +237,7 @@ RELEASE ?=
 ifneq ($(and $(RECORD),$(RELEASE)),)
 $(error RECORD and RELEASE need runs of their own)
 endif
-LEVELS := freeport_azr freeport_azr_eco freeport_azr_fast
+LEVELS := freeport_azr freeport_azr_eco freeport_azr_fast freeport_azr_metal_eco freeport_azr_metal_fast
 SIGNOFF_LOCK := build/signoff/.lock
 define signoff_level
 mkdir -p build/signoff
@@ -255,7 +266,7 @@ load-margin-test:
 
 # Each level's verdict is kept as its exit status, so that one failing level
 # does not stop another's run.
-signoff: signoff-frozen signoff-eco signoff-fast
+signoff: signoff-frozen signoff-eco signoff-fast signoff-metal-eco signoff-metal-fast
 	for level in $(LEVELS); do \
 		python3 scripts/path_excerpt.py build/signoff/$$level > build/signoff/$$level/paths.txt || exit 1; \
 	done
@@ -290,6 +301,17 @@ signoff-fast: fast-checks gds views-check-fast views-footprint
 	$(FAST) spare-report
 	$(call signoff_level,freeport_azr_fast)
 	$(call after_signoff,freeport_azr_fast,$(FAST_DIR)/6_final.odb,KIT_DIR=$(KIT) DSP_PERIOD=7.69)
+
+# The metal levels read the patched RTL's synthesis for equivalence, and
+# their spare reports judge the used cells from the fix's list.
+.PHONY: signoff-metal-eco signoff-metal-fast
+signoff-metal-eco: metal-checks views-metal-eco clip-netlist
+	$(call signoff_level,freeport_azr_metal_eco)
+	$(call after_signoff,freeport_azr_metal_eco,$(METAL_ECO_DIR)/6_final.odb,KIT_DIR=$(KIT) USED=eco/clip/spares_used.txt)
+
+signoff-metal-fast: metal-checks-fast views-metal-fast clip-netlist
+	$(call signoff_level,freeport_azr_metal_fast)
+	$(call after_signoff,freeport_azr_metal_fast,$(METAL_FAST_DIR)/6_final.odb,KIT_DIR=$(KIT) DSP_PERIOD=7.69 USED=eco/clip/spares_used.txt)
 
 # rebuild from the committed tree alone
 fresh:

@@ -17,6 +17,11 @@ VIEWS_KIT_freeport_azr =
 VIEWS_KIT_freeport_azr_eco = $(KIT)
 VIEWS_KIT_freeport_azr_fast = $(KIT)
 VIEWS_PERIOD_freeport_azr_fast = 7.69
+VIEWS_SOURCE_freeport_azr_metal_eco = $(METAL_ECO_DIR)
+VIEWS_SOURCE_freeport_azr_metal_fast = $(METAL_FAST_DIR)
+VIEWS_KIT_freeport_azr_metal_eco = $(KIT)
+VIEWS_KIT_freeport_azr_metal_fast = $(KIT)
+VIEWS_PERIOD_freeport_azr_metal_fast = 7.69
 views_tcl = env DB=$(VIEWS_SOURCE_$(1))/6_final.odb VIEWS_DIR=$(VIEWS)/$(1) KIT_DIR=$(VIEWS_KIT_$(1)) \
 	DSP_PERIOD=$(VIEWS_PERIOD_$(1)) $(OPENROAD) flow/views.tcl
 check_tcl = env VIEWS_DIR=$(VIEWS)/$(1) KIT_DIR=$(VIEWS_KIT_$(1)) DSP_PERIOD=$(VIEWS_PERIOD_$(1)) $(OPENROAD) flow/views.tcl
@@ -29,19 +34,23 @@ done
 endef
 
 .PHONY: views views-freeport_azr views-freeport_azr_eco views-freeport_azr_fast views-check views-check-fast views-check-test
+.PHONY: views-freeport_azr_metal_eco views-freeport_azr_metal_fast views-metal-eco views-metal-fast
 
 # hand-off views of each level's final layout
 # Each set is written again from one database each time, so that it never
 # mixes views of two layouts. A set takes about five minutes, and the sets
 # are written one after the other to keep the load at four threads.
 .NOTPARALLEL: views
-views: views-freeport_azr views-freeport_azr_eco views-freeport_azr_fast
+views: views-freeport_azr views-freeport_azr_eco views-freeport_azr_fast views-freeport_azr_metal_eco views-freeport_azr_metal_fast
 
 views-freeport_azr: $(VIEWS_FINAL)
 views-freeport_azr_eco: kit $(ECO_VIEWS_FINAL)
 views-freeport_azr_fast: kit fast-gds
 
-views-freeport_azr views-freeport_azr_eco views-freeport_azr_fast: views-%:
+views-freeport_azr_metal_eco: kit metal-eco
+views-freeport_azr_metal_fast: kit metal-fast
+
+views-freeport_azr views-freeport_azr_eco views-freeport_azr_fast views-freeport_azr_metal_eco views-freeport_azr_metal_fast: views-%:
 	rm -rf $(VIEWS)/$*
 	mkdir -p $(VIEWS)/$*/logs
 	cp $(VIEWS_SOURCE_$*)/6_final.v $(VIEWS)/$*/freeport_azr.v
@@ -64,10 +73,20 @@ views-check: views-freeport_azr views-freeport_azr_eco
 views-check-fast: views-freeport_azr_fast
 	$(call check_views,freeport_azr_fast)
 
+# A metal-only fix leaves the abstract as it was, so each metal level's LEF
+# must equal its base level's.
+views-metal-eco: views-freeport_azr_metal_eco views-freeport_azr_eco
+	$(call check_views,freeport_azr_metal_eco)
+	python3 scripts/compare_lef.py $(VIEWS)/freeport_azr_eco/freeport_azr.lef $(VIEWS)/freeport_azr_metal_eco/freeport_azr.lef
+
+views-metal-fast: views-freeport_azr_metal_fast views-freeport_azr_fast
+	$(call check_views,freeport_azr_metal_fast)
+	python3 scripts/compare_lef.py $(VIEWS)/freeport_azr_fast/freeport_azr.lef $(VIEWS)/freeport_azr_metal_fast/freeport_azr.lef
+
 # The check must fail on a set whose fast Liberty holds the slow one's arcs,
 # on a LEF without az_valid and on an ECO set whose manifest names the
 # installed extraction rules, each for that reason.
-views-check-test: views views-check
+views-check-test: views-freeport_azr views-freeport_azr_eco views-check
 	rm -rf $(VIEWS_BAD)
 	mkdir -p $(VIEWS_BAD)/clock $(VIEWS_BAD)/pin $(VIEWS_BAD)/rules
 	for bad in clock pin; do \
@@ -117,7 +136,7 @@ views-footprint: views-freeport_azr views-freeport_azr_fast
 	python3 scripts/compare_lef.py $(VIEWS)/freeport_azr/freeport_azr.lef $(VIEWS)/freeport_azr_fast/freeport_azr.lef
 
 # the comparison must fail on a copy with az_valid one track further east
-views-compare-test: views
+views-compare-test: views-freeport_azr
 	rm -rf $(VIEWS_COMPARE)
 	mkdir -p $(VIEWS_COMPARE)
 	python3 tests/cases/shifted_pin_lef.py $(VIEWS)/freeport_azr/freeport_azr.lef $(VIEWS_COMPARE)/shifted_pin.lef

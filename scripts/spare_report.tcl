@@ -8,6 +8,9 @@ set database [setting DB [file join $build_dir 6_final.odb]]
 set activity [setting ACTIVITY ""]
 set report [setting REPORT [file join $build_dir spare_report.txt]]
 set reach_limit [setting REACH_LIMIT 200.0]
+set used_list [setting USED ""]
+# the kit's Liberty: default_max_fanout : 8
+set tie_fanout_limit 8
 
 # Power needs the workload's activity, the typical corner and the
 # parasitics. Without an activity the report gives counts, places, pins and
@@ -33,6 +36,44 @@ set failures {}
 proc fail {message} {
     lappend ::failures $message
     lappend ::lines "FAIL $message"
+}
+
+# Spares that a metal-only fix has used, from the list that USED names: an
+# instance name a line as its first word, the rest of the line a free
+# description, '#' to the end of a line a comment. A used cell is judged only
+# for its master, place and orientation, and of its pins only the inputs
+# still on a tie of the field, which must be their planned tie. The planned
+# loads of a tie that belong to used cells may leave it; a tie of the field
+# over the kit's fanout limit fails. Without USED, nothing of this is done.
+set used {}
+set field_ties {}
+foreach cell [dict get $plan cells] {
+    if {[lindex $cell 1] in {sg13g2_tiehi sg13g2_tielo}} { dict set field_ties [lindex $cell 0] [lindex $cell 5] }
+}
+if {$used_list ne ""} {
+    if {![file exists $used_list]} { stop "$used_list does not exist" }
+    set planned_cells {}
+    foreach cell [dict get $plan cells] { dict set planned_cells [lindex $cell 0] $cell }
+    set channel [open $used_list r]
+    set number 0
+    foreach line [split [read $channel] \n] {
+        incr number
+        regsub {#.*$} $line {} line
+        if {![regexp {^\s*(\S+)(.*)$} $line -> name description]} continue
+        set description [string trim $description]
+        if {![dict exists $planned_cells $name]} {
+            fail "used list $used_list line $number: $name is not a spare of the plan"
+        } elseif {[dict exists $used $name]} {
+            fail "used list $used_list line $number: $name is on the list twice"
+        } else {
+            dict set used $name $description
+        }
+    }
+    close $channel
+}
+
+proc is_used {name} {
+    return [dict exists $::used $name]
 }
 
 proc pin_name {iterm} {
@@ -106,8 +147,10 @@ foreach cell [dict get $plan cells] {
         fail [format "moved %s from (%.2f, %.2f) %s to (%.2f, %.2f) %s" $name \
             [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $orient [expr {$ax / double($dbu)}] [expr {$ay / double($dbu)}] [$inst getOrient]]
     }
-    if {[$inst getPlacementStatus] ne "FIRM"} { fail "$name is [$inst getPlacementStatus], not FIRM" }
-    if {$master ni [list $spare_flop_master sg13g2_slgcp_1] && ![$inst isDoNotTouch]} { fail "$name is not dont_touch" }
+    if {![is_used $name]} {
+        if {[$inst getPlacementStatus] ne "FIRM"} { fail "$name is [$inst getPlacementStatus], not FIRM" }
+        if {$master ni [list $spare_flop_master sg13g2_slgcp_1] && ![$inst isDoNotTouch]} { fail "$name is not dont_touch" }
+    }
     set master_db [$inst getMaster]
     set area [expr {double([$master_db getWidth]) * [$master_db getHeight] / $dbu / $dbu}]
     set spare_area [expr {$spare_area + $area}]
@@ -154,17 +197,35 @@ proc tie_of {cluster pin} {
     return ""
 }
 
+# whether a net is driven by a tie of the field
+proc on_field_tie {net} {
+    if {$net eq "NULL"} { return 0 }
+    set driver [driver_of $net]
+    return [expr {$driver ne "NULL" && ![string match *dbBTerm* $driver] && [dict exists $::field_ties [db_name [$driver getInst]]]}]
+}
+
+# the pins of a list whose cells are not used
+proc off_used {pins} {
+    return [lmap pin $pins {expr {[is_used [lindex [split $pin /] 0]] ? [continue] : $pin}}]
+}
+
 set connections {}
+set unjudged 0
 foreach cell [dict get $plan cells] {
     lassign $cell name master x y orient cluster
     if {![dict exists $cells_of $name]} continue
     set inst [dict get $cells_of $name]
     set short [string range $name [string length "spare_${cluster}_"] end]
+    set cell_used [is_used $name]
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
         set pin [[$iterm getMTerm] getName]
         set net [$iterm getNet]
         set label [pin_name $iterm]
+        if {$cell_used && ([$iterm isOutputSignal] || ![on_field_tie $net])} {
+            incr unjudged
+            continue
+        }
         if {[$iterm isOutputSignal]} {
             if {$master in {sg13g2_tielo sg13g2_tiehi}} {
                 if {[string match spare_gate_* $name]} {
@@ -173,7 +234,14 @@ foreach cell [dict get $plan cells] {
                     set expected [lsort [lmap load [dict get $::spare_ties $short] {set _ spare_${cluster}_$load}]]
                 }
                 set actual [expr {$net eq "NULL" ? {} : [lsort [lmap load [loads_of $net] {pin_name $load}]]}]
-                if {$actual ne $expected} { fail "$label drives [llength $actual] pins, not its [llength $expected] planned ones" }
+                if {![dict size $used]} {
+                    if {$actual ne $expected} { fail "$label drives [llength $actual] pins, not its [llength $expected] planned ones" }
+                } elseif {[off_used $actual] ne [off_used $expected]} {
+                    set new [lmap load [off_used $actual] {expr {$load in $expected ? [continue] : $load}}]
+                    set lost [lmap load [off_used $expected] {expr {$load in $actual ? [continue] : $load}}]
+                    fail "$label drives [llength [off_used $actual]] pins of unused cells, not its [llength [off_used $expected]] planned ones\
+                        (new: [expr {[llength $new] ? [join $new {, }] : "none"}]; lost: [expr {[llength $lost] ? [join $lost {, }] : "none"}])"
+                }
                 dict incr connections "tie outputs"
             } elseif {$master eq $spare_flop_master} {
                 if {!$stitched} {
@@ -200,7 +268,7 @@ foreach cell [dict get $plan cells] {
             }
             continue
         }
-        if {$master eq $spare_flop_master && $pin in {SCD SCE CLK}} {
+        if {!$cell_used && $master eq $spare_flop_master && $pin in {SCD SCE CLK}} {
             if {$pin eq "SCE"} {
                 if {$net eq "NULL" || [source_through_buffers $net] ne $scan_enable_port} { fail "$label is not on $scan_enable_port" }
             } elseif {$pin eq "CLK"} {
@@ -228,7 +296,7 @@ foreach cell [dict get $plan cells] {
             dict incr connections "flip-flop $pin"
             continue
         }
-        if {$master eq "sg13g2_slgcp_1" && $pin in {SCE CLK}} {
+        if {!$cell_used && $master eq "sg13g2_slgcp_1" && $pin in {SCE CLK}} {
             set number [string range $name [string length spare_gate_] end]
             set domain [lindex [lsearch -inline -index 0 -integer [dict get $plan gates] $number] 2]
             set expected [expr {$pin eq "SCE" ? $scan_enable_port : $domain}]
@@ -283,6 +351,33 @@ dict for {kind count} $connections {
 foreach gate [dict get $plan gates] {
     lassign $gate number cluster domain members
     lappend lines "clock gate spare_gate_$number in cluster $cluster on $domain for clusters [join $members {, }]"
+}
+
+# with a used list: every tie of the field with the loads that it drives
+# now, and the used cells
+if {$used_list ne ""} {
+    lappend lines "pins of used cells, not judged: $unjudged"
+    lappend lines "ties of the field, with the loads they drive now (fanout limit $tie_fanout_limit; used ties marked *):"
+    set rows {}
+    dict for {tie cluster} $field_ties {
+        set load_count 0
+        if {[dict exists $cells_of $tie]} {
+            set net [[lindex [lmap iterm [[dict get $cells_of $tie] getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getNet]
+            if {$net ne "NULL"} { set load_count [expr {[llength [loads_of $net]] + [llength [$net getBTerms]]}] }
+        }
+        set group [expr {[string match spare_gate_* $tie] ? "gates" : $cluster}]
+        dict lappend rows $group "$tie $load_count[expr {[is_used $tie] ? "*" : ""}]"
+        if {$load_count > $tie_fanout_limit} { fail "$tie drives $load_count loads, over the kit's fanout limit of $tie_fanout_limit" }
+    }
+    foreach group [concat [lsort -integer [lsearch -all -inline -not [dict keys $rows] gates]] gates] {
+        if {![dict exists $rows $group]} continue
+        lappend lines [format "  %-10s %s" [expr {$group eq "gates" ? "gates:" : [format "cluster %2d:" $group]}] [join [lsort -dictionary [dict get $rows $group]] {, }]]
+    }
+    lappend lines "used cells: [dict size $used] (list $used_list)"
+    dict for {name description} $used {
+        lassign [lsearch -inline -index 0 -exact [dict get $plan cells] $name] - master x y orient cluster
+        lappend lines [string trimright [format "  %-18s %-16s cluster %2d  %s" $name $master $cluster $description]]
+    }
 }
 set index 0
 foreach site $sites {

@@ -1,0 +1,105 @@
+# STATUS bit 7 CLIPPED, made at freeport_azr_metal_eco and
+# freeport_azr_metal_fast by a metal-only fix. The RTL, model and bench
+# changes are patches in eco/clip/, applied here to copies under build/clip/.
+# A copy is replaced only when its contents change, so the stages that read
+# it are not redone for nothing.
+CLIP_DIR := build/clip
+CLIP_PATCHES := $(wildcard eco/clip/*.patch)
+CLIP_SOURCES := $(foreach file,$(RTL),$(CLIP_DIR)/$(file)) $(CLIP_DIR)/model/azr_model_pkg.sv $(CLIP_DIR)/tb/freeport_azr_tb.sv
+
+.PHONY: clip-sources clip-test
+
+clip-sources:
+	rm -rf $(CLIP_DIR)/patched
+	mkdir -p $(CLIP_DIR)/patched
+	cp -r rtl model tb $(CLIP_DIR)/patched/
+	for patch in $(CLIP_PATCHES); do \
+		patch -d $(CLIP_DIR)/patched -p1 --forward --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	for file in $(RTL) model/azr_model_pkg.sv tb/freeport_azr_tb.sv; do \
+		mkdir -p $(CLIP_DIR)/$$(dirname $$file); \
+		cmp -s $(CLIP_DIR)/patched/$$file $(CLIP_DIR)/$$file || cp $(CLIP_DIR)/patched/$$file $(CLIP_DIR)/$$file; \
+	done
+
+# the patched bench, its coverage and mutants on the patched RTL
+clip-test: clip-sources
+	signoff run signoff/freeport_azr_metal_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff-clip-test -j 8
+
+# synthesis of the patched RTL, the equivalence reference of both levels,
+# with the kit ECO's one-for-one swaps so that it reads in the restricted kit
+CLIP_RTL := $(addprefix $(CLIP_DIR)/,$(RTL))
+CLIP_FLOW := build/flow_clip
+CLIP_SYNTH := $(CLIP_FLOW)/results/ihp-sg13g2/freeport_azr/base
+CLIP_NETLIST := $(CLIP_DIR)/eco/1_synth.v
+CLIP_ORFS := $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(CURDIR)/$(CLIP_FLOW) NUM_CORES=$(THREADS) VERILOG_FILES="$(abspath $(CLIP_RTL))"
+
+.PHONY: clip-synth clip-netlist
+
+clip-synth: clip-sources
+	@STAGES=$(CLIP_DIR) $(STAGE) clip-synth $(CLIP_SYNTH)/1_synth.v $(CLIP_RTL) flow/config.mk -- \
+		bash -c '$(CLIP_ORFS) clean_synth && $(CLIP_ORFS) synth && cp $(CLIP_SYNTH)/1_2_yosys.v $(CLIP_SYNTH)/1_synth.v'
+
+clip-netlist: clip-synth kit
+	mkdir -p $(dir $(CLIP_NETLIST))
+	sed -E '$(ECO_SWAPS)' $(CLIP_SYNTH)/1_synth.v > $(CLIP_NETLIST)
+	$(call kit_cells_check,$(CLIP_NETLIST))
+
+# the two levels, each a metal-only fix of its base's final layout, which
+# must be release 1.3's base layers
+METAL_ECO_DIR := build/freeport_azr_metal_eco
+METAL_FAST_DIR := build/freeport_azr_metal_fast
+CLIP_FIX_SCRIPTS := eco/clip_fix.tcl eco/metal_start.tcl eco/metal_route.tcl eco/clip/spares_used.txt \
+	flow/backend.tcl constraints/flow.sdc constraints/func.sdc
+CLIP_KIT_FILES := $(KIT)/lef/sg13g2_tech.lef $(KIT)/lef/sg13g2_stdcell.lef $(KIT)/IHP_rcx_patterns.rules $(KIT)/setRC.tcl \
+	$(foreach corner,slow_1p08V_125C fast_1p32V_m40C,$(KIT)/lib/sg13g2_stdcell_$(corner).lib)
+# fix folder, start, digest, clk_dsp period
+define clip_fix
+$(MAKE) --no-print-directory base-digest-check DIGEST_DB=$(2) DIGEST_FILE=$(3)
+@STAGES=$(1) $(STAGE) clip-fix $(1)/6_final.gds $(2) $(3) $(CLIP_KIT_FILES) $(CLIP_FIX_SCRIPTS) -- \
+	env START_DB=$(2) KIT_DIR=$(KIT) METAL_FIX_DIR=$(1) METAL_FIX_METHOD=special DSP_PERIOD=$(4) THREADS=$(THREADS) \
+	$(OPENROAD) eco/clip_fix.tcl
+endef
+
+.PHONY: metal-eco metal-fast metal-checks metal-checks-fast
+
+metal-eco: eco kit
+	$(call clip_fix,$(METAL_ECO_DIR),$(ECO_FINAL),eco/clip/base_freeport_azr_eco.digest,8.51)
+
+metal-fast: fast-gds kit
+	$(call clip_fix,$(METAL_FAST_DIR),$(FAST_DIR)/6_final.odb,eco/clip/base_freeport_azr_fast.digest,7.69)
+
+# own checks of a metal level: the digest check's failure test on its
+# start, macros, rows and supply wires against its start, no banned cell,
+# clock insertion and skew at every corner, the hold-buffer share, the
+# TopMetal2 spacing, the spare report with the used cells, and the scan
+# flush through every chain with its failure test
+define metal_checks
+$(MAKE) --no-print-directory base-digest-test DIGEST_DB=$(2) DIGEST_FILE=$(3)
+DB=$(1)/6_final.odb FROZEN_DB=$(2) LABEL=metal $(OPENROAD) eco/check_floorplan.tcl
+DB=$(1)/6_final.odb COMPARE=0 $(OPENROAD) eco/check_eco.tcl
+for corner in slow typical fast; do \
+	CORNER=$$corner KIT_DIR=$(KIT) DSP_PERIOD=$(4) DB=$(1)/6_final.odb $(OPENROAD) scripts/clock_report.tcl || exit 1; \
+done
+DB=$(1)/6_final.odb $(OPENROAD) scripts/hold_share.tcl
+$(PYTHON_EXE) scripts/tm2_spacing.py $(1)/6_final.gds
+$(MAKE) --no-print-directory spare-report spare-report-test SPARE_DB=$(1)/6_final.odb USED=eco/clip/spares_used.txt KIT_DIR=$(KIT)
+scripts/scan_flush.sh $(1)/6_final.v
+if scripts/scan_flush.sh --swap $(1)/6_final.v > $(1)/scan_swap.log 2>&1; then \
+	cat $(1)/scan_swap.log; echo "scan_flush.sh passed exchanged scan inputs"; exit 1; \
+fi
+grep -E '^SCAN FAIL chain [0-9]+: scan_out ' $(1)/scan_swap.log
+endef
+
+metal-checks: metal-eco
+	$(call metal_checks,$(METAL_ECO_DIR),$(ECO_FINAL),eco/clip/base_freeport_azr_eco.digest,8.51)
+
+metal-checks-fast: metal-fast
+	$(call metal_checks,$(METAL_FAST_DIR),$(FAST_DIR)/6_final.odb,eco/clip/base_freeport_azr_fast.digest,7.69)
+
+# the layout picture of a metal level, with the used spares and their nets
+.PHONY: metal-pictures
+metal-pictures:
+	for dir in $(METAL_ECO_DIR) $(METAL_FAST_DIR); do \
+		DB=$$dir/6_final.odb USED=eco/clip/spares_used.txt PICTURE=$$dir/fix.png $(OPENROAD) scripts/fix_picture.tcl || exit 1; \
+	done
