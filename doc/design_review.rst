@@ -303,3 +303,61 @@ in ordinary operation, at limits and mode changes, and against the budgets.
      - ``scripts/spare_report.tcl`` at every level in ``make signoff`` and on the placed layouts in
        CI, and its failure test (``make spare-report-test``); PASS at every level in R29 and R31,
        after the ECO's miss in R27
+
+Findings on the output clip flag
+--------------------------------
+
+The plan's section on the output clip flag, a metal-only fix for release 1.4, was read for faults
+in ordinary operation, at limits, at resets and mode changes, and against the budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 9 32 28 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-28
+     - medium
+     - No logic 1 for the gate enables. Every tie of a cluster drives the fanout limit of eight,
+       and each group gate's own tie is a tie-low, so joining a gate enable to the cluster's tie-high
+       makes it drive nine loads and fails the fanout check. An unused input that must be 1 meets
+       the same limit.
+     - A logic 1 comes from a spare inverter whose input stays on its low tie, for the
+       ``clk_dsp`` group (``spare_gate_6``) and the ``clk_fab`` group (``spare_gate_1``). The fix
+       joins a reset only to a net that drives fewer than eight loads, and stops on any changed net
+       over eight.
+     - Sign-off ``electrical`` at both metal levels; the spare report lists every tie's load after
+       the fix (R32)
+   * - DR-29
+     - high
+     - The frozen table compared the fix with a rebuild, not with the base whose masks exist. A
+       tool or script change between releases moves one repair buffer by a site, the rebuilt start
+       moves with it, ``base_layers`` passes, and Metal1 to Metal5 are drawn for a base that
+       differs from release 1.3's.
+     - Each start is checked against a committed digest of release 1.3's base layers of its level
+       (every instance, master, origin and orientation, fill included) before the fix, and the
+       stage stops on a difference.
+     - ``scripts/base_digest.tcl`` in ``make metal-eco`` and ``make metal-fast``, and its failure
+       test on a start with one cell moved by one site (``make base-digest-test``, R32)
+   * - DR-30
+     - medium
+     - The 130 MHz part still clipped unseen. The speed grade is made too and carries the same
+       field, but the plan left its bit 7 at 0, so in high-PRF mode a set with gains of 1.25 clips
+       a full-scale input and no register shows it, while the same bit means "no clip" on the other
+       part.
+     - The same fix is made on the speed grade as ``freeport_azr_metal_fast``, by the same script,
+       which finds the nets by their RTL names; the crossing's bound there is 7.69 ns.
+     - Sign-off of ``freeport_azr_metal_fast`` and the patched bench's workload at 7.69 ns (R32)
+
+The reading also found sound, by working the cases through: the clip rule (bits 19 to 15 of the S6
+sum not all equal is exactly a value outside -32768 to 32767), the alignment of the S6 valid with
+the gated S6 registers, the set winning over the clear in one cycle, each reset alone and both
+together, the crossing's load and delay with one ``sg13g2_buf_4`` (about 250 fF over 1,300 um, about
+1 ns of the bound), hold between the synchronizer registers, equivalence with renamed registers and
+clock gates, the crossing's structure and the chains. It corrected the cost of the two clocked
+groups from a few microwatts to about 0.05 to 0.1 mW, within the 1.3 mW left under the ECO level's
+48.2 mW goal, and noted that the ``hrdata[7]`` join must stay off the cone's critical path, since
+STATUS had no bit 7 term to join. These are estimates from reading.

@@ -14,7 +14,7 @@ its change after the freeze.
 Levels
 ------
 
-The block has three levels. The frozen level, ``freeport_azr``, is built with the installed kit. The
+The block has five levels. The frozen level, ``freeport_azr``, is built with the installed kit. The
 kit-update ECO level, ``freeport_azr_eco``, is made from the frozen routed layout with the
 restricted kit (see Restricted kit below) and keeps the frozen level's ports, pins, pin order,
 outline and TopMetal1 grid. After the kit update the chip takes the ECO level. Its cell is still
@@ -26,6 +26,14 @@ specification, section Speed grade). Its cell is also named ``freeport_azr``, an
 pin order, TopMetal1 grid and floorplan are those of the frozen level, so it drops into the same
 place on the chip. ``clk_fab``, scan shift and the port budgets in ns are those of the other levels.
 
+The metal levels, ``freeport_azr_metal_eco`` and ``freeport_azr_metal_fast``, are the ECO level and
+the speed grade with CLIPPED in STATUS bit 7 (Freeport-AZR interface, section Levels). Each is made
+from its base level's final layout by a change of Metal1 to Metal5 and their vias alone, on the
+spare field (Freeport-AZR specification, section Output clip flag), so it needs new masks for those
+layers only. Every cell, its place and the fill, the pins, the pin order, the outline and the
+TopMetal1 grid are those of its base, and so is its abstract LEF. At the other three levels bit 7
+reads 0, so software that reads CLIPPED must know which part it runs on.
+
 The three levels of release 1.2 were signed off in R24, a ``make signoff`` that recorded their
 figures, both levels of release 1.1 in R21, a ``make signoff`` from a clean checkout, and those of
 release 1.0 in R14. Release 1.1 differs from release 1.0 only in its clock tree, whose
@@ -36,7 +44,9 @@ name their run.
 The frozen and ECO levels and their views are rebuilt from the checkout by the make targets below,
 in this order.
 Each target makes the ones before it, so ``make views`` alone builds everything from a clean
-checkout. A stage runs again only when the content of its inputs has changed.
+checkout. A stage runs again only when the content of its inputs or its command has changed.
+The synthesis command names the checkout's absolute path, so a build folder taken to a checkout at
+another path runs synthesis and every stage after it again.
 
 .. list-table::
    :header-rows: 1
@@ -63,9 +73,15 @@ checkout. A stage runs again only when the content of its inputs has changed.
      - Final database, DEF, netlist and GDS of the ECO level and the synthesized netlist with the
        same cell swaps, in ``build/freeport_azr_eco``
    * - 6
-     - ``views`` (``views-freeport_azr``, then ``views-freeport_azr_eco``)
-     - Hand-off views of each level in ``build/views/<level>/``
+     - ``clip-sources``, ``clip-synth``, ``clip-netlist``, ``metal-eco``, ``metal-fast``
+     - The patched RTL, model and bench in ``build/clip``, its synthesis with the kit ECO's swaps,
+       and the metal levels' final databases, DEF, netlists and GDS in
+       ``build/freeport_azr_metal_eco`` and ``build/freeport_azr_metal_fast``
    * - 7
+     - ``views`` (``views-freeport_azr``, ``views-freeport_azr_eco``, ``views-freeport_azr_fast``,
+       then the two metal levels)
+     - Hand-off views of each level in ``build/views/<level>/``
+   * - 8
      - ``views-check``, ``signoff``
      - Check of every set of views, and sign-off of every level (``make -j 3 -k signoff``)
 

@@ -429,8 +429,11 @@ WDATA0 to WDATA2, which are never cleared and are unknown after power-up until w
 these registers has a reset, so that a fabric reset never changes a value that the datapath may be
 reading or copying.
 
-RUN is held high internally until the datapath has seen it, so a RUN pulse of one cycle still starts
-and stops the datapath, and IDLE is 0 throughout.
+RUN reaches the datapath through a two-register synchronizer. The datapath sees a new value from
+the second ``clk_dsp`` rising edge after the ``clk_fab`` edge that completes the write, or from the
+third when the two edges nearly coincide, and RUN rising is the ``clk_dsp`` cycle that follows that
+edge. RUN is held high internally until the datapath has seen it, so a RUN pulse of one cycle still
+starts and stops the datapath, and IDLE is 0 throughout.
 
 Weight load and readback
 """"""""""""""""""""""""

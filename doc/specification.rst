@@ -525,6 +525,96 @@ Metal-only fix. A fix changes only Metal1 to Metal5 and their vias:
    pin order, the outline and the TopMetal1 grid, and by routing, antenna and equivalence checks
    against the changed RTL.
 
+Output clip flag
+----------------
+
+The weight sets are the controller's, and a set whose gains add up to more than 1 clips a
+full-scale input at ``sat16`` with no sign at the registers. CLIPPED, STATUS bit 7, records such a
+sample (Freeport-AZR interface, section Register map). It is made at ``freeport_azr_metal_eco`` and
+``freeport_azr_metal_fast`` as a metal-only fix of the ECO level and of the speed grade on their
+spare field. The frozen level keeps its function and reads bit 7 as 0, and so do the ECO level and
+the speed grade themselves.
+
+Function. The S6 register of the multiply-accumulate array holds bits 14 and up of each sum, 20
+bits. A rounded value lies outside -32768 to 32767 exactly when bits 19 to 15 are not all equal,
+which is the select of ``sat16``. The sticky register is formed as PULSE_ERROR is: its next value
+is (CLIPPED and not RUN rising) or (the S6 valid and the I or Q clip), so a clip wins over the clear
+in the same cycle. It is reset by the datapath's synchronized reset and crosses to ``clk_fab``
+through a two-register synchronizer reset by the fabric's, as PULSE_ERROR does. The RTL, model and
+bench changes are patches in ``eco/clip/`` that make applies to copies, so the frozen sources stay
+as they are, and the resynthesized patched RTL is the reference for equivalence at both levels.
+
+Round half to even is not a metal fix. The S6 adder keeps only bits 14 and up, and bits 1 and 0 of
+the tree are dropped at S5, so an exact tie needs a zero test of the low twelve bits of a carry-save
+pair (about 23 XOR functions and 40 gates for each of I and Q) and a register for the dropped bits,
+about 85 cells from about 20 clusters. It waits for a base revision.
+
+Start. A base that has changed since its masks were made is no base for a metal fix. Each level's
+start, the final layout of its base level as make rebuilds it, is first compared with a committed
+digest of release 1.3's base layers of that level: every instance with its master, origin and
+orientation, filler, tap, antenna and tie cells and macros included. The digest holds a SHA-256 of
+each placement row and a small lookup table that names a few changed cells. The fix stage stops on
+any difference.
+
+Mapping. The script finds the design's nets by the names of their RTL registers and the spares by
+cluster, and every connection is one line of the form "lift this input from its tie onto that
+net" or "join that output to a new net". The same clusters serve both levels, since the field
+stands at the same places.
+
+.. list-table:: Spares used by the fix
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - Cluster
+     - Cells
+     - Function
+   * - 40
+     - ``nand4``, ``nor4``, ``inv_0``, ``mux``
+     - I clip: bits 19 to 16 of ``sum_i`` not all ones when bit 15 is 1, not all zeros when it is 0
+   * - 37
+     - ``nand4``, ``nor4``, ``inv_0``, ``mux``
+     - Q clip, likewise on ``sum_q``
+   * - 37
+     - ``o21ai``, ``nand2_0``, ``nand2_1``, ``flop``, ``buffer``
+     - set, hold and next value, the sticky register, the crossing's driver
+   * - 14
+     - ``inv_1``, ``nand2_0``, ``buffer``
+     - not RUN rising, from ``run_dsp`` and ``u_writer.run_seen``, as the pulse writer forms it
+   * - 23, 26, 28, 34
+     - ``buffer``
+     - repeaters of not RUN rising on its 1,300 um to cluster 37
+   * - 14, 11
+     - ``flop``
+     - the synchronizer's first and second register
+   * - 14
+     - ``nand2_1``, ``and2``
+     - the read data: not (STATUS addressed and the flag), and the joined ``hrdata[7]`` input
+   * - 33, 14
+     - ``inv_0``
+     - logic 1 for the gate enables of the ``clk_dsp`` group (``spare_gate_6``) and of the
+       ``clk_fab`` group (``spare_gate_1``)
+
+The used list ``eco/clip/spares_used.txt`` names these 26 cells, the two gates and the diode
+``spare_14_diode_0``, which the antenna cure took for the crossing at the ECO level; the speed
+grade needed no diode. The fix takes no spare that the list lacks. Every tie
+already drives eight loads, so a logic 1 comes from a spare inverter whose input stays on its low
+tie. The resets are joined to the reset net of the nearest register that shares the reference
+register's reset source (``u_mac.sample_valid`` for the datapath, the first stage of
+``u_sync_pulse_error`` for the fabric) and drives fewer than eight loads.
+
+Read data. ``hrdata[7]`` had no STATUS term. The STATUS select is the one net that the gates reading
+PULSE_ERROR and FRAME_ERROR take in the same AND term as the flag. The last gate of the
+``hrdata[7]`` cone, behind its port buffer, is a NAND, so ``hrdata[7]`` rises when any input falls.
+Its input with the most setup slack is moved onto an AND of its old net and NAND(select, flag), which
+leaves every other read as it was.
+
+Routing. The changed nets lose their wires and are routed in a scratch session in which every
+other routed net is held as special wiring (Spare cells, Metal-only fix). A held net that the
+router's markers name is let go and routed again with the fix's nets, and an antenna violation on a
+changed net takes a diode of the cluster at its load. The long net of not RUN rising broke the
+antenna rule on Metal3 in one piece even with both diodes of cluster 37, since the diodes joined
+the net above Metal3, so it is repeated four times.
+
 Margins
 -------
 

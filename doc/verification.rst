@@ -157,6 +157,55 @@ selector, which left only ``ahead[0][0]`` unwritten. It survived because the mut
 from all ones, the value that the RTL always writes there. The zero-start run catches it on that
 RTL, which then gives 29 of 30 and 20 of 20.
 
+The patched bench
+-----------------
+
+The metal levels carry CLIPPED, so they are judged with the patched RTL, model and bench that make
+applies to copies (``make clip-sources``). The bench patch was written from the interface document
+alone. It keeps every check of the twelve runs and adds the CLIPPED cases to three of them, so the
+run list is unchanged. The model keeps CLIPPED beside PULSE_ERROR and FRAME_ERROR, sets it at each
+output beat whose rounded I or Q lies outside the 16-bit range, and clears it with the datapath on
+a datapath reset and when RUN rises. Wherever the bench compares PULSE_ERROR and FRAME_ERROR, after
+a drain and eight ``clk_fab`` cycles, it compares bit 7 too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Run
+     - CLIPPED cases
+   * - ``+test=saturation +seed=1``
+     - Weights {16384, 1, 0, 0, 0, 0} with no blind bin, so that the rounded value is
+       floor((16384 a + b + 8192) / 16384). A full line whose every I and Q rounds to exactly 32767
+       or -32768, at both ends of the rounding step, leaves CLIPPED at 0. Full-scale pulses whose
+       lines never start (WEIGHTS_VALID at 0) leave it at 0. One clipped sample each of I at 32768
+       and at -32769 and of Q at 32768 and at -32769 sets it. Writes of ones and zeros to bit 7 are
+       ignored, CLIPPED holds while RUN is low, and each RUN rise clears it. Nine RUN fall-and-rise
+       trials within one line put RUN rising two cycles before, one cycle before, in the same
+       cycle as and after a clipped sample.
+   * - ``+test=resets +seed=1``
+     - The weights clip the lines, so CLIPPED is 1 before each reset. A datapath reset alone in
+       mid-line, with STATUS read from the first cycle after its release, and a read during the
+       reset, give 0. A fabric reset alone, with a read presented in the first cycle after its
+       release: the read completes with 0, and CLIPPED is back by the fourth read (it came back at
+       the second) and never falls again. Both resets together at the minimum length, from the
+       power-up start and with CLIPPED set, give 0.
+   * - ``+test=backpressure +seed=1``
+     - A long run whose samples never clip while a full-scale set is loaded and read back in free
+       cycles: CLIPPED must stay 0.
+
+The bench takes RUN rising in the datapath at the cycle after the second ``clk_dsp`` edge after the
+``clk_fab`` edge that completes the write (Freeport-AZR interface, section Tables). With that
+timing, a design in which the clear wins over the set fails the same-cycle trials. On the frozen
+RTL, where bit 7 reads 0, seven of the twelve runs fail on a CLIPPED check.
+
+In ``make clip-test`` of R32 the twelve runs pass on the patched RTL, and coverage is 99.70% of
+lines and 99.63% of branches, with the two lines of the tap selector that the frozen bench leaves
+too. Mutants: 28 of 30 over all
+modules and 19 of 20 in control logic are caught, and the default draw has no mutant in the new
+logic. Extra draws with seeds 2 to 19 put four mutants into it (``u_sync_clipped.stage1`` stuck at
+1 twice and at 0, ``u_mac.clip_q`` stuck at 1), and all four were caught.
+
 The project's own checks
 ------------------------
 
@@ -219,11 +268,21 @@ The project's own checks
        master, its share of logic cells, cell area and workload power, and the distance (x plus y)
        from every register to the middle of its nearest cluster, at most 200 um outside the bank
        array. Runs on the placed layouts in CI and on the final layout of every level. Fails on a
-       copy with one spare moved by four sites and one spare output driving another spare.
+       copy with one spare moved by four sites and one spare output driving another spare. At the
+       metal levels it takes the fix's used cells from ``eco/clip/spares_used.txt``: these are
+       judged for their place, master and orientation, and every tie's load is listed against the
+       fanout limit of eight.
    * - ``scripts/load_margin.tcl``
      - Load of every output at the slow corner on sign-off's extraction, against 90% of its
        driver's Liberty limit, on the final layout of every level after its sign-off run. Fails on
        the frozen layout with a margin of 50%.
+   * - ``scripts/base_digest.tcl``
+     - The base layers of a layout (every instance with its master, origin and orientation,
+       fillers, taps, ties, diodes and macros included) against a committed digest: a SHA-256 of
+       each placement row, counts of instances and masters, and a small lookup table that names a
+       few changed cells. The metal levels' starts are checked against release 1.3's digests of
+       the ECO level and the speed grade before the fix, and the stage stops on a difference.
+       Fails on a copy with one cell moved by one site, and names that cell.
    * - ``eco/check_kit.tcl``
      - The restricted kit of the kit update against the installed one: no banned cell left, every
        other cell kept, capacitance 1.12 times and resistance unchanged on every routing layer.

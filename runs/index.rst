@@ -298,3 +298,12 @@ the SRAMs. A dash means the stage was not reached or the figure was not measured
      - 0
      - 735,220
      - Release 1.3
+   * - R32
+     - CLIPPED by a metal-only fix on release 1.3's ECO level and speed grade (``freeport_azr_metal_eco``, ``freeport_azr_metal_fast``): first mapping refused on an antenna violation and a reset net at nine loads, then both levels signed off with SIGNOFF PASS and recorded; figures for the ECO level, the speed grade's +0.150 / +0.047 ns
+     - +0.104
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 735,220
+     - CLIPPED by a metal-only fix at both metal levels (R32)

@@ -44,3 +44,33 @@ freeport_azr_fast,setup_slack_ns,0.149465
 freeport_azr_fast,synth_cells,39954
 freeport_azr_fast,timed_endpoints,22613
 freeport_azr_fast,wire_length_um,2.77972e+06
+freeport_azr_metal_eco,bench_samples_per_kcycle,1000
+freeport_azr_metal_eco,cell_area_um2,735220
+freeport_azr_metal_eco,core_area_um2,2.56575e+06
+freeport_azr_metal_eco,die_area_um2,2.63706e+06
+freeport_azr_metal_eco,die_aspect_ratio,1.48954
+freeport_azr_metal_eco,excepted_endpoints,1622
+freeport_azr_metal_eco,exceptions,18
+freeport_azr_metal_eco,hold_slack_ns,0.059994
+freeport_azr_metal_eco,max_delays_ns,8.51
+freeport_azr_metal_eco,period_ns,8.51
+freeport_azr_metal_eco,power_mw,47.054
+freeport_azr_metal_eco,setup_slack_ns,0.104015
+freeport_azr_metal_eco,synth_cells,40016
+freeport_azr_metal_eco,timed_endpoints,22622
+freeport_azr_metal_eco,wire_length_um,2.79705e+06
+freeport_azr_metal_fast,bench_samples_per_kcycle,1000
+freeport_azr_metal_fast,cell_area_um2,738274
+freeport_azr_metal_fast,core_area_um2,2.56575e+06
+freeport_azr_metal_fast,die_area_um2,2.63706e+06
+freeport_azr_metal_fast,die_aspect_ratio,1.48954
+freeport_azr_metal_fast,excepted_endpoints,1622
+freeport_azr_metal_fast,exceptions,18
+freeport_azr_metal_fast,hold_slack_ns,0.047497
+freeport_azr_metal_fast,max_delays_ns,7.69
+freeport_azr_metal_fast,period_ns,7.69
+freeport_azr_metal_fast,power_mw,51.9777
+freeport_azr_metal_fast,setup_slack_ns,0.149519
+freeport_azr_metal_fast,synth_cells,40016
+freeport_azr_metal_fast,timed_endpoints,22622
+freeport_azr_metal_fast,wire_length_um,2.78577e+06

@@ -7,14 +7,33 @@ uniform azimuth grid as a weighted sum of six of the seven nearest pulses, with 
 the radar controller over AHB-Lite. It is implemented flat in IHP SG13G2 at 117.5 MHz
 (`clk_dsp`, 8.51 ns) beside a 62.5 MHz fabric clock, with ten SRAMs and about 31,000 standard cells,
 and then taken through a kit-update ECO. A 130 MHz speed grade (`clk_dsp`, 7.69 ns) is built from
-the same RTL in the kit update's restricted kit, on the same footprint.
+the same RTL in the kit update's restricted kit, on the same footprint. Two more levels,
+`freeport_azr_metal_eco` and `freeport_azr_metal_fast`, add a sticky CLIPPED bit to STATUS on the
+ECO level and the speed grade by a change of Metal1 to Metal5 alone on their spare field.
 
 ![Frozen level of release 1.3 (run R31, drawn alike in R27), spare clusters in green](runs/pictures/r27_spares.png)
 
 ## Status
 
 Release 1.3 (commit 5de4a31, runs R29 and R31) is the latest release, and all three of its levels
-are signed off. It adds a spare field to the base layers of every level: 59 clusters of 24 cells
+are signed off. Release 1.4 is not released yet: its two metal levels are built and signed off, and
+its release run from a clean checkout over all five levels has not been made.
+
+Release 1.4 adds CLIPPED, STATUS bit 7, at `freeport_azr_metal_eco` and `freeport_azr_metal_fast`.
+It is set when a valid sample leaves the multiply-accumulate array's S6 register with its rounded I
+or Q outside -32768 to 32767, cleared by a datapath reset and when RUN rises, and read through a
+two-register synchronizer on `clk_fab`, as PULSE_ERROR is. The frozen level, the ECO level and the
+speed grade read bit 7 as 0 (Freeport-AZR interface, section Levels). Each metal level is its base
+level's final layout with 26 spare cells, two spare clock gates and at the ECO level one spare
+diode rewired in Metal1 to Metal5: every cell, its place and the fill, the pins, the pin order, the
+outline, the TopMetal1 grid and the abstract LEF are its base's. Each start is first checked
+against a committed digest of release 1.3's base layers of its level. In run R32, at commit ef0fdf7
+on release 1.3's layouts of R31, `make signoff-metal-eco` and `make signoff-metal-fast` gave SIGNOFF
+PASS for `freeport_azr_metal_eco` (30 passed) and `freeport_azr_metal_fast` (30 passed), with
+every own script and failure test passing, and recorded their figures (record "CLIPPED by a
+metal-only fix at both metal levels"). The three base levels were not built again in R32, and
+their inputs are those of release 1.3.
+ It adds a spare field to the base layers of every level: 59 clusters of 24 cells
 and 9 clock gates, so that a later functional fix can be made in Metal1 to Metal5 alone. It also
 holds two margins on the signed-off layouts: at least +0.010 ns of hold at every endpoint at the
 fast corner, and every output's load at most 90% of its Liberty limit at the slow corner
@@ -38,13 +57,25 @@ violation has been cured, and the cure by a jump to a higher layer is not a step
 | `freeport_azr_eco`, 117.5 MHz | 47.73 mW | 47.73 mW | 46.88 mW | <= 48.2 mW |
 | `freeport_azr_fast`, 130 MHz | | 51.50 mW | 51.77 mW | <= 55.4 mW |
 
+| Workload power, release 1.4 levels (R32) | Base level (R29) | Metal level | Goal |
+|---|---|---|---|
+| `freeport_azr_metal_eco`, 117.5 MHz | 46.88 mW | 47.05 mW | <= 48.2 mW |
+| `freeport_azr_metal_fast`, 130 MHz | 51.77 mW | 51.98 mW | <= 55.4 mW |
+
 Releases 1.0 (55e7b85), 1.1 (a2c3ed1) and 1.2 (284174c) stay buildable from their own commits.
+
+Left open for release 1.4: its release run over all five levels from a clean checkout, and the
+full `make signoff` with `RECORD=--record` from a clean checkout (R32 recorded the metal levels on
+release 1.3's layouts). The fix uses 29 spare cells where the plan estimated about a dozen, since
+the clear of RUN rising needs four repeaters to meet the antenna rule. The cure of an antenna
+violation by a jump to a higher layer is still not a step of the procedure; R32 cured one with a
+cluster diode. Round half to even is not made, as the specification explains.
 
 Left open: DRC density rules and the kit's extra rules (sign-off does not run them at this size),
 the inside of the SRAM macros in DRC and LVS, glitch power, equivalence with `scan_en` at 1, and
 three surviving mutants with the reasons given in the verification document. The smallest margins
 are setup at the speed grade's history read of bank 6 (+0.149 ns), the ECO level's `hrdata[0]`
-(+0.117 ns), hold at the frozen level's `scan_in[4]` input (+0.038 ns), the slew at the frozen
+(+0.117 ns, and +0.104 ns at the metal ECO level), hold at the frozen level's `scan_in[4]` input (+0.038 ns), the slew at the frozen
 level's weight SRAM input `A_DIN[13]` (0.591 of 0.595 ns at the slow corner), and the ECO's worst
 load (89.7%).
 
@@ -90,6 +121,29 @@ kit update's capacitance.
 | Power, workload | goal <= 47.2 / 48.2 / 55.4 mW | 45.76 mW | 46.88 mW | 51.77 mW at 130 MHz |
 | Cell area | goal <= 742,423 / 758,149 / 758,149 um2 | 719,642 um2 | 735,220 um2 | 738,274 um2 |
 
+The metal levels are judged against their base level's targets at the kit update's capacitance
+(figures of R32; base level figures of R29 in parentheses).
+
+| Target | Limit | `freeport_azr_metal_eco` | `freeport_azr_metal_fast` |
+|---|---|---|---|
+| STATUS bit 7 CLIPPED | as the interface document gives it | patched bench: 12 runs pass on the patched RTL and on both final netlists (gate simulation); `equiv` with the patched RTL's synthesis and `rtl` with the patched RTL pass | same, workload also at 7.69 ns |
+| Setup slack, slow corner, func / shift | >= 0 | +0.104 / +2.319 ns (+0.117 / +2.325) | +0.150 / +1.645 ns (+0.149 / +1.648) |
+| Hold slack, fast corner, func / shift | >= +0.010 (margin) | +0.060 / +0.060 ns (+0.060 / +0.060) | +0.047 / +0.047 ns (+0.048 / +0.048) |
+| AHB-Lite budget, north, with the joined `hrdata[7]` | 8.0 ns in and out | met, worst `hrdata[0]` setup +0.104 ns | met, worst `hrdata[3]` setup +0.484 ns |
+| `clk_dsp` insertion / skew, slow | <= 3.0 / 0.6 ns | 2.586 / 0.500 ns (2.586 / 0.500) | 2.506 / 0.484 ns (2.506 / 0.484) |
+| Register clock-pin slew at typical | <= 150 ps | 105 ps (105) | 126 ps (126) |
+| Load, slew and fanout limits | Liberty limits; load at most 90% (margin); fanout 8 | met, worst load 89.7% (89.7%) | met, worst load 87.5% (87.5%) |
+| Static IR drop, worst rail | <= 2.5% | 0.12% (0.12%) | 0.10% (0.10%) |
+| DRC, LVS, antenna, routing | clean | clean, 0 markers | clean, 0 markers |
+| Frozen against the base level | 0 cells added, removed, resized or moved; base layers, pins, pin order, outline, TopMetal1 and TopVia1 unchanged | 0 / 0 / 0 / 0; 67 nets rerouted; every frozen item 0 changes | 0 / 0 / 0 / 0; 71 nets rerouted; every frozen item 0 changes |
+| Base layers against release 1.3's digest | equal | equal (138,024 instances, 347 rows) | equal (137,987 instances, 347 rows) |
+| Abstract LEF against the base level's | equal | equal (`make views-metal-eco`) | equal (`make views-metal-fast`) |
+| Banned instances | none | 0 | 0 |
+| Latency and throughput | <= 9 cycles; 1 sample per cycle | 7 (RTL assertion); 1,000 per 1,000 cycles | 7; 1,000 per 1,000 cycles (workload at 7.69 ns) |
+| Power, workload | <= 48.2 / 55.4 mW | 47.05 mW (46.88) | 51.98 mW (51.77) |
+| Cell area | equal to the base level's, <= 758,149 um2 | 735,220 um2 | 738,274 um2 |
+| Spares used | | 26 cells, 2 clock gates, 1 diode of 1,434 spare cells; the field draws 0.085 mW of the workload power | 26 cells, 2 clock gates; 0.092 mW |
+
 CI runs `make ci` on every commit that lands. It takes 8 to 14 minutes.
 
 ## Repository
@@ -100,9 +154,9 @@ CI runs `make ci` on every commit that lands. It takes 8 to 14 minutes.
 | `model/`, `tb/` | Reference model and self-checking testbench |
 | `constraints/` | SDC by mode (`func.sdc`, `shift.sdc`) and the flow's own `flow.sdc` |
 | `flow/` | ORFS synthesis settings, the Tcl stages from floorplan to GDS, and the hand-off views |
-| `eco/` | The kit update: derivation and check of the restricted kit, the ECO script and its checks |
+| `eco/` | The kit update: derivation and check of the restricted kit, the ECO script and its checks; the metal-only procedure, and CLIPPED: its patches, base-layer digests, used spares and fix script |
 | `scripts/`, `tests/` | The project's own checks and their inputs |
-| `signoff/` | Sign-off configurations of the three levels, locked limits, feed points and open items |
+| `signoff/` | Sign-off configurations of the five levels, locked limits, feed points and open items |
 | `doc/` | Specification, interface, integration notes, verification, design review |
 | `runs/` | Table of runs, a record of each run that decided something, and sign-off figures |
 
@@ -119,7 +173,10 @@ CI (`.ci/run`) calls `make ci`, the project's test command.
 
 | Command | What it does |
 |---|---|
-| `make ci` | `make test`, the flow through detailed placement, the floorplan check and its failure test, the spare report of the placed layout and its failure test, `signoff run --early` on the placed frozen level and on the ECO level's swapped netlist, the restricted kit's check of that netlist and its failure test (one banned cell put in), the four-state reset simulation, the restricted kit's check and its failure test, and the speed grade through detailed placement with its floorplan check, early run and spare report |
+| `make ci` | `make test`, the flow through detailed placement, the floorplan check and its failure test, the spare report of the placed layout and its failure test, `signoff run --early` on the placed frozen level and on the ECO level's swapped netlist, the restricted kit's check of that netlist and its failure test (one banned cell put in), the four-state reset simulation, the restricted kit's check and its failure test, the speed grade through detailed placement with its floorplan check, early run and spare report, and for CLIPPED the patched copy's design and bench checks and `signoff run --early` of both metal levels on the patched RTL's synthesis |
+| `make clip-sources`, `make clip-test` | The patched RTL, model and bench of CLIPPED in `build/clip`, from the patches in `eco/clip/`, and their lock, design, bench, coverage and mutant checks |
+| `make metal-eco`, `make metal-fast` | The metal levels: the start's check against release 1.3's base-layer digest, then the CLIPPED fix (`eco/clip_fix.tcl`) in `build/freeport_azr_metal_eco` and `build/freeport_azr_metal_fast` |
+| `make metal-checks`, `make metal-checks-fast`, `make metal-pictures` | Each metal level's own checks (digest failure test, floorplan and grid against the start, banned cells, clocks, hold share, TopMetal2, spare report with the used cells, scan flush), and the pictures with the used spares and their nets |
 | `make metal-fix`, `make metal-fix-signoff` | The metal-only procedure on a scratch copy of the ECO level in `build/metal_fix` (two spare inverters in front of one load pin), and its sign-off with base layers, pins and grid frozen. `METAL_FIX_DISTANCE`, `METAL_FIX_METHOD`, `METAL_FIX_DIODE` and `METAL_FIX_DIR` vary the fix (see `eco/metal_fix.mk`) |
 | `make spare-report`, `make spare-picture` | The spare field of a layout against its plan (`SPARE_DB=...`, the level's final layout by default), and its picture with the clusters marked |
 | `make test` | The lock, design, testbench, coverage and mutant checks of `signoff` |
@@ -131,6 +188,6 @@ CI (`.ci/run`) calls `make ci`, the project's test command.
 | `make cts-power` | Workload power of the clock tree stage by group, tree level, master and clock gate, with the activity of an earlier sign-off run (`ACTIVITY=...`) |
 | `make views-compare BASE_VIEWS=DIR` | Outline, pins and obstructions of each level's abstract against the views of another build, such as release 1.1's; the speed grade's against that build's frozen level |
 | `make views`, `make views-check` | Hand-off views of every level in `build/views/<level>/` (GDS, abstract LEF, Liberty and SPEF per corner, SDC per mode, netlist, pin order), and their check |
-| `make -j 3 -k signoff` | All three levels from a clean checkout to GDS, every own script with its failure test, then `signoff` on each level, the load margin on sign-off's extraction and the spare report with the workload's power, and the worst-path excerpts. `RECORD=--record` writes the figures into `runs/signoff.csv`; `RELEASE=--release` judges the release bars, in a run of its own |
+| `make -j 3 -k signoff` | All five levels from a clean checkout to GDS, every own script with its failure test, then `signoff` on each level, the load margin on sign-off's extraction and the spare report with the workload's power, and the worst-path excerpts. `RECORD=--record` writes the figures into `runs/signoff.csv`; `RELEASE=--release` judges the release bars, in a run of its own |
 
 `build/` is not committed; each stage reruns when the content of its inputs changes.
