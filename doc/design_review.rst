@@ -330,7 +330,7 @@ in ordinary operation, at limits, at resets and mode changes, and against the bu
        joins a reset only to a net that drives fewer than eight loads, and stops on any changed net
        over eight.
      - Sign-off ``electrical`` at both metal levels; the spare report lists every tie's load after
-       the fix (R32)
+       the fix (R32, R33)
    * - DR-29
      - high
      - The frozen table compared the fix with a rebuild, not with the base whose masks exist. A
@@ -341,7 +341,7 @@ in ordinary operation, at limits, at resets and mode changes, and against the bu
        (every instance, master, origin and orientation, fill included) before the fix, and the
        stage stops on a difference.
      - ``scripts/base_digest.tcl`` in ``make metal-eco`` and ``make metal-fast``, and its failure
-       test on a start with one cell moved by one site (``make base-digest-test``, R32)
+       test on a start with one cell moved by one site (``make base-digest-test``, R32 and R33)
    * - DR-30
      - medium
      - The 130 MHz part still clipped unseen. The speed grade is made too and carries the same
@@ -350,7 +350,8 @@ in ordinary operation, at limits, at resets and mode changes, and against the bu
        part.
      - The same fix is made on the speed grade as ``freeport_azr_metal_fast``, by the same script,
        which finds the nets by their RTL names; the crossing's bound there is 7.69 ns.
-     - Sign-off of ``freeport_azr_metal_fast`` and the patched bench's workload at 7.69 ns (R32)
+     - Sign-off of ``freeport_azr_metal_fast`` and the patched bench's workload at 7.69 ns (R32 and the
+       release run R33)
 
 The reading also found sound, by working the cases through: the clip rule (bits 19 to 15 of the S6
 sum not all equal is exactly a value outside -32768 to 32767), the alignment of the S6 valid with

@@ -34,7 +34,8 @@ layers only. Every cell, its place and the fill, the pins, the pin order, the ou
 TopMetal1 grid are those of its base, and so is its abstract LEF. At the other three levels bit 7
 reads 0, so software that reads CLIPPED must know which part it runs on.
 
-The three levels of release 1.2 were signed off in R24, a ``make signoff`` that recorded their
+The five levels of release 1.4 were signed off in R33, its release run from a clean checkout. The
+three levels of release 1.2 were signed off in R24, a ``make signoff`` that recorded their
 figures, both levels of release 1.1 in R21, a ``make signoff`` from a clean checkout, and those of
 release 1.0 in R14. Release 1.1 differs from release 1.0 only in its clock tree, whose
 buffers are sized to their loads (Freeport-AZR specification, section Clock tree), and in the load

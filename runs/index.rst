@@ -307,3 +307,12 @@ the SRAMs. A dash means the stage was not reached or the figure was not measured
      - 0
      - 735,220
      - CLIPPED by a metal-only fix at both metal levels (R32)
+   * - R33
+     - Clean release run of the five levels from commit 7e82120 (release 1.4): SIGNOFF PASS at every level with the release bars, every own script and failure test passing; figures and final DEFs equal R31's and R32's
+     - +0.104
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 735,220
+     - Release 1.4

@@ -15,9 +15,13 @@ ECO level and the speed grade by a change of Metal1 to Metal5 alone on their spa
 
 ## Status
 
-Release 1.3 (commit 5de4a31, runs R29 and R31) is the latest release, and all three of its levels
-are signed off. Release 1.4 is not released yet: its two metal levels are built and signed off, and
-its release run from a clean checkout over all five levels has not been made.
+Release 1.4 (commit 7e82120, runs R32 and R33) is the latest release, and all five of its levels
+are signed off. The release run R33, a clean `make -j 3 -k signoff RELEASE=--release` of commit
+7e82120, gave SIGNOFF PASS with the release bars for `freeport_azr` (30 passed), `freeport_azr_eco`,
+`freeport_azr_fast`, `freeport_azr_metal_eco` and `freeport_azr_metal_fast` (31 each), and every own
+script and failure test passed (record "Release 1.4"). Its figures equal R31's for the three base
+levels and R32's for the metal levels, and every final DEF equals theirs line for line. Release 1.3
+(commit 5de4a31, runs R29 and R31) is the one before.
 
 Release 1.4 adds CLIPPED, STATUS bit 7, at `freeport_azr_metal_eco` and `freeport_azr_metal_fast`.
 It is set when a valid sample leaves the multiply-accumulate array's S6 register with its rounded I
@@ -27,21 +31,15 @@ speed grade read bit 7 as 0 (Freeport-AZR interface, section Levels). Each metal
 level's final layout with 26 spare cells, two spare clock gates and at the ECO level one spare
 diode rewired in Metal1 to Metal5: every cell, its place and the fill, the pins, the pin order, the
 outline, the TopMetal1 grid and the abstract LEF are its base's. Each start is first checked
-against a committed digest of release 1.3's base layers of its level. In run R32, at commit ef0fdf7
-on release 1.3's layouts of R31, `make signoff-metal-eco` and `make signoff-metal-fast` gave SIGNOFF
-PASS for `freeport_azr_metal_eco` (30 passed) and `freeport_azr_metal_fast` (30 passed), with
-every own script and failure test passing, and recorded their figures (record "CLIPPED by a
-metal-only fix at both metal levels"). The three base levels were not built again in R32, and
-their inputs are those of release 1.3.
- It adds a spare field to the base layers of every level: 59 clusters of 24 cells
+against a committed digest of release 1.3's base layers of its level. R32 made the fix on release
+1.3's layouts and recorded the two levels' figures (record "CLIPPED by a metal-only fix at both
+metal levels").
+
+Release 1.3 added the spare field to the base layers of every level: 59 clusters of 24 cells
 and 9 clock gates, so that a later functional fix can be made in Metal1 to Metal5 alone. It also
 holds two margins on the signed-off layouts: at least +0.010 ns of hold at every endpoint at the
 fast corner, and every output's load at most 90% of its Liberty limit at the slow corner
-(Freeport-AZR specification, sections Spare cells and Margins). The release run R31, a clean
-`make -j 3 -k signoff RELEASE=--release` of commit 5de4a31, gave SIGNOFF PASS with the release
-bars for `freeport_azr` (30 passed), `freeport_azr_eco` (31) and `freeport_azr_fast` (31), and every
-own script and failure test passed, the spare report and the load margin included (record "Release
-1.3"). The record run R29 at commit 2a48ee4 gave the same figures.
+(Freeport-AZR specification, sections Spare cells and Margins). Its release run was R31 (record "Release 1.3").
 
 The metal-only procedure was carried out on a scratch copy of the ECO level: two spare inverters
 put in front of one load pin in Metal1 to Metal4 alone (R28), and the same change with one of the
@@ -57,16 +55,14 @@ violation has been cured, and the cure by a jump to a higher layer is not a step
 | `freeport_azr_eco`, 117.5 MHz | 47.73 mW | 47.73 mW | 46.88 mW | <= 48.2 mW |
 | `freeport_azr_fast`, 130 MHz | | 51.50 mW | 51.77 mW | <= 55.4 mW |
 
-| Workload power, release 1.4 levels (R32) | Base level (R29) | Metal level | Goal |
+| Workload power, release 1.4 metal levels (R32 and R33) | Base level (R29) | Metal level | Goal |
 |---|---|---|---|
 | `freeport_azr_metal_eco`, 117.5 MHz | 46.88 mW | 47.05 mW | <= 48.2 mW |
 | `freeport_azr_metal_fast`, 130 MHz | 51.77 mW | 51.98 mW | <= 55.4 mW |
 
-Releases 1.0 (55e7b85), 1.1 (a2c3ed1) and 1.2 (284174c) stay buildable from their own commits.
+Releases 1.0 (55e7b85), 1.1 (a2c3ed1), 1.2 (284174c) and 1.3 (5de4a31) stay buildable from their own commits.
 
-Left open for release 1.4: its release run over all five levels from a clean checkout, and the
-full `make signoff` with `RECORD=--record` from a clean checkout (R32 recorded the metal levels on
-release 1.3's layouts). The fix uses 29 spare cells where the plan estimated about a dozen, since
+Left open in release 1.4: the fix uses 29 spare cells where the plan estimated about a dozen, since
 the clear of RUN rising needs four repeaters to meet the antenna rule. The cure of an antenna
 violation by a jump to a higher layer is still not a step of the procedure; R32 cured one with a
 cluster diode. Round half to even is not made, as the specification explains.
@@ -75,9 +71,9 @@ Left open: DRC density rules and the kit's extra rules (sign-off does not run th
 the inside of the SRAM macros in DRC and LVS, glitch power, equivalence with `scan_en` at 1, and
 three surviving mutants with the reasons given in the verification document. The smallest margins
 are setup at the speed grade's history read of bank 6 (+0.149 ns), the ECO level's `hrdata[0]`
-(+0.117 ns, and +0.104 ns at the metal ECO level), hold at the frozen level's `scan_in[4]` input (+0.038 ns), the slew at the frozen
-level's weight SRAM input `A_DIN[13]` (0.591 of 0.595 ns at the slow corner), and the ECO's worst
-load (89.7%).
+(+0.117 ns, and +0.104 ns at the metal ECO level), hold at the frozen level's `scan_in[4]` input
+(+0.038 ns), the slew at the frozen level's weight SRAM input `A_DIN[13]` (0.591 of 0.595 ns at the
+slow corner), and the ECO's worst load (89.7%).
 
 ## Targets and results
 
@@ -122,7 +118,7 @@ kit update's capacitance.
 | Cell area | goal <= 742,423 / 758,149 / 758,149 um2 | 719,642 um2 | 735,220 um2 | 738,274 um2 |
 
 The metal levels are judged against their base level's targets at the kit update's capacitance
-(figures of R32; base level figures of R29 in parentheses).
+(figures of R32, equal to R33's; base level figures of R29 in parentheses).
 
 | Target | Limit | `freeport_azr_metal_eco` | `freeport_azr_metal_fast` |
 |---|---|---|---|
