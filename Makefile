@@ -79,6 +79,7 @@ include eco/metal_fix.mk
 include eco/clip.mk
 include eco/digest.mk
 include flow/views.mk
+include flow/netlists.mk
 
 # checks
 # keep-outs are judged on legal positions, so the checks take the detailed placement
@@ -277,13 +278,14 @@ signoff: signoff-frozen signoff-eco signoff-fast signoff-metal-eco signoff-metal
 
 # The spare report reads the final layout, so it runs after gds and not
 # beside it under -j.
-signoff-frozen: gds backend-checks check check-test power-sources-check power-sources-check-test xcheck xcheck-test scan-flush scan-flush-test tm2-spacing tm2-spacing-test
+signoff-frozen: netlist-digest-test gds backend-checks check check-test power-sources-check power-sources-check-test xcheck xcheck-test scan-flush scan-flush-test tm2-spacing tm2-spacing-test
 	$(MAKE) --no-print-directory spare-report spare-report-test
 	$(call signoff_level,freeport_azr)
 	$(call after_signoff,freeport_azr,$(STAGES)/6_final.odb,)
 	$(MAKE) --no-print-directory load-margin-test
 
-signoff-eco: eco-checks eco-checks-test views-check views-check-test views-compare-test
+signoff-eco: netlist-digest-test eco-checks eco-checks-test views-check views-check-test views-compare-test
+	cmp $(ECO_DIR)/1_synth.v $(ECO_NETLIST)
 	$(MAKE) --no-print-directory spare-report SPARE_DB=$(ECO_FINAL)
 	$(call signoff_level,freeport_azr_eco)
 	$(call after_signoff,freeport_azr_eco,$(ECO_FINAL),KIT_DIR=$(KIT))
@@ -292,7 +294,7 @@ signoff-eco: eco-checks eco-checks-test views-check views-check-test views-compa
 # banned-cell check must fail on that layout, which keeps its banned cells.
 # Its macros, rows and grid are compared with the frozen layout's as the
 # ECO's are.
-signoff-fast: fast-checks gds views-check-fast views-footprint
+signoff-fast: netlist-digest-test fast-checks gds views-check-fast views-footprint
 	if DB=$(STAGES)/6_final.odb COMPARE=0 $(OPENROAD) eco/check_eco.tcl > $(FAST_DIR)/banned_frozen.log; then \
 		cat $(FAST_DIR)/banned_frozen.log; echo "check_eco.tcl passed the frozen layout with its banned cells"; exit 1; \
 	fi
@@ -305,11 +307,11 @@ signoff-fast: fast-checks gds views-check-fast views-footprint
 # The metal levels read the patched RTL's synthesis for equivalence, and
 # their spare reports judge the used cells from the fix's list.
 .PHONY: signoff-metal-eco signoff-metal-fast
-signoff-metal-eco: metal-checks views-metal-eco clip-netlist
+signoff-metal-eco: netlist-digest-test metal-checks views-metal-eco clip-netlist
 	$(call signoff_level,freeport_azr_metal_eco)
 	$(call after_signoff,freeport_azr_metal_eco,$(METAL_ECO_DIR)/6_final.odb,KIT_DIR=$(KIT) USED=eco/clip/spares_used.txt)
 
-signoff-metal-fast: metal-checks-fast views-metal-fast clip-netlist
+signoff-metal-fast: netlist-digest-test metal-checks-fast views-metal-fast clip-netlist
 	$(call signoff_level,freeport_azr_metal_fast)
 	$(call after_signoff,freeport_azr_metal_fast,$(METAL_FAST_DIR)/6_final.odb,KIT_DIR=$(KIT) DSP_PERIOD=7.69 USED=eco/clip/spares_used.txt)
 

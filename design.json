@@ -1,6 +1,7 @@
 {
   "top": "freeport_azr",
   "files": [
+    "rtl/freeport_azr_pkg.sv",
     "rtl/sram_512x32.sv",
     "rtl/sram_256x48.sv",
     "rtl/clock_gate.sv",

@@ -1,9 +1,9 @@
 Freeport-AZR interface
 ======================
 
-Freeport-AZR is one slice of the azimuth resampler. It takes range-compressed pulses of 512 bins on
-the range input, keeps the last eight pulses, and produces output lines of 512 bins on the resampled
-output. Each output sample is a weighted sum of ``TAPS`` samples of the same bin taken from seven
+Freeport-AZR is one slice of the azimuth resampler. It takes range-compressed pulses of ``N`` bins on
+the range input, keeps the last eight pulses, and produces output lines of ``N`` bins on the
+resampled output. ``N`` is 512, or 1,024 at the wide derivative (see Levels). Each output sample is a weighted sum of ``TAPS`` samples of the same bin taken from seven
 recent pulses, with the weights chosen by the output line's phase and by the position of a blind
 pulse. The radar controller loads the tables and weights through the AHB-Lite slave.
 
@@ -93,7 +93,7 @@ until the beat transfers.
 Range input
 -----------
 
-A pulse is 512 beats, bins 0 to 511 in order, the first with ``rx_sol`` at 1. ``rx_pulse`` is read
+A pulse is ``N`` beats, bins 0 to ``N - 1`` in order, the first with ``rx_sol`` at 1. ``rx_pulse`` is read
 only on that beat. Gaps between beats are allowed. The pulse interval is the time between the
 ``rx_sol`` beats of successive pulses.
 
@@ -107,9 +107,9 @@ rises and after a datapath reset. Pulse N is written into history slot N mod 8.
    * - Case
      - Outcome
    * - Beat with ``rx_sol`` at 1
-     - Starts the next pulse. If the current pulse has fewer than 512 beats, it is cut short: its slot
+     - Starts the next pulse. If the current pulse has fewer than ``N`` beats, it is cut short: its slot
        is left not written and FRAME_ERROR is set.
-   * - Beat after bin 511 without ``rx_sol``
+   * - Beat after bin ``N - 1`` without ``rx_sol``
      - Accepted and discarded, FRAME_ERROR is set
    * - Beats before the first ``rx_sol``
      - Accepted and discarded, no flag
@@ -124,14 +124,15 @@ rises and after a datapath reset. Pulse N is written into history slot N mod 8.
 ``rx_ready`` falls only to protect the history. Pulse N+2 overwrites the slot of pulse N-6, which is
 a candidate of the lines of pulse N. The first beat of pulse N+2 is therefore held (``rx_ready`` low
 once the input skid register is full) until every line of pulse N and of earlier pulses has issued
-its last read. The shortest supported pulse interval is 1,040 ``clk_dsp`` cycles: at that interval
+its last read. The shortest supported pulse interval is ``2N + 16`` ``clk_dsp`` cycles (1,040 at 512 bins,
+2,064 at 1,024): at that interval
 or longer, with every pulse's beats on consecutive cycles, two lines per pulse and ``az_ready`` high,
 ``rx_ready`` stays high.
 
 History and written bits
 ------------------------
 
-Each slot has a written bit. It is set when bin 511 of its pulse is written and the pulse's
+Each slot has a written bit. It is set when bin ``N - 1`` of its pulse is written and the pulse's
 ``rx_pulse`` was below the sequence length. It is cleared when the slot's next pulse starts, when RUN
 rises, and by a datapath reset. A cut pulse leaves its slot's bit clear.
 
@@ -153,18 +154,18 @@ and let ``m*`` be the smallest ``m`` with ``C_m + B > D``. The pulse's blind int
 
 .. math::
 
-   lo = \min(\max(C_{m^*} - D, 0), 512), \qquad hi = \min(\max(C_{m^*} - D + B, 0), 512)
+   lo = \min(\max(C_{m^*} - D, 0), N), \qquad hi = \min(\max(C_{m^*} - D + B, 0), N)
 
 and bin ``b`` of that pulse is blind when ``lo <= b < hi``. If no ``m`` up to 32 qualifies, the
 pulse has no blind bins. Only the first transmit that reaches the echo window is marked, so the
-tables must give intervals longer than ``512 + B`` where a pulse's echo window could meet two
+tables must give intervals longer than ``N + B`` where a pulse's echo window could meet two
 transmits. The interval of a slot is computed from the tables at its pulse's start and kept until
 the slot's next pulse starts.
 
 Output lines
 ------------
 
-When pulse P is complete, the line sequencer takes it, two ``clk_dsp`` edges after its bin 511
+When pulse P is complete, the line sequencer takes it, two ``clk_dsp`` edges after its bin ``N - 1``
 transfers or as soon as the lines of the previous pulse have issued their last read, whichever is
 later. It copies the schedule entry of P's sequence position when it takes P and starts the lines
 that the entry gives (0, 1 or 2), line 0 first. It starts them only if all of these hold when it
@@ -175,8 +176,8 @@ takes P:
 * P's ``rx_pulse`` was below the sequence length.
 
 Otherwise P's lines are skipped. The first lines after RUN rises or after a datapath reset are
-therefore those of the seventh complete pulse. A line is 512 beats on ``az_*``, bins 0 to 511, with
-``az_sol`` on bin 0. With ``az_ready`` high the 512 beats come on consecutive cycles, and there is at
+therefore those of the seventh complete pulse. A line is ``N`` beats on ``az_*``, bins 0 to ``N - 1``,
+with ``az_sol`` on bin 0. With ``az_ready`` high the ``N`` beats come on consecutive cycles, and there is at
 least one idle cycle between lines. When RUN falls, a line in progress completes and lines not yet
 started are dropped.
 
@@ -383,7 +384,7 @@ Bits not named read as 0 and ignore writes. Every other address in the 4 KB spac
      - Sticky. A pulse came with ``rx_pulse`` not below the sequence length.
    * - 6
      - FRAME_ERROR
-     - Sticky. A pulse was cut short, or beats came after bin 511.
+     - Sticky. A pulse was cut short, or beats came after bin ``N - 1``.
    * - 7
      - CLIPPED
      - Sticky. An output sample was clipped. Reads 0 at the levels without it (see Levels).
@@ -516,28 +517,53 @@ synchronizers pass the reset ports straight through. With ``scan_en`` at 1 every
 Levels
 ------
 
-The block is made at five levels with the same ports, timing at the ports and register map. They
-differ only in ``clk_dsp`` and in STATUS bit 7.
+The block is made at six levels with the same ports, timing at the ports and register map. They
+differ in the bin count ``N``, the history macro, ``clk_dsp`` and STATUS bit 7.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 50
+   :widths: 26 9 33 12 20
 
    * - Level
+     - ``N``
+     - History macro
      - ``clk_dsp``
      - STATUS bit 7
    * - ``freeport_azr``
+     - 512
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
      - 8.51 ns
      - Reads 0
    * - ``freeport_azr_eco``
+     - 512
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
      - 8.51 ns
      - Reads 0
    * - ``freeport_azr_fast``
+     - 512
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
      - 7.69 ns
      - Reads 0
    * - ``freeport_azr_metal_eco``
+     - 512
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
      - 8.51 ns
      - CLIPPED
    * - ``freeport_azr_metal_fast``
+     - 512
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
      - 7.69 ns
      - CLIPPED
+   * - ``freeport_azr_wide``
+     - 1,024
+     - ``RM_IHPSG13_1P_1024x32_c2_bm_bist``
+     - 8.51 ns
+     - CLIPPED
+
+At 1,024 bins every rule above holds with ``N`` = 1,024. A pulse and a line are 1,024 beats (bins 0
+to 1,023), a pulse is cut short below 1,024 beats, beats after bin 1,023 set FRAME_ERROR, the
+written bit is set at bin 1,023, ``lo`` and ``hi`` clamp at 1,024, the tables must give intervals
+longer than ``1024 + B`` where an echo window can meet two transmits, and the shortest supported
+pulse interval is 2,064 cycles. The latency stays 7 cycles. DELAY, BLANK and INTERVAL keep their
+widths. BLIND_COUNT keeps its 16 bits and saturates at 65,535, and PULSE_ERROR, FRAME_ERROR and
+CLIPPED act as at 512 bins.

@@ -540,9 +540,11 @@ bits. A rounded value lies outside -32768 to 32767 exactly when bits 19 to 15 ar
 which is the select of ``sat16``. The sticky register is formed as PULSE_ERROR is: its next value
 is (CLIPPED and not RUN rising) or (the S6 valid and the I or Q clip), so a clip wins over the clear
 in the same cycle. It is reset by the datapath's synchronized reset and crosses to ``clk_fab``
-through a two-register synchronizer reset by the fabric's, as PULSE_ERROR does. The RTL, model and
-bench changes are patches in ``eco/clip/`` that make applies to copies, so the frozen sources stay
-as they are, and the resynthesized patched RTL is the reference for equivalence at both levels.
+through a two-register synchronizer reset by the fabric's, as PULSE_ERROR does. Release 1.4 made the RTL, model and
+bench changes as patches in ``eco/clip/`` applied to copies. They now stand in the sources behind the
+define ``FREEPORT_AZR_CLIPPED``, which the metal levels' design file sets, so the function has one
+source, and the resynthesized RTL with that define is the reference for equivalence at both levels
+(Wide derivative).
 
 Round half to even is not a metal fix. The S6 adder keeps only bits 14 and up, and bits 1 and 0 of
 the tree are dropped at S5, so an exact tie needs a zero test of the low twelve bits of a carry-save
@@ -614,6 +616,133 @@ router's markers name is let go and routed again with the fix's nets, and an ant
 changed net takes a diode of the cluster at its load. The long net of not RUN rising broke the
 antenna rule on Metal3 in one piece even with both diodes of cluster 37, since the diodes joined
 the net above Metal3, so it is repeated four times.
+
+Wide derivative
+---------------
+
+The chip's wide-swath variant carries four slices, and each one owns a sub-swath of 1,024 range
+bins. Its block, ``freeport_azr_wide``, is the same RTL built with the defines
+``FREEPORT_AZR_WIDE`` and ``FREEPORT_AZR_CLIPPED``. The units, the pipeline and its 7-cycle
+latency, the register map and the ports are those of the other levels, and STATUS bit 7 is CLIPPED
+as at the metal levels. What the ports and registers show at 1,024 bins is given in the
+Freeport-AZR interface document, section Levels.
+
+.. list-table:: Sizes that follow the bin count
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Item
+     - 512 bins
+     - 1,024 bins
+   * - Beats of a pulse and of a line
+     - 512
+     - 1,024
+   * - History macro
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - ``RM_IHPSG13_1P_1024x32_c2_bm_bist``
+   * - Pulse writer's beat count
+     - 10 bits
+     - 11 bits
+   * - Line sequencer's bin, history address
+     - 9 bits
+     - 10 bits
+   * - Blind bounds ``lo`` and ``hi``
+     - 10 bits, 0 to 512
+     - 11 bits, 0 to 1,024
+   * - Shortest supported pulse interval
+     - 1,040 cycles
+     - 2,064 cycles
+   * - Macro area (eight history, two weight SRAMs)
+     - 779,459 um2
+     - 1,263,150 um2
+
+The shortest interval is two lines of read cycles plus the same 16 cycles of take, pipeline and
+turnaround as at 512 bins. DELAY (20 bits), BLANK (10 bits) and INTERVAL (16 bits) already hold the
+wider values. BLIND_COUNT keeps its 16 bits and saturates at 65,535 as before, which a sub-swath of
+1,024 bins reaches in half the number of lines. The output buffer's 16 credits, the weight store
+and the crossings do not depend on the bin count.
+
+Defines. The RTL top stays ``freeport_azr`` at every level, and each level's design file gives the
+defines to synthesis, sign-off and the testbench. Sign-off overrides no parameter, and a wrapper top
+would put its instance name in front of every RTL name that the crossing lists and path classes
+match. The package ``freeport_azr_pkg`` derives ``BINS`` and ``BIN_BITS`` from
+``FREEPORT_AZR_WIDE``, and every width above comes from them. No generate block encloses an
+existing instance, because every generate block is a new scope and would rename the instances
+below it. The history macro is therefore chosen by ``ifdef`` inside the history SRAM wrapper, and
+its path stays ``g_bank[k].u_bank.u_sram.u_macro``. The CLIPPED logic (Output clip flag) stands in
+the RTL behind ``FREEPORT_AZR_CLIPPED``.
+
+.. list-table:: Defines by level
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Level
+     - Design file
+     - Defines
+   * - ``freeport_azr``, ``freeport_azr_eco``, ``freeport_azr_fast``
+     - ``design.json``
+     - none
+   * - ``freeport_azr_metal_eco``, ``freeport_azr_metal_fast``
+     - ``designs/freeport_azr_metal.json``
+     - ``FREEPORT_AZR_CLIPPED``
+   * - ``freeport_azr_wide``
+     - ``designs/freeport_azr_wide.json``
+     - ``FREEPORT_AZR_WIDE``, ``FREEPORT_AZR_CLIPPED``
+
+Released levels. Without the defines the RTL elaborates exactly as release 1.4's, so the
+synthesized netlists of ``freeport_azr``, ``freeport_azr_eco`` and ``freeport_azr_fast`` equal
+release 1.4's line for line and the metal levels' digests and fix script stand. A committed digest
+holds a SHA-256 of each of these netlists, made from a build of release 1.4 (commit 7e82120)
+without the lines of Yosys's ``src`` attributes, which carry the checkout's path and source
+positions. ``make signoff`` compares the new netlists with it and stops on a difference.
+
+Implementation. The derivative is built from synthesis on in the restricted kit of the kit update,
+as the speed grade is, at the raised capacitance, with ``clk_dsp`` at 8.51 ns, ``clk_fab`` at
+16.0 ns, shift at 40 ns and the port budgets of the frozen level. Its outline and floorplan are its
+own, and the views stage names its cell ``freeport_azr_wide``, so a chip library never holds two
+different cells of one name. It targets every figure of the frozen level at the kit update's
+capacitance, the spare field by the same rule, both margins and no banned cell. There is no power
+goal, since the wide chip gives no budget yet, and workload power is recorded with the SRAMs'
+share.
+
+History read. The 1024 x 32 macro's clock to output is 7.26 to 7.40 ns at the slow corner, about
+7.7 ns with the late derate, against 6.85 ns for the 512 x 32. After 0.26 ns of uncertainty and
+about 0.32 ns of scan-register setup, about 0.23 ns of the 8.51 ns period remain for the wire and
+the clock difference between a macro and its capture registers, which gives about +0.3 ns with
+ideal clocks at placement. Each bank's capture registers therefore sit within 50 um of its
+``A_DOUT`` pins, and the tree is built so that they are clocked no earlier than their macro at the
+slow corner. Sixteen 512 x 32 banks (1,417,218 um2) would not fit the outline at 52%, so the
+organisation is eight 1024 x 32 banks.
+
+Outline. The core is sized as at the other levels from the measured cell area at 52% and 1.5:1:
+
+.. math::
+
+   A_{core} = (A_{cells} + 1{,}263{,}150\,\mu m^2) / 0.52
+
+With the frozen level's 552,370 um2 of cells that is about 2,290 x 1,527 um for the core and about
+2,311 x 1,550 um (3.58 mm2) for the die. The locked limits hold the die area within 3,520,000 to
+3,640,000 um2 and its width within 1.485 to 1.515 times its height.
+
+Floorplan. Four 336 um banks do not stack in 1,527 um, so the banks stand in two rows of four along
+the north and south edges with their pins facing a central band of about 780 um. The south row is
+flipped (MX, pins up) above a south band of 40 um, which holds the clock root at the southwest
+corner, the reset synchronizers and the scan ports. The north row (R0, pins down) runs along the
+north edge. Both rows start at the west keep-out, and neighbours stand 20 um apart, since no signal
+crosses between them. The band holds, from west to east, the ``rx_*`` pins and the pulse writer,
+the write bus along both pin edges, each bank's capture registers at its pins, the tap selector in
+the middle where the seven read buses meet, the mask generator and the line sequencer beside it,
+and the multiply-accumulate array between W0 (top of the band, pins down) and W1 (bottom, MX, pins
+up). W0 and W1 stand under the east banks' pin strips. The output buffer and the ``az_*`` pins are
+at the east edge. The AHB slave and the register file take the north-east corner east of the north
+row, about 550 um by 347 um, with the ``h*`` pins on the north edge there, and the east strip below
+it down to W0. The farthest capture register is about 1,250 um from the tap selector, and that path
+has a full cycle.
+
+Clock tree. The trunk runs from the southwest root east along the south band and north into the
+band, and a balanced tree spreads over the band. Macros are tapped from the band side. The die is
+17% larger in each direction than the frozen level's, which is estimated to add about 0.3 ns of
+insertion delay (2.50 ns at the frozen level, limit 3.0 ns).
 
 Margins
 -------

@@ -1,43 +1,29 @@
 # STATUS bit 7 CLIPPED, made at freeport_azr_metal_eco and
-# freeport_azr_metal_fast by a metal-only fix. The RTL, model and bench
-# changes are patches in eco/clip/, applied here to copies under build/clip/.
-# A copy is replaced only when its contents change, so the stages that read
-# it are not redone for nothing.
+# freeport_azr_metal_fast by a metal-only fix. Its RTL, model and bench stand
+# behind FREEPORT_AZR_CLIPPED, which the metal levels' design file sets.
 CLIP_DIR := build/clip
-CLIP_PATCHES := $(wildcard eco/clip/*.patch)
-CLIP_SOURCES := $(foreach file,$(RTL),$(CLIP_DIR)/$(file)) $(CLIP_DIR)/model/azr_model_pkg.sv $(CLIP_DIR)/tb/freeport_azr_tb.sv
+CLIP_DESIGN := designs/freeport_azr_metal.json
+CLIP_DEFINES := $(shell python3 -c "import json; print(' '.join('-D' + name for name in json.load(open('$(CLIP_DESIGN)'))['defines']))")
 
-.PHONY: clip-sources clip-test
+.PHONY: clip-test
 
-clip-sources:
-	rm -rf $(CLIP_DIR)/patched
-	mkdir -p $(CLIP_DIR)/patched
-	cp -r rtl model tb $(CLIP_DIR)/patched/
-	for patch in $(CLIP_PATCHES); do \
-		patch -d $(CLIP_DIR)/patched -p1 --forward --no-backup-if-mismatch < $$patch || exit 1; \
-	done
-	for file in $(RTL) model/azr_model_pkg.sv tb/freeport_azr_tb.sv; do \
-		mkdir -p $(CLIP_DIR)/$$(dirname $$file); \
-		cmp -s $(CLIP_DIR)/patched/$$file $(CLIP_DIR)/$$file || cp $(CLIP_DIR)/patched/$$file $(CLIP_DIR)/$$file; \
-	done
-
-# the patched bench, its coverage and mutants on the patched RTL
-clip-test: clip-sources
+# the bench with the define, its coverage and mutants on the RTL with it
+clip-test:
 	signoff run signoff/freeport_azr_metal_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff-clip-test -j 8
 
-# synthesis of the patched RTL, the equivalence reference of both levels,
-# with the kit ECO's one-for-one swaps so that it reads in the restricted kit
-CLIP_RTL := $(addprefix $(CLIP_DIR)/,$(RTL))
+# synthesis of the RTL with the define, the equivalence reference of both
+# levels, with the kit ECO's one-for-one swaps so that it reads in the
+# restricted kit
 CLIP_FLOW := build/flow_clip
 CLIP_SYNTH := $(CLIP_FLOW)/results/ihp-sg13g2/freeport_azr/base
 CLIP_NETLIST := $(CLIP_DIR)/eco/1_synth.v
 CLIP_ORFS := $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-	WORK_HOME=$(CURDIR)/$(CLIP_FLOW) NUM_CORES=$(THREADS) VERILOG_FILES="$(abspath $(CLIP_RTL))"
+	WORK_HOME=$(CURDIR)/$(CLIP_FLOW) NUM_CORES=$(THREADS) VERILOG_FILES="$(abspath $(RTL))" VERILOG_DEFINES="$(CLIP_DEFINES)"
 
 .PHONY: clip-synth clip-netlist
 
-clip-synth: clip-sources
-	@STAGES=$(CLIP_DIR) $(STAGE) clip-synth $(CLIP_SYNTH)/1_synth.v $(CLIP_RTL) flow/config.mk -- \
+clip-synth:
+	@STAGES=$(CLIP_DIR) $(STAGE) clip-synth $(CLIP_SYNTH)/1_synth.v $(RTL) $(CLIP_DESIGN) flow/config.mk -- \
 		bash -c '$(CLIP_ORFS) clean_synth && $(CLIP_ORFS) synth && cp $(CLIP_SYNTH)/1_2_yosys.v $(CLIP_SYNTH)/1_synth.v'
 
 clip-netlist: clip-synth kit

@@ -26,10 +26,17 @@ proc read_text {path} {
     return $text
 }
 
+# Other makes may read the kit while it is derived again, so a file that
+# keeps its contents is left alone and a changed one is replaced by a rename.
 proc write_text {path text} {
-    set channel [open $path wb]
+    if {[file exists $path] && [read_text $path] eq $text} {
+        return
+    }
+    set temporary $path.[pid]
+    set channel [open $temporary wb]
     puts -nonewline $channel $text
     close $channel
+    file rename -force $temporary $path
 }
 
 # Values keep the exponent style of the kit and up to ten significant

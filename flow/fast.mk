@@ -6,7 +6,9 @@ FAST_DIR := build/freeport_azr_fast
 
 .PHONY: fast-gds fast-dplace fast-checks level-checks banned-check read-paths xcheck-netlist
 
-fast-gds:
+# the netlist check synthesizes the speed grade first, so that no two makes
+# build it at once under make -j
+fast-gds: netlist-digest-check
 	$(FAST) gds
 
 fast-dplace:

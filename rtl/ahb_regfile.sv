@@ -20,6 +20,9 @@ module ahb_regfile (
     input  logic          wl_ack_fab,
     input  logic          pulse_error_fab,
     input  logic          frame_error_fab,
+`ifdef FREEPORT_AZR_CLIPPED
+    input  logic          clipped_fab,
+`endif
     input  logic [15:0]   blind_count_gray_fab,
     input  logic [95:0]   wl_rdata,
     output logic          run_req,
@@ -483,7 +486,11 @@ module ahb_regfile (
         hrdata = 32'd0;
         case (data_address)
             WORD_CTRL: hrdata = {30'd0, weights_valid, ctrl_run};
+`ifdef FREEPORT_AZR_CLIPPED
+            WORD_STATUS: hrdata = {24'd0, clipped_fab, frame_error_fab, pulse_error_fab, dsp_reset_seen, read_done, load_busy, tables_ready, idle};
+`else
             WORD_STATUS: hrdata = {25'd0, frame_error_fab, pulse_error_fab, dsp_reset_seen, read_done, load_busy, tables_ready, idle};
+`endif
             WORD_DELAY: hrdata = {12'd0, bin_delay};
             WORD_BLANK: hrdata = {22'd0, blank_length};
             WORD_SEQLEN: hrdata = {26'd0, sequence_length};

@@ -1,4 +1,6 @@
-module blind_mask (
+module blind_mask
+    import freeport_azr_pkg::*;
+(
     input  logic         clk,
     input  logic         rst_n,
     input  logic         run,
@@ -9,7 +11,7 @@ module blind_mask (
     input  logic         pulse_start,
     input  logic [2:0]   start_slot,
     input  logic [4:0]   start_position,
-    input  logic [8:0]   next_bin,
+    input  logic [BIN_BITS-1:0] next_bin,
     output logic [7:0]   blind
 );
 
@@ -28,11 +30,11 @@ module blind_mask (
     logic              finish;
     logic signed [21:0] offset;
     logic              store;
-    logic [9:0]        low_next;
-    logic [9:0]        high_next;
+    logic [BIN_BITS:0] low_next;
+    logic [BIN_BITS:0] high_next;
     logic signed [22:0] offset_end;
-    logic [9:0]        low [8];
-    logic [9:0]        high [8];
+    logic [BIN_BITS:0] low [8];
+    logic [BIN_BITS:0] high [8];
 
     // the sequence wraps at L, values above 32 act as 32
     assign last_index = (seqlen[5] || seqlen[4:0] == 5'd0) ? 5'd31 : seqlen[4:0] - 5'd1;
@@ -108,25 +110,25 @@ module blind_mask (
 
     always_comb begin
         if (offset < 0) begin
-            low_next = 10'd0;
-        end else if (offset > 22'sd512) begin
-            low_next = 10'd512;
+            low_next = '0;
+        end else if (offset > 22'(signed'(BINS))) begin
+            low_next = (BIN_BITS+1)'(BINS);
         end else begin
-            low_next = offset[9:0];
+            low_next = offset[BIN_BITS:0];
         end
         if (offset_end < 0) begin
-            high_next = 10'd0;
-        end else if (offset_end > 23'sd512) begin
-            high_next = 10'd512;
+            high_next = '0;
+        end else if (offset_end > 23'(signed'(BINS))) begin
+            high_next = (BIN_BITS+1)'(BINS);
         end else begin
-            high_next = offset_end[9:0];
+            high_next = offset_end[BIN_BITS:0];
         end
     end
 
     always_ff @(posedge clk) begin
         if (run && store) begin
-            low[target_slot]  <= found ? low_next : 10'd0;
-            high[target_slot] <= found ? high_next : 10'd0;
+            low[target_slot]  <= found ? low_next : '0;
+            high[target_slot] <= found ? high_next : '0;
         end
     end
 

@@ -19,11 +19,17 @@ module crossings (
     input  logic        wl_ack,
     input  logic        pulse_error,
     input  logic        frame_error,
+`ifdef FREEPORT_AZR_CLIPPED
+    input  logic        clipped,
+`endif
     input  logic [15:0] blind_count_gray,
     output logic        active_fab,
     output logic        wl_ack_fab,
     output logic        pulse_error_fab,
     output logic        frame_error_fab,
+`ifdef FREEPORT_AZR_CLIPPED
+    output logic        clipped_fab,
+`endif
     output logic [15:0] blind_count_gray_fab
 );
 
@@ -128,6 +134,15 @@ module crossings (
         .d    (frame_error),
         .q    (frame_error_fab)
     );
+
+`ifdef FREEPORT_AZR_CLIPPED
+    sync_2ff u_sync_clipped (
+        .clk  (clk_fab),
+        .rst_n(fab_rst_n),
+        .d    (clipped),
+        .q    (clipped_fab)
+    );
+`endif
 
     // the count is Gray coded, so one bit changes per datapath cycle; the
     // bus skew into these synchronizers must stay below one clk_dsp period

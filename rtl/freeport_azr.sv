@@ -1,4 +1,6 @@
-module freeport_azr #(
+module freeport_azr
+    import freeport_azr_pkg::*;
+#(
     parameter int TAPS = 6
 ) (
     input  logic        clk_dsp,
@@ -51,11 +53,17 @@ module freeport_azr #(
     logic          wl_ack;
     logic          pulse_error;
     logic          frame_error;
+`ifdef FREEPORT_AZR_CLIPPED
+    logic          clipped;
+`endif
     logic [15:0]   blind_count_gray;
     logic          active_fab;
     logic          wl_ack_fab;
     logic          pulse_error_fab;
     logic          frame_error_fab;
+`ifdef FREEPORT_AZR_CLIPPED
+    logic          clipped_fab;
+`endif
     logic [15:0]   blind_count_gray_fab;
 
     // tables and weight load
@@ -72,7 +80,7 @@ module freeport_azr #(
     // writer and history
     logic          run_start;
     logic [7:0]    write_enable;
-    logic [8:0]    write_address;
+    logic [BIN_BITS-1:0] write_address;
     logic [31:0]   write_data;
     logic [7:0]    written;
     logic          pulse_start;
@@ -83,7 +91,7 @@ module freeport_azr #(
 
     // sequencer
     logic          issue;
-    logic [8:0]    next_bin;
+    logic [BIN_BITS-1:0] next_bin;
     logic          line_load;
     logic [12:0]   load_fields;
     logic [2:0]    load_slot;
@@ -93,7 +101,7 @@ module freeport_azr #(
     logic [2:0]    queued_slot;
     logic          read_valid;
     logic          read_sol;
-    logic [8:0]    read_address;
+    logic [BIN_BITS-1:0] read_address;
     logic [7:0]    read_enable;
     logic [7:0]    blind;
 
@@ -135,11 +143,17 @@ module freeport_azr #(
         .wl_ack               (wl_ack),
         .pulse_error          (pulse_error),
         .frame_error          (frame_error),
+`ifdef FREEPORT_AZR_CLIPPED
+        .clipped              (clipped),
+`endif
         .blind_count_gray     (blind_count_gray),
         .active_fab           (active_fab),
         .wl_ack_fab           (wl_ack_fab),
         .pulse_error_fab      (pulse_error_fab),
         .frame_error_fab      (frame_error_fab),
+`ifdef FREEPORT_AZR_CLIPPED
+        .clipped_fab          (clipped_fab),
+`endif
         .blind_count_gray_fab (blind_count_gray_fab)
     );
 
@@ -165,6 +179,9 @@ module freeport_azr #(
         .wl_ack_fab           (wl_ack_fab),
         .pulse_error_fab      (pulse_error_fab),
         .frame_error_fab      (frame_error_fab),
+`ifdef FREEPORT_AZR_CLIPPED
+        .clipped_fab          (clipped_fab),
+`endif
         .blind_count_gray_fab (blind_count_gray_fab),
         .wl_rdata             (wl_rdata),
         .run_req              (run_req),
@@ -312,6 +329,10 @@ module freeport_azr #(
         .clk          (clk_dsp),
         .rst_n        (dsp_rst_n),
         .scan_en      (scan_en),
+`ifdef FREEPORT_AZR_CLIPPED
+        .run_start    (run_start),
+        .clipped      (clipped),
+`endif
         .tap_valid    (tap_valid),
         .tap_sol      (tap_sol),
         .taps         (taps),

@@ -1,19 +1,21 @@
-module history_bank (
+module history_bank
+    import freeport_azr_pkg::*;
+(
     input  logic        clk,
     input  logic        rst_n,
     input  logic        scan_en,
     input  logic        write_enable,
-    input  logic [8:0]  write_address,
+    input  logic [BIN_BITS-1:0] write_address,
     input  logic [31:0] write_data,
     input  logic        read_enable,
-    input  logic [8:0]  read_address,
+    input  logic [BIN_BITS-1:0] read_address,
     output logic [31:0] read_data
 );
 
     logic        sram_men;
     logic        sram_wen;
     logic        sram_ren;
-    logic [8:0]  sram_address;
+    logic [BIN_BITS-1:0] sram_address;
     logic [31:0] sram_din;
     logic [31:0] sram_dout;
     logic        capture_enable;

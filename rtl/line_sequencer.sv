@@ -1,4 +1,6 @@
-module line_sequencer #(
+module line_sequencer
+    import freeport_azr_pkg::*;
+#(
     parameter int TAPS = 6
 ) (
     input  logic          clk,
@@ -12,7 +14,7 @@ module line_sequencer #(
     input  logic [7:0]    written,
     input  logic          credit,
     output logic          issue,
-    output logic [8:0]    next_bin,
+    output logic [BIN_BITS-1:0] next_bin,
     output logic          line_load,
     output logic [12:0]   load_fields,
     output logic [2:0]    load_slot,
@@ -22,12 +24,13 @@ module line_sequencer #(
     output logic [2:0]    queued_slot,
     output logic          read_valid,
     output logic          read_sol,
-    output logic [8:0]    read_address,
+    output logic [BIN_BITS-1:0] read_address,
     output logic [7:0]    read_enable,
     output logic          active
 );
 
     localparam logic [4:0] BUFFER_DEPTH = 5'd16;
+    localparam logic [BIN_BITS-1:0] LAST_BIN = BIN_BITS'(BINS - 1);
 
     // With six taps a grown window takes every candidate, so the side bit (bit 8 of a line's
     // fields) changes nothing and is not queued.
@@ -44,7 +47,7 @@ module line_sequencer #(
     logic        line_active;
     logic        second_waiting;
     logic [KEPT_BITS-1:0] second_fields;
-    logic [8:0]  bin;
+    logic [BIN_BITS-1:0] bin;
     logic [4:0]  credits;
 
     // take a complete pulse
@@ -109,17 +112,17 @@ module line_sequencer #(
 
     // bin issue, one a cycle while the output buffer has room
     assign issue    = line_active && credits != 5'd0;
-    assign next_bin = issue ? bin + 9'd1 : bin;
+    assign next_bin = issue ? bin + BIN_BITS'(1) : bin;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             line_active <= 1'b0;
-            bin         <= 9'd0;
+            bin         <= '0;
             credits     <= BUFFER_DEPTH;
         end else begin
             if (line_load) begin
                 line_active <= 1'b1;
-            end else if (issue && bin == 9'd511) begin
+            end else if (issue && bin == LAST_BIN) begin
                 line_active <= 1'b0;
             end
             bin     <= next_bin;
@@ -137,7 +140,7 @@ module line_sequencer #(
             read_enable <= 8'd0;
         end else begin
             read_valid <= issue;
-            read_sol   <= issue && bin == 9'd0;
+            read_sol   <= issue && bin == '0;
             for (int b = 0; b < 8; b++) begin
                 read_enable[b] <= issue && (line_slot + 3'd1 != 3'(b));
             end

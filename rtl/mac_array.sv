@@ -4,6 +4,10 @@ module mac_array #(
     input  logic               clk,
     input  logic               rst_n,
     input  logic               scan_en,
+`ifdef FREEPORT_AZR_CLIPPED
+    input  logic               run_start,
+    output logic               clipped,
+`endif
     input  logic               tap_valid,
     input  logic               tap_sol,
     input  logic [TAPS*32-1:0] taps,
@@ -48,6 +52,10 @@ module mac_array #(
     logic [WIDTH-1:2]            total_q;
     logic [WIDTH-15:0]           sum_i;
     logic [WIDTH-15:0]           sum_q;
+`ifdef FREEPORT_AZR_CLIPPED
+    logic                        clip_i;
+    logic                        clip_q;
+`endif
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -131,6 +139,20 @@ module mac_array #(
     assign sample_sol   = sol_s6;
     assign sample_i     = saturate(sum_i);
     assign sample_q     = saturate(sum_q);
+
+`ifdef FREEPORT_AZR_CLIPPED
+    // sticky clip
+    assign clip_i = sum_i[WIDTH-15:15] != {(WIDTH-29){sum_i[WIDTH-15]}};
+    assign clip_q = sum_q[WIDTH-15:15] != {(WIDTH-29){sum_q[WIDTH-15]}};
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            clipped <= 1'b0;
+        end else begin
+            clipped <= (clipped && !run_start) || (valid_s6 && (clip_i || clip_q));
+        end
+    end
+`endif
 
     // each row is a booth digit times x, inverted when negative. the row's sign bit is stored
     // inverted and a constant takes off 2^16 for every row, so no row is sign-extended. the

@@ -1,4 +1,6 @@
-module pulse_writer (
+module pulse_writer
+    import freeport_azr_pkg::*;
+(
     input  logic        clk,
     input  logic        rst_n,
     input  logic        rx_valid,
@@ -15,7 +17,7 @@ module pulse_writer (
     input  logic [2:0]  queued_slot,
     output logic        run_start,
     output logic [7:0]  write_enable,
-    output logic [8:0]  write_address,
+    output logic [BIN_BITS-1:0] write_address,
     output logic [31:0] write_data,
     output logic [7:0]  written,
     output logic        pulse_start,
@@ -40,9 +42,11 @@ module pulse_writer (
     logic        advance;
     logic        skid_valid_next;
 
+    localparam logic [BIN_BITS-1:0] LAST_BIN = BIN_BITS'(BINS - 1);
+
     logic        run_seen;
     logic        pulse_seen;
-    logic [9:0]  bin_count;
+    logic [BIN_BITS:0] bin_count;
     logic        in_range;
     logic        hold;
     logic        start;
@@ -94,9 +98,9 @@ module pulse_writer (
 
     // beat decode
     assign start   = main_valid && run && main_sol && !hold;
-    assign beat    = main_valid && run && !main_sol && pulse_seen && !bin_count[9];
-    assign surplus = main_valid && run && !main_sol && pulse_seen && bin_count[9];
-    assign cut     = start && pulse_seen && !bin_count[9];
+    assign beat    = main_valid && run && !main_sol && pulse_seen && !bin_count[BIN_BITS];
+    assign surplus = main_valid && run && !main_sol && pulse_seen && bin_count[BIN_BITS];
+    assign cut     = start && pulse_seen && !bin_count[BIN_BITS];
 
     assign next_slot = pulse_seen ? slot + 3'd1 : 3'd0;
     assign next_in_range = seqlen[5] || (main_pulse < seqlen[4:0]);
@@ -115,7 +119,7 @@ module pulse_writer (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             pulse_seen <= 1'b0;
-            bin_count  <= 10'd0;
+            bin_count  <= '0;
             slot       <= 3'd0;
             position   <= 5'd0;
             in_range   <= 1'b0;
@@ -123,12 +127,12 @@ module pulse_writer (
             pulse_seen <= 1'b0;
         end else if (start) begin
             pulse_seen <= 1'b1;
-            bin_count  <= 10'd1;
+            bin_count  <= (BIN_BITS+1)'(1);
             slot       <= next_slot;
             position   <= main_pulse;
             in_range   <= next_in_range;
         end else if (beat) begin
-            bin_count  <= bin_count + 10'd1;
+            bin_count  <= bin_count + (BIN_BITS+1)'(1);
         end
     end
 
@@ -144,7 +148,7 @@ module pulse_writer (
     end
 
     always_ff @(posedge clk) begin
-        write_address <= start ? 9'd0 : bin_count[8:0];
+        write_address <= start ? '0 : bin_count[BIN_BITS-1:0];
         write_data    <= {main_i, main_q};
     end
 
@@ -158,12 +162,12 @@ module pulse_writer (
             for (int b = 0; b < 8; b++) begin
                 if (run_start || (start && next_slot == 3'(b))) begin
                     written[b] <= 1'b0;
-                end else if (beat && bin_count[8:0] == 9'd511 && in_range && slot == 3'(b)) begin
+                end else if (beat && bin_count[BIN_BITS-1:0] == LAST_BIN && in_range && slot == 3'(b)) begin
                     written[b] <= 1'b1;
                 end
             end
             pulse_start    <= start;
-            pulse_complete <= beat && bin_count[8:0] == 9'd511;
+            pulse_complete <= beat && bin_count[BIN_BITS-1:0] == LAST_BIN;
         end
     end
 

@@ -1,7 +1,4 @@
-# macros, scan, unread inputs and crossings, alike at every level
-[[macro]]
-name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
-
+# weight macros, scan, unread inputs and crossings, alike at every level
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 

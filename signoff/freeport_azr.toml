@@ -1,4 +1,4 @@
-include = ["signoff/freeport_azr.limits.toml", "signoff/power_sources.toml", "signoff/common.toml"]
+include = ["signoff/freeport_azr.limits.toml", "signoff/power_sources.toml", "signoff/common.toml", "signoff/history_512.toml"]
 design = "design.json"
 
 [vars]

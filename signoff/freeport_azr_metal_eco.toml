@@ -1,7 +1,7 @@
-include = ["signoff/freeport_azr_metal_eco.limits.toml", "signoff/power_sources.toml", "signoff/common.toml"]
-design = "eco/clip/design.json"
+include = ["signoff/freeport_azr_metal_eco.limits.toml", "signoff/power_sources.toml", "signoff/common.toml", "signoff/history_512.toml"]
+design = "designs/freeport_azr_metal.json"
 
-# the patched RTL's synthesis with the kit ECO's swaps, which reads in the
+# the synthesis of the RTL with FREEPORT_AZR_CLIPPED and the kit ECO's swaps, which reads in the
 # restricted kit, and the ECO level with CLIPPED made on its spare field
 [files]
 synth = "build/clip/eco/1_synth.v"
@@ -38,7 +38,7 @@ layers = ["TopMetal1", "TopVia1"]
 [[crossing]]
 scheme = "synchroniser"
 from = ["spare_37_flop"]
-reason = "CLIPPED, a sticky level, through the two spare flip-flops of the clk_fab group as sync_2ff u_sync_clipped in the patched RTL"
+reason = "CLIPPED, a sticky level, through the two spare flip-flops of the clk_fab group as sync_2ff u_sync_clipped in the RTL with FREEPORT_AZR_CLIPPED"
 
 # the base level's goals; cell area stays the base level's, since no cell
 # is added, removed or resized

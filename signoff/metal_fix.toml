@@ -3,7 +3,7 @@
 # front of one load pin, routed again in Metal2 to Metal5 alone. It is no
 # release level. Run it with --only frozen,routing,antenna,equiv
 # (make metal-fix-signoff).
-include = ["signoff/freeport_azr_eco.limits.toml", "signoff/power_sources.toml", "signoff/common.toml"]
+include = ["signoff/freeport_azr_eco.limits.toml", "signoff/power_sources.toml", "signoff/common.toml", "signoff/history_512.toml"]
 design = "design.json"
 
 # the fix's folder (METAL_FIX_DIR of make metal-fix)

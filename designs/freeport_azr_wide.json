@@ -1,24 +1,26 @@
 {
   "top": "freeport_azr",
   "files": [
-    "build/clip/rtl/sram_512x32.sv",
-    "build/clip/rtl/sram_256x48.sv",
-    "build/clip/rtl/clock_gate.sv",
-    "build/clip/rtl/sync_2ff.sv",
-    "build/clip/rtl/reset_sync.sv",
-    "build/clip/rtl/crossings.sv",
-    "build/clip/rtl/ahb_regfile.sv",
-    "build/clip/rtl/pulse_writer.sv",
-    "build/clip/rtl/history_bank.sv",
-    "build/clip/rtl/blind_mask.sv",
-    "build/clip/rtl/line_sequencer.sv",
-    "build/clip/rtl/tap_selector.sv",
-    "build/clip/rtl/weight_store.sv",
-    "build/clip/rtl/mac_array.sv",
-    "build/clip/rtl/output_buffer.sv",
-    "build/clip/rtl/freeport_azr.sv"
+    "rtl/freeport_azr_pkg.sv",
+    "rtl/sram_512x32.sv",
+    "rtl/sram_256x48.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sync_2ff.sv",
+    "rtl/reset_sync.sv",
+    "rtl/crossings.sv",
+    "rtl/ahb_regfile.sv",
+    "rtl/pulse_writer.sv",
+    "rtl/history_bank.sv",
+    "rtl/blind_mask.sv",
+    "rtl/line_sequencer.sv",
+    "rtl/tap_selector.sv",
+    "rtl/weight_store.sv",
+    "rtl/mac_array.sv",
+    "rtl/output_buffer.sv",
+    "rtl/freeport_azr.sv"
   ],
   "inc": [],
+  "defines": ["FREEPORT_AZR_WIDE", "FREEPORT_AZR_CLIPPED"],
   "clocks": [
     {"port": "clk_dsp", "period_ns": 8.51, "target_ns": 8.51},
     {"port": "clk_fab", "period_ns": 16.0, "target_ns": 16.0}
@@ -27,7 +29,7 @@
   "more_resets": [{"port": "rst_fab_n", "active": "low", "sync": false}],
   "bench": {
     "top": "freeport_azr_tb",
-    "files": ["build/clip/model/azr_model_pkg.sv", "build/clip/tb/freeport_azr_tb.sv"],
+    "files": ["model/azr_model_pkg.sv", "tb/freeport_azr_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -47,8 +49,8 @@
     ]
   },
   "spec": "doc/interface.rst",
-  "model": "build/clip/model/azr_model_pkg.sv",
-  "macros": ["RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_1P_256x48_c2_bm_bist"],
+  "model": "model/azr_model_pkg.sv",
+  "macros": ["RM_IHPSG13_1P_1024x32_c2_bm_bist", "RM_IHPSG13_1P_256x48_c2_bm_bist"],
   "platform": "ihp-sg13g2",
   "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
   "goal": {"figure": "bench_samples_per_kcycle", "claimed": null},

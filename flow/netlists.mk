@@ -1,0 +1,40 @@
+# Synthesized netlists of the released levels against release 1.4's
+# (commit 7e82120). Without the derivative's defines the RTL must elaborate
+# as release 1.4's did, so every line of each netlist but Yosys's src
+# attributes, which carry the checkout's path and source positions, must be
+# equal, and make signoff stops on a difference.
+NETLIST_DIGEST := flow/release_1_4.netlists
+NETLIST_WORK := build/netlist-digest
+FAST_NETLIST := build/flow_fast/results/ihp-sg13g2/freeport_azr/base/1_synth.v
+released_netlists = freeport_azr=$(1)/flow/results/ihp-sg13g2/freeport_azr/base/1_synth.v \
+	freeport_azr_eco=$(1)/freeport_azr_eco/1_synth.v \
+	freeport_azr_fast=$(1)/flow_fast/results/ihp-sg13g2/freeport_azr/base/1_synth.v
+
+.PHONY: netlist-digest-check netlist-digest-test netlist-digest-write
+
+# the ECO level's netlist is the frozen synthesis with the kit ECO's swaps,
+# made here as for its early run
+netlist-digest-check: synth eco-netlist
+	$(FAST) synth
+	python3 scripts/netlist_digest.py check $(NETLIST_DIGEST) \
+		freeport_azr=$(SYNTH_RESULTS)/1_synth.v freeport_azr_eco=$(ECO_NETLIST) freeport_azr_fast=$(FAST_NETLIST)
+
+# the check must fail on a copy of the frozen netlist with one cell's master changed
+netlist-digest-test: netlist-digest-check
+	mkdir -p $(NETLIST_WORK)
+	sed -E '0,/^(\s*)sg13g2_nand2_1 /s//\1sg13g2_nand2_2 /' $(SYNTH_RESULTS)/1_synth.v > $(NETLIST_WORK)/one_line.v
+	test $$(diff $(SYNTH_RESULTS)/1_synth.v $(NETLIST_WORK)/one_line.v | grep -c '^>') -eq 1
+	if python3 scripts/netlist_digest.py check $(NETLIST_DIGEST) freeport_azr=$(NETLIST_WORK)/one_line.v \
+		> $(NETLIST_WORK)/one_line.log; then \
+		cat $(NETLIST_WORK)/one_line.log; echo "netlist_digest.py passed a netlist with one line changed"; exit 1; \
+	fi
+	grep -E '^FAIL freeport_azr: .* differs' $(NETLIST_WORK)/one_line.log
+	@echo "netlist_digest.py failed on the changed netlist as it should"
+
+# Writes the digest from the build folder RELEASE_BUILD, by hand only. It
+# was run on a build of commit 7e82120 (release 1.4) to write the committed
+# flow/release_1_4.netlists; a digest written from any other build is no
+# longer release 1.4's.
+netlist-digest-write:
+	test -n "$(RELEASE_BUILD)"
+	python3 scripts/netlist_digest.py write $(NETLIST_DIGEST) $(call released_netlists,$(RELEASE_BUILD))
