@@ -362,3 +362,82 @@ clock gates, the crossing's structure and the chains. It corrected the cost of t
 groups from a few microwatts to about 0.05 to 0.1 mW, within the 1.3 mW left under the ECO level's
 48.2 mW goal, and noted that the ``hrdata[7]`` join must stay off the cone's critical path, since
 STATUS had no bit 7 term to join. These are estimates from reading.
+
+Findings on the wide derivative
+-------------------------------
+
+The plan's section on the wide derivative for release 1.5 was read with the rest of the plan for
+faults in ordinary operation, at limits, at resets and mode changes, and against the budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 9 32 28 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-31
+     - high
+     - Choosing the history macro by a ``BINS`` parameter renamed the released levels. The choice
+       needs a generate ``if``, every generate block is a new scope, and at 512 bins the macro
+       becomes ``g_bank[1].u_bank.u_sram.genblk1.u_macro``. The pin script looks the banks up by
+       exact name and stops, the eight bank components of each DEF change name, and the base-layer
+       digest stops both metal stages.
+     - No generate block encloses an existing instance. The macro is chosen by ``ifdef`` inside the
+       history SRAM wrapper on ``FREEPORT_AZR_WIDE``, and the widths come from ``BINS`` and
+       ``BIN_BITS`` of ``freeport_azr_pkg``.
+     - The synthesized netlists of ``freeport_azr``, ``freeport_azr_eco`` and ``freeport_azr_fast``
+       against the committed digest of release 1.4's (``make netlist-digest-check`` and its failure
+       test, in ``make signoff``), and the final DEFs of the five released levels against R33's in
+       the release run
+   * - DR-32
+     - high
+     - The metal levels had no valid reference with the flag on. Sign-off overrides no parameter,
+       the released levels must read bit 7 as 0, so the flag's default is off, and the metal levels,
+       whose top is ``freeport_azr``, would be compared with an RTL whose bit 7 is 0, so
+       ``equiv``, ``rtl`` and the CLIPPED bench runs fail. A flag-on wrapper top has another module
+       name, which the final netlist does not contain.
+     - The flag is the define ``FREEPORT_AZR_CLIPPED``, set by the design files of the metal levels
+       and of the derivative. The RTL top stays ``freeport_azr`` at every level.
+     - ``equiv``, ``rtl`` and the bench at both metal levels against the RTL with the define, in the
+       release run
+   * - DR-33
+     - high
+     - The read-path gate sat where it could not fail, and its fallback broke the outline. With
+       ideal clocks at placement the 1024 x 32 read has about +0.29 ns, so a gate of +0.15 ns
+       passes. The exposure is after the tree: capture registers 0.27 ns before their macro, as at
+       the speed grade, leave +0.05 ns, and a macro tap 0.57 ns late leaves -0.24 ns. Sixteen
+       512 x 32 banks (1,417,218 um2) would need 56.3% in the outline, or a die of about
+       3.87 mm2, above the locked 3.64 mm2.
+     - The organisation is fixed at eight 1024 x 32 banks before the outline. The tree clocks each
+       bank's capture registers no earlier than its macro at the slow corner, which gives at least
+       +0.25 ns on every bank's read after the tree.
+     - The read-path report of each bank at placement, after the tree and at sign-off (macro clock,
+       capture clock, clock to output, slack), in the derivative's records
+   * - DR-34
+     - medium
+     - The floorplan's arithmetic was short. With 40 um gaps and a 60 um west column the rows span
+       1,846.56 um, the north-east corner is 434 um wide (about 150,000 um2), and the fabric logic of
+       about 140,000 um2 would fill it to 93%. W0 and W1 (596 um wide) cannot stand east of the
+       rows, and the farthest capture register is about 1,250 um from a mid-band tap selector, not
+       900 um.
+     - The rows start at the west keep-out with 20 um between neighbours (about 10 to 1,736 um),
+       the AHB unit takes the corner (about 550 um) and the east strip below it, W0 and W1 stand in
+       the band under the east banks, and the capture-to-selector path has a full cycle.
+     - The floorplan check and the placed density map of the derivative, and the timing of the
+       capture-to-selector paths at placement
+   * - DR-35
+     - medium
+     - A wrapper top prefixed every name. ``freeport_azr_wide`` wrapping ``freeport_azr`` flattens to
+       names under the wrapper's instance, so the crossing lists and the anchored path-class
+       patterns match nothing, and the table and handshake crossings come out undeclared.
+     - The RTL top stays ``freeport_azr``, and the views stage names the derivative's cell
+       ``freeport_azr_wide`` in its hand-off views.
+     - Sign-off ``cdc`` at the derivative with every crossing declared, and the views' cell name
+       checked by the views stage
+
+The reading also recomputed the outline (a core of about 2,290.56 x 1,527.12 um for 552,370 um2 of
+cells) and the read budget (about +0.33 ns before the clock difference, by the speed grade's
+method). These are estimates from reading.
