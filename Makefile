@@ -15,14 +15,34 @@ FLOW_WORK := build/flow
 STAGES := build/$(LEVEL)
 LEVEL_KIT :=
 ORFS_LEVEL :=
+FLOORPLAN_SETTINGS := flow/settings.tcl
+FLOORPLAN_TCL := flow/floorplan.tcl
+PINS_TCL := flow/pins.tcl
+PLACE_LEVEL :=
 ifeq ($(LEVEL),freeport_azr_fast)
 FLOW_WORK := build/flow_fast
 LEVEL_KIT := kit
 ORFS_LEVEL := MIN_BUF_CELL_AND_PORTS="sg13g2_buf_2 A X"
 export KIT_DIR := build/kit
 export DSP_PERIOD := 7.69
+else ifeq ($(LEVEL),freeport_azr_wide)
+# The wide derivative (1,024 bins) takes its sources and defines from its own
+# design file and is built in the restricted kit from synthesis on, as the
+# speed grade is, with clk_dsp at 8.51 ns.
+WIDE_DESIGN := designs/freeport_azr_wide.json
+RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('$(WIDE_DESIGN)'))['files']))")
+WIDE_DEFINES := $(shell python3 -c "import json; print(' '.join('-D' + name for name in json.load(open('$(WIDE_DESIGN)'))['defines']))")
+FLOW_WORK := build/flow_wide
+LEVEL_KIT := kit
+ORFS_LEVEL := MIN_BUF_CELL_AND_PORTS="sg13g2_buf_2 A X" VERILOG_DEFINES="$(WIDE_DEFINES)"
+export KIT_DIR := build/kit
+export DSP_PERIOD := 8.51
+FLOORPLAN_SETTINGS := flow/settings_wide.tcl
+FLOORPLAN_TCL := flow/floorplan_wide.tcl
+PINS_TCL := flow/pins_wide.tcl
+PLACE_LEVEL := flow/spares_wide.tcl
 else ifneq ($(LEVEL),freeport_azr)
-$(error LEVEL must be freeport_azr or freeport_azr_fast)
+$(error LEVEL must be freeport_azr, freeport_azr_fast or freeport_azr_wide)
 endif
 export STAGES
 
@@ -48,12 +68,12 @@ synth: $(LEVEL_KIT)
 
 # own stages
 floorplan: synth
-	@$(STAGE) floorplan $(STAGES)/2_1_floorplan.odb $(STAGES)/synth.hash $(COMMON) flow/settings.tcl flow/floorplan.tcl -- \
-		env SYNTH_ODB=$(SYNTH_RESULTS)/1_synth.odb $(OPENROAD) flow/floorplan.tcl
+	@$(STAGE) floorplan $(STAGES)/2_1_floorplan.odb $(STAGES)/synth.hash $(COMMON) $(FLOORPLAN_SETTINGS) $(FLOORPLAN_TCL) -- \
+		env SYNTH_ODB=$(SYNTH_RESULTS)/1_synth.odb $(OPENROAD) $(FLOORPLAN_TCL)
 
 pins: floorplan
-	@$(STAGE) pins $(STAGES)/2_2_pins.odb $(STAGES)/floorplan.hash $(COMMON) flow/settings.tcl flow/pins.tcl -- \
-		$(OPENROAD) flow/pins.tcl
+	@$(STAGE) pins $(STAGES)/2_2_pins.odb $(STAGES)/floorplan.hash $(COMMON) $(FLOORPLAN_SETTINGS) $(PINS_TCL) -- \
+		$(OPENROAD) $(PINS_TCL)
 
 scan: pins
 	@$(STAGE) scan $(STAGES)/2_3_scan.odb $(STAGES)/pins.hash $(COMMON) flow/scan.tcl -- \
@@ -64,7 +84,7 @@ pdn: scan
 		$(OPENROAD) flow/pdn.tcl
 
 place: pdn
-	@$(STAGE) place $(STAGES)/3_1_gplace.odb $(STAGES)/pdn.hash $(COMMON) flow/settings.tcl flow/report.tcl flow/spares.tcl flow/place.tcl -- \
+	@$(STAGE) place $(STAGES)/3_1_gplace.odb $(STAGES)/pdn.hash $(COMMON) flow/settings.tcl flow/report.tcl flow/spares.tcl $(PLACE_LEVEL) flow/place.tcl -- \
 		$(OPENROAD) flow/place.tcl
 
 dplace: place
@@ -73,6 +93,7 @@ dplace: place
 
 include flow/backend.mk
 include flow/fast.mk
+include flow/wide.mk
 include eco/kit.mk
 include eco/eco.mk
 include eco/metal_fix.mk
@@ -83,7 +104,7 @@ include flow/netlists.mk
 
 # checks
 # keep-outs are judged on legal positions, so the checks take the detailed placement
-ci: test dplace check check-test early early-eco eco-netlist-test xcheck kit-check kit-check-test ci-spares ci-fast ci-clip
+ci: test dplace check check-test early early-eco eco-netlist-test xcheck kit-check kit-check-test ci-spares ci-fast ci-clip ci-wide
 
 # the spare field of the placed layout, and the report's failure test
 .PHONY: ci-spares
@@ -97,8 +118,8 @@ ci-fast:
 	$(FAST) dplace check early
 	$(FAST) spare-report SPARE_DB=$(FAST_DIR)/3_2_dplace.odb
 
-# CLIPPED: the patched copy's design and bench checks, and the early run of
-# both metal levels on the patched RTL's synthesized netlist
+# CLIPPED: the design and bench checks with FREEPORT_AZR_CLIPPED, and the
+# early run of both metal levels on the synthesized netlist of the RTL with it
 .PHONY: ci-clip
 ci-clip: clip-netlist
 	signoff run signoff/freeport_azr_metal_eco.toml --only lock,design,bench --out build/signoff-clip-bench -j 8
@@ -304,8 +325,9 @@ signoff-fast: netlist-digest-test fast-checks gds views-check-fast views-footpri
 	$(call signoff_level,freeport_azr_fast)
 	$(call after_signoff,freeport_azr_fast,$(FAST_DIR)/6_final.odb,KIT_DIR=$(KIT) DSP_PERIOD=7.69)
 
-# The metal levels read the patched RTL's synthesis for equivalence, and
-# their spare reports judge the used cells from the fix's list.
+# The metal levels read the synthesis of the RTL with FREEPORT_AZR_CLIPPED
+# for equivalence, and their spare reports judge the used cells from the
+# fix's list.
 .PHONY: signoff-metal-eco signoff-metal-fast
 signoff-metal-eco: netlist-digest-test metal-checks views-metal-eco clip-netlist
 	$(call signoff_level,freeport_azr_metal_eco)

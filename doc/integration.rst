@@ -74,10 +74,10 @@ another path runs synthesis and every stage after it again.
      - Final database, DEF, netlist and GDS of the ECO level and the synthesized netlist with the
        same cell swaps, in ``build/freeport_azr_eco``
    * - 6
-     - ``clip-sources``, ``clip-synth``, ``clip-netlist``, ``metal-eco``, ``metal-fast``
-     - The patched RTL, model and bench in ``build/clip``, its synthesis with the kit ECO's swaps,
-       and the metal levels' final databases, DEF, netlists and GDS in
-       ``build/freeport_azr_metal_eco`` and ``build/freeport_azr_metal_fast``
+     - ``clip-synth``, ``clip-netlist``, ``metal-eco``, ``metal-fast``
+     - The synthesis of the RTL with ``FREEPORT_AZR_CLIPPED`` in ``build/flow_clip`` and its copy
+       with the kit ECO's swaps in ``build/clip``, and the metal levels' final databases, DEF,
+       netlists and GDS in ``build/freeport_azr_metal_eco`` and ``build/freeport_azr_metal_fast``
    * - 7
      - ``views`` (``views-freeport_azr``, ``views-freeport_azr_eco``, ``views-freeport_azr_fast``,
        then the two metal levels)

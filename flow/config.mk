@@ -5,6 +5,9 @@ export PLATFORM = ihp-sg13g2
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAMS = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
+ifeq ($(LEVEL),freeport_azr_wide)
+SRAMS = RM_IHPSG13_1P_1024x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
+endif
 
 # sources
 export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(PROJECT_DIR)/design.json'))['files']))"))
@@ -36,6 +39,16 @@ export SLOW_LIB_FILES = $(KIT_FOLDER)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(A
 export FAST_LIB_FILES = $(KIT_FOLDER)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
 export TYP_LIB_FILES = $(KIT_FOLDER)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
 export ABC_CLOCK_PERIOD_IN_PS = 7690
+endif
+
+# wide derivative, in the same restricted kit at the frozen level's period
+ifeq ($(LEVEL),freeport_azr_wide)
+KIT_FOLDER = $(PROJECT_DIR)/build/kit
+export TECH_LEF = $(KIT_FOLDER)/lef/sg13g2_tech.lef
+export SC_LEF = $(KIT_FOLDER)/lef/sg13g2_stdcell.lef
+export SLOW_LIB_FILES = $(KIT_FOLDER)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES = $(KIT_FOLDER)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+export TYP_LIB_FILES = $(KIT_FOLDER)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
 endif
 
 # routing

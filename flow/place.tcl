@@ -60,8 +60,12 @@ puts "read-capture registers fixed: [llength $captured]"
 # global placement
 global_placement -density $place_density -timing_driven -routability_driven -pad_left 1 -pad_right 1
 
-foreach flop $captured {
-    $flop setPlacementStatus PLACED
+# The wide derivative's band leaves the capture registers room to drift
+# toward their read buses in detailed placement, so they stay fixed there.
+if {$level ne "freeport_azr_wide"} {
+    foreach flop $captured {
+        $flop setPlacementStatus PLACED
+    }
 }
 
 # spare field

@@ -12,6 +12,9 @@ if {[info exists ::env(KIT_DIR)] && $::env(KIT_DIR) ne ""} {
 }
 set sram_dir [file join $::env(PDK_ROOT) ihp-sg13g2 libs.ref sg13g2_sram]
 set bank_master RM_IHPSG13_1P_512x32_c2_bm_bist
+if {$level eq "freeport_azr_wide"} {
+    set bank_master RM_IHPSG13_1P_1024x32_c2_bm_bist
+}
 set weight_master RM_IHPSG13_1P_256x48_c2_bm_bist
 file mkdir $build_dir
 

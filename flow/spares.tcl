@@ -390,3 +390,8 @@ proc create_spare_field {} {
         [llength [dict get $plan sites]] [llength [dict get $plan cells]] [llength [dict get $plan gates]] $held [llength $fixed]]
     return $plan
 }
+
+# the wide derivative's banks stand in rows along the north and south edges
+if {[info exists ::env(LEVEL)] && $::env(LEVEL) eq "freeport_azr_wide"} {
+    source [file join [file dirname [info script]] spares_wide.tcl]
+}

@@ -1,11 +1,11 @@
 set project_dir [file normalize [file join [file dirname [info script]] ..]]
 set stages [file join $project_dir [expr {[info exists ::env(STAGES)] ? $::env(STAGES) : {build/freeport_azr}}]]
 
-# turn the lowest bank of the west column upright, so its pins face the south band
+# turn the lowest bank upright, so its pins face the south band
 read_db [file join $stages 3_2_dplace.odb]
 set lowest ""
 foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] ne "RM_IHPSG13_1P_512x32_c2_bm_bist"} continue
+    if {![string match {g_bank*.u_macro} [$inst getName]]} continue
     if {$lowest eq "" || [[$inst getBBox] yMin] < [[$lowest getBBox] yMin] || ([[$inst getBBox] yMin] == [[$lowest getBBox] yMin] && [[$inst getBBox] xMin] < [[$lowest getBBox] xMin])} {
         set lowest $inst
     }

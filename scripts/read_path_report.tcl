@@ -1,8 +1,47 @@
 source [file join [file dirname [info script]] report_setup.tcl]
 
+# A placed database has no clock tree yet, so with CLOCKS=ideal it is timed
+# as the placement stages time it: ideal clocks and wires estimated from the
+# placement, with the history macro of the level.
+proc open_placed_layout {database corner} {
+    set views {
+        slow    {sg13g2_stdcell_slow_1p08V_125C _slow_1p08V_125C}
+        typical {sg13g2_stdcell_typ_1p20V_25C _typ_1p20V_25C}
+        fast    {sg13g2_stdcell_fast_1p32V_m40C _fast_1p32V_m55C}
+    }
+    if {![dict exists $views $corner]} {
+        stop "CORNER must be one of [dict keys $views]"
+    }
+    if {![file exists $database]} {
+        stop "$database does not exist"
+    }
+    set bank_master RM_IHPSG13_1P_512x32_c2_bm_bist
+    if {[setting LEVEL freeport_azr] eq "freeport_azr_wide"} {
+        set bank_master RM_IHPSG13_1P_1024x32_c2_bm_bist
+    }
+    lassign [dict get $views $corner] cells macros
+    define_corners $corner
+    read_liberty -corner $corner [file join $::platform_dir lib $cells.lib]
+    foreach master [list $bank_master RM_IHPSG13_1P_256x48_c2_bm_bist] {
+        read_liberty -corner $corner [file join $::sram_dir lib $master$macros.lib]
+    }
+    read_db $database
+    # the spare gates' tied enables, taken as 1 by the constraints
+    suppress_message STA 1521
+    read_sdc [file join $::project_dir constraints func.sdc]
+    source [file join $::platform_dir setRC.tcl]
+    estimate_parasitics -placement
+    return "placement estimate, ideal clocks"
+}
+
 set corner [setting CORNER slow]
 set database [setting DB [file join $project_dir build freeport_azr 6_final.odb]]
-set parasitics [open_timed_layout $database $corner]
+set ideal [expr {[setting CLOCKS propagated] eq "ideal"}]
+if {$ideal} {
+    set parasitics [open_placed_layout $database $corner]
+} else {
+    set parasitics [open_timed_layout $database $corner]
+}
 
 # worst setup path out of each macro's read data
 # A path end lives only until the next timing query, so its figures are read
@@ -30,14 +69,22 @@ foreach inst [lsort -dictionary $macros] {
     set output_arrival [get_property [lindex $points 0] arrival]
     set end_arrival [get_property [lindex $points end] arrival]
 
-    set clock [tcl::mathfunc::max {*}[get_property [get_pins $inst/A_CLK] arrival_max_rise]]
+    # an ideal clock reaches every clock pin at 0, and the pins' own
+    # arrivals would be those of the unbuffered clock net
+    set clock 0.0
+    if {!$ideal} {
+        set clock [tcl::mathfunc::max {*}[get_property [get_pins $inst/A_CLK] arrival_max_rise]]
+    }
     set clock_pin [get_pins -quiet [get_full_name [$endpoint instance]]/CLK]
     if {![llength $clock_pin]} {
         puts "FAIL: [get_full_name $endpoint] has no CLK pin"
         set failed 1
         continue
     }
-    set capture [tcl::mathfunc::min {*}[get_property $clock_pin arrival_min_rise]]
+    set capture 0.0
+    if {!$ideal} {
+        set capture [tcl::mathfunc::min {*}[get_property $clock_pin arrival_min_rise]]
+    }
     set required [expr {$end_arrival + $slack}]
     set margin [expr {$period + $capture - $required}]
     puts [format "%-34s %7.3f %7.3f %7.3f %7.3f %7.3f %7.3f %7.3f  %s" $inst $clock [expr {$output_arrival - $clock}] \

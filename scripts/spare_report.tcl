@@ -1,6 +1,9 @@
 source [file join [file dirname [info script]] report_setup.tcl]
 source [file join $project_dir flow settings.tcl]
 set bank_master RM_IHPSG13_1P_512x32_c2_bm_bist
+if {[setting LEVEL freeport_azr] eq "freeport_azr_wide"} {
+    set bank_master RM_IHPSG13_1P_1024x32_c2_bm_bist
+}
 set weight_master RM_IHPSG13_1P_256x48_c2_bm_bist
 source [file join $project_dir flow spares.tcl]
 
@@ -19,7 +22,7 @@ if {$activity eq ""} {
     if {![file exists $database]} { stop "$database does not exist" }
     define_corners typical
     read_liberty -corner typical [file join $platform_dir lib sg13g2_stdcell_typ_1p20V_25C.lib]
-    foreach master {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist} {
+    foreach master [list $bank_master $weight_master] {
         read_liberty -corner typical [file join $sram_dir lib ${master}_typ_1p20V_25C.lib]
     }
     read_db $database
@@ -386,10 +389,11 @@ foreach site $sites {
 }
 
 # reach: every register to the middle of its nearest cluster, channel
-# registers apart
+# registers apart. The wide derivative's channels are its two pin strips.
 set width [spare_um [spare_width]]
 set middles [lmap site $sites {list [expr {[lindex $site 0] + $width / 2.0}] [expr {[lindex $site 1] + 3.78}]}]
-set bank_array [dict get [spare_floorplan] bank_array]
+set floorplan [spare_floorplan]
+set channels [expr {[dict exists $floorplan strips] ? [dict get $floorplan strips] : [list [dict get $floorplan bank_array]]}]
 set outside {}
 set inside {}
 set farthest {}
@@ -397,7 +401,11 @@ foreach flop [scan_flops] {
     if {[string match spare_* [db_name $flop]]} continue
     lassign [centre_of $flop] x y
     set reach [tcl::mathfunc::min {*}[lmap middle $middles {expr {abs($x - [lindex $middle 0]) + abs($y - [lindex $middle 1])}}]]
-    if {$x > [lindex $bank_array 0] && $x < [lindex $bank_array 2] && $y > [lindex $bank_array 1] && $y < [lindex $bank_array 3]} {
+    set in_channel 0
+    foreach box $channels {
+        if {$x > [lindex $box 0] && $x < [lindex $box 2] && $y > [lindex $box 1] && $y < [lindex $box 3]} { set in_channel 1 }
+    }
+    if {$in_channel} {
         lappend inside $reach
     } else {
         lappend outside $reach
