@@ -101,10 +101,11 @@ include eco/clip.mk
 include eco/digest.mk
 include flow/views.mk
 include flow/netlists.mk
+include tb/bench.mk
 
 # checks
 # keep-outs are judged on legal positions, so the checks take the detailed placement
-ci: test dplace check check-test early early-eco eco-netlist-test xcheck kit-check kit-check-test ci-spares ci-fast ci-clip ci-wide
+ci: test dplace check check-test early early-eco eco-netlist-test xcheck kit-check kit-check-test ci-spares ci-fast ci-clip ci-wide test-wide
 
 # the spare field of the placed layout, and the report's failure test
 .PHONY: ci-spares

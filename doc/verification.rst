@@ -8,6 +8,12 @@ the weighted sum with rounding and saturation, and the line start rule. The benc
 clocks asynchronously, with a ``clk_fab`` phase that changes with the seed, and compares every
 output sample, register read and response with the model.
 
+Model and bench take the defines of the level's design file, as the RTL does (Freeport-AZR
+specification, section Wide derivative). Without defines they are exactly release 1.4's (commit
+7e82120). ``FREEPORT_AZR_CLIPPED`` adds the CLIPPED cases (see CLIPPED cases below), and
+``FREEPORT_AZR_WIDE`` sets the bin count ``N`` of the model to 1,024 and adds the derivative's own
+cases. The three design files keep one run list of twelve entries, release 1.4's.
+
 Testbench runs
 --------------
 
@@ -18,9 +24,9 @@ Testbench runs
    * - Run
      - What it covers
    * - ``+test=workload``
-     - 18 pulses at the shortest supported interval (1,040 cycles), two lines each, ``az_ready``
-       high. Every sample is checked, ``rx_ready`` must never fall, and the run prints the output
-       samples per 1,000 cycles within lines. It is also the activity run for power.
+     - 18 pulses at the shortest supported interval (``2N + 16`` cycles), two lines each,
+       ``az_ready`` high. Every sample is checked, ``rx_ready`` must never fall, and the run prints
+       the output samples per 1,000 cycles within lines. It is also the activity run for power.
    * - ``+test=backpressure +seed=1``
      - ``az_ready`` random, then held low for 4,000 and 2,500 cycles while a load and readbacks are
        made (DR-7)
@@ -47,8 +53,8 @@ Testbench runs
        mid-line, a one-cycle RUN pulse, restart with a new table, cut pulses, extra beats and
        out-of-range ``rx_pulse`` (DR-5, DR-8)
    * - ``+test=intervals +seed=1``
-     - Pulse intervals from 3,000 cycles down to 1,040, and pulse P+2 offered around the cycle in
-       which the last read of P's lines issues (DR-2)
+     - Pulse intervals from 3,000 cycles down to the shortest supported one, and pulse P+2 offered
+       around the cycle in which the last read of P's lines issues (DR-2)
    * - ``+test=ahb +seed=1``
      - AHB-Lite wait states from other slaves, back-to-back transfers, every size and misalignment,
        every ERROR case with its two-cycle response
@@ -62,17 +68,170 @@ Testbench runs
      - The windows run from a zero start in every kind of run (see below), with both resets asserted
        before the first clock edge
 
-In sign-off of run R14 (commit 0a9792b) all twelve runs pass, coverage is 99.7% of lines and 99.6%
-of branches, 28 of 30 mutants over all modules and 19 of 20 in control logic are caught, and the
-workload gives 1,000 samples per 1,000 cycles within lines. The lines not reached are the
-grow-newer branch of the tap window for a side bit of 1 (``rtl/tap_selector.sv``), which the
-sequencer no longer passes on with six taps. The twelve runs take 4 to 7 s of simulation together,
-depending on the machine's load, and the saturation run is the longest at about 1 s.
-
 The bench runs at the period of ``design.json`` (8.51 ns) at every level, since its checks count
 cycles. For the speed grade's power the sign-off configuration runs the workload with
 ``+period_ns=7.69``, so its activity is that of 130 MHz. That run also gave 1,000 samples per 1,000
 cycles (R24).
+
+Runs at 1,024 bins
+""""""""""""""""""
+
+At the wide derivative every run keeps its cases, seeds and checks, and the spans and bin positions
+follow ``N``. The shortest supported interval is 2,064 cycles, back-to-back pulses come every 1,024
+cycles, and the offsets and blanking lengths of the tables, the bin windows of the waits, the
+intervals of the intervals run and the time limits are doubled. The resets in mid-line fall 162 to
+362 bins before the end of the line, so above bin 512 at 1,024 bins, and the line still held after
+a fabric reset is as long as at 512 bins. In the saturation run the bounds double (blanking 1,000
+bins), 1,012 samples of every line count, and the count must read 64,768 after 64 lines and pass
+the limit within four more. The CLIPPED cases put their single clipped samples at bins 0, 200, 813
+and 1,023, and the nine RUN-rise trials between bins 552 and 979.
+
+The derivative adds these cases to the runs of the list, so that it keeps twelve runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Run
+     - Cases at 1,024 bins
+   * - every run
+     - For line 0 of each pulse whose start is timed from the pulse alone, with ``az_ready`` high,
+       the beat of bin 1,023 bounds the latency of its read from above: the read comes no earlier
+       than 1,027 edges after bin 1,023 of the pulse, and the beat no later than 10 edges after the
+       read (latency at most 9). The workload must time at least one line.
+   * - ``+test=workload``
+     - Shortest interval of 2,064 cycles with two lines per pulse and ``az_ready`` high, ``rx_ready``
+       never low, and the figure ``samples_per_kcycle`` at least 1,000
+   * - ``+test=resets +seed=1``
+     - A fabric reset alone and both resets together while line 1 is between bins 662 and 862 and
+       the next pulse is written above bin 512, with ten STATUS reads presented in the reset, the
+       first of which completes in the first cycle the slave answers. In every series of STATUS reads
+       after a reset, nothing is pending, PULSE_ERROR and FRAME_ERROR equal the model's once the
+       synchronizers have settled, the first access after a fabric reset gives the reset values, and
+       after a datapath reset alone DSP_RESET and TABLES_READY are 1 and IDLE is 0 under RUN. A load
+       taken in mid-line, which waits for the free cycle after the line, then a fabric reset and a
+       load staged after it: the taken set must be written with its own words, and the second load
+       must complete after it.
+   * - ``+test=start +seed=1``
+     - Each from a RUN rise that clears FRAME_ERROR: a pulse cut after bin 1,000, a pulse cut one
+       beat short (after bin 1,022), and 1,100 beats after bin 1,023. FRAME_ERROR must be 0 before
+       and 1 after each case. The lines of the pulse with surplus beats, and of the two pulses after
+       it, read its slot while and after those beats arrive.
+   * - ``+test=windows +seed=1``, ``+seed=2``
+     - Blind intervals from above bin 512 (520 to 669), ending at bin 1,023 exactly (874), clamped
+       at 1,024 (900 and 980), the last bin alone (1,023), past the end (1,024 and 1,100), and one
+       set by the second transmit (940). A position on the boundary of the transmit rule,
+       ``C_1 + B = D`` with a blanking of 150 and ``C_1 + B = D + 1`` with 151, so that an error of
+       one in ``D - B`` moves its interval. Each kind must meet a checked line.
+   * - ``+test=intervals +seed=1``
+     - A held pulse start followed at once by the next one, so that the second start waits in the
+       input skid register and cuts a pulse of one beat. The second pulse is at the last position
+       of a sequence of 11, where a wrong position bit reads as out of range. The run fails if no
+       start is seen to fill the skid register (``rx_ready`` low after the edge that takes it).
+   * - ``+test=saturation +seed=1``
+     - BLIND_COUNT saturating at 65,535 after 64 lines of 1,012 counted samples
+   * - model checks
+     - Blind intervals above bin 512, clamped at 1,024, and past the last bin
+
+Results
+"""""""
+
+Each level's bench, coverage and mutants were run by sign-off in R35 with the command
+``signoff run CONFIG --only lock,design,bench,coverage,mutants -j 6``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 10 14 16 16
+
+   * - Configuration
+     - Run
+     - Runs
+     - Lines, branches
+     - Mutants all, control
+     - Simulation
+   * - ``signoff/freeport_azr.toml``
+     - R35
+     - 12 of 12
+     - 99.70%, 99.63%
+     - 28 of 30, 19 of 20
+     - 6.2 s
+   * - ``signoff/freeport_azr_metal_eco.toml``
+     - R35
+     - 12 of 12
+     - 99.70%, 99.63%
+     - 28 of 30, 19 of 20
+     - 5.3 s
+   * - ``signoff/freeport_azr_wide.toml``
+     - R35
+     - 12 of 12
+     - 99.70%, 99.63%
+     - 28 of 30, 19 of 20
+     - 9.6 s
+
+The workload gives 1,000 samples per 1,000 cycles within lines at all three levels, and at 1,024
+bins the latency bound of bin 1,023 is 7 cycles in every timed line (12 of them in the workload).
+The lines not reached are the grow-newer branch of the tap window for a side bit of 1
+(``rtl/tap_selector.sv``), which the sequencer no longer passes on with six taps. Simulation time
+is the sum of the runs' wall-clock times and depends on the machine's load, which was a load
+average of 4 to 5 in these runs. The cycle counts are exact: 426,436 clk_dsp cycles over the
+twelve runs without defines, 455,025 with CLIPPED and 895,479 at 1,024 bins.
+
+.. list-table:: Cycles and seconds of each run
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Run
+     - No define
+     - CLIPPED
+     - 1,024 bins
+   * - ``+test=workload``
+     - 20,525, 0.36 s
+     - 20,525, 0.28 s
+     - 39,469, 0.44 s
+   * - ``+test=backpressure +seed=1``
+     - 24,554, 0.39 s
+     - 24,554, 0.24 s
+     - 41,645, 0.43 s
+   * - ``+test=resets +seed=1``
+     - 34,536, 0.63 s
+     - 34,778, 0.38 s
+     - 95,911, 1.02 s
+   * - ``+test=loadreset +seed=1``
+     - 50,252, 0.47 s
+     - 50,252, 0.45 s
+     - 50,252, 0.39 s
+   * - ``+test=loadreset +seed=2``
+     - 50,242, 0.68 s
+     - 50,242, 0.40 s
+     - 50,242, 0.38 s
+   * - ``+test=seqlen +seed=1``
+     - 41,844, 0.49 s
+     - 41,844, 0.43 s
+     - 80,757, 0.81 s
+   * - ``+test=windows +seed=1``
+     - 21,647, 0.34 s
+     - 21,647, 0.28 s
+     - 92,220, 1.08 s
+   * - ``+test=start +seed=1``
+     - 27,004, 0.38 s
+     - 27,004, 0.45 s
+     - 92,704, 0.93 s
+   * - ``+test=intervals +seed=1``
+     - 38,221, 0.58 s
+     - 38,221, 0.47 s
+     - 105,045, 1.24 s
+   * - ``+test=ahb +seed=1``
+     - 19,435, 0.28 s
+     - 19,435, 0.27 s
+     - 19,435, 0.15 s
+   * - ``+test=saturation +seed=1``
+     - 76,508, 1.29 s
+     - 104,855, 1.31 s
+     - 135,558, 1.53 s
+   * - ``+test=windows +seed=2 ...``
+     - 21,668, 0.32 s
+     - 21,668, 0.31 s
+     - 92,241, 1.16 s
 
 Start state
 -----------
@@ -119,8 +278,11 @@ count in the first three or four reads and 0 from then on, from old counts of 46
 Surviving mutants
 -----------------
 
-The draw of mutants follows the RTL text. On the RTL of commit 7b1216a, 28 of 30 mutants over all
-modules and 19 of 20 in control logic are caught. The three survivors are equivalent at the ports:
+The draw of mutants follows the RTL text, so the default draws of the three levels of the Results
+table above differ in a few mutants only. In each of them 28 of 30 mutants over all modules and 19 of 20 in control
+logic are caught, with the same three survivors, and the draw puts no mutant into code that only
+``FREEPORT_AZR_WIDE`` or ``FREEPORT_AZR_CLIPPED`` switches on. The three survivors are equivalent
+at the ports:
 no input sequence that the interface document allows makes an output differ, so no run can catch
 them. Sign-off does not prove them equivalent, because each argument rests on the states that the
 design can reach or on the interface's rules for table writes.
@@ -157,13 +319,63 @@ selector, which left only ``ahead[0][0]`` unwritten. It survived because the mut
 from all ones, the value that the RTL always writes there. The zero-start run catches it on that
 RTL, which then gives 29 of 30 and 20 of 20.
 
-The patched bench
------------------
+Extra draws at 1,024 bins
+"""""""""""""""""""""""""
 
-The metal levels carry CLIPPED, so they are judged with the patched RTL, model and bench that make
-applies to copies (``make clip-sources``). The bench patch was written from the interface document
-alone. It keeps every check of the twelve runs and adds the CLIPPED cases to three of them, so the
-run list is unchanged. The model keeps CLIPPED beside PULSE_ERROR and FRAME_ERROR, sets it at each
+Four more draws of the wide derivative (``signoff run signoff/freeport_azr_wide.toml --only
+lock,design,bench,mutants --seed N``, R35) all pass the bars.
+Their survivors were answered with the derivative's cases where the interface defines the outcome.
+The draws were made again with those cases, also in R35.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 44 48
+
+   * - Seed
+     - Survivor
+     - Outcome
+   * - 2
+     - ``u_regfile.blank_length[0]`` inverted in ``delay - blank`` of ``u_mask.threshold``
+     - Caught by the boundary position of the windows runs (``C_1 + B = D`` and ``D + 1``)
+   * - 2
+     - ``u_writer.skid_pulse[0]`` stuck at 1 in the input of ``main_pulse``
+     - Caught by the held pulse of one beat in the intervals run
+   * - 2, 3
+     - The gated clock of a capture register inverted at ``A_CLK`` of a history or weight macro
+     - Open. In zero-delay simulation the macro then acts half a cycle later on the same inputs, and
+       its output settles before the capture edge, so no port shows it. It is a timing change.
+   * - 3
+     - ``!fabric_rst_n || take`` stuck at 1 in ``u_weights.request_taken``, and ``take`` stuck at 1
+       as the load condition of ``u_weights.hold_data``
+     - Caught by the load taken before a fabric reset in the resets run
+   * - 3
+     - ``!hold_op`` stuck at 1 in ``u_weights.acknowledge``
+     - Open, not analysed
+   * - 4
+     - ``u_mask.store`` inverted, ``u_mac.partial_carry_q[25]`` stuck at 0,
+       ``u_regfile.data_address[0]`` stuck at 1 in the write decode of INTERVAL[29], the
+       ``line_queued`` term of ``u_writer.hold`` stuck at 0
+     - Open, not analysed
+   * - 5
+     - ``u_weights.request_seen`` never reset, ``u_regfile.data_address[2]`` stuck at 1 in the read
+       of WDATA2, ``bin_count == LAST_BIN`` stuck at 1 in ``u_writer.pulse_complete``,
+       ``run && pulse_complete`` stuck at 1 as the load condition of ``u_sequencer.queued_fields1``
+     - Open, not analysed
+   * - 5
+     - ``hsel & hready`` stuck at 1 in ``u_regfile.transfer``, the enable of the address register's
+       clock gate
+     - Open. The address register then also follows transfers to other slaves, and the only port
+       that could show it is ``hrdata`` outside this slave's data phase, which the interface
+       leaves undefined.
+
+CLIPPED cases
+-------------
+
+The metal levels and the wide derivative carry CLIPPED, so their design files give
+``FREEPORT_AZR_CLIPPED`` to the model and the bench. The cases stand in the sources behind that
+define, where release 1.4 held them as patches that make applied to copies. They were written from
+the interface document alone. They keep every check of the twelve runs and add the CLIPPED cases
+to three of them, so the run list is unchanged. The model keeps CLIPPED beside PULSE_ERROR and FRAME_ERROR, sets it at each
 output beat whose rounded I or Q lies outside the 16-bit range, and clears it with the datapath on
 a datapath reset and when RUN rises. Wherever the bench compares PULSE_ERROR and FRAME_ERROR, after
 a drain and eight ``clk_fab`` cycles, it compares bit 7 too.
@@ -196,15 +408,116 @@ a drain and eight ``clk_fab`` cycles, it compares bit 7 too.
 
 The bench takes RUN rising in the datapath at the cycle after the second ``clk_dsp`` edge after the
 ``clk_fab`` edge that completes the write (Freeport-AZR interface, section Tables). With that
-timing, a design in which the clear wins over the set fails the same-cycle trials. On the frozen
-RTL, where bit 7 reads 0, seven of the twelve runs fail on a CLIPPED check.
+timing, a design in which the clear wins over the set fails the same-cycle trials. With the define
+given to the model and the bench alone, on the RTL without it, where bit 7 reads 0, seven of the
+twelve runs fail on a CLIPPED check (intervals, resets, saturation, seqlen, start and both windows
+runs).
 
-In ``make clip-test`` of R32 the twelve runs pass on the patched RTL, and coverage is 99.70% of
-lines and 99.63% of branches, with the two lines of the tap selector that the frozen bench leaves
-too. Mutants: 28 of 30 over all
-modules and 19 of 20 in control logic are caught, and the default draw has no mutant in the new
-logic. Extra draws with seeds 2 to 19 put four mutants into it (``u_sync_clipped.stage1`` stuck at
-1 twice and at 0, ``u_mac.clip_q`` stuck at 1), and all four were caught.
+With the define the twelve runs pass, and coverage and mutants are as without it (see Results
+above). The default draw has no mutant in the CLIPPED logic. In release 1.4, extra draws with
+seeds 2 to 19 put four mutants into it (``u_sync_clipped.stage1`` stuck at 1 twice and at 0,
+``u_mac.clip_q`` stuck at 1), and all four were caught.
+
+Comparison with release 1.4
+---------------------------
+
+``scripts/bench_compare.sh`` checks that the defines took nothing from release 1.4's bench. It
+takes release 1.4's model and bench from commit 7e82120, with the patches ``eco/clip/tb.patch`` and
+``eco/clip/model.patch`` of that commit applied when the design file gives
+``FREEPORT_AZR_CLIPPED``, and the working tree's model and bench. It builds both as sign-off does
+(``--binary --timing``, the design file's RTL and defines, and the kit's SRAM models), runs the
+design file's twelve plusargs entries with ``+period_ns=8.51`` on the same RTL, and compares the
+logs run by run. The verdict, the errors, the samples of the complete lines, the cycle count, the
+FIGURE lines and the whole log less Verilator's closing report must be equal, and every verdict
+must be BENCH PASS. The script stops on the first difference with ``COMPARE FAIL``. The clock-gate
+cell is modelled in the script from its Liberty function, a latch open while ``CLK`` is low,
+because the kit's model rests on a UDP with timing checks.
+
+``make bench-compare`` (``tb/bench.mk``) runs it for ``design.json`` and for
+``designs/freeport_azr_metal.json``, and ``make bench-compare-test`` must see it fail on the
+workload's log with its figure changed to 999. In R35 both comparisons pass, with every log equal. The table gives release 1.4's value before the new
+one, and samples count the complete lines at 512 bins:
+
+.. list-table:: Without defines (R35)
+   :header-rows: 1
+   :widths: 40 12 16 16 16
+
+   * - Run
+     - Errors
+     - Samples
+     - Cycles
+     - Log
+   * - ``+test=workload``
+     - 0/0
+     - 12,288/12,288
+     - 20,525/20,525
+     - equal
+   * - ``+test=backpressure +seed=1``
+     - 0/0
+     - 8,192/8,192
+     - 24,554/24,554
+     - equal
+   * - ``+test=resets +seed=1``
+     - 0/0
+     - 7,680/7,680
+     - 34,536/34,536
+     - equal
+   * - ``+test=loadreset +seed=1``
+     - 0/0
+     - 0/0
+     - 50,252/50,252
+     - equal
+   * - ``+test=loadreset +seed=2``
+     - 0/0
+     - 0/0
+     - 50,242/50,242
+     - equal
+   * - ``+test=seqlen +seed=1``
+     - 0/0
+     - 9,728/9,728
+     - 41,844/41,844
+     - equal
+   * - ``+test=windows +seed=1``
+     - 0/0
+     - 16,384/16,384
+     - 21,647/21,647
+     - equal
+   * - ``+test=start +seed=1``
+     - 0/0
+     - 5,632/5,632
+     - 27,004/27,004
+     - equal
+   * - ``+test=intervals +seed=1``
+     - 0/0
+     - 27,648/27,648
+     - 38,221/38,221
+     - equal
+   * - ``+test=ahb +seed=1``
+     - 0/0
+     - 0/0
+     - 19,435/19,435
+     - equal
+   * - ``+test=saturation +seed=1``
+     - 0/0
+     - 69,632/69,632
+     - 76,508/76,508
+     - equal
+   * - ``+test=windows +seed=2 ...``
+     - 0/0
+     - 16,384/16,384
+     - 21,668/21,668
+     - equal
+
+With ``FREEPORT_AZR_CLIPPED`` (R35) the twelve logs are
+equal as well, and differ from the table above only in the resets run (34,778 cycles) and the
+saturation run (72,704 samples, 104,855 cycles). Every verdict is BENCH PASS, and the workload
+prints ``FIGURE samples_per_kcycle 1000`` on both sides in both comparisons.
+
+Two bad inputs were seen to fail. The workload's log with its figure changed gives
+``FAIL test=workload: figures samples_per_kcycle 1000 against samples_per_kcycle 999``, and a new
+bench with the workload's check of PULSE_ERROR, FRAME_ERROR and BLIND_COUNT removed
+(``--bench``, R35) gives
+``FAIL test=workload: cycles 20525 against 20435``, since that check reads the bus.
 
 The project's own checks
 ------------------------
@@ -220,6 +533,10 @@ The project's own checks
        from an all-unknown start, with both release orders and release gaps from 0 to 1,000 ns and
        the tables unwritten (DR-5, DR-8). No control output and no defined bit of CTRL or STATUS may
        be unknown after reset. Fails on a skipped or 1 ns reset. See below.
+   * - ``scripts/bench_compare.sh``
+     - Release 1.4's model and bench against the working tree's, run by run on the same RTL,
+       without defines and with ``FREEPORT_AZR_CLIPPED`` (see Comparison with release 1.4). Fails
+       on the workload's log with its figure changed.
    * - ``scripts/scan_flush.sh``
      - Shifts a pattern through every scan chain of the final netlist and checks each chain's
        length and contents at ``scan_out``. Fails on a netlist with two scan inputs exchanged.
@@ -482,7 +799,12 @@ Known weaknesses
   ahead of the run's plusargs there as in the mutant runs, the run's own option wins and its four
   gate-level runs all start from zeros.
 * The latency of 7 cycles is checked by an assertion in the RTL, since it is not visible at the
-  ports.
+  ports. At 1,024 bins the bench bounds the latency of bin 1,023 from above, from the earliest read
+  that the line start allows, and only for line 0 of a pulse whose start is timed from the pulse.
+* The model and bench at 512 bins are release 1.4's, so the cases that the extra draws of mutants
+  called for (see Surviving mutants) run at 1,024 bins only.
+* The comparison with release 1.4 counts samples from the complete lines that each run prints, and
+  the cycle count and the equal log stand for the samples of lines cut by a reset.
 * Up to R8 the comparison of the final netlist with the RTL did not prove 100 registers that
   synthesis merged or removed (then listed under ``[[retimed]]``) or what they fed: 80 of 17,690
   compare points rested on 20,000 random cycles. The redundant state left the RTL at commit ddbf412

@@ -37,6 +37,11 @@ wide-pictures: wide-dplace
 # early sign-off run and its spare field
 ci-wide: wide-check-test wide-early wide-spares
 
+# the bench at 1,024 bins, its coverage and mutants through sign-off
+.PHONY: test-wide
+test-wide:
+	signoff run signoff/freeport_azr_wide.toml --only lock,design,bench,coverage,mutants --out build/signoff-test-wide -j 8
+
 # history and weight read paths of the placed layout, with ideal clocks
 placed-read-paths: dplace
 	DB=$(PLACED) CLOCKS=ideal $(OPENROAD) scripts/read_path_report.tcl | tee $(STAGES)/read_paths_placed.rpt
