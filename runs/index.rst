@@ -316,3 +316,12 @@ the SRAMs. A dash means the stage was not reached or the figure was not measured
      - 0
      - 735,220
      - Release 1.4
+   * - R34
+     - First synthesis and placement of the wide derivative ``freeport_azr_wide`` (``make ci-wide``): 31,390 logic cells, outline fixed at 2,310.72 x 1,549.80 um, placed with ideal clocks, history read the worst path on every bank
+     - +0.289
+     - 0
+     - +0.089
+     - -
+     - -
+     - 698,250
+     - Wide derivative, first synthesis and placement (R34)

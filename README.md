@@ -9,14 +9,17 @@ the radar controller over AHB-Lite. It is implemented flat in IHP SG13G2 at 117.
 and then taken through a kit-update ECO. A 130 MHz speed grade (`clk_dsp`, 7.69 ns) is built from
 the same RTL in the kit update's restricted kit, on the same footprint. Two more levels,
 `freeport_azr_metal_eco` and `freeport_azr_metal_fast`, add a sticky CLIPPED bit to STATUS on the
-ECO level and the speed grade by a change of Metal1 to Metal5 alone on their spare field.
+ECO level and the speed grade by a change of Metal1 to Metal5 alone on their spare field. A sixth,
+the wide derivative `freeport_azr_wide`, is the same RTL at 1,024 bins with eight 1024x32 history
+SRAMs and CLIPPED, on a floorplan of its own, for the chip's wide-swath variant.
 
 ![Frozen level of release 1.3 (run R31, drawn alike in R27), spare clusters in green](runs/pictures/r27_spares.png)
 
 ## Status
 
 Release 1.4 (commit 7e82120, runs R32 and R33) is the latest release, and all five of its levels
-are signed off. The release run R33, a clean `make -j 3 -k signoff RELEASE=--release` of commit
+are signed off. The wide derivative `freeport_azr_wide` is synthesized and placed, and its RTL is
+frozen, but it is not yet routed or signed off (see Wide derivative below). The release run R33, a clean `make -j 3 -k signoff RELEASE=--release` of commit
 7e82120, gave SIGNOFF PASS with the release bars for `freeport_azr` (30 passed), `freeport_azr_eco`,
 `freeport_azr_fast`, `freeport_azr_metal_eco` and `freeport_azr_metal_fast` (31 each), and every own
 script and failure test passed (record "Release 1.4"). Its figures equal R31's for the three base
@@ -60,7 +63,8 @@ violation has been cured, and the cure by a jump to a higher layer is not a step
 | `freeport_azr_metal_eco`, 117.5 MHz | 46.88 mW | 47.05 mW | <= 48.2 mW |
 | `freeport_azr_metal_fast`, 130 MHz | 51.77 mW | 51.98 mW | <= 55.4 mW |
 
-Releases 1.0 (55e7b85), 1.1 (a2c3ed1), 1.2 (284174c) and 1.3 (5de4a31) stay buildable from their own commits.
+Releases 1.0 (55e7b85), 1.1 (a2c3ed1), 1.2 (284174c), 1.3 (5de4a31) and 1.4 (7e82120) stay
+buildable from their own commits.
 
 Left open in release 1.4: the fix uses 29 spare cells where the plan estimated about a dozen, since
 the clear of RUN rising needs four repeaters to meet the antenna rule. The cure of an antenna
@@ -74,6 +78,29 @@ are setup at the speed grade's history read of bank 6 (+0.149 ns), the ECO level
 (+0.117 ns, and +0.104 ns at the metal ECO level), hold at the frozen level's `scan_in[4]` input
 (+0.038 ns), the slew at the frozen level's weight SRAM input `A_DIN[13]` (0.591 of 0.595 ns at the
 slow corner), and the ECO's worst load (89.7%).
+
+## Wide derivative
+
+`freeport_azr_wide` carries a sub-swath of 1,024 bins for the chip's wide-swath variant. It is the
+RTL of the other levels built with the defines `FREEPORT_AZR_WIDE` and `FREEPORT_AZR_CLIPPED`, which
+its design file `designs/freeport_azr_wide.json` gives to synthesis, sign-off and the testbench.
+The RTL top stays `freeport_azr`. Without the defines the released levels' synthesized netlists
+equal release 1.4's line for line (apart from Yosys's `src` attributes), which `make signoff`
+checks against a committed digest. The metal levels' design file sets `FREEPORT_AZR_CLIPPED`, so
+their reference RTL is the RTL with the flag, and the clip patches have left `eco/`.
+
+The derivative is built from synthesis in the restricted kit of the kit update at 8.51 ns. It is
+placed, not yet routed, and not signed off. Its figures so far (run R34, record "Wide derivative,
+first synthesis and placement"):
+
+| Target | Limit | `freeport_azr_wide` (R34, placement) |
+|---|---|---|
+| Size | about 31,500 cells | 31,390 logic cells, 5,188 registers |
+| Outline, 1.5:1 at 52% | die 3,520,000 to 3,640,000 um2, 1.485 to 1.515 | 2,310.72 x 1,549.80 um (3,581,154 um2, 1.491), 52.1% at the floorplan |
+| Setup at placement, slow corner, ideal clocks | WNS at least -0.43 ns | +0.289 ns, history read of every bank |
+| Hold at placement, fast corner | | +0.089 ns |
+| Read capture registers | within 50 um of `A_DOUT` | 23 to 24 um |
+| Spare field | every register outside the bank rows within 200 um | 73 clusters, 10 clock gates, farthest register 176 um |
 
 ## Targets and results
 
