@@ -654,7 +654,7 @@ Freeport-AZR interface document, section Levels.
      - 2,064 cycles
    * - Macro area (eight history, two weight SRAMs)
      - 779,459 um2
-     - 1,263,150 um2
+     - 1,263,161 um2
 
 The shortest interval is two lines of read cycles plus the same 16 cycles of take, pipeline and
 turnaround as at 512 bins. DELAY (20 bits), BLANK (10 bits) and INTERVAL (16 bits) already hold the
@@ -718,7 +718,7 @@ Outline. The core is sized as at the other levels from the measured cell area at
 
 .. math::
 
-   A_{core} = (A_{cells} + 1{,}263{,}150\,\mu m^2) / 0.52
+   A_{core} = (A_{cells} + 1{,}263{,}161\,\mu m^2) / 0.52
 
 With the frozen level's 552,370 um2 of cells that is about 2,290 x 1,527 um for the core and about
 2,311 x 1,550 um (3.58 mm2) for the die. The locked limits hold the die area within 3,520,000 to
@@ -743,6 +743,34 @@ Clock tree. The trunk runs from the southwest root east along the south band and
 band, and a balanced tree spreads over the band. Macros are tapped from the band side. The die is
 17% larger in each direction than the frozen level's, which is estimated to add about 0.3 ns of
 insertion delay (2.50 ns at the frozen level, limit 3.0 ns).
+
+RTL freeze. The derivative's RTL is frozen at the RTL of commit 4320c0d, and its outline was fixed
+from the first synthesis of that RTL in the restricted kit (record "Wide derivative, first synthesis
+and placement", R34). The flow takes the core as a fixed setting, the sign-off configuration holds
+its width and height as goals, and the floorplan check holds the utilization at 52 +- 1% of the
+netlist. A later change to the RTL needs a reason from a report, a review finding or a failing test,
+and must leave the released levels' netlists as they are.
+
+.. list-table:: Wide derivative at freeze
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Value
+   * - Synthesized logic cells (sign-off count, buffers and ties aside)
+     - 31,390 (about 31,500 planned)
+   * - Registers
+     - 5,188
+   * - Standard-cell area at the floorplan (ties included)
+     - 558,128 um2
+   * - SRAM area
+     - 1,263,161 um2
+   * - Core (width x height, area)
+     - 2,290.56 x 1,527.12 um, 3,497,960 um2
+   * - Die (width x height, area)
+     - 2,310.72 x 1,549.80 um, 3,581,154 um2, 1.491:1
+   * - Utilization of the core at the floorplan
+     - 52.1%
 
 Margins
 -------

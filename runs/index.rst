@@ -325,3 +325,12 @@ the SRAMs. A dash means the stage was not reached or the figure was not measured
      - -
      - 698,250
      - Wide derivative, first synthesis and placement (R34)
+   * - R35
+     - Bench and model with the defines, at the three design files: 12 of 12 runs, coverage 99.70% / 99.63%, mutants 28 of 30 and 19 of 20 at each; without defines and with CLIPPED the logs equal release 1.4's run by run
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Bench and model with the defines (R35)

@@ -9,6 +9,17 @@ gds = "build/freeport_azr_wide/6_final.gds"
 [[macro]]
 name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
 
+# core outline fixed at the derivative's RTL freeze
+[[goal]]
+figure = "core_width_um"
+min = 2290.555
+max = 2290.565
+
+[[goal]]
+figure = "core_height_um"
+min = 1527.115
+max = 1527.125
+
 # restricted kit, derived from the installed one by make kit
 [platform]
 lef = ["build/kit/lef/sg13g2_tech.lef", "build/kit/lef/sg13g2_stdcell.lef"]
