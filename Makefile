@@ -68,11 +68,11 @@ synth: $(LEVEL_KIT)
 
 # own stages
 floorplan: synth
-	@$(STAGE) floorplan $(STAGES)/2_1_floorplan.odb $(STAGES)/synth.hash $(COMMON) $(FLOORPLAN_SETTINGS) $(FLOORPLAN_TCL) -- \
+	@$(STAGE) floorplan $(STAGES)/2_1_floorplan.odb $(STAGES)/synth.hash $(COMMON) $(FLOORPLAN_SETTINGS) flow/floorplan_start.tcl $(FLOORPLAN_TCL) -- \
 		env SYNTH_ODB=$(SYNTH_RESULTS)/1_synth.odb $(OPENROAD) $(FLOORPLAN_TCL)
 
 pins: floorplan
-	@$(STAGE) pins $(STAGES)/2_2_pins.odb $(STAGES)/floorplan.hash $(COMMON) $(FLOORPLAN_SETTINGS) $(PINS_TCL) -- \
+	@$(STAGE) pins $(STAGES)/2_2_pins.odb $(STAGES)/floorplan.hash $(COMMON) $(FLOORPLAN_SETTINGS) flow/pins_common.tcl $(PINS_TCL) -- \
 		$(OPENROAD) $(PINS_TCL)
 
 scan: pins

@@ -30,25 +30,18 @@ export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8510
 export REMOVE_ABC_BUFFERS = 1
 
-# speed grade, in the restricted kit that make kit derives
-ifeq ($(LEVEL),freeport_azr_fast)
+# The speed grade and the wide derivative are built in the restricted kit
+# that make kit derives, the speed grade at 130 MHz.
+ifneq ($(filter $(LEVEL),freeport_azr_fast freeport_azr_wide),)
 KIT_FOLDER = $(PROJECT_DIR)/build/kit
 export TECH_LEF = $(KIT_FOLDER)/lef/sg13g2_tech.lef
 export SC_LEF = $(KIT_FOLDER)/lef/sg13g2_stdcell.lef
 export SLOW_LIB_FILES = $(KIT_FOLDER)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
 export FAST_LIB_FILES = $(KIT_FOLDER)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
 export TYP_LIB_FILES = $(KIT_FOLDER)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
-export ABC_CLOCK_PERIOD_IN_PS = 7690
 endif
-
-# wide derivative, in the same restricted kit at the frozen level's period
-ifeq ($(LEVEL),freeport_azr_wide)
-KIT_FOLDER = $(PROJECT_DIR)/build/kit
-export TECH_LEF = $(KIT_FOLDER)/lef/sg13g2_tech.lef
-export SC_LEF = $(KIT_FOLDER)/lef/sg13g2_stdcell.lef
-export SLOW_LIB_FILES = $(KIT_FOLDER)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
-export FAST_LIB_FILES = $(KIT_FOLDER)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
-export TYP_LIB_FILES = $(KIT_FOLDER)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
+ifeq ($(LEVEL),freeport_azr_fast)
+export ABC_CLOCK_PERIOD_IN_PS = 7690
 endif
 
 # routing

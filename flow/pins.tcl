@@ -1,23 +1,10 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] pins_common.tcl]
 
 open_stage 2_1_floorplan.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-
-proc ports_matching {pattern} {
-    return [lsort -dictionary [lmap port [get_ports $pattern] {get_name $port}]]
-}
-
-proc macro_box {name} {
-    set box [[[ord::get_db_block] findInst $name] getBBox]
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}]
-}
-
-proc constrain {edge from to ports} {
-    set_io_pin_constraint -region [format "%s:%.2f-%.2f" $edge $from $to] -pin_names $ports -group -order
-}
 
 set die [$block getDieArea]
 set die_width [expr {double([$die xMax]) / $dbu}]
@@ -47,18 +34,7 @@ constrain top $macro_halo $banks_east [ports_matching h*]
 constrain bottom 15 35 {clk_dsp clk_fab}
 constrain bottom 60 [expr {$die_width / 2}] [concat rst_dsp_n rst_fab_n scan_en scan_mode [ports_matching scan_in*] [ports_matching scan_out*]]
 
-place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2
-
-set unplaced {}
-foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] in {POWER GROUND}} continue
-    if {[llength [$bterm getBPins]] == 0 || [[lindex [$bterm getBPins] 0] getPlacementStatus] ni {PLACED FIRM LOCKED}} {
-        lappend unplaced [$bterm getName]
-    }
-}
-if {[llength $unplaced]} {
-    stop "pins not placed: $unplaced"
-}
+place_and_check_pins
 
 check_macros
 check_supplies
