@@ -14,7 +14,7 @@ its change after the freeze.
 Levels
 ------
 
-The block has five levels. The frozen level, ``freeport_azr``, is built with the installed kit. The
+The block has six levels. The frozen level, ``freeport_azr``, is built with the installed kit. The
 kit-update ECO level, ``freeport_azr_eco``, is made from the frozen routed layout with the
 restricted kit (see Restricted kit below) and keeps the frozen level's ports, pins, pin order,
 outline and TopMetal1 grid. After the kit update the chip takes the ECO level. Its cell is still
@@ -33,6 +33,13 @@ spare field (Freeport-AZR specification, section Output clip flag), so it needs 
 layers only. Every cell, its place and the fill, the pins, the pin order, the outline and the
 TopMetal1 grid are those of its base, and so is its abstract LEF. At the other three levels bit 7
 reads 0, so software that reads CLIPPED must know which part it runs on.
+
+The wide derivative, ``freeport_azr_wide``, serves the chip's wide-swath variant, which carries four
+slices of 1,024 bins. It has the same ports, port timing and register map, STATUS bit 7 CLIPPED, and
+an outline of its own, 2,310.72 x 1,549.80 um (Freeport-AZR specification, section Wide
+derivative). Its hand-off views will name the cell ``freeport_azr_wide``, so that a chip library
+never holds two different cells named ``freeport_azr``. It is placed (R34) but not yet routed or
+signed off, and no view of it is delivered yet.
 
 The five levels of release 1.4 were signed off in R33, its release run from a clean checkout. The
 three levels of release 1.2 were signed off in R24, a ``make signoff`` that recorded their
@@ -85,6 +92,12 @@ another path runs synthesis and every stage after it again.
    * - 8
      - ``views-check``, ``signoff``
      - Check of every set of views, and sign-off of every level (``make -j 3 -k signoff``)
+
+The wide derivative is built by the same targets with ``LEVEL=freeport_azr_wide``, which takes the
+sources and defines of ``designs/freeport_azr_wide.json``, synthesizes into ``build/flow_wide`` and
+writes its stages into ``build/freeport_azr_wide``. Its floorplan, pin and spare-field scripts are its
+own (``flow/floorplan_wide.tcl``, ``flow/pins_wide.tcl``, ``flow/spares_wide.tcl``), with its
+settings in ``flow/settings_wide.tcl``. It is not yet taken beyond detailed placement.
 
 The speed grade is built by the same targets in a make of its own, ``make LEVEL=freeport_azr_fast
 gds``, which synthesizes into ``build/flow_fast`` and writes its stages into

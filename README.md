@@ -173,13 +173,14 @@ CI runs `make ci` on every commit that lands. It takes 8 to 14 minutes.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog RTL, one module per file; top `freeport_azr` |
+| `rtl/` | SystemVerilog RTL, one module per file; top `freeport_azr`, sizes in `freeport_azr_pkg` |
+| `design.json`, `designs/` | Design files by level: none of the defines (frozen, ECO, speed grade), `FREEPORT_AZR_CLIPPED` (metal levels), both (wide derivative) |
 | `model/`, `tb/` | Reference model and self-checking testbench |
 | `constraints/` | SDC by mode (`func.sdc`, `shift.sdc`) and the flow's own `flow.sdc` |
 | `flow/` | ORFS synthesis settings, the Tcl stages from floorplan to GDS, and the hand-off views |
-| `eco/` | The kit update: derivation and check of the restricted kit, the ECO script and its checks; the metal-only procedure, and CLIPPED: its patches, base-layer digests, used spares and fix script |
+| `eco/` | The kit update: derivation and check of the restricted kit, the ECO script and its checks; the metal-only procedure, and CLIPPED: its base-layer digests, used spares and fix script |
 | `scripts/`, `tests/` | The project's own checks and their inputs |
-| `signoff/` | Sign-off configurations of the five levels, locked limits, feed points and open items |
+| `signoff/` | Sign-off configurations of the six levels, locked limits, feed points and open items |
 | `doc/` | Specification, interface, integration notes, verification, design review |
 | `runs/` | Table of runs, a record of each run that decided something, and sign-off figures |
 
@@ -196,8 +197,12 @@ CI (`.ci/run`) calls `make ci`, the project's test command.
 
 | Command | What it does |
 |---|---|
-| `make ci` | `make test`, the flow through detailed placement, the floorplan check and its failure test, the spare report of the placed layout and its failure test, `signoff run --early` on the placed frozen level and on the ECO level's swapped netlist, the restricted kit's check of that netlist and its failure test (one banned cell put in), the four-state reset simulation, the restricted kit's check and its failure test, the speed grade through detailed placement with its floorplan check, early run and spare report, and for CLIPPED the patched copy's design and bench checks and `signoff run --early` of both metal levels on the patched RTL's synthesis |
-| `make clip-sources`, `make clip-test` | The patched RTL, model and bench of CLIPPED in `build/clip`, from the patches in `eco/clip/`, and their lock, design, bench, coverage and mutant checks |
+| `make ci` | `make test` and `make test-wide`, the flow through detailed placement, the floorplan check and its failure test, the spare report of the placed layout and its failure test, `signoff run --early` on the placed frozen level and on the ECO level's swapped netlist, the restricted kit's check of that netlist and its failure test (one banned cell put in), the four-state reset simulation, the restricted kit's check and its failure test, the speed grade through detailed placement with its floorplan check, early run and spare report, for CLIPPED the design and bench checks with the define and `signoff run --early` of both metal levels on the synthesis of the RTL with it, and `make ci-wide` |
+| `make clip-test`, `make clip-netlist` | The lock, design, bench, coverage and mutant checks with `FREEPORT_AZR_CLIPPED`, and the synthesis of the RTL with it (with the kit ECO's swaps), the metal levels' reference |
+| `make LEVEL=freeport_azr_wide dplace`, `make ci-wide`, `make test-wide` | The wide derivative through detailed placement in `build/flow_wide` and `build/freeport_azr_wide`; with its floorplan check and failure test, early sign-off run and spare report; and its bench, coverage and mutants |
+| `make wide-read-paths`, `make wide-pictures` | The derivative's read path of each bank at placement, and its density map and layout picture |
+| `make netlist-digest-check`, `make netlist-digest-test` | The released levels' synthesized netlists against release 1.4's committed digest, and the check's failure test on a netlist with one line changed |
+| `make bench-compare`, `make bench-compare-test` | Release 1.4's testbench and model against the working tree's, run by run on the same RTL, without defines and with `FREEPORT_AZR_CLIPPED`, and the comparison's failure test |
 | `make metal-eco`, `make metal-fast` | The metal levels: the start's check against release 1.3's base-layer digest, then the CLIPPED fix (`eco/clip_fix.tcl`) in `build/freeport_azr_metal_eco` and `build/freeport_azr_metal_fast` |
 | `make metal-checks`, `make metal-checks-fast`, `make metal-pictures` | Each metal level's own checks (digest failure test, floorplan and grid against the start, banned cells, clocks, hold share, TopMetal2, spare report with the used cells, scan flush), and the pictures with the used spares and their nets |
 | `make metal-fix`, `make metal-fix-signoff` | The metal-only procedure on a scratch copy of the ECO level in `build/metal_fix` (two spare inverters in front of one load pin), and its sign-off with base layers, pins and grid frozen. `METAL_FIX_DISTANCE`, `METAL_FIX_METHOD`, `METAL_FIX_DIODE` and `METAL_FIX_DIR` vary the fix (see `eco/metal_fix.mk`) |
@@ -211,6 +216,6 @@ CI (`.ci/run`) calls `make ci`, the project's test command.
 | `make cts-power` | Workload power of the clock tree stage by group, tree level, master and clock gate, with the activity of an earlier sign-off run (`ACTIVITY=...`) |
 | `make views-compare BASE_VIEWS=DIR` | Outline, pins and obstructions of each level's abstract against the views of another build, such as release 1.1's; the speed grade's against that build's frozen level |
 | `make views`, `make views-check` | Hand-off views of every level in `build/views/<level>/` (GDS, abstract LEF, Liberty and SPEF per corner, SDC per mode, netlist, pin order), and their check |
-| `make -j 3 -k signoff` | All five levels from a clean checkout to GDS, every own script with its failure test, then `signoff` on each level, the load margin on sign-off's extraction and the spare report with the workload's power, and the worst-path excerpts. `RECORD=--record` writes the figures into `runs/signoff.csv`; `RELEASE=--release` judges the release bars, in a run of its own |
+| `make -j 3 -k signoff` | The netlist digest check, then all five released levels from a clean checkout to GDS, every own script with its failure test, then `signoff` on each level, the load margin on sign-off's extraction and the spare report with the workload's power, and the worst-path excerpts. `RECORD=--record` writes the figures into `runs/signoff.csv`; `RELEASE=--release` judges the release bars, in a run of its own |
 
 `build/` is not committed; each stage reruns when the content of its inputs changes.
