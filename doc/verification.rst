@@ -102,6 +102,14 @@ The derivative adds these cases to the runs of the list, so that it keeps twelve
    * - ``+test=workload``
      - Shortest interval of 2,064 cycles with two lines per pulse and ``az_ready`` high, ``rx_ready``
        never low, and the figure ``samples_per_kcycle`` at least 1,000
+   * - ``+test=backpressure +seed=1``
+     - While lines run with ``az_ready`` random, 1,200 writes to WREAD back to back, each naming the
+       next of the 16 sets of the run's phases, with every refused write retried at once. A readback
+       is then accepted in the first or second cycle after LOAD_BUSY falls, and its acknowledge
+       comes at any phase of ``clk_fab`` because the free cycles follow the lines. LOAD_BUSY falls
+       no earlier than the fourth ``clk_fab`` edge after the acknowledge, so no write may be
+       accepted within four ``clk_fab`` cycles of the last accepted one. RDATA must then hold the
+       set of the last one, with READ_DONE set.
    * - ``+test=resets +seed=1``
      - A fabric reset alone and both resets together while line 1 is between bins 662 and 862 and
        the next pulse is written above bin 512, with ten STATUS reads presented in the reset, the
@@ -125,11 +133,24 @@ The derivative adds these cases to the runs of the list, so that it keeps twelve
        one in ``D - B`` moves its interval. Each kind must meet a checked line.
    * - ``+test=intervals +seed=1``
      - A held pulse start followed at once by the next one, so that the second start waits in the
-       input skid register and cuts a pulse of one beat. The second pulse is at the last position
-       of a sequence of 11, where a wrong position bit reads as out of range. The run fails if no
-       start is seen to fill the skid register (``rx_ready`` low after the edge that takes it).
+       input skid register and cuts a pulse of one beat. The second pulse is at the last position of
+       a sequence of 11, where a wrong position bit reads as out of range. The run fails if no start
+       is seen to fill the skid register (``rx_ready`` low after the edge that takes it). Then, with
+       no line running, a pulse whose lines start, a pulse of one beat right after its last bin and
+       the next start right after that. The third start comes while the lines wait to begin, and it
+       must be held until they have issued their last read, because it overwrites the slot of their
+       oldest candidate (a tap, since newest is 1). The run fails unless that hold is timed against
+       the last line.
+   * - ``+test=ahb +seed=1``
+     - Every writable register written in address order and then in reverse order, with all of them
+       read back after each pass, so that a write decoded at a second address shows.
    * - ``+test=saturation +seed=1``
-     - BLIND_COUNT saturating at 65,535 after 64 lines of 1,012 counted samples
+     - BLIND_COUNT saturating at 65,535 after 64 lines of 1,012 counted samples. Then 16 lines of
+       samples over the full 16-bit range with no blind bin and newest 0, each phase's set holding
+       two weights of magnitude 16,384 to 32,767 and of random sign, and four zeros. The pairs of
+       taps are (0, 1), (2, 3), (4, 5), (1, 2), (3, 4), (5, 0), (0, 2) and (1, 3). Saturation hides
+       an error in the upper bits of a sum, and with two taps about half of the samples stay in
+       range.
    * - model checks
      - Blind intervals above bin 512, clamped at 1,024, and past the last bin
 
@@ -137,7 +158,8 @@ Results
 """""""
 
 Each level's bench, coverage and mutants were run by sign-off in R35 with the command
-``signoff run CONFIG --only lock,design,bench,coverage,mutants -j 6``.
+``signoff run CONFIG --only lock,design,bench,coverage,mutants -j 6``, and the wide derivative's
+again in R36 with its new cases.
 
 .. list-table::
    :header-rows: 1
@@ -162,19 +184,21 @@ Each level's bench, coverage and mutants were run by sign-off in R35 with the co
      - 28 of 30, 19 of 20
      - 5.3 s
    * - ``signoff/freeport_azr_wide.toml``
-     - R35
+     - R36
      - 12 of 12
      - 99.70%, 99.63%
      - 28 of 30, 19 of 20
-     - 9.6 s
+     - 14.4 s
 
 The workload gives 1,000 samples per 1,000 cycles within lines at all three levels, and at 1,024
 bins the latency bound of bin 1,023 is 7 cycles in every timed line (12 of them in the workload).
 The lines not reached are the grow-newer branch of the tap window for a side bit of 1
 (``rtl/tap_selector.sv``), which the sequencer no longer passes on with six taps. Simulation time
 is the sum of the runs' wall-clock times and depends on the machine's load, which was a load
-average of 4 to 5 in these runs. The cycle counts are exact: 426,436 clk_dsp cycles over the
-twelve runs without defines, 455,025 with CLIPPED and 895,479 at 1,024 bins.
+average of 4 to 5 in the R35 runs and was not recorded in R36. The cycle counts are exact: 426,436
+clk_dsp cycles over the twelve runs without defines, 455,025 with CLIPPED and 925,803 at 1,024
+bins. The cases added in R36 lengthen the ahb, intervals and saturation runs by 30,324 cycles in
+all. The retried readbacks run beside the lines of the backpressure run, which keeps its length.
 
 .. list-table:: Cycles and seconds of each run
    :header-rows: 1
@@ -183,55 +207,55 @@ twelve runs without defines, 455,025 with CLIPPED and 895,479 at 1,024 bins.
    * - Run
      - No define
      - CLIPPED
-     - 1,024 bins
+     - 1,024 bins (R36)
    * - ``+test=workload``
      - 20,525, 0.36 s
      - 20,525, 0.28 s
-     - 39,469, 0.44 s
+     - 39,469, 0.66 s
    * - ``+test=backpressure +seed=1``
      - 24,554, 0.39 s
      - 24,554, 0.24 s
-     - 41,645, 0.43 s
+     - 41,645, 0.72 s
    * - ``+test=resets +seed=1``
      - 34,536, 0.63 s
      - 34,778, 0.38 s
-     - 95,911, 1.02 s
+     - 95,911, 1.10 s
    * - ``+test=loadreset +seed=1``
      - 50,252, 0.47 s
      - 50,252, 0.45 s
-     - 50,252, 0.39 s
+     - 50,252, 0.45 s
    * - ``+test=loadreset +seed=2``
      - 50,242, 0.68 s
      - 50,242, 0.40 s
-     - 50,242, 0.38 s
+     - 50,242, 0.73 s
    * - ``+test=seqlen +seed=1``
      - 41,844, 0.49 s
      - 41,844, 0.43 s
-     - 80,757, 0.81 s
+     - 80,757, 1.48 s
    * - ``+test=windows +seed=1``
      - 21,647, 0.34 s
      - 21,647, 0.28 s
-     - 92,220, 1.08 s
+     - 92,220, 1.26 s
    * - ``+test=start +seed=1``
      - 27,004, 0.38 s
      - 27,004, 0.45 s
-     - 92,704, 0.93 s
+     - 92,704, 1.01 s
    * - ``+test=intervals +seed=1``
      - 38,221, 0.58 s
      - 38,221, 0.47 s
-     - 105,045, 1.24 s
+     - 109,300, 1.61 s
    * - ``+test=ahb +seed=1``
      - 19,435, 0.28 s
      - 19,435, 0.27 s
-     - 19,435, 0.15 s
+     - 21,369, 0.28 s
    * - ``+test=saturation +seed=1``
      - 76,508, 1.29 s
      - 104,855, 1.31 s
-     - 135,558, 1.53 s
+     - 159,693, 3.79 s
    * - ``+test=windows +seed=2 ...``
      - 21,668, 0.32 s
      - 21,668, 0.31 s
-     - 92,241, 1.16 s
+     - 92,241, 1.34 s
 
 Start state
 -----------
@@ -325,7 +349,10 @@ Extra draws at 1,024 bins
 Four more draws of the wide derivative (``signoff run signoff/freeport_azr_wide.toml --only
 lock,design,bench,mutants --seed N``, R35) all pass the bars.
 Their survivors were answered with the derivative's cases where the interface defines the outcome.
-The draws were made again with those cases, also in R35.
+The draws were made again with those cases, also in R35. The survivors that R35 left open were
+analysed in R36, which added four cases at 1,024 bins (see Runs at 1,024 bins) and made the draws
+with seeds 3, 4 and 5 again. Sign-off's prover leaves the equivalent ones as survivors because each
+argument rests on the states that the design can reach.
 
 .. list-table::
    :header-rows: 1
@@ -350,23 +377,122 @@ The draws were made again with those cases, also in R35.
      - Caught by the load taken before a fabric reset in the resets run
    * - 3
      - ``!hold_op`` stuck at 1 in ``u_weights.acknowledge``
-     - Open, not analysed
+     - Caught by the retried readbacks of the backpressure run (R36). The acknowledge of a readback
+       then toggles when the set is read and again when it is returned, two ``clk_dsp`` cycles
+       (17.02 ns) apart. The first change completes the readback as before. When the first change
+       comes within 1.02 ns before a ``clk_fab`` edge, the fabric side sees the second one two
+       cycles after it and takes it as the acknowledge of a request accepted in the first cycle
+       after LOAD_BUSY fell. LOAD_BUSY then falls one cycle after that request, with READ_DONE set
+       and the previous read-back set in RDATA. From an idle datapath the
+       acknowledge comes a fixed number of ``clk_dsp`` cycles after the request, so it never falls
+       in that window, and the loadreset runs cannot show it. Behind running lines the free cycle
+       moves it. The backpressure run catches it with each of the bench seeds 1 to 5.
    * - 4
-     - ``u_mask.store`` inverted, ``u_mac.partial_carry_q[25]`` stuck at 0,
-       ``u_regfile.data_address[0]`` stuck at 1 in the write decode of INTERVAL[29], the
-       ``line_queued`` term of ``u_writer.hold`` stuck at 0
-     - Open, not analysed
+     - ``u_mask.store`` inverted
+     - Open, equivalent at the ports. The mutant writes the blind interval of the slot of the pulse
+       being written in every cycle with RUN except the store cycle, so the slot holds 0 or a
+       partial value from that pulse's start until two cycles after the store, and the right value
+       from then on. No line reads the slot in that time. Pulse N-8, the slot's last user, is read
+       by the lines of pulses N-8 to N-2, and N starts only after those of N-2 have issued their
+       last read. N's own lines start after its last bin, about 1,000 cycles after the store. When
+       RUN rises, the slot of the last pulse of the previous run is written with a stale value, and
+       the new run computes it again at its own pulse in that slot before any line reads it.
+   * - 4
+     - ``u_mac.partial_carry_q[25]`` stuck at 0 in ``a & b`` of the first counter of the Q adder
+       tree
+     - Caught by the full-scale products of the saturation run (R36). The gate takes bit 30 of the
+       sum and carry vectors of tap 0 with bit 30 of the sum vector of tap 1, and the mutant drops
+       a carry of 2^31 when the first two are 1 and the third is 0. That needs large products on
+       both taps, with a tap 1 weight of magnitude 16,384 or more. Of the other runs only the
+       resets run has line weights above 14,000 (up to 20,000, with samples up to 20,000), and
+       none of its checked samples met the case. The Q value then moves by 2^17 and saturates at
+       -32,768.
+   * - 4
+     - ``u_regfile.data_address[0]`` stuck at 1 in the write decode of INTERVAL[29]
+     - Caught by the reverse-order pass of the ahb run (R36). A write to INTERVAL[28] then also
+       writes INTERVAL[29]. The tables are always written in address order, and in the ahb run's
+       random writes INTERVAL[28] was never written after the last write to INTERVAL[29].
+   * - 4
+     - The ``line_queued`` term of ``u_writer.hold`` stuck at 0
+     - Caught by the start right after a pulse of one beat in the intervals run (R36). The term is
+       the only hold in the cycle after a pulse's lines are queued with no line running, and only
+       a start that cuts the next pulse after one beat reaches that cycle.
    * - 5
-     - ``u_weights.request_seen`` never reset, ``u_regfile.data_address[2]`` stuck at 1 in the read
-       of WDATA2, ``bin_count == LAST_BIN`` stuck at 1 in ``u_writer.pulse_complete``,
-       ``run && pulse_complete`` stuck at 1 as the load condition of ``u_sequencer.queued_fields1``
-     - Open, not analysed
+     - ``u_weights.request_seen`` never reset
+     - Open, equivalent at the ports. The register samples the request synchronizer, which the
+       datapath reset clears asynchronously one edge before the weight store's own reset copy,
+       asserted on a clock edge, reaches it, and both are released at the same edge. In functional
+       mode the register therefore takes at every edge the value that its reset would give. In scan
+       mode the copy follows the port, and the old value can last until the next edge, where only
+       the index and data holding registers can load. Every request loads them again before they are
+       used.
+   * - 5
+     - ``u_regfile.data_address[2]`` stuck at 1 in the read of WDATA2
+     - Open, not defined at the ports. The read decode of WDATA2 (word 14) then also matches word
+       10 (``0x028``), which is unmapped, so ``hrdata`` gives WDATA2 during the ERROR response to a
+       read of ``0x028``. The interface defines no read data for an ERROR response.
+   * - 5
+     - ``bin_count == LAST_BIN`` stuck at 1 in ``u_writer.pulse_complete``
+     - Open, equivalent at the ports. The pulse-complete strobe then follows every beat, but lines
+       are queued only when the written bits of every candidate slot are set, and the bit of the
+       pulse in progress is set only at its last bin. The strobe also loads the queued line fields
+       from the entry of the pulse in progress. A queued pulse's line 0 is loaded, and its line 1
+       fields copied, no later than the cycle after the next pulse starts, because that start waits
+       for the lines of the pulse before the queued one. The first extra strobe of the new pulse
+       follows its second beat, after that copy.
+   * - 5
+     - ``run && pulse_complete`` stuck at 1 as the load condition of ``u_sequencer.queued_fields1``
+     - Open, equivalent at the ports. The line 1 fields then follow the schedule entry of the pulse
+       in progress in every cycle, and they are only read when line 0 of the queued pulse is
+       loaded. As above, that happens no later than the cycle after the next pulse starts, when the
+       register still holds the fields loaded before that pulse's position was registered.
    * - 5
      - ``hsel & hready`` stuck at 1 in ``u_regfile.transfer``, the enable of the address register's
        clock gate
      - Open. The address register then also follows transfers to other slaves, and the only port
        that could show it is ``hrdata`` outside this slave's data phase, which the interface
        leaves undefined.
+
+With the R36 cases the mutants of these draws that the interface lets a test see are caught. The
+draws with seeds 3, 4 and 5 gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 22 48
+
+   * - Seed
+     - R35, all and control
+     - R36, all and control
+     - Survivors left
+   * - 3
+     - 29 of 30, 19 of 20
+     - 29 of 30, 20 of 20
+     - The gated clock at ``A_CLK`` of a weight macro
+   * - 4
+     - 26 of 30, 20 of 20
+     - 29 of 30, 20 of 20
+     - ``u_mask.store`` inverted
+   * - 5
+     - 28 of 30, 17 of 20
+     - 28 of 30, 17 of 20
+     - ``request_seen``, the read of WDATA2, ``pulse_complete``, ``queued_fields1`` and
+       ``transfer``, all open above
+
+The four mutants that the new cases catch fail in the first run that meets them:
+
+.. code-block:: text
+
+   BENCH FAIL WREAD of set 45 accepted 3 clk_fab cycles after the readback of set 43 (backpressure, cycle 32061, 272843000)
+   BENCH FAIL pulse 8 line 0 bin 8: got (32767, -32768), model (32767, 32767), gap code 7 (saturation, cycle 145126, 1235027000)
+   BENCH FAIL registers written in reverse order: 0x0f4 reads 0x0000c5f0, expected 0x0000e96c (mask 0xffffffff) (ahb, cycle 10303, 87675000)
+   BENCH FAIL third beat of pulse 20 taken before line 0 of pulse 18 started (intervals, cycle 106024, 902268000)
+
+The guards of the new cases were each seen to fail on a bad input. With the datapath held in reset
+during the retried readbacks every write is refused (``only 0 of 1200 writes accepted``). A readback
+dropped by a datapath reset after the last of them leaves READ_DONE at 0 (``STATUS 0x12``). A set
+loaded behind the model before them reads back with other words in RDATA. With ``az_ready`` random
+during the start after a pulse of one beat, its hold is not timed and the run fails. Without the
+mutant, 188 of the 1,200 writes are accepted in 2,212 ``clk_fab`` cycles.
 
 CLIPPED cases
 -------------

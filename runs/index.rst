@@ -334,3 +334,12 @@ the SRAMs. A dash means the stage was not reached or the figure was not measured
      - -
      - -
      - Bench and model with the defines (R35)
+   * - R36
+     - Survivors of the derivative's extra mutant draws: four caught by new cases at 1,024 bins, five open with a reason; default draw 28 of 30 and 19 of 20, coverage 99.70% / 99.63%
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Survivors of the extra draws at 1,024 bins (R36)
