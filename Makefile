@@ -19,6 +19,7 @@ FLOORPLAN_SETTINGS := flow/settings.tcl
 FLOORPLAN_TCL := flow/floorplan.tcl
 PINS_TCL := flow/pins.tcl
 PLACE_LEVEL :=
+CTS_LEVEL :=
 ifeq ($(LEVEL),freeport_azr_fast)
 FLOW_WORK := build/flow_fast
 LEVEL_KIT := kit
@@ -41,6 +42,7 @@ FLOORPLAN_SETTINGS := flow/settings_wide.tcl
 FLOORPLAN_TCL := flow/floorplan_wide.tcl
 PINS_TCL := flow/pins_wide.tcl
 PLACE_LEVEL := flow/spares_wide.tcl
+CTS_LEVEL := flow/settings_wide.tcl flow/cts_wide.tcl
 else ifneq ($(LEVEL),freeport_azr)
 $(error LEVEL must be freeport_azr, freeport_azr_fast or freeport_azr_wide)
 endif
@@ -233,15 +235,22 @@ tm2-spacing-test:
 	@echo "tm2_spacing.py failed on the close lines as it should"
 
 # The committed feed points must be those of the grid that the flow builds.
+# The wide derivative's grid has a list of its own.
+POWER_SOURCES := signoff/power_sources.toml
+POWER_DIR := build/power/$(LEVEL)
+ifeq ($(LEVEL),freeport_azr_wide)
+POWER_SOURCES := signoff/power_sources_wide.toml
+POWER_DIR := $(STAGES)/power
+endif
 power-sources-check: pdn
-	mkdir -p build/power/$(LEVEL)
-	POWER_DB=$(STAGES)/2_4_pdn.odb POWER_OUT=build/power/$(LEVEL)/power_sources.toml $(OPENROAD) scripts/power_sources.tcl
-	diff signoff/power_sources.toml build/power/$(LEVEL)/power_sources.toml
+	mkdir -p $(POWER_DIR)
+	POWER_DB=$(STAGES)/2_4_pdn.odb POWER_OUT=$(POWER_DIR)/power_sources.toml $(OPENROAD) scripts/power_sources.tcl
+	diff $(POWER_SOURCES) $(POWER_DIR)/power_sources.toml
 
 # the comparison must fail on a list that lacks one feed point
 power-sources-check-test: power-sources-check
-	sed '4d' signoff/power_sources.toml > build/power/$(LEVEL)/short.toml
-	if diff -q build/power/$(LEVEL)/short.toml build/power/$(LEVEL)/power_sources.toml; then \
+	sed '4d' $(POWER_SOURCES) > $(POWER_DIR)/short.toml
+	if diff -q $(POWER_DIR)/short.toml $(POWER_DIR)/power_sources.toml; then \
 		echo "the feed-point comparison passed a list without one point"; exit 1; \
 	fi
 	@echo "the feed-point comparison failed on the short list as it should"

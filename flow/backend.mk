@@ -10,7 +10,7 @@ stitch: dplace
 		env PLACED_ODB=$(PLACED_STAGE) $(OPENROAD) flow/stitch.tcl
 
 cts: stitch
-	@$(STAGE) cts $(STAGES)/4_1_cts.odb $(STAGES)/stitch.hash $(BACKEND) flow/settings.tcl flow/cts.tcl -- \
+	@$(STAGE) cts $(STAGES)/4_1_cts.odb $(STAGES)/stitch.hash $(BACKEND) flow/settings.tcl flow/cts.tcl $(CTS_LEVEL) -- \
 		$(OPENROAD) flow/cts.tcl
 
 repair: cts
@@ -25,9 +25,16 @@ route: grt
 	@$(STAGE) route $(STAGES)/5_2_route.odb $(STAGES)/grt.hash $(BACKEND) flow/route.tcl -- \
 		env ROUTE_STEP=detail $(OPENROAD_ROUTE) flow/route.tcl
 
+# The wide derivative repairs its routed loads with a script of its own,
+# which closes setup on the extracted wires as well.
+LOADS_TCL := flow/route.tcl
+ifeq ($(LEVEL),freeport_azr_wide)
+LOADS_TCL := flow/loads_wide.tcl
+endif
+
 loads: route
-	@$(STAGE) loads $(STAGES)/5_3_loads.odb $(STAGES)/route.hash $(BACKEND) flow/route.tcl -- \
-		bash -c 'env ROUTE_STEP=extract $(OPENROAD) flow/route.tcl && env ROUTE_STEP=loads $(OPENROAD_ROUTE) flow/route.tcl'
+	@$(STAGE) loads $(STAGES)/5_3_loads.odb $(STAGES)/route.hash $(BACKEND) $(sort flow/route.tcl $(LOADS_TCL)) -- \
+		bash -c 'env ROUTE_STEP=extract $(OPENROAD) flow/route.tcl && env ROUTE_STEP=loads $(OPENROAD_ROUTE) $(LOADS_TCL)'
 
 gds: loads
 	@$(STAGE) gds $(STAGES)/6_final.gds $(STAGES)/loads.hash $(BACKEND) flow/finish.tcl -- \

@@ -2,6 +2,10 @@ set backend_dir [file join $project_dir build backend]
 if {[info exists level] && $level ne "freeport_azr"} {
     set backend_dir [file join $project_dir build backend_$level]
 }
+# the derivative keeps its stage reports beside its databases
+if {[info exists level] && $level eq "freeport_azr_wide"} {
+    set backend_dir [file join $project_dir build $level backend]
+}
 file mkdir $backend_dir
 if {![info exists ::env(QT_QPA_PLATFORM)]} {
     set ::env(QT_QPA_PLATFORM) offscreen
@@ -339,7 +343,7 @@ proc open_timed_layout {database corner} {
     lassign [dict get $views $corner] cells macros
     define_corners $corner
     read_liberty -corner $corner [file join $::platform_dir lib $cells.lib]
-    foreach master {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist} {
+    foreach master [list $::bank_master RM_IHPSG13_1P_256x48_c2_bm_bist] {
         read_liberty -corner $corner [file join $::sram_dir lib $master$macros.lib]
     }
     read_db $database
@@ -553,7 +557,7 @@ set hold_margin 0.03
 proc liberty_load_limits {} {
     if {[info exists ::liberty_load_limits]} { return $::liberty_load_limits }
     set files [list [file join $::platform_dir lib sg13g2_stdcell_slow_1p08V_125C.lib]]
-    foreach master {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist} {
+    foreach master [list $::bank_master RM_IHPSG13_1P_256x48_c2_bm_bist] {
         lappend files [file join $::sram_dir lib ${master}_slow_1p08V_125C.lib]
     }
     set limits {}

@@ -149,37 +149,6 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 
-# trunk geometry
-# The root stands at the clock pin in the south band. The trunk runs east
-# along the band to the west edge of the datapath region and north along it
-# to the height midway between the channel mouths.
-set banks [lmap inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $bank_master} { set inst } else continue
-}]
-set bank_east [tcl::mathfunc::max {*}[lmap bank $banks {[$bank getBBox] xMax}]]
-set east_column [lsort -integer -index 0 [lmap bank $banks {
-    set box [$bank getBBox]
-    if {[$box xMax] != $bank_east} continue
-    list [$box yMin] [$box yMax]
-}]]
-set channels {}
-foreach lower [lrange $east_column 0 end-1] upper [lrange $east_column 1 end] {
-    set gap [expr {([lindex $upper 0] - [lindex $lower 1]) / double($dbu)}]
-    if {$gap >= 0.75 * $channel} {
-        lappend channels [expr {([lindex $upper 0] + [lindex $lower 1]) / 2.0 / $dbu}]
-    }
-}
-if {[llength $channels] == 0} {
-    stop "no channel between the history banks"
-}
-set trunk_x [expr {$bank_east / double($dbu) + $column_gap}]
-set centre_y [mean $channels]
-set band_y [expr {[$core yMin] / double($dbu) + $south_band / 2.0}]
-lassign [port_location [get_full_name [get_property [get_clocks $tree_clock] sources]]] port_x port_y
-set root_x [expr {max($port_x, [$core xMin] / double($dbu) + 5.0)}]
-set waypoints [list [list $root_x $band_y] [list $trunk_x $band_y] [list $trunk_x $centre_y]]
-puts [format "trunk from (%.0f, %.0f) east to x = %.0f and north to the centre at y = %.0f um" $root_x $band_y $trunk_x $centre_y]
-
 proc point_along {waypoints distance} {
     foreach from [lrange $waypoints 0 end-1] to [lrange $waypoints 1 end] {
         lassign $from x1 y1
@@ -193,20 +162,61 @@ proc point_along {waypoints distance} {
     }
 }
 
+# trunk geometry
+# The root stands at the clock pin in the south band. The trunk runs east
+# along the band to the west edge of the datapath region and north along it
+# to the height midway between the channel mouths.
+# The wide derivative has a trunk of its own.
+if {$level eq "freeport_azr_wide"} {
+    source [file join [file dirname [info script]] cts_wide.tcl]
+} else {
+    set banks [lmap inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $bank_master} { set inst } else continue
+    }]
+    set bank_east [tcl::mathfunc::max {*}[lmap bank $banks {[$bank getBBox] xMax}]]
+    set east_column [lsort -integer -index 0 [lmap bank $banks {
+        set box [$bank getBBox]
+        if {[$box xMax] != $bank_east} continue
+        list [$box yMin] [$box yMax]
+    }]]
+    set channels {}
+    foreach lower [lrange $east_column 0 end-1] upper [lrange $east_column 1 end] {
+        set gap [expr {([lindex $upper 0] - [lindex $lower 1]) / double($dbu)}]
+        if {$gap >= 0.75 * $channel} {
+            lappend channels [expr {([lindex $upper 0] + [lindex $lower 1]) / 2.0 / $dbu}]
+        }
+    }
+    if {[llength $channels] == 0} {
+        stop "no channel between the history banks"
+    }
+    set trunk_x [expr {$bank_east / double($dbu) + $column_gap}]
+    set centre_y [mean $channels]
+    set band_y [expr {[$core yMin] / double($dbu) + $south_band / 2.0}]
+    lassign [port_location [get_full_name [get_property [get_clocks $tree_clock] sources]]] port_x port_y
+    set root_x [expr {max($port_x, [$core xMin] / double($dbu) + 5.0)}]
+    set waypoints [list [list $root_x $band_y] [list $trunk_x $band_y] [list $trunk_x $centre_y]]
+    puts [format "trunk from (%.0f, %.0f) east to x = %.0f and north to the centre at y = %.0f um" $root_x $band_y $trunk_x $centre_y]
+    set length 0.0
+    foreach from [lrange $waypoints 0 end-1] to [lrange $waypoints 1 end] {
+        set length [expr {$length + abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+    }
+    set stages [expr {max(1, int(ceil($length / $trunk_spacing)))}]
+    set trunk_points {}
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+        lappend trunk_points [point_along $waypoints [expr {$length * $stage / $stages}]]
+    }
+}
+
 # trunk
 set sinks [loads_of $tree_root]
-set length 0.0
-foreach from [lrange $waypoints 0 end-1] to [lrange $waypoints 1 end] {
-    set length [expr {$length + abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
-}
-set stages [expr {max(1, int(ceil($length / $trunk_spacing)))}]
+set stages [llength $trunk_points]
 set driver [place_cell clock_root $root_master {*}[lindex $waypoints 0]]
 [input_of $driver] connect $tree_root
 for {set stage 1} {$stage <= $stages} {incr stage} {
     set net [new_clock_net clock_trunk_$stage]
     [output_of $driver] connect $net
     set name [expr {$stage == $stages ? "clock_centre" : "clock_trunk_buffer_$stage"}]
-    set driver [place_cell $name $trunk_master {*}[point_along $waypoints [expr {$length * $stage / $stages}]]]
+    set driver [place_cell $name $trunk_master {*}[lindex $trunk_points [expr {$stage - 1}]]]
     [input_of $driver] connect $net
 }
 set centre_net [new_clock_net ${tree_clock}_centre]
@@ -559,6 +569,15 @@ proc tree_nets_below {net} {
     return $found
 }
 
+# The wide derivative lifts its late gates first, and taps its banks at
+# their capture registers after the weight SRAMs.
+set bank_taps {}
+if {$level eq "freeport_azr_wide"} {
+    lift_late_gates
+    set bank_taps [lmap sink $held {if {[[[$sink getInst] getMaster] getName] eq $bank_master} {set sink} else continue}]
+    set held [lmap sink $held {if {$sink in $bank_taps} continue; set sink}]
+}
+
 set target [slow_latency [lmap sink [clock_sinks $tree_port] {lindex $sink 0}]]
 set candidates {}
 foreach net [tree_nets_below $centre_net] {
@@ -678,6 +697,9 @@ foreach sink $held {
     lassign [dict get $choices $sink] net mode
     puts [format "tap %-44s %-8s from %-40s %.3f ns" [db_name [$sink getInst]] $mode [$net getName] [expr {[slow_latency [list [pin_of $sink]]] * 1e9}]]
 }
+if {[llength $bank_taps]} {
+    tap_at_capture $bank_taps
+}
 
 # tree report
 set report [file join $backend_dir 4_1_cts_clock.rpt]
@@ -700,6 +722,10 @@ foreach clock [lmap clock [all_clocks] {get_name $clock}] {
     }
 }
 close $channel
+set late_macros {}
+if {$level eq "freeport_azr_wide"} {
+    set late_macros [late_macros $bank_taps]
+}
 
 # slack with the port budgets counted from the tree
 set ::clock_tree_built 1
@@ -715,5 +741,9 @@ record_stage 4_1_cts $started
 if {[llength $failures]} {
     save_stage 4_1_cts_failed.odb
     stop "the $tree_clock tree misses its limits of $insertion_limit ns insertion and $skew_limit ns skew"
+}
+if {[llength $late_macros]} {
+    save_stage 4_1_cts_failed.odb
+    stop "[llength $late_macros] banks are clocked after their earliest capture register"
 }
 save_stage 4_1_cts.odb

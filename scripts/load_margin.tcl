@@ -11,7 +11,7 @@ if {$spef eq ""} {
     if {![file exists $spef]} { stop "$spef does not exist" }
     define_corners slow
     read_liberty -corner slow [file join $platform_dir lib sg13g2_stdcell_slow_1p08V_125C.lib]
-    foreach master {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist} {
+    foreach master [list $bank_master RM_IHPSG13_1P_256x48_c2_bm_bist] {
         read_liberty -corner slow [file join $sram_dir lib ${master}_slow_1p08V_125C.lib]
     }
     if {![file exists $database]} { stop "$database does not exist" }

@@ -12,6 +12,14 @@ proc setting {name default} {
     return [expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}]
 }
 
+# the wide derivative's layout, reports and history macro
+set bank_master RM_IHPSG13_1P_512x32_c2_bm_bist
+if {[setting LEVEL freeport_azr] eq "freeport_azr_wide"} {
+    set level freeport_azr_wide
+    set build_dir [file join $project_dir build $level]
+    set bank_master RM_IHPSG13_1P_1024x32_c2_bm_bist
+}
+
 source [file join $project_dir flow backend.tcl]
 
 # A layout of the restricted kit (the ECO, the speed grade) is timed with

@@ -16,6 +16,11 @@ fi
 netlist=${1:-build/freeport_azr/6_final.v}
 chain_list=${2:-$(dirname "$netlist")/scan_chains.txt}
 out=build/scan/$(basename "$(dirname "$netlist")")
+bank_master=RM_IHPSG13_1P_512x32_c2_bm_bist
+if [ "${LEVEL:-}" = freeport_azr_wide ]; then
+    out=$(dirname "$netlist")/scan
+    bank_master=RM_IHPSG13_1P_1024x32_c2_bm_bist
+fi
 mkdir -p "$out"
 
 for tool in iverilog vvp yosys awk; do
@@ -32,7 +37,7 @@ sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 # neighbour's new value and a chain looks shorter than it is.
 yosys -q -l "$out/cells.log" -p "
     read_liberty -ignore_miss_func -ignore_miss_dir $liberty
-    read_liberty -lib $sram/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib
+    read_liberty -lib $sram/${bank_master}_typ_1p20V_25C.lib
     read_liberty -lib $sram/RM_IHPSG13_1P_256x48_c2_bm_bist_typ_1p20V_25C.lib
     opt_clean
     write_verilog -noattr $out/cells.v

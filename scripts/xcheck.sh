@@ -31,6 +31,8 @@ done
 [ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
 [ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+bank_master=RM_IHPSG13_1P_512x32_c2_bm_bist
+[ "${LEVEL:-}" = freeport_azr_wide ] && bank_master=RM_IHPSG13_1P_1024x32_c2_bm_bist
 liberty=$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 cells="$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v $kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
 for file in $cells; do
@@ -72,7 +74,7 @@ fi
 
 iverilog -g2012 -DFUNCTIONAL -s xcheck_tb -o "$out/xcheck.vvp" \
     tests/xcheck/xcheck_tb.sv $sources \
-    "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v" \
+    "$kit/sg13g2_sram/verilog/$bank_master.v" \
     "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v" \
     "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
     >"$out/compile.log" 2>&1 || { grep -v "sorry:" "$out/compile.log" | head -20; fail "iverilog failed (see $out/compile.log)"; }

@@ -1,4 +1,4 @@
-include = ["signoff/freeport_azr_wide.limits.toml", "signoff/common.toml"]
+include = ["signoff/freeport_azr_wide.limits.toml", "signoff/power_sources_wide.toml", "signoff/common.toml"]
 design = "designs/freeport_azr_wide.json"
 
 [files]
