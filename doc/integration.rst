@@ -38,8 +38,8 @@ The wide derivative, ``freeport_azr_wide``, serves the chip's wide-swath variant
 slices of 1,024 bins. It has the same ports, port timing and register map, STATUS bit 7 CLIPPED, and
 an outline of its own, 2,310.72 x 1,549.80 um (Freeport-AZR specification, section Wide
 derivative). Its hand-off views will name the cell ``freeport_azr_wide``, so that a chip library
-never holds two different cells named ``freeport_azr``. It is placed (R34) but not yet routed or
-signed off, and no view of it is delivered yet.
+never holds two different cells named ``freeport_azr``. It has been taken to GDS once (R37) but is
+not signed off, and no view of it is delivered yet.
 
 The five levels of release 1.4 were signed off in R33, its release run from a clean checkout. The
 three levels of release 1.2 were signed off in R24, a ``make signoff`` that recorded their
@@ -97,7 +97,8 @@ The wide derivative is built by the same targets with ``LEVEL=freeport_azr_wide`
 sources and defines of ``designs/freeport_azr_wide.json``, synthesizes into ``build/flow_wide`` and
 writes its stages into ``build/freeport_azr_wide``. Its floorplan, pin and spare-field scripts are its
 own (``flow/floorplan_wide.tcl``, ``flow/pins_wide.tcl``, ``flow/spares_wide.tcl``), with its
-settings in ``flow/settings_wide.tcl``. It is not yet taken beyond detailed placement.
+settings in ``flow/settings_wide.tcl``, its clock trunk and bank taps in ``flow/cts_wide.tcl`` and
+its routed load repair in ``flow/loads_wide.tcl``.
 
 The speed grade is built by the same targets in a make of its own, ``make LEVEL=freeport_azr_fast
 gds``, which synthesizes into ``build/flow_fast`` and writes its stages into

@@ -740,7 +740,10 @@ it down to W0. The farthest capture register is about 1,250 um from the tap sele
 has a full cycle.
 
 Clock tree. The trunk runs from the southwest root east along the south band and north into the
-band, and a balanced tree spreads over the band. Macros are tapped from the band side. The die is
+band, and a balanced tree spreads over the band. It turns north through the 20 um gap between banks
+5 and 6, 1,875 um from the root to the middle of the band, where a trunk round the east end of the
+south row would be about 3,100 um (R37). Macros are tapped from the band side: each bank's macro
+takes its clock from the net that feeds its capture gate. The die is
 17% larger in each direction than the frozen level's, which is estimated to add about 0.3 ns of
 insertion delay (2.50 ns at the frozen level, limit 3.0 ns).
 

@@ -343,3 +343,12 @@ the SRAMs. A dash means the stage was not reached or the figure was not measured
      - -
      - -
      - Survivors of the extra draws at 1,024 bins (R36)
+   * - R37
+     - First pass of the wide derivative to GDS and one sign-off run: trunk through the gap between banks 5 and 6, banks tapped behind their capture gates, every bank's read at +0.303 ns or more; SIGNOFF FAIL on four register clock pins at 158.8 ps of 150 at typical (and no record row)
+     - +0.102
+     - 0
+     - +0.059
+     - 0
+     - 0
+     - 743,149
+     - Wide derivative, first pass to GDS (R37)

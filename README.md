@@ -18,8 +18,8 @@ SRAMs and CLIPPED, on a floorplan of its own, for the chip's wide-swath variant.
 ## Status
 
 Release 1.4 (commit 7e82120, runs R32 and R33) is the latest release, and all five of its levels
-are signed off. The wide derivative `freeport_azr_wide` is synthesized and placed, and its RTL is
-frozen, but it is not yet routed or signed off (see Wide derivative below). The release run R33, a clean `make -j 3 -k signoff RELEASE=--release` of commit
+are signed off. The wide derivative `freeport_azr_wide` has its RTL frozen and has been taken to GDS
+once, but it is not signed off (see Wide derivative below). The release run R33, a clean `make -j 3 -k signoff RELEASE=--release` of commit
 7e82120, gave SIGNOFF PASS with the release bars for `freeport_azr` (30 passed), `freeport_azr_eco`,
 `freeport_azr_fast`, `freeport_azr_metal_eco` and `freeport_azr_metal_fast` (31 each), and every own
 script and failure test passed (record "Release 1.4"). Its figures equal R31's for the three base
@@ -89,18 +89,28 @@ equal release 1.4's line for line (apart from Yosys's `src` attributes), which `
 checks against a committed digest. The metal levels' design file sets `FREEPORT_AZR_CLIPPED`, so
 their reference RTL is the RTL with the flag, and the clip patches have left `eco/`.
 
-The derivative is built from synthesis in the restricted kit of the kit update at 8.51 ns. It is
-placed, not yet routed, and not signed off. Its figures so far (run R34, record "Wide derivative,
-first synthesis and placement"):
+The derivative is built from synthesis in the restricted kit of the kit update at 8.51 ns. Its RTL
+is frozen and its outline fixed (run R34). A first pass to GDS (run R37, commit 72bcfdf) gave
+SIGNOFF FAIL: four register clock pins read 158.8 ps of slew at typical against 150 ps, and
+`runs/signoff.csv` has no row for the level yet. It is not signed off. Its figures so far (records
+"Wide derivative, first synthesis and placement" and "Wide derivative, first pass to GDS"):
 
-| Target | Limit | `freeport_azr_wide` (R34, placement) |
+| Target | Limit | `freeport_azr_wide` |
 |---|---|---|
-| Size | about 31,500 cells | 31,390 logic cells, 5,188 registers |
-| Outline, 1.5:1 at 52% | die 3,520,000 to 3,640,000 um2, 1.485 to 1.515 | 2,310.72 x 1,549.80 um (3,581,154 um2, 1.491), 52.1% at the floorplan |
-| Setup at placement, slow corner, ideal clocks | WNS at least -0.43 ns | +0.289 ns, history read of every bank |
-| Hold at placement, fast corner | | +0.089 ns |
-| Read capture registers | within 50 um of `A_DOUT` | 23 to 24 um |
-| Spare field | every register outside the bank rows within 200 um | 73 clusters, 10 clock gates, farthest register 176 um |
+| Size | about 31,500 cells | 31,390 logic cells, 5,188 registers (R34) |
+| Outline, 1.5:1 at 52% | die 3,520,000 to 3,640,000 um2, 1.485 to 1.515 | 2,310.72 x 1,549.80 um (3,581,154 um2, 1.491), 52.1% at the floorplan (R34) |
+| Setup at placement, slow corner, ideal clocks | WNS at least -0.43 ns | +0.289 ns, history read of every bank (R34) |
+| Setup, slow corner, func / shift | >= 0 | +0.102 / +1.127 ns (R37) |
+| Hold, fast corner | >= +0.010 ns | +0.059 ns (R37) |
+| History read of each bank after the tree | >= +0.25 ns; capture registers clocked no earlier than their macro | +0.303 to +0.323 ns; earliest capture register 0.080 to 0.094 ns before its macro on the final layout (miss, R37) |
+| `clk_dsp` insertion / skew, slow / typical / fast | <= 3.0 / 0.6 ns | 2.762 / 1.725 / 1.173 ns; 0.584 / 0.350 / 0.244 ns (R37) |
+| Register clock-pin slew at typical | <= 150 ps | 158.8 ps, 4 of 5,261 pins over (miss, R37) |
+| Load margin | <= 90% | 89.4% (R37) |
+| Static IR drop | <= 2.5% | 0.07% (R37) |
+| DRC, LVS, antenna | clean | clean (R37) |
+| Workload power, cell area | recorded | 54.56 mW, 743,149 um2 (R37) |
+| Read capture registers | within 50 um of `A_DOUT` | 23 to 24 um (R34) |
+| Spare field | every register outside the bank rows within 200 um | 73 clusters, 10 clock gates, farthest register 176 um (R37) |
 
 ## Targets and results
 
