@@ -92,7 +92,8 @@ their reference RTL is the RTL with the flag, and the clip patches have left `ec
 The derivative is built from synthesis in the restricted kit of the kit update at 8.51 ns. Its RTL
 is frozen and its outline fixed (run R34). A first pass to GDS (run R37, commit 72bcfdf) gave
 SIGNOFF FAIL: four register clock pins read 158.8 ps of slew at typical against 150 ps, and
-`runs/signoff.csv` has no row for the level yet. It is not signed off. Its figures so far (records
+`runs/signoff.csv` has no row for the level yet. It is not signed off, and `signoff/pending` lists
+both misses and the capture registers that come before their macros on the final layout. Its figures so far (records
 "Wide derivative, first synthesis and placement" and "Wide derivative, first pass to GDS"):
 
 | Target | Limit | `freeport_azr_wide` |
