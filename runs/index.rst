@@ -352,3 +352,12 @@ the SRAMs. A dash means the stage was not reached or the figure was not measured
      - 0
      - 743,149
      - Wide derivative, first pass to GDS (R37)
+   * - R38
+     - The base levels of release 1.4 rebuilt from a clean clone of 17fa838, with the defines in the RTL: synthesized netlists equal release 1.4's digest, and the final DEFs of ``freeport_azr``, ``freeport_azr_eco`` and ``freeport_azr_fast`` equal R33's line for line
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Released levels rebuilt with the defines in the RTL (R38)
