@@ -178,8 +178,9 @@ The metal levels are judged against their base level's targets at the kit update
 | Cell area | equal to the base level's, <= 758,149 um2 | 735,220 um2 | 738,274 um2 |
 | Spares used | | 26 cells, 2 clock gates, 1 diode of 1,434 spare cells; the field draws 0.085 mW of the workload power | 26 cells, 2 clock gates; 0.092 mW |
 
-CI runs `make ci` on every commit that lands. Two runs of `.ci/run` on clean clones of this tree
-with an empty HOME took 23.5 and 25.2 minutes, with other jobs on the machine.
+CI runs `make ci` on every commit that lands. Runs of `.ci/run` on clean clones of this tree with
+an empty HOME took 23.6 minutes on an otherwise idle machine, and 21.4 to 25.2 minutes beside other
+jobs.
 
 ## Repository
 
