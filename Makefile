@@ -269,7 +269,7 @@ RELEASE ?=
 ifneq ($(and $(RECORD),$(RELEASE)),)
 $(error RECORD and RELEASE need runs of their own)
 endif
-LEVELS := freeport_azr freeport_azr_eco freeport_azr_fast freeport_azr_metal_eco freeport_azr_metal_fast
+LEVELS := freeport_azr freeport_azr_eco freeport_azr_fast freeport_azr_metal_eco freeport_azr_metal_fast freeport_azr_wide
 SIGNOFF_LOCK := build/signoff/.lock
 define signoff_level
 mkdir -p build/signoff
@@ -298,7 +298,7 @@ load-margin-test:
 
 # Each level's verdict is kept as its exit status, so that one failing level
 # does not stop another's run.
-signoff: signoff-frozen signoff-eco signoff-fast signoff-metal-eco signoff-metal-fast
+signoff: signoff-frozen signoff-eco signoff-fast signoff-metal-eco signoff-metal-fast signoff-wide
 	for level in $(LEVELS); do \
 		python3 scripts/path_excerpt.py build/signoff/$$level > build/signoff/$$level/paths.txt || exit 1; \
 	done
@@ -346,6 +346,14 @@ signoff-metal-eco: netlist-digest-test metal-checks views-metal-eco clip-netlist
 signoff-metal-fast: netlist-digest-test metal-checks-fast views-metal-fast clip-netlist
 	$(call signoff_level,freeport_azr_metal_fast)
 	$(call after_signoff,freeport_azr_metal_fast,$(METAL_FAST_DIR)/6_final.odb,KIT_DIR=$(KIT) DSP_PERIOD=7.69 USED=eco/clip/spares_used.txt)
+
+# The wide derivative's layout, checks and views are made in its own make,
+# and its sign-off run reads them.
+.PHONY: signoff-wide
+signoff-wide: netlist-digest-test wide-checks views-wide views-wide-test
+	$(WIDE) spare-report
+	$(call signoff_level,freeport_azr_wide)
+	$(call after_signoff,freeport_azr_wide,$(WIDE_DIR)/6_final.odb,LEVEL=freeport_azr_wide KIT_DIR=$(KIT))
 
 # rebuild from the committed tree alone
 fresh:

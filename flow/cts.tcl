@@ -86,6 +86,39 @@ proc cut_into {insts size} {
     return $groups
 }
 
+# Instances cut in two along their longer spread, at the median while a
+# part holds more than size and at its widest gap while it spreads over
+# more than reach (width plus height, um), leaving at least the given number on each
+# side.
+proc cut_by_halves {insts size reach least} {
+    set points [lmap inst $insts {concat [centre_of $inst] [list $inst]}]
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $insts] <= $size && $width + $height <= $reach} { return [list $insts] }
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set order [lsort -real -index $axis $points]
+    if {[llength $insts] > $size} {
+        set parts [expr {int(ceil([llength $insts] / double($size)))}]
+        set first [expr {int(round([llength $insts] * double($parts / 2) / $parts))}]
+    } else {
+        set first 0
+        set widest -1.0
+        for {set index $least} {$index <= [llength $order] - $least} {incr index} {
+            set gap [expr {[lindex $order $index $axis] - [lindex $order [expr {$index - 1}] $axis]}]
+            if {$gap > $widest} {
+                set widest $gap
+                set first $index
+            }
+        }
+    }
+    if {$first == 0} { return [list $insts] }
+    set low [lmap point [lrange $order 0 [expr {$first - 1}]] {lindex $point 2}]
+    set high [lmap point [lrange $order $first end] {lindex $point 2}]
+    return [concat [cut_by_halves $low $size $reach $least] [cut_by_halves $high $size $reach $least]]
+}
+
 proc middle_of {insts} {
     return [list [mean [lmap inst $insts {lindex [centre_of $inst] 0}]] [mean [lmap inst $insts {lindex [centre_of $inst] 1}]]]
 }
@@ -111,17 +144,31 @@ foreach load [loads_of $tree_root] {
 # into groups by location, and each further group gets a copy of the gate
 # with the same enable and test inputs. Every gated subtree is then about
 # as deep as the next, and the gates can be balanced as one class.
+# On the wide derivative a serpentine cut gave groups 1,100 um long, whose
+# leaves ran round W1 to their registers at up to 159 ps of clock slew, so
+# there the groups are cut in halves, and a group that spreads over more
+# than 400 um is cut at its widest gap, whatever its size, into parts of at
+# least four, since a gate with one or two registers has a shallow subtree
+# and comes early. The spare gates belong to the spare field and keep their
+# groups.
 set gated_limit 32
+set gated_reach 400.0
 set clones 0
 foreach load [loads_of $tree_root] {
     if {![is_clock_gate $load]} continue
     set gate [$load getInst]
     set output [output_of $gate]
     set sinks [loads_of [$output getNet]]
-    if {[llength $sinks] <= $gated_limit} continue
     set pin_of {}
     foreach sink $sinks { dict set pin_of [$sink getInst] $sink }
-    set groups [cut_into [dict keys $pin_of] $gated_limit]
+    if {$level eq "freeport_azr_wide" && ![string match spare_gate_* [$gate getName]]} {
+        set groups [cut_by_halves [dict keys $pin_of] $gated_limit $gated_reach 4]
+    } elseif {[llength $sinks] > $gated_limit} {
+        set groups [cut_into [dict keys $pin_of] $gated_limit]
+    } else {
+        continue
+    }
+    if {[llength $groups] == 1} continue
     lassign [middle_of [lindex $groups 0]] x y
     $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     foreach members [lrange $groups 1 end] {
@@ -335,6 +382,10 @@ foreach net [$block getNets] {
         [input_of $buffer] connect $net
         puts "register [db_name [$load getInst]] moved from branch net [$net getName] to a leaf buffer"
     }
+}
+
+if {$level eq "freeport_azr_wide"} {
+    move_far_registers
 }
 
 # stray leaf buffers

@@ -104,11 +104,11 @@ puts [format "trunk from (%.0f, %.0f) east to x = %.0f, north through the bank r
 # A gate whose registers lie far apart gets a deep subtree from the builder.
 # The spare gates serve up to eight clusters each, and their registers in
 # the south band came 0.4 to 0.5 ns after the mean of all registers, over
-# the skew limit. A gate whose latest register comes more than 0.25 ns after
+# the skew limit. A gate whose latest register comes more than 0.2 ns after
 # that mean is moved up the gate tree, one buffer at a time, while the net
 # above has room. The saving of each step is that buffer's delay, and a
 # second pass on the new estimate takes what the first left.
-set lift_margin 0.25e-9
+set lift_margin 0.2e-9
 
 proc latest_below {gate} {
     set pins [lmap pin [gated_sinks $gate] {list $pin rise}]
@@ -260,4 +260,90 @@ proc late_macros {held} {
         if {$clock > $capture} { lappend findings $line }
     }
     return $findings
+}
+
+# far registers
+# The builder's H-tree for a gate of about 32 registers puts its leaf
+# buffers at the branch points, up to 640 um from their registers, and in
+# R37 a leaf in the band fed three spare registers in the south band
+# through a 20 um gap between banks (239 fF, 152 ps at typical). A leaf
+# buffer that stands more than 120 um from the middle of its registers is
+# moved there. A register still more than 400 um from it, or one that the
+# wire can reach only round a macro, then gets a leaf buffer of its own
+# beside it, driven from the net above that leaf, so it stays at the leaf's
+# depth. Far registers within 120 um of each other share one. At 250 um the
+# spare registers, one a cluster and about 240 um apart, all moved, and the
+# long wires to their new buffers made them the latest sinks, at 3.01 ns.
+set far_reach 400.0
+set far_share 120.0
+
+proc round_macro {from to} {
+    lassign $from x1 y1
+    lassign $to x2 y2
+    set bend_a [list $x2 $y1]
+    set bend_b [list $x1 $y2]
+    return [expr {([crosses $from $bend_a $::keep_outs] || [crosses $bend_a $to $::keep_outs]) &&
+        ([crosses $from $bend_b $::keep_outs] || [crosses $bend_b $to $::keep_outs])}]
+}
+
+proc move_far_registers {} {
+    set relocated 0
+    set moved 0
+    set buffers 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} continue
+        set driver [driver_of $net]
+        if {$driver eq "NULL" || [string match *dbBTerm* $driver]} continue
+        set leaf [$driver getInst]
+        set cell [liberty_cell [$leaf getMaster]]
+        if {$cell eq "" || ![$cell is_buffer]} continue
+        set above [[input_of $leaf] getNet]
+        set registers {}
+        foreach load [loads_of $net] {
+            set inst [$load getInst]
+            if {[$inst findITerm Q] eq "NULL"} {
+                # a falling-edge register's clock inverter stands beside it
+                set load_cell [liberty_cell [$inst getMaster]]
+                if {$load_cell eq "" || ![$load_cell is_inverter] || [[output_of $inst] getNet] eq "NULL"} continue
+            }
+            lappend registers $load
+        }
+        if {![llength $registers]} continue
+        set origin [centre_of $leaf]
+        lassign [middle_of [lmap load $registers {$load getInst}]] mx my
+        if {abs($mx - [lindex $origin 0]) + abs($my - [lindex $origin 1]) > $::far_share} {
+            set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+            $leaf setLocation [expr {round($mx * $dbu)}] [expr {round($my * $dbu)}]
+            incr relocated
+            set origin [centre_of $leaf]
+        }
+        set far {}
+        foreach load $registers {
+            set inst [$load getInst]
+            set place [centre_of $inst]
+            set distance [expr {abs([lindex $place 0] - [lindex $origin 0]) + abs([lindex $place 1] - [lindex $origin 1])}]
+            if {$distance > $::far_reach || [round_macro $origin $place]} {
+                dict set far $inst $load
+            }
+        }
+        if {![dict size $far]} continue
+        foreach members [cut_by_halves [dict keys $far] $::fanout $::far_share 1] {
+            set feed $above
+            if {[llength [loads_of $above]] >= $::fanout} { set feed $net }
+            incr buffers
+            set buffer [place_cell clock_far_buffer_$buffers $::leaf_master {*}[middle_of $members]]
+            set below [new_clock_net clock_far_$buffers]
+            [output_of $buffer] connect $below
+            [input_of $buffer] connect $feed
+            foreach inst $members {
+                set pin [dict get $far $inst]
+                $pin disconnect
+                $pin connect $below
+                incr moved
+            }
+            puts [format "far registers: %d of %s moved to %s on %s, %s" [llength $members] [$net getName] \
+                [$buffer getName] [$feed getName] [expr {$feed eq $above ? "the net above" : "the leaf itself, since the net above is full"}]]
+        }
+    }
+    puts "leaf buffers moved to their registers: $relocated; far registers moved: $moved, to $buffers leaf buffers"
 }

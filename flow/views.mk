@@ -22,9 +22,16 @@ VIEWS_SOURCE_freeport_azr_metal_fast = $(METAL_FAST_DIR)
 VIEWS_KIT_freeport_azr_metal_eco = $(KIT)
 VIEWS_KIT_freeport_azr_metal_fast = $(KIT)
 VIEWS_PERIOD_freeport_azr_metal_fast = 7.69
-views_tcl = env DB=$(VIEWS_SOURCE_$(1))/6_final.odb VIEWS_DIR=$(VIEWS)/$(1) KIT_DIR=$(VIEWS_KIT_$(1)) \
-	DSP_PERIOD=$(VIEWS_PERIOD_$(1)) $(OPENROAD) flow/views.tcl
-check_tcl = env VIEWS_DIR=$(VIEWS)/$(1) KIT_DIR=$(VIEWS_KIT_$(1)) DSP_PERIOD=$(VIEWS_PERIOD_$(1)) $(OPENROAD) flow/views.tcl
+VIEWS_SOURCE_freeport_azr_wide = $(WIDE_DIR)
+VIEWS_KIT_freeport_azr_wide = $(KIT)
+VIEWS_LEVEL_freeport_azr_wide = freeport_azr_wide
+
+# The wide derivative's cell takes the level's name in its views.
+view_cell = $(if $(VIEWS_LEVEL_$(1)),$(1),freeport_azr)
+view_env = VIEWS_DIR=$(VIEWS)/$(1) KIT_DIR=$(VIEWS_KIT_$(1)) DSP_PERIOD=$(VIEWS_PERIOD_$(1)) \
+	LEVEL=$(or $(VIEWS_LEVEL_$(1)),freeport_azr) CELL=$(call view_cell,$(1))
+views_tcl = env DB=$(VIEWS_SOURCE_$(1))/6_final.odb $(view_env) $(OPENROAD) flow/views.tcl
+check_tcl = env $(view_env) $(OPENROAD) flow/views.tcl
 
 define check_views
 VIEW=check $(call check_tcl,$(1))
@@ -34,14 +41,15 @@ done
 endef
 
 .PHONY: views views-freeport_azr views-freeport_azr_eco views-freeport_azr_fast views-check views-check-fast views-check-test
-.PHONY: views-freeport_azr_metal_eco views-freeport_azr_metal_fast views-metal-eco views-metal-fast
+.PHONY: views-freeport_azr_metal_eco views-freeport_azr_metal_fast views-metal-eco views-metal-fast views-freeport_azr_wide
 
 # hand-off views of each level's final layout
 # Each set is written again from one database each time, so that it never
 # mixes views of two layouts. A set takes about five minutes, and the sets
 # are written one after the other to keep the load at four threads.
 .NOTPARALLEL: views
-views: views-freeport_azr views-freeport_azr_eco views-freeport_azr_fast views-freeport_azr_metal_eco views-freeport_azr_metal_fast
+views: views-freeport_azr views-freeport_azr_eco views-freeport_azr_fast views-freeport_azr_metal_eco views-freeport_azr_metal_fast \
+	views-freeport_azr_wide
 
 views-freeport_azr: $(VIEWS_FINAL)
 views-freeport_azr_eco: kit $(ECO_VIEWS_FINAL)
@@ -50,11 +58,14 @@ views-freeport_azr_fast: kit fast-gds
 views-freeport_azr_metal_eco: kit metal-eco
 views-freeport_azr_metal_fast: kit metal-fast
 
-views-freeport_azr views-freeport_azr_eco views-freeport_azr_fast views-freeport_azr_metal_eco views-freeport_azr_metal_fast: views-%:
+views-freeport_azr_wide: kit wide-gds
+
+views-freeport_azr views-freeport_azr_eco views-freeport_azr_fast views-freeport_azr_metal_eco views-freeport_azr_metal_fast \
+		views-freeport_azr_wide: views-%:
 	rm -rf $(VIEWS)/$*
 	mkdir -p $(VIEWS)/$*/logs
-	cp $(VIEWS_SOURCE_$*)/6_final.v $(VIEWS)/$*/freeport_azr.v
-	cp $(VIEWS_SOURCE_$*)/6_final.gds $(VIEWS)/$*/freeport_azr.gds
+	sed '1s/^module freeport_azr /module $(call view_cell,$*) /' $(VIEWS_SOURCE_$*)/6_final.v > $(VIEWS)/$*/$(call view_cell,$*).v
+	$(PYTHON_EXE) scripts/name_gds_cell.py $(VIEWS_SOURCE_$*)/6_final.gds $(VIEWS)/$*/$(call view_cell,$*).gds $(call view_cell,$*)
 	VIEW=lef $(call views_tcl,$*) | tee $(VIEWS)/$*/logs/lef.log
 	VIEW=pins $(call views_tcl,$*) | tee $(VIEWS)/$*/logs/pins.log
 	for corner in slow typical fast; do \
@@ -72,6 +83,24 @@ views-check: views-freeport_azr views-freeport_azr_eco
 
 views-check-fast: views-freeport_azr_fast
 	$(call check_views,freeport_azr_fast)
+
+# The wide derivative's views must all name the cell freeport_azr_wide, and
+# the name check must fail on a set whose GDS keeps the layout's name.
+.PHONY: views-wide views-wide-test
+views-wide: views-freeport_azr_wide
+	$(call check_views,freeport_azr_wide)
+	$(PYTHON_EXE) scripts/view_names.py $(VIEWS)/freeport_azr_wide freeport_azr_wide
+
+views-wide-test: views-wide
+	rm -rf $(VIEWS_BAD)/wide
+	mkdir -p $(VIEWS_BAD)/wide
+	cp $(VIEWS)/freeport_azr_wide/freeport_azr_wide* $(VIEWS_BAD)/wide
+	$(PYTHON_EXE) scripts/name_gds_cell.py $(WIDE_DIR)/6_final.gds $(VIEWS_BAD)/wide/freeport_azr_wide.gds freeport_azr
+	if $(PYTHON_EXE) scripts/view_names.py $(VIEWS_BAD)/wide freeport_azr_wide > $(VIEWS_BAD)/wide.log; then \
+		cat $(VIEWS_BAD)/wide.log; echo "view_names.py passed a GDS whose cell is freeport_azr"; exit 1; \
+	fi
+	grep -F 'FAIL: freeport_azr_wide.gds: top cell freeport_azr, expected freeport_azr_wide' $(VIEWS_BAD)/wide.log
+	@echo "view_names.py failed on the GDS with the layout's name as it should"
 
 # A metal-only fix leaves the abstract as it was, so each metal level's LEF
 # must equal its base level's.

@@ -2,9 +2,7 @@ set project_dir [file normalize [file join [file dirname [info script]] ..]]
 set build_dir [file join $project_dir build freeport_azr]
 set platform_dir [file join $::env(FLOW_HOME) platforms ihp-sg13g2]
 set sram_dir [file join $::env(PDK_ROOT) ihp-sg13g2 libs.ref sg13g2_sram]
-set bank_master RM_IHPSG13_1P_512x32_c2_bm_bist
 set weight_master RM_IHPSG13_1P_256x48_c2_bm_bist
-set design freeport_azr
 
 proc stop {message} {
     puts "ERROR: $message"
@@ -14,6 +12,16 @@ proc stop {message} {
 proc setting {name default} {
     return [expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}]
 }
+
+# The wide derivative's cell is named freeport_azr_wide in its views, so
+# that a chip library never holds two different cells of one name. Its
+# layout keeps the RTL top's name.
+set bank_master RM_IHPSG13_1P_512x32_c2_bm_bist
+if {[setting LEVEL freeport_azr] eq "freeport_azr_wide"} {
+    set bank_master RM_IHPSG13_1P_1024x32_c2_bm_bist
+}
+set design [setting CELL freeport_azr]
+set layout_name freeport_azr
 
 source [file join $project_dir flow backend.tcl]
 
@@ -154,6 +162,15 @@ switch -- $view {
         write_abstract_lef -bloat_occupied_layers $lef
 
         set text [read_text $lef]
+        if {$design ne $layout_name} {
+            set count [regsub -all -line "^(MACRO|  FOREIGN|END) ${layout_name}( |$)" $text "\\1 $design\\2" text]
+            if {$count != 3} {
+                stop "the LEF names $layout_name on $count lines, expected 3"
+            }
+            set channel [open $lef w]
+            puts -nonewline $channel $text
+            close $channel
+        }
         set missing {}
         foreach bterm [$block getBTerms] {
             if {[string first "\n  PIN [$bterm getName]\n" $text] < 0} {
@@ -235,7 +252,14 @@ switch -- $view {
         reads rules [file join $platform_dir IHP_rcx_patterns.rules]
         set scaled [read_extracted_parasitics 1]
         set spef [file join $views_dir ${design}_$label.spef]
-        file rename -force [dict get $scaled $corner] $spef
+        set text [read_text [dict get $scaled $corner]]
+        if {[regsub -line "^\\*DESIGN \"$layout_name\"$" $text "*DESIGN \"$design\"" text] != 1} {
+            stop "the extracted parasitics name no design $layout_name"
+        }
+        set channel [open $spef w]
+        puts -nonewline $channel $text
+        close $channel
+        file delete [dict get $scaled $corner]
 
         # constraints
         # The clock ports' set_driving_cell is dropped while func.sdc is
@@ -301,6 +325,14 @@ switch -- $view {
         write_sdc -no_timestamp $written
 
         set text [read_text $written]
+        if {$design ne $layout_name} {
+            if {[regsub -line "^current_design $layout_name$" $text "current_design $design" text] != 1} {
+                stop "${design}_$mode.sdc names no current design $layout_name"
+            }
+            set channel [open $written w]
+            puts -nonewline $channel $text
+            close $channel
+        }
         if {[regexp -line {^\s*source\s} $text]} {
             stop "${design}_$mode.sdc still sources a file"
         }

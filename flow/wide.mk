@@ -6,7 +6,8 @@ WIDE := $(MAKE) --no-print-directory LEVEL=freeport_azr_wide
 WIDE_DIR := build/freeport_azr_wide
 
 .PHONY: wide-dplace wide-check wide-check-test wide-early wide-spares wide-read-paths wide-pictures ci-wide \
-	placed-read-paths density-map layout-picture
+	placed-read-paths density-map layout-picture wide-gds capture-read-paths capture-read-paths-test \
+	wide-checks wide-level-checks xcheck-wide
 
 wide-dplace:
 	$(WIDE) dplace
@@ -51,3 +52,38 @@ density-map: dplace
 
 layout-picture: dplace
 	DB=$(PLACED) PICTURE=$(STAGES)/layout.png $(OPENROAD) scripts/layout_picture.tcl
+
+wide-gds:
+	$(WIDE) gds
+
+# history and weight read paths after the tree and on the final layout, with
+# the capture rule (no bank's capture registers clocked before its macro at
+# the slow corner) at both, and at least +0.25 ns on every bank's read after
+# the tree
+capture-read-paths: gds
+	DB=$(STAGES)/4_1_cts.odb CAPTURE_RULE=1 READ_SLACK_MIN=0.25 $(OPENROAD) scripts/read_path_report.tcl \
+		| tee $(STAGES)/read_paths_cts.rpt
+	DB=$(STAGES)/6_final.odb CAPTURE_RULE=1 $(OPENROAD) scripts/read_path_report.tcl | tee $(STAGES)/read_paths_final.rpt
+
+# both rules must fail on a copy with bank 0's macro clocked three buffers late
+capture-read-paths-test: capture-read-paths
+	DB=$(STAGES)/6_final.odb BAD_DB=$(STAGES)/late_macro.odb openroad -no_init -exit scripts/make_late_macro.tcl
+	if DB=$(STAGES)/late_macro.odb CAPTURE_RULE=1 READ_SLACK_MIN=0.25 $(OPENROAD) scripts/read_path_report.tcl \
+		> $(STAGES)/late_macro.log; then \
+		cat $(STAGES)/late_macro.log; echo "read_path_report.tcl passed a macro clocked after its capture registers"; exit 1; \
+	fi
+	grep -E '^FAIL: the read of g_bank\[0\]\.u_bank\.u_sram\.u_macro has [0-9.]+ ns of slack, less than 0.25 ns' $(STAGES)/late_macro.log
+	grep -E '^FAIL: the capture registers of g_bank\[0\]\.u_bank\.u_sram\.u_macro are clocked [0-9.]+ ns before its macro' $(STAGES)/late_macro.log
+	@echo "read_path_report.tcl failed on the late macro as it should"
+
+# own checks of the derivative's final layout, in its own make
+wide-checks: wide-gds
+	$(WIDE) wide-level-checks
+
+wide-level-checks: backend-checks check check-test power-sources-check power-sources-check-test xcheck-wide xcheck-netlist \
+	scan-flush scan-flush-test tm2-spacing banned-check capture-read-paths capture-read-paths-test
+
+# four-state reset simulation of the RTL with the derivative's defines
+xcheck-wide:
+	scripts/xcheck.sh --out build/xcheck-wide
+

@@ -102,7 +102,7 @@ south row would have been about 3,100 um. Three trees were built:
    * - Bank
      - After the tree: macro clock / capture clock / slack (ns)
      - Final: macro clock / capture clock / slack (ns)
-     - Final lead of the earliest capture register over its macro, late arrivals (ns)
+     - Final: earliest capture register's clock less its macro's, late arrivals (ns)
    * - 0
      - 2.671 / 2.516 / +0.330
      - 2.478 / 2.317 / +0.309
@@ -140,10 +140,20 @@ The capture clock in the table is the early arrival at the capture register, the
 late arrival at ``A_CLK``. Every bank has at least +0.303 ns on its read, above the +0.25 ns that
 the plan asks for after the tree, with a clock to output of 7.65 to 7.66 ns. The weight SRAMs have
 +2.10 to +2.41 ns. The rule that the capture registers are clocked no earlier than their macro held
-at the clock tree stage, where the stage checks it on estimated wires. On the final layout it does
-not: compared by their late arrivals at the slow corner, every bank's earliest capture register is
-clocked 0.080 to 0.094 ns before its macro. The read slack keeps its margin, but the rule itself is
-a miss of R37.
+at the clock tree stage, where the stage checks it on estimated wires, and it holds on the final
+layout too: compared by their late arrivals at the slow corner, every bank's earliest capture
+register is clocked 0.080 to 0.094 ns after its macro (last column).
+
+The first version of this record called the rule a miss on the final layout. The probe behind the
+last column prints the capture register's arrival less the macro's, and its positive figures were
+read the wrong way round. ``scripts/read_path_report.tcl`` now prints the same comparison for each
+bank (``bank macro capture lead``) and, with ``CAPTURE_RULE=1``, fails on a negative lead. On
+R37's final database it gives the figures of the last column and passes::
+
+    bank                                 macro capture    lead
+    g_bank[0].u_bank.u_sram.u_macro      2.478   2.561   0.084
+    g_bank[4].u_bank.u_sram.u_macro      2.485   2.566   0.080
+    g_bank[7].u_bank.u_sram.u_macro      2.248   2.342   0.094
 
 Routing and the load repair
 ---------------------------
@@ -199,8 +209,7 @@ weight SRAM, and a leaf buffer of their own for far registers.
 
    The routed derivative with the registers of each unit and the spare clusters highlighted (R37)
 
-Open after R37: the clock-pin slew, the capture registers clocked 0.080 to 0.094 ns before their
-macro on the final layout, the skew margin at the slow corner (0.584 of 0.6 ns), the load
+Open after R37: the clock-pin slew, the skew margin at the slow corner (0.584 of 0.6 ns), the load
 margin (89.4% of 90%), the multiply-accumulate logic on both sides of W1 (the cause of the long
 nets), and a ``runs/signoff.csv`` row for the derivative. ``scripts/xcheck.sh`` was not run on the
 derivative, since it reads ``design.json`` without the defines.

@@ -48,6 +48,8 @@ if {$ideal} {
 # first. The capture clock is the early arrival at the endpoint's clock pin,
 # and the margin is the rest of the required time: setup time and
 # uncertainty less the reconvergence credit.
+# With READ_SLACK_MIN (ns) a history bank whose read has less slack fails.
+set slack_min [setting READ_SLACK_MIN ""]
 set period [get_property [get_clocks clk_dsp] period]
 puts "read paths, corner $corner, [file tail $database], $parasitics, clk_dsp $period ns"
 puts [format "%-34s %7s %7s %7s %7s %7s %7s %7s  %s" macro clock to_out wire capture skew margin slack endpoint]
@@ -89,6 +91,46 @@ foreach inst [lsort -dictionary $macros] {
     set margin [expr {$period + $capture - $required}]
     puts [format "%-34s %7.3f %7.3f %7.3f %7.3f %7.3f %7.3f %7.3f  %s" $inst $clock [expr {$output_arrival - $clock}] \
         [expr {$end_arrival - $output_arrival}] $capture [expr {$capture - $clock}] $margin $slack [get_full_name $endpoint]]
+    if {$slack_min ne "" && [string match g_bank* $inst] && $slack < $slack_min} {
+        puts [format "FAIL: the read of %s has %.3f ns of slack, less than %s ns" $inst $slack $slack_min]
+        set failed 1
+    }
+}
+
+# capture lead of each history bank
+# The late arrival of the bank's earliest capture register less that of its
+# macro, both at this corner. With CAPTURE_RULE=1 a bank whose capture
+# registers are clocked before its macro fails.
+set rule [expr {[setting CAPTURE_RULE 0] eq "1"}]
+if {!$ideal} {
+    puts [format "%-34s %7s %7s %7s" bank macro capture lead]
+    set block [ord::get_db_block]
+    foreach inst [lsort -dictionary $macros] {
+        if {[[[$block findInst [string map {[ \\[ ] \\]} $inst]] getMaster] getName] ne $bank_master} continue
+        set gate_name [string map {u_sram.u_macro u_capture_gate.u_cell} $inst]
+        set gate [$block findInst [string map {[ \\[ ] \\]} $gate_name]]
+        if {$gate eq "NULL"} {
+            puts "FAIL: no capture gate $gate_name"
+            set failed 1
+            continue
+        }
+        set registers [clock_sinks [[[$gate findITerm GCLK] getNet] getName]]
+        if {![llength $registers]} {
+            puts "FAIL: $gate_name clocks no register"
+            set failed 1
+            continue
+        }
+        set macro_clock [tcl::mathfunc::max {*}[get_property [get_pins $inst/A_CLK] arrival_max_rise]]
+        set earliest [tcl::mathfunc::min {*}[lmap register $registers {
+            tcl::mathfunc::max {*}[get_property [lindex $register 0] arrival_max_rise]
+        }]]
+        set lead [expr {$earliest - $macro_clock}]
+        puts [format "%-34s %7.3f %7.3f %7.3f" $inst $macro_clock $earliest $lead]
+        if {$rule && $lead < 0.0} {
+            puts [format "FAIL: the capture registers of %s are clocked %.3f ns before its macro" $inst [expr {-$lead}]]
+            set failed 1
+        }
+    }
 }
 if {$failed} {
     exit 1

@@ -32,7 +32,13 @@ done
 [ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 bank_master=RM_IHPSG13_1P_512x32_c2_bm_bist
-[ "${LEVEL:-}" = freeport_azr_wide ] && bank_master=RM_IHPSG13_1P_1024x32_c2_bm_bist
+design=design.json
+if [ "${LEVEL:-}" = freeport_azr_wide ]; then
+    bank_master=RM_IHPSG13_1P_1024x32_c2_bm_bist
+    design=designs/freeport_azr_wide.json
+fi
+defines=$(python3 -c "import json; print(' '.join('-D' + name for name in json.load(open('$design')).get('defines', [])))") \
+    || fail "cannot read the defines of $design"
 liberty=$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 cells="$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v $kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
 for file in $cells; do
@@ -44,8 +50,8 @@ if [ -n "$netlist" ]; then
     sources="$netlist $cells"
     set -- "$@" +netlist
 else
-    rtl=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))") \
-        || fail "cannot read the file list of design.json"
+    rtl=$(python3 -c "import json; print(' '.join(json.load(open('$design'))['files']))") \
+        || fail "cannot read the file list of $design"
 
     # Icarus cannot write a bit of a packed array element with a variable index, which the
     # multiplier rows of mac_array do, so that module is taken through yosys into plain Verilog.
@@ -55,7 +61,7 @@ else
     [ -n "$taps" ] || fail "no default TAPS in rtl/freeport_azr.sv"
     yosys -q -l "$out/mac_array.log" -p "
         read_liberty -lib $liberty
-        read_slang rtl/clock_gate.sv rtl/mac_array.sv --top mac_array -G TAPS=$taps
+        read_slang $defines rtl/clock_gate.sv rtl/mac_array.sv --top mac_array -G TAPS=$taps
         proc
         opt_clean
         write_verilog -noattr $out/mac_array_flat.v
@@ -72,7 +78,7 @@ else
     sources="$sources $cells"
 fi
 
-iverilog -g2012 -DFUNCTIONAL -s xcheck_tb -o "$out/xcheck.vvp" \
+iverilog -g2012 -DFUNCTIONAL $defines -s xcheck_tb -o "$out/xcheck.vvp" \
     tests/xcheck/xcheck_tb.sv $sources \
     "$kit/sg13g2_sram/verilog/$bank_master.v" \
     "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v" \

@@ -21,6 +21,12 @@ module xcheck_tb;
     localparam int TABLES_READY = 1;
     localparam int LOAD_BUSY = 2;
     localparam int READ_DONE = 3;
+    localparam int CLIPPED = 7;
+`ifdef FREEPORT_AZR_WIDE
+    localparam int BINS = 1024;
+`else
+    localparam int BINS = 512;
+`endif
 
     // run options
     string order = "together";
@@ -103,6 +109,7 @@ module xcheck_tb;
     bit  lines_allowed = 1'b0;
     bit  staged = 1'b0;
     bit  blind_defined = 1'b1;
+    bit  clipped_defined = 1'b1;
     int  failures = 0;
     longint dsp_checks = 0;
     longint fab_checks = 0;
@@ -290,6 +297,9 @@ module xcheck_tb;
         logic response;
         ahb(1'b0, address, 32'd0, value, response);
         register_reads++;
+`ifdef FREEPORT_AZR_CLIPPED
+        if (address == STATUS && !clipped_defined) defined[CLIPPED] = 1'b0;
+`endif
         if (address == STATUS && status_defined != 32'hffff_ffff) begin
             defined &= status_defined;
             excluded_reads++;
@@ -360,7 +370,7 @@ module xcheck_tb;
 
     // range input
     task automatic send_pulse(input logic [4:0] position, input int gap);
-        for (int bin = 0; bin < 512; bin++) begin
+        for (int bin = 0; bin < BINS; bin++) begin
             rx_valid = 1'b1;
             rx_sol = bin == 0;
             rx_pulse = position;
@@ -431,6 +441,8 @@ module xcheck_tb;
         phase = "lines";
         // blind bits come from the unwritten interval table from here on
         blind_defined = 1'b0;
+        // and CLIPPED, which is set from the unknown samples
+        clipped_defined = 1'b0;
         stop_run();
         for (int k = 0; k < 8; k++) begin
             write_register(SCHED0 + 12'(4 * k), 32'h4000_0000, 1'b1);
