@@ -415,7 +415,10 @@ faults in ordinary operation, at limits, at resets and mode changes, and against
        bank's capture registers no earlier than its macro at the slow corner, which gives at least
        +0.25 ns on every bank's read after the tree.
      - The read-path report of each bank at placement, after the tree and at sign-off (macro clock,
-       capture clock, clock to output, slack), in the derivative's records
+       capture clock, clock to output, slack, capture lead), in the derivative's records. In
+       ``make signoff`` it fails on a negative capture lead after the tree and on the final layout,
+       and on a read below +0.25 ns after the tree, and its failure test on a macro clocked three
+       buffers late
    * - DR-34
      - medium
      - The floorplan's arithmetic was short. With 40 um gaps and a 60 um west column the rows span
@@ -435,8 +438,9 @@ faults in ordinary operation, at limits, at resets and mode changes, and against
        patterns match nothing, and the table and handshake crossings come out undeclared.
      - The RTL top stays ``freeport_azr``, and the views stage names the derivative's cell
        ``freeport_azr_wide`` in its hand-off views.
-     - Sign-off ``cdc`` at the derivative with every crossing declared, and the views' cell name
-       checked by the views stage
+     - Sign-off ``cdc`` at the derivative with every crossing declared, and the cell name of every
+       view checked by ``scripts/view_names.py`` in ``make signoff``, with its failure test on a GDS
+       that keeps the layout's name
 
 The reading also recomputed the outline (a core of about 2,290.56 x 1,527.12 um for 552,370 um2 of
 cells) and the read budget (about +0.33 ns before the clock difference, by the speed grade's

@@ -37,11 +37,42 @@ reads 0, so software that reads CLIPPED must know which part it runs on.
 The wide derivative, ``freeport_azr_wide``, serves the chip's wide-swath variant, which carries four
 slices of 1,024 bins. It has the same ports, port timing and register map, STATUS bit 7 CLIPPED, and
 an outline of its own, 2,310.72 x 1,549.80 um (Freeport-AZR specification, section Wide
-derivative). Its hand-off views will name the cell ``freeport_azr_wide``, so that a chip library
-never holds two different cells named ``freeport_azr``. It has been taken to GDS once (R37) but is
-not signed off, and no view of it is delivered yet.
+derivative). Its hand-off views name the cell ``freeport_azr_wide``, so that a chip library never
+holds two different cells named ``freeport_azr``. Inside the cell the instance and net names are
+those of the RTL top ``freeport_azr``, as at the other levels.
 
-The five levels of release 1.4 were signed off in R33, its release run from a clean checkout. The
+.. list-table:: Cell by chip
+   :header-rows: 1
+   :widths: 34 12 24 30
+
+   * - Chip
+     - Slices
+     - Cell in the views
+     - Level
+   * - Eight-slice chip, 512 bins a slice, installed kit
+     - 8
+     - ``freeport_azr``
+     - ``freeport_azr``
+   * - Eight-slice chip after the kit update, 117.5 MHz
+     - 8
+     - ``freeport_azr``
+     - ``freeport_azr_eco``, or ``freeport_azr_metal_eco`` with CLIPPED
+   * - Eight-slice chip, high-PRF mode at 130 MHz
+     - 8
+     - ``freeport_azr``
+     - ``freeport_azr_fast``, or ``freeport_azr_metal_fast`` with CLIPPED
+   * - Wide-swath variant, 1,024 bins a slice, 117.5 MHz
+     - 4
+     - ``freeport_azr_wide``
+     - ``freeport_azr_wide``
+
+The five levels of the first three rows share one footprint, pin order and grid, so one place on the
+eight-slice chip takes any of them. ``freeport_azr_wide`` has its own outline, pin positions and feed points
+(``signoff/power_sources_wide.toml``), and its ports and port budgets are those of the others.
+
+All six levels, the wide derivative among them, were signed off in R39, a ``make signoff`` from a
+clean checkout that recorded their figures. The five levels of release 1.4 were signed off in R33,
+its release run from a clean checkout. The
 three levels of release 1.2 were signed off in R24, a ``make signoff`` that recorded their
 figures, both levels of release 1.1 in R21, a ``make signoff`` from a clean checkout, and those of
 release 1.0 in R14. Release 1.1 differs from release 1.0 only in its clock tree, whose
@@ -361,6 +392,36 @@ of the hand-off views carry the same trees as clock-tree arcs on the clock pins,
      - 1.003 ns
      - 0.678 ns
      - R24
+   * - ``clk_dsp``, wide derivative, insertion delay
+     - 2.795 ns
+     - 1.833 ns
+     - 1.270 ns
+     - R39
+   * - ``clk_dsp``, wide derivative, skew
+     - 0.462 ns
+     - 0.372 ns
+     - 0.295 ns
+     - R39
+   * - ``clk_dsp``, wide derivative, mean arrival
+     - 2.515 ns
+     - 1.592 ns
+     - 1.078 ns
+     - R39
+   * - ``clk_fab``, wide derivative, insertion delay
+     - 2.039 ns
+     - 1.293 ns
+     - 0.880 ns
+     - R39
+   * - ``clk_fab``, wide derivative, skew
+     - 0.446 ns
+     - 0.258 ns
+     - 0.169 ns
+     - R39
+   * - ``clk_fab``, wide derivative, mean arrival
+     - 1.809 ns
+     - 1.174 ns
+     - 0.802 ns
+     - R39
 
 The speed grade's ``clk_fab`` spreads as far as the ECO level's. Its gated register-file entries
 arrive from 1.31 ns at the slow corner and the read-back registers, two levels below their gate, at
@@ -589,9 +650,15 @@ Hand-off views
 
 ``make views`` writes one set of views for each level of the block, from that level's final
 database, netlist and GDS. The frozen layout's set is written into ``build/views/freeport_azr/``,
-the kit-update ECO's set into ``build/views/freeport_azr_eco/`` and the speed grade's into
-``build/views/freeport_azr_fast/``. The sets hold the same files under the same names, since the
-cell is ``freeport_azr`` at every level. Each set is written again on every
+the kit-update ECO's set into ``build/views/freeport_azr_eco/``, the speed grade's into
+``build/views/freeport_azr_fast/``, and the metal levels' into folders of their names. These sets
+hold the same files under the same names, since their cell is ``freeport_azr``. The wide
+derivative's set, in ``build/views/freeport_azr_wide/``, names its cell ``freeport_azr_wide`` in
+every view, and its files carry that name (``freeport_azr_wide.gds``, ``freeport_azr_wide.lef``,
+``freeport_azr_wide_slow_1p08V_125C.lib`` and so on). The views stage renames the netlist's module,
+the GDS top cell, the LEF macro, each SPEF design and each SDC's current design, and writes the
+Liberty with that cell name, and ``scripts/view_names.py`` checks every one of them in
+``make signoff`` (R39). Each set is written again on every
 run, so that it never mixes views of two layouts. ``VIEWS_FROM=DIR`` and ``ECO_VIEWS_FROM=DIR`` take
 the final files of another folder as they are, without building the flow or the ECO.
 

@@ -743,9 +743,20 @@ Clock tree. The trunk runs from the southwest root east along the south band and
 band, and a balanced tree spreads over the band. It turns north through the 20 um gap between banks
 5 and 6, 1,875 um from the root to the middle of the band, where a trunk round the east end of the
 south row would be about 3,100 um (R37). Macros are tapped from the band side: each bank's macro
-takes its clock from the net that feeds its capture gate. The die is
-17% larger in each direction than the frozen level's, which is estimated to add about 0.3 ns of
-insertion delay (2.50 ns at the frozen level, limit 3.0 ns).
+takes its clock from the net that feeds its capture gate, through a chain of buffers that ends
+ahead of its earliest capture register. The die is 17% larger in each direction than the frozen
+level's, which is estimated to add about 0.3 ns of insertion delay (2.50 ns at the frozen level,
+limit 3.0 ns).
+
+Gated registers. The registers of a clock gate are cut in halves, at the median while a group holds
+more than 32 and at its widest gap while it spreads over more than 400 um (width plus height), with
+at least four registers a group, and each group gets its own copy of the gate. The builder's
+H-tree for such a group places its leaf buffers at the branch points, so a leaf buffer that stands
+more than 120 um from the middle of its registers is moved there. A register that is still more
+than 400 um from its leaf buffer, or that its wire can reach only round a macro, gets a leaf buffer
+of its own from the net above, at the same depth. R37 cut its groups in serpentine order, and a
+1,100 um group across W1 and a spare leaf through a gap between banks gave 4 register clock pins
+over 150 ps at typical.
 
 RTL freeze. The derivative's RTL is frozen at the RTL of commit 4320c0d, and its outline was fixed
 from the first synthesis of that RTL in the restricted kit (record "Wide derivative, first synthesis

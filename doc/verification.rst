@@ -695,9 +695,19 @@ The project's own checks
        the blocks compared as sets (``make views-compare BASE_VIEWS=...``). Fails on a copy with
        ``az_valid`` moved by one track.
    * - ``scripts/read_path_report.tcl``
-     - A report, not a check: the worst read path out of each macro at the slow corner, split into
-       the macro's clock arrival, its clock-to-output, the wire, the capture clock and the rest of
-       the required time (setup and uncertainty less the reconvergence credit).
+     - The worst read path out of each macro at the slow corner, split into the macro's clock
+       arrival, its clock-to-output, the wire, the capture clock and the rest of the required time
+       (setup and uncertainty less the reconvergence credit), and for each history bank the late
+       arrival of its earliest capture register less that of its macro. At the wide derivative it
+       is a check (DR-33): a negative lead fails (``CAPTURE_RULE=1``), after the tree and on the
+       final layout, and so does a read with less than +0.25 ns after the tree
+       (``READ_SLACK_MIN``). Elsewhere it is a report. Fails on a copy of the final layout with
+       bank 0's macro clocked through three more buffers.
+   * - ``scripts/view_names.py``
+     - The cell name in every hand-off view of a set: the netlist's one module, the LEF macro and
+       its foreign cell, each Liberty library and cell, each SPEF design, each SDC's current design
+       and the GDS top cell. At the wide derivative the name is ``freeport_azr_wide`` (DR-35).
+       Fails on a set whose GDS keeps the layout's name ``freeport_azr``.
    * - ``scripts/path_classes.tcl``
      - A report, not a check: the worst setup or hold path of each path class (history read, writer
        to banks, channel transit, multiply and adder stages, ports, crossings and the rest).
@@ -782,6 +792,14 @@ instance names below are those of the latter. They change with every synthesis. 
 domain runs beside an unreset one. In a sweep of the frozen netlist at one ``clk_fab`` phase, gaps
 of up to 192 ns (datapath first) and 160 ns (fabric first) also passed, and the two unknowns below
 appeared from 224 ns and 176 ns. The RTL is X-optimistic and shows neither of them.
+
+At the wide derivative (``LEVEL=freeport_azr_wide``) the script reads the design file of the level,
+so the RTL, the converted ``mac_array`` and the testbench take ``FREEPORT_AZR_WIDE`` and
+``FREEPORT_AZR_CLIPPED``, pulses are 1,024 beats, and the netlist is the derivative's own synthesis.
+STATUS bit 7 (CLIPPED) is judged until the lines over the unwritten tables start. Their samples
+are unknown, which is data, and CLIPPED is set from them, so from then on the bit is as unknown as
+the samples, as BLIND_COUNT's low half is. The nine runs pass on the RTL and on the netlist, the
+netlist with the same TABLES_READY exclusion in ``fab_then_dsp_1000``.
 
 ``make xcheck-test`` gives the script two bad inputs, and each run must fail. With the datapath
 never reset, ``together_0`` must fail on the RTL and on the netlist. With both resets 1 ns long, the

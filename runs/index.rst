@@ -361,3 +361,12 @@ the SRAMs. A dash means the stage was not reached or the figure was not measured
      - -
      - -
      - Released levels rebuilt with the defines in the RTL (R38)
+   * - R39
+     - GDS and sign-off of all six levels from a clean clone of 0af9773, figures recorded: SIGNOFF PASS at every level and every own script and failure test passing. The derivative's new clock tree cures its clock-pin slew (89.6 ps at typical) and gives +0.206 ns; the released levels' final DEFs equal R33's. Worst figures over the six levels
+     - +0.104
+     - 0
+     - +0.038
+     - 0
+     - 0
+     - 744,033
+     - Six levels, record run with the derivative's new clock tree (R39)

@@ -74,3 +74,18 @@ freeport_azr_metal_fast,setup_slack_ns,0.149519
 freeport_azr_metal_fast,synth_cells,40016
 freeport_azr_metal_fast,timed_endpoints,22622
 freeport_azr_metal_fast,wire_length_um,2.78577e+06
+freeport_azr_wide,bench_samples_per_kcycle,1000
+freeport_azr_wide,cell_area_um2,744033
+freeport_azr_wide,core_area_um2,3.49796e+06
+freeport_azr_wide,die_area_um2,3.58115e+06
+freeport_azr_wide,die_aspect_ratio,1.49098
+freeport_azr_wide,excepted_endpoints,1654
+freeport_azr_wide,exceptions,18
+freeport_azr_wide,hold_slack_ns,0.072552
+freeport_azr_wide,max_delays_ns,8.51
+freeport_azr_wide,period_ns,8.51
+freeport_azr_wide,power_mw,54.2461
+freeport_azr_wide,setup_slack_ns,0.206125
+freeport_azr_wide,synth_cells,40026
+freeport_azr_wide,timed_endpoints,22852
+freeport_azr_wide,wire_length_um,2.97153e+06

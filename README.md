@@ -17,14 +17,16 @@ SRAMs and CLIPPED, on a floorplan of its own, for the chip's wide-swath variant.
 
 ## Status
 
-Release 1.4 (commit 7e82120, runs R32 and R33) is the latest release, and all five of its levels
-are signed off. The wide derivative `freeport_azr_wide` has its RTL frozen and has been taken to GDS
-once, but it is not signed off (see Wide derivative below). The release run R33, a clean `make -j 3 -k signoff RELEASE=--release` of commit
-7e82120, gave SIGNOFF PASS with the release bars for `freeport_azr` (30 passed), `freeport_azr_eco`,
-`freeport_azr_fast`, `freeport_azr_metal_eco` and `freeport_azr_metal_fast` (31 each), and every own
-script and failure test passed (record "Release 1.4"). Its figures equal R31's for the three base
-levels and R32's for the metal levels, and every final DEF equals theirs line for line. Release 1.3
-(commit 5de4a31, runs R29 and R31) is the one before.
+All six levels were signed off in run R39, a clean `make -j 3 -k signoff RECORD=--record` of commit
+0af9773 (record "Six levels, record run with the derivative's new clock tree"): SIGNOFF PASS at
+`freeport_azr` (29 passed), `freeport_azr_eco`, `freeport_azr_fast`, `freeport_azr_metal_eco`,
+`freeport_azr_metal_fast` (30 each) and `freeport_azr_wide` (29), and every own script and failure
+test passed. The five released levels came out as release 1.4's: their final DEFs equal R33's byte
+for byte, and their sign-off figures equal R33's. Release 1.5, which adds `freeport_azr_wide`, still
+needs its release run with the release bars, so release 1.4 (commit 7e82120, runs R32 and R33) is
+the latest release. Its release run R33, a clean `make -j 3 -k signoff RELEASE=--release`, gave
+SIGNOFF PASS with the release bars at its five levels (record "Release 1.4"). Release 1.3 (commit
+5de4a31, runs R29 and R31) is the one before.
 
 Release 1.4 adds CLIPPED, STATUS bit 7, at `freeport_azr_metal_eco` and `freeport_azr_metal_fast`.
 It is set when a valid sample leaves the multiply-accumulate array's S6 register with its rounded I
@@ -79,6 +81,12 @@ are setup at the speed grade's history read of bank 6 (+0.149 ns), the ECO level
 (+0.038 ns), the slew at the frozen level's weight SRAM input `A_DIN[13]` (0.591 of 0.595 ns at the
 slow corner), and the ECO's worst load (89.7%).
 
+Left open at the wide derivative: the release run of release 1.5; its spare field is 2.76% of its
+cell area, over the plan's under 2%; at 1,024 bins the extra mutant draws keep seven survivors with
+written reasons (two timing-only, one undefined `hrdata`, four argued equivalent without proof); its
+new bench cases run only with `FREEPORT_AZR_WIDE`, since the bench without defines must stay release
+1.4's; and its routed load stage (`flow/loads_wide.tcl`) repeats the tail of the released levels'.
+
 ## Wide derivative
 
 `freeport_azr_wide` carries a sub-swath of 1,024 bins for the chip's wide-swath variant. It is the
@@ -90,28 +98,34 @@ checks against a committed digest. The metal levels' design file sets `FREEPORT_
 their reference RTL is the RTL with the flag, and the clip patches have left `eco/`.
 
 The derivative is built from synthesis in the restricted kit of the kit update at 8.51 ns. Its RTL
-is frozen and its outline fixed (run R34). A first pass to GDS (run R37, commit 72bcfdf) gave
-SIGNOFF FAIL: four register clock pins read 158.8 ps of slew at typical against 150 ps, and
-`runs/signoff.csv` has no row for the level yet. It is not signed off, and `signoff/pending` lists
-both misses and the capture registers that come before their macros on the final layout. Its figures so far (records
-"Wide derivative, first synthesis and placement" and "Wide derivative, first pass to GDS"):
+is frozen and its outline fixed (run R34). The first pass to GDS (run R37) missed the register
+clock-pin slew at typical on four pins. Its clock tree now cuts each gate's registers into compact
+groups and gives far registers leaves of their own (Freeport-AZR specification, section Wide
+derivative), and R39 signed it off. Its views name the cell `freeport_azr_wide`. Its figures
+(records "Wide derivative, first synthesis and placement" and "Six levels, record run with the
+derivative's new clock tree"), beside the frozen level's of R39 for comparison:
 
-| Target | Limit | `freeport_azr_wide` |
-|---|---|---|
-| Size | about 31,500 cells | 31,390 logic cells, 5,188 registers (R34) |
-| Outline, 1.5:1 at 52% | die 3,520,000 to 3,640,000 um2, 1.485 to 1.515 | 2,310.72 x 1,549.80 um (3,581,154 um2, 1.491), 52.1% at the floorplan (R34) |
-| Setup at placement, slow corner, ideal clocks | WNS at least -0.43 ns | +0.289 ns, history read of every bank (R34) |
-| Setup, slow corner, func / shift | >= 0 | +0.102 / +1.127 ns (R37) |
-| Hold, fast corner | >= +0.010 ns | +0.059 ns (R37) |
-| History read of each bank after the tree | >= +0.25 ns; capture registers clocked no earlier than their macro | +0.303 to +0.323 ns; earliest capture register 0.080 to 0.094 ns before its macro on the final layout (miss, R37) |
-| `clk_dsp` insertion / skew, slow / typical / fast | <= 3.0 / 0.6 ns | 2.762 / 1.725 / 1.173 ns; 0.584 / 0.350 / 0.244 ns (R37) |
-| Register clock-pin slew at typical | <= 150 ps | 158.8 ps, 4 of 5,261 pins over (miss, R37) |
-| Load margin | <= 90% | 89.4% (R37) |
-| Static IR drop | <= 2.5% | 0.07% (R37) |
-| DRC, LVS, antenna | clean | clean (R37) |
-| Workload power, cell area | recorded | 54.56 mW, 743,149 um2 (R37) |
-| Read capture registers | within 50 um of `A_DOUT` | 23 to 24 um (R34) |
-| Spare field | every register outside the bank rows within 200 um | 73 clusters, 10 clock gates, farthest register 176 um (R37) |
+| Target | Limit | `freeport_azr_wide` | Frozen level |
+|---|---|---|---|
+| Size | about 31,500 cells (31,000 at 512 bins) | 31,390 logic cells, 5,188 registers (R34) | 31,392 logic cells, 5,157 registers |
+| Outline, 1.5:1 at 52% | die 3,520,000 to 3,640,000 um2, 1.485 to 1.515 (frozen: 2,634,000 to 2,640,000) | 2,310.72 x 1,549.80 um (3,581,154 um2, 1.491), 52.1% at the floorplan (R34) | 1,981.92 x 1,330.56 um (2,637,063 um2), 51.8% |
+| Setup, slow corner, func / shift | >= 0 | +0.206 / +1.118 ns | +0.438 / +2.449 ns |
+| Hold, fast corner, func / shift | >= +0.010 ns | +0.073 / +0.073 ns | +0.038 / +0.038 ns |
+| History read of each bank after the tree | >= +0.25 ns; capture registers clocked no earlier than their macro | +0.339 to +0.351 ns; capture registers 0.108 to 0.125 ns after their macro | |
+| History read of each bank, final layout | >= 0 | +0.304 to +0.318 ns; capture registers 0.079 to 0.096 ns after their macro | |
+| `clk_dsp` insertion, slow / typical / fast | <= 3.0 ns | 2.795 / 1.833 / 1.270 ns | 2.496 / 1.648 / 1.147 ns |
+| `clk_dsp` skew, slow / typical / fast | <= 0.6 ns | 0.462 / 0.372 / 0.295 ns | 0.522 / 0.357 / 0.262 ns |
+| Register clock-pin slew at typical | <= 150 ps | 89.6 ps | 103 ps |
+| Load margin | <= 90% | 86.8% | 89.4% |
+| Hold-buffer share | < 8% | 0.35% | 0.47% |
+| Static IR drop, worst rail | <= 2.5% | 0.07% (0.80 mV) | 0.13% (1.5 mV) |
+| DRC, LVS, antenna | clean | clean | clean |
+| Latency, throughput | <= 9 cycles; 1,000 samples per 1,000 cycles | 7 cycles; 1,000 per 1,000 cycles at 1,024 bins | 7; 1,000 per 1,000 cycles |
+| Workload power (SRAMs) | recorded, no goal | 54.25 mW (19.76 mW) | 45.76 mW |
+| Cell area, SRAM area | recorded | 744,033 um2, 1,263,161 um2 | 719,642 um2, 779,460 um2 |
+| Read capture registers | within 50 um of `A_DOUT` | 23 to 24 um (R34) | |
+| Spare field | every register outside the bank rows within 200 um | 73 clusters, 10 clock gates, farthest register 176.0 um | 59 clusters, 9 clock gates, 166.1 um |
+| Hand-off views | cell `freeport_azr_wide` | netlist, LEF, Liberty, SPEF, SDC and GDS name it (`scripts/view_names.py`) | cell `freeport_azr` |
 
 ## Targets and results
 
@@ -179,7 +193,7 @@ The metal levels are judged against their base level's targets at the kit update
 | Spares used | | 26 cells, 2 clock gates, 1 diode of 1,434 spare cells; the field draws 0.085 mW of the workload power | 26 cells, 2 clock gates; 0.092 mW |
 
 CI runs `make ci` on every commit that lands. Runs of `.ci/run` on clean clones of this tree with
-an empty HOME took 23.6 minutes on an otherwise idle machine, and 21.4 to 25.2 minutes beside other
+an empty HOME took 23.6 minutes on an otherwise idle machine, and 21.4 to 30.4 minutes beside other
 jobs.
 
 ## Repository
@@ -213,6 +227,7 @@ CI (`.ci/run`) calls `make ci`, the project's test command.
 | `make ci` | `make test` and `make test-wide`, the flow through detailed placement, the floorplan check and its failure test, the spare report of the placed layout and its failure test, `signoff run --early` on the placed frozen level and on the ECO level's swapped netlist, the restricted kit's check of that netlist and its failure test (one banned cell put in), the four-state reset simulation, the restricted kit's check and its failure test, the speed grade through detailed placement with its floorplan check, early run and spare report, for CLIPPED the design and bench checks with the define and `signoff run --early` of both metal levels on the synthesis of the RTL with it, and `make ci-wide` |
 | `make clip-test`, `make clip-netlist` | The lock, design, bench, coverage and mutant checks with `FREEPORT_AZR_CLIPPED`, and the synthesis of the RTL with it (with the kit ECO's swaps), the metal levels' reference |
 | `make LEVEL=freeport_azr_wide dplace`, `make ci-wide`, `make test-wide` | The wide derivative through detailed placement in `build/flow_wide` and `build/freeport_azr_wide`; with its floorplan check and failure test, early sign-off run and spare report; and its bench, coverage and mutants |
+| `make wide-gds`, `make wide-checks`, `make views-wide` | The derivative to GDS; its own checks of the final layout with their failure tests (among them the read path of each bank after the tree and at the end with the capture rule); its views with the cell named `freeport_azr_wide` and the name check |
 | `make wide-read-paths`, `make wide-pictures` | The derivative's read path of each bank at placement, and its density map and layout picture |
 | `make netlist-digest-check`, `make netlist-digest-test` | The released levels' synthesized netlists against release 1.4's committed digest, and the check's failure test on a netlist with one line changed |
 | `make bench-compare`, `make bench-compare-test` | Release 1.4's testbench and model against the working tree's, run by run on the same RTL, without defines and with `FREEPORT_AZR_CLIPPED`, and the comparison's failure test |
@@ -229,6 +244,6 @@ CI (`.ci/run`) calls `make ci`, the project's test command.
 | `make cts-power` | Workload power of the clock tree stage by group, tree level, master and clock gate, with the activity of an earlier sign-off run (`ACTIVITY=...`) |
 | `make views-compare BASE_VIEWS=DIR` | Outline, pins and obstructions of each level's abstract against the views of another build, such as release 1.1's; the speed grade's against that build's frozen level |
 | `make views`, `make views-check` | Hand-off views of every level in `build/views/<level>/` (GDS, abstract LEF, Liberty and SPEF per corner, SDC per mode, netlist, pin order), and their check |
-| `make -j 3 -k signoff` | The netlist digest check, then all five released levels from a clean checkout to GDS, every own script with its failure test, then `signoff` on each level, the load margin on sign-off's extraction and the spare report with the workload's power, and the worst-path excerpts. `RECORD=--record` writes the figures into `runs/signoff.csv`; `RELEASE=--release` judges the release bars, in a run of its own |
+| `make -j 3 -k signoff` | The netlist digest check, then all six levels from a clean checkout to GDS, every own script with its failure test, then `signoff` on each level, the load margin on sign-off's extraction and the spare report with the workload's power, and the worst-path excerpts. `RECORD=--record` writes the figures into `runs/signoff.csv`; `RELEASE=--release` judges the release bars, in a run of its own |
 
 `build/` is not committed; each stage reruns when the content of its inputs changes.
