@@ -179,5 +179,8 @@ report figure but the bench's simulation time.
 
    The routed derivative with the registers of each unit and the spare clusters highlighted (R39)
 
-Not done in R39: the release bars (a run with ``RELEASE=--release`` of its own). The derivative's
+Not done in R39: the release bars, which take a clean run with ``RELEASE=--release`` of its own.
+As a probe, ``signoff run signoff/freeport_azr_wide.toml --release`` on R39's build, with an output
+folder of its own, gave ``SIGNOFF PASS freeport_azr_wide: 30 passed`` (``record`` compared the
+figures with the rows just written). That is not a release run. The derivative's
 spare field is 73 clusters and 2.76% of its cell area, over the plan's under 2%, as in R34.
