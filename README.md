@@ -193,7 +193,7 @@ The metal levels are judged against their base level's targets at the kit update
 | Spares used | | 26 cells, 2 clock gates, 1 diode of 1,434 spare cells; the field draws 0.085 mW of the workload power | 26 cells, 2 clock gates; 0.092 mW |
 
 CI runs `make ci` on every commit that lands. Runs of `.ci/run` on clean clones of this tree with
-an empty HOME took 23.6 minutes on an otherwise idle machine, and 21.4 to 30.4 minutes beside other
+an empty HOME took 23.6 minutes on an otherwise idle machine, and 19.1 to 30.4 minutes beside other
 jobs.
 
 ## Repository
