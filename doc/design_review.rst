@@ -391,7 +391,7 @@ faults in ordinary operation, at limits, at resets and mode changes, and against
      - The synthesized netlists of ``freeport_azr``, ``freeport_azr_eco`` and ``freeport_azr_fast``
        against the committed digest of release 1.4's (``make netlist-digest-check`` and its failure
        test, in ``make signoff``), and the final DEFs of the five released levels against R33's in
-       the release run
+       the release run R40
    * - DR-32
      - high
      - The metal levels had no valid reference with the flag on. Sign-off overrides no parameter,
@@ -402,7 +402,7 @@ faults in ordinary operation, at limits, at resets and mode changes, and against
      - The flag is the define ``FREEPORT_AZR_CLIPPED``, set by the design files of the metal levels
        and of the derivative. The RTL top stays ``freeport_azr`` at every level.
      - ``equiv``, ``rtl`` and the bench at both metal levels against the RTL with the define, in the
-       release run
+       release run R40
    * - DR-33
      - high
      - The read-path gate sat where it could not fail, and its fallback broke the outline. With

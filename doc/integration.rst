@@ -70,10 +70,11 @@ The five levels of the first three rows share one footprint, pin order and grid,
 eight-slice chip takes any of them. ``freeport_azr_wide`` has its own outline, pin positions and feed points
 (``signoff/power_sources_wide.toml``), and its ports and port budgets are those of the others.
 
-All six levels, the wide derivative among them, were signed off in R39, a ``make signoff`` from a
-clean checkout that recorded their figures. The five levels of release 1.4 were signed off in R33,
-its release run from a clean checkout. The
-three levels of release 1.2 were signed off in R24, a ``make signoff`` that recorded their
+Release 1.5 holds all six levels, the wide derivative among them. They were signed off in R39, a
+``make signoff`` from a clean checkout that recorded their figures, and with the release bars in
+R40, the release run from a new clone of the release commit (record "Release 1.5"). The five levels
+of release 1.4 were signed off in R33, its release run from a clean checkout, and come out of R40
+with the same final layouts. The three levels of release 1.2 were signed off in R24, a ``make signoff`` that recorded their
 figures, both levels of release 1.1 in R21, a ``make signoff`` from a clean checkout, and those of
 release 1.0 in R14. Release 1.1 differs from release 1.0 only in its clock tree, whose
 buffers are sized to their loads (Freeport-AZR specification, section Clock tree), and in the load

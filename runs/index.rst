@@ -370,3 +370,12 @@ the SRAMs. A dash means the stage was not reached or the figure was not measured
      - 0
      - 744,033
      - Six levels, record run with the derivative's new clock tree (R39)
+   * - R40
+     - Clean release run of the six levels from commit dbafdbf (release 1.5): SIGNOFF PASS at every level with the release bars, every own script and failure test passing; final DEFs equal R39's, and the released levels' R33's; figures equal R39's. Worst figures over the six levels
+     - +0.104
+     - 0
+     - +0.038
+     - 0
+     - 0
+     - 744,033
+     - Release 1.5

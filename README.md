@@ -17,124 +17,60 @@ SRAMs and CLIPPED, on a floorplan of its own, for the chip's wide-swath variant.
 
 ## Status
 
-All six levels were signed off in run R39, a clean `make -j 3 -k signoff RECORD=--record` of commit
-0af9773 (record "Six levels, record run with the derivative's new clock tree"): SIGNOFF PASS at
-`freeport_azr` (29 passed), `freeport_azr_eco`, `freeport_azr_fast`, `freeport_azr_metal_eco`,
-`freeport_azr_metal_fast` (30 each) and `freeport_azr_wide` (29), and every own script and failure
-test passed. The five released levels came out as release 1.4's: their final DEFs equal R33's byte
-for byte, and their sign-off figures equal R33's. Release 1.5, which adds `freeport_azr_wide`, still
-needs its release run with the release bars, so release 1.4 (commit 7e82120, runs R32 and R33) is
-the latest release. Its release run R33, a clean `make -j 3 -k signoff RELEASE=--release`, gave
-SIGNOFF PASS with the release bars at its five levels (record "Release 1.4"). Release 1.3 (commit
-5de4a31, runs R29 and R31) is the one before.
+Release 1.5 (commit dbafdbf, runs R39 and R40) is the latest release. Its release run R40, a clean
+`make -j 3 -k signoff RELEASE=--release` from a new clone of the release commit, gave SIGNOFF PASS
+with the release bars at all six levels, and every own script and failure test passed (record
+"Release 1.5"). R39, a clean `make signoff` of commit 0af9773 with `RECORD=--record`, signed off
+the same six levels and recorded the derivative's figures (record "Six levels, record run with the
+derivative's new clock tree").
 
-Release 1.4 adds CLIPPED, STATUS bit 7, at `freeport_azr_metal_eco` and `freeport_azr_metal_fast`.
-It is set when a valid sample leaves the multiply-accumulate array's S6 register with its rounded I
-or Q outside -32768 to 32767, cleared by a datapath reset and when RUN rises, and read through a
-two-register synchronizer on `clk_fab`, as PULSE_ERROR is. The frozen level, the ECO level and the
-speed grade read bit 7 as 0 (Freeport-AZR interface, section Levels). Each metal level is its base
-level's final layout with 26 spare cells, two spare clock gates and at the ECO level one spare
-diode rewired in Metal1 to Metal5: every cell, its place and the fill, the pins, the pin order, the
-outline, the TopMetal1 grid and the abstract LEF are its base's. Each start is first checked
-against a committed digest of release 1.3's base layers of its level. R32 made the fix on release
-1.3's layouts and recorded the two levels' figures (record "CLIPPED by a metal-only fix at both
-metal levels").
-
-Release 1.3 added the spare field to the base layers of every level: 59 clusters of 24 cells
-and 9 clock gates, so that a later functional fix can be made in Metal1 to Metal5 alone. It also
-holds two margins on the signed-off layouts: at least +0.010 ns of hold at every endpoint at the
-fast corner, and every output's load at most 90% of its Liberty limit at the slow corner
-(Freeport-AZR specification, sections Spare cells and Margins). Its release run was R31 (record "Release 1.3").
-
-The metal-only procedure was carried out on a scratch copy of the ECO level: two spare inverters
-put in front of one load pin in Metal1 to Metal4 alone (R28), and the same change with one of the
-cluster's diodes joined to a changed net (R30). Sign-off's `frozen` (base layers, pins, pin order,
-outline, TopMetal1), `routing`, `antenna` and `equiv` checks passed on both (records "Metal-only
-fix" and "Metal-only fix, longer detours and a diode"). Detours of 600 to 1,400 um routed with no
-antenna violation, and the stage refused the 1,400 um one for its setup slack (-2.748 ns). No
-violation has been cured, and the cure by a jump to a higher layer is not a step of the script.
-
-| Workload power | Release 1.1 (a2c3ed1, R21) | Release 1.2 (284174c, R24 and R25) | Release 1.3 (5de4a31, R29 and R31) | Goal |
-|---|---|---|---|---|
-| `freeport_azr`, 117.5 MHz | 46.55 mW | 46.55 mW | 45.76 mW | <= 47.2 mW |
-| `freeport_azr_eco`, 117.5 MHz | 47.73 mW | 47.73 mW | 46.88 mW | <= 48.2 mW |
-| `freeport_azr_fast`, 130 MHz | | 51.50 mW | 51.77 mW | <= 55.4 mW |
-
-| Workload power, release 1.4 metal levels (R32 and R33) | Base level (R29) | Metal level | Goal |
+| Level | Build | Kit | Sign-off, R40 |
 |---|---|---|---|
-| `freeport_azr_metal_eco`, 117.5 MHz | 46.88 mW | 47.05 mW | <= 48.2 mW |
-| `freeport_azr_metal_fast`, 130 MHz | 51.77 mW | 51.98 mW | <= 55.4 mW |
+| `freeport_azr` | frozen level, 512 bins, 117.5 MHz | installed | SIGNOFF PASS, 30 passed |
+| `freeport_azr_eco` | kit-update ECO of the frozen layout | restricted | SIGNOFF PASS, 31 passed |
+| `freeport_azr_fast` | speed grade, 130 MHz, on the frozen footprint | restricted | SIGNOFF PASS, 31 passed |
+| `freeport_azr_metal_eco` | ECO level with CLIPPED (STATUS bit 7), Metal1 to Metal5 changed on the spare field | restricted | SIGNOFF PASS, 31 passed |
+| `freeport_azr_metal_fast` | speed grade with CLIPPED, Metal1 to Metal5 changed on the spare field | restricted | SIGNOFF PASS, 31 passed |
+| `freeport_azr_wide` | wide derivative, 1,024 bins, CLIPPED, eight 1024x32 history SRAMs, outline of its own | restricted | SIGNOFF PASS, 30 passed |
 
-Releases 1.0 (55e7b85), 1.1 (a2c3ed1), 1.2 (284174c), 1.3 (5de4a31) and 1.4 (7e82120) stay
-buildable from their own commits.
+The five levels of release 1.4 come out of release 1.5 unchanged. Their synthesized netlists equal
+release 1.4's by a committed digest, their final DEFs equal those of release 1.4's release run R33
+byte for byte, and their sign-off figures equal R33's apart from the bench's simulation time. Which cell goes into which chip is given in
+the integration notes (section Levels). Releases 1.0 (55e7b85), 1.1 (a2c3ed1), 1.2 (284174c), 1.3
+(5de4a31) and 1.4 (7e82120) stay buildable from their own commits, and each has a release record
+in `runs/`.
 
-Left open in release 1.4: the fix uses 29 spare cells where the plan estimated about a dozen, since
-the clear of RUN rising needs four repeaters to meet the antenna rule. The cure of an antenna
-violation by a jump to a higher layer is still not a step of the procedure; R32 cured one with a
-cluster diode. Round half to even is not made, as the specification explains.
+Left open:
 
-Left open: DRC density rules and the kit's extra rules (sign-off does not run them at this size),
-the inside of the SRAM macros in DRC and LVS, glitch power, equivalence with `scan_en` at 1, and
-three surviving mutants with the reasons given in the verification document. The smallest margins
-are setup at the speed grade's history read of bank 6 (+0.149 ns), the ECO level's `hrdata[0]`
-(+0.117 ns, and +0.104 ns at the metal ECO level), hold at the frozen level's `scan_in[4]` input
-(+0.038 ns), the slew at the frozen level's weight SRAM input `A_DIN[13]` (0.591 of 0.595 ns at the
-slow corner), and the ECO's worst load (89.7%).
-
-Left open at the wide derivative: the release run of release 1.5; its spare field is 2.76% of its
-cell area, over the plan's under 2%; at 1,024 bins the extra mutant draws keep seven survivors with
-written reasons (two timing-only, one undefined `hrdata`, four argued equivalent without proof); its
-new bench cases run only with `FREEPORT_AZR_WIDE`, since the bench without defines must stay release
-1.4's; and its routed load stage (`flow/loads_wide.tcl`) repeats the tail of the released levels'.
-
-## Wide derivative
-
-`freeport_azr_wide` carries a sub-swath of 1,024 bins for the chip's wide-swath variant. It is the
-RTL of the other levels built with the defines `FREEPORT_AZR_WIDE` and `FREEPORT_AZR_CLIPPED`, which
-its design file `designs/freeport_azr_wide.json` gives to synthesis, sign-off and the testbench.
-The RTL top stays `freeport_azr`. Without the defines the released levels' synthesized netlists
-equal release 1.4's line for line (apart from Yosys's `src` attributes), which `make signoff`
-checks against a committed digest. The metal levels' design file sets `FREEPORT_AZR_CLIPPED`, so
-their reference RTL is the RTL with the flag, and the clip patches have left `eco/`.
-
-The derivative is built from synthesis in the restricted kit of the kit update at 8.51 ns. Its RTL
-is frozen and its outline fixed (run R34). The first pass to GDS (run R37) missed the register
-clock-pin slew at typical on four pins. Its clock tree now cuts each gate's registers into compact
-groups and gives far registers leaves of their own (Freeport-AZR specification, section Wide
-derivative), and R39 signed it off. Its views name the cell `freeport_azr_wide`. Its figures
-(records "Wide derivative, first synthesis and placement" and "Six levels, record run with the
-derivative's new clock tree"), beside the frozen level's of R39 for comparison:
-
-| Target | Limit | `freeport_azr_wide` | Frozen level |
-|---|---|---|---|
-| Size | about 31,500 cells (31,000 at 512 bins) | 31,390 logic cells, 5,188 registers (R34) | 31,392 logic cells, 5,157 registers |
-| Outline, 1.5:1 at 52% | die 3,520,000 to 3,640,000 um2, 1.485 to 1.515 (frozen: 2,634,000 to 2,640,000) | 2,310.72 x 1,549.80 um (3,581,154 um2, 1.491), 52.1% at the floorplan (R34) | 1,981.92 x 1,330.56 um (2,637,063 um2), 51.8% |
-| Setup, slow corner, func / shift | >= 0 | +0.206 / +1.118 ns | +0.438 / +2.449 ns |
-| Hold, fast corner, func / shift | >= +0.010 ns | +0.073 / +0.073 ns | +0.038 / +0.038 ns |
-| History read of each bank after the tree | >= +0.25 ns; capture registers clocked no earlier than their macro | +0.339 to +0.351 ns; capture registers 0.108 to 0.125 ns after their macro | |
-| History read of each bank, final layout | >= 0 | +0.304 to +0.318 ns; capture registers 0.079 to 0.096 ns after their macro | |
-| `clk_dsp` insertion, slow / typical / fast | <= 3.0 ns | 2.795 / 1.833 / 1.270 ns | 2.496 / 1.648 / 1.147 ns |
-| `clk_dsp` skew, slow / typical / fast | <= 0.6 ns | 0.462 / 0.372 / 0.295 ns | 0.522 / 0.357 / 0.262 ns |
-| Register clock-pin slew at typical | <= 150 ps | 89.6 ps | 103 ps |
-| Load margin | <= 90% | 86.8% | 89.4% |
-| Hold-buffer share | < 8% | 0.35% | 0.47% |
-| Static IR drop, worst rail | <= 2.5% | 0.07% (0.80 mV) | 0.13% (1.5 mV) |
-| DRC, LVS, antenna | clean | clean | clean |
-| Latency, throughput | <= 9 cycles; 1,000 samples per 1,000 cycles | 7 cycles; 1,000 per 1,000 cycles at 1,024 bins | 7; 1,000 per 1,000 cycles |
-| Workload power (SRAMs) | recorded, no goal | 54.25 mW (19.76 mW) | 45.76 mW |
-| Cell area, SRAM area | recorded | 744,033 um2, 1,263,161 um2 | 719,642 um2, 779,460 um2 |
-| Read capture registers | within 50 um of `A_DOUT` | 23 to 24 um (R34) | |
-| Spare field | every register outside the bank rows within 200 um | 73 clusters, 10 clock gates, farthest register 176.0 um | 59 clusters, 9 clock gates, 166.1 um |
-| Hand-off views | cell `freeport_azr_wide` | netlist, LEF, Liberty, SPEF, SDC and GDS name it (`scripts/view_names.py`) | cell `freeport_azr` |
+- Not run: DRC density rules and the kit's extra rules (sign-off does not run them at this size),
+  the inside of the SRAM macros in DRC and LVS, glitch power, and equivalence with `scan_en` at 1.
+- Three surviving mutants at every level, equivalent at the ports, and at 1,024 bins seven more of
+  the extra draws (two timing-only, one undefined `hrdata`, four argued equivalent without proof).
+  The reasons are in the verification document (section Surviving mutants). The derivative's own
+  bench cases run only with `FREEPORT_AZR_WIDE`, since the bench without defines must stay
+  release 1.4's.
+- The derivative's spare field is 73 clusters and 2.76% of its cell area, over the plan's under 2%,
+  since its grid keeps the released levels' pitch, which holds every register within 200 um of a
+  cluster, over a die 17% larger each way. Its
+  routed load stage (`flow/loads_wide.tcl`) repeats the tail of the released levels' stage.
+- The CLIPPED fix uses 29 spare cells where the plan estimated about a dozen, since the clear on
+  RUN rising needs four repeaters to meet the antenna rule. The cure of an antenna violation by a
+  jump to a higher layer is not a step of the metal-only procedure. Round half to even waits for a
+  base revision (Freeport-AZR specification, section Output clip flag).
+- Thin margins: setup at the speed grade's history read of bank 6 (+0.149 ns), the ECO level's
+  `hrdata[0]` (+0.117 ns, and +0.104 ns at the metal ECO level), hold at the frozen level's
+  `scan_in[4]` input (+0.038 ns), the slew at the frozen level's weight SRAM input `A_DIN[13]`
+  (0.591 of 0.595 ns at the slow corner), and the ECO level's worst load (89.7%).
 
 ## Targets and results
 
-Figures come from run R29 at commit 2a48ee4 (record "Spare field, record run from the committed
-scripts"), unless stated. Its final layouts equal those of the release run R31 at commit 5de4a31
-line for line in DEF, and its sign-off figures equal R31's and R27's. Timing is at the slow corner
-(1.08 V, 125 C) for setup and the fast corner for hold, with 5% OCV and the specification's
-uncertainty (0.26 ns setup, 50 ps hold), unless stated. The ECO and speed grade figures are at the
-kit update's capacitance.
+Timing is at the slow corner (1.08 V, 125 C) for setup and the fast corner for hold, with 5% OCV
+and the specification's uncertainty (0.26 ns setup, 50 ps hold), unless stated. The ECO level, the
+speed grade, the metal levels and the wide derivative are judged at the kit update's capacitance.
+The figures of the frozen level, the ECO level and the speed grade come from run R29 at commit
+2a48ee4 (record "Spare field, record run from the committed scripts") unless stated. Their final
+layouts are those of the release runs R31, R33 and R40 line for line in DEF, and their sign-off
+figures equal those runs'.
 
 | Target | Limit | Frozen | ECO | Speed grade |
 |---|---|---|---|---|
@@ -169,8 +105,8 @@ kit update's capacitance.
 | Power, workload | goal <= 47.2 / 48.2 / 55.4 mW | 45.76 mW | 46.88 mW | 51.77 mW at 130 MHz |
 | Cell area | goal <= 742,423 / 758,149 / 758,149 um2 | 719,642 um2 | 735,220 um2 | 738,274 um2 |
 
-The metal levels are judged against their base level's targets at the kit update's capacitance
-(figures of R32, equal to R33's; base level figures of R29 in parentheses).
+The metal levels are judged against their base level's targets (figures of R32, equal to R33's and
+R40's; base level figures of R29 in parentheses).
 
 | Target | Limit | `freeport_azr_metal_eco` | `freeport_azr_metal_fast` |
 |---|---|---|---|
@@ -191,6 +127,51 @@ The metal levels are judged against their base level's targets at the kit update
 | Power, workload | <= 48.2 / 55.4 mW | 47.05 mW (46.88) | 51.98 mW (51.77) |
 | Cell area | equal to the base level's, <= 758,149 um2 | 735,220 um2 | 738,274 um2 |
 | Spares used | | 26 cells, 2 clock gates, 1 diode of 1,434 spare cells; the field draws 0.085 mW of the workload power | 26 cells, 2 clock gates; 0.092 mW |
+
+### Wide derivative
+
+The wide derivative's figures come from R39 and equal R40's unless stated (records "Wide
+derivative, first synthesis and placement" and "Six levels, record run with the derivative's new
+clock tree"). Its clock tree cuts each gate's registers into compact groups and gives far registers
+leaves of their own (Freeport-AZR specification, section Wide derivative). The frozen level's
+figures of R39, equal to R40's, stand beside them, and the release record ("Release 1.5") sets out
+the two side by side.
+
+| Target | Limit | `freeport_azr_wide` | Frozen level |
+|---|---|---|---|
+| Size | about 31,500 cells (31,000 at 512 bins) | 31,390 logic cells, 5,188 registers (R34) | 31,392 logic cells, 5,157 registers |
+| Outline, 1.5:1 at 52% | die 3,520,000 to 3,640,000 um2, 1.485 to 1.515 (frozen: 2,634,000 to 2,640,000) | 2,310.72 x 1,549.80 um (3,581,154 um2, 1.491), 52.1% at the floorplan (R34) | 1,981.92 x 1,330.56 um (2,637,063 um2), 51.8% |
+| Setup, slow corner, func / shift | >= 0 | +0.206 / +1.118 ns | +0.438 / +2.449 ns |
+| Hold, fast corner, func / shift | >= +0.010 ns | +0.073 / +0.073 ns | +0.038 / +0.038 ns |
+| History read of each bank after the tree | >= +0.25 ns; capture registers clocked no earlier than their macro | +0.339 to +0.351 ns; capture registers 0.108 to 0.125 ns after their macro | |
+| History read of each bank, final layout | >= 0 | +0.304 to +0.318 ns; capture registers 0.079 to 0.096 ns after their macro | |
+| `clk_dsp` insertion, slow / typical / fast | <= 3.0 ns | 2.795 / 1.833 / 1.270 ns | 2.496 / 1.648 / 1.147 ns |
+| `clk_dsp` skew, slow / typical / fast | <= 0.6 ns | 0.462 / 0.372 / 0.295 ns | 0.522 / 0.357 / 0.262 ns |
+| Register clock-pin slew at typical | <= 150 ps | 89.6 ps | 103 ps |
+| Load margin | <= 90% | 86.8% | 89.4% |
+| Hold-buffer share | < 8% | 0.35% | 0.47% |
+| Static IR drop, worst rail | <= 2.5% | 0.07% (0.80 mV) | 0.13% (1.5 mV) |
+| DRC, LVS, antenna | clean | clean | clean |
+| Latency, throughput | <= 9 cycles; 1,000 samples per 1,000 cycles | 7 cycles; 1,000 per 1,000 cycles at 1,024 bins | 7; 1,000 per 1,000 cycles |
+| Workload power (SRAMs) | recorded, no goal | 54.25 mW (19.76 mW) | 45.76 mW |
+| Cell area, SRAM area | recorded | 744,033 um2, 1,263,161 um2 | 719,642 um2, 779,460 um2 |
+| Read capture registers | within 50 um of `A_DOUT` | 23 to 24 um (R34) | |
+| Spare field | every register outside the bank rows within 200 um | 73 clusters, 10 clock gates, farthest register 176.0 um | 59 clusters, 9 clock gates, 166.1 um |
+| Hand-off views | cell `freeport_azr_wide` | netlist, LEF, Liberty, SPEF, SDC and GDS name it (`scripts/view_names.py`) | cell `freeport_azr` |
+
+## Workload power
+
+Power is read by sign-off at the typical corner with the activity of the bench's sustained
+workload.
+
+| Level | Release 1.1 (a2c3ed1, R21) | Release 1.2 (284174c, R24) | Release 1.3 (5de4a31, R29, R31) | Release 1.4 (7e82120, R32, R33) | Release 1.5 (dbafdbf, R39, R40) | Goal |
+|---|---|---|---|---|---|---|
+| `freeport_azr`, 117.5 MHz | 46.55 mW | 46.55 mW | 45.76 mW | 45.76 mW | 45.76 mW | <= 47.2 mW |
+| `freeport_azr_eco`, 117.5 MHz | 47.73 mW | 47.73 mW | 46.88 mW | 46.88 mW | 46.88 mW | <= 48.2 mW |
+| `freeport_azr_fast`, 130 MHz | | 51.50 mW | 51.77 mW | 51.77 mW | 51.77 mW | <= 55.4 mW |
+| `freeport_azr_metal_eco`, 117.5 MHz | | | | 47.05 mW | 47.05 mW | <= 48.2 mW |
+| `freeport_azr_metal_fast`, 130 MHz | | | | 51.98 mW | 51.98 mW | <= 55.4 mW |
+| `freeport_azr_wide`, 117.5 MHz, of which SRAMs | | | | | 54.25 mW, 19.76 mW | none |
 
 CI runs `make ci` on every commit that lands. Runs of `.ci/run` on clean clones of this tree with
 an empty HOME took 23.6 minutes on an otherwise idle machine, and 19.1 to 30.4 minutes beside other
