@@ -174,8 +174,8 @@ workload.
 | `freeport_azr_wide`, 117.5 MHz, of which SRAMs | | | | | 54.25 mW, 19.76 mW | none |
 
 CI runs `make ci` on every commit that lands. Runs of `.ci/run` on clean clones of this tree with
-an empty HOME took 23.6 minutes on an otherwise idle machine, and 19.1 to 30.4 minutes beside other
-jobs.
+an empty HOME took 14.3 to 23.6 minutes on an otherwise idle machine, and 19.1 to 30.4 minutes
+beside other jobs.
 
 ## Repository
 
