@@ -445,3 +445,61 @@ faults in ordinary operation, at limits, at resets and mode changes, and against
 The reading also recomputed the outline (a core of about 2,290.56 x 1,527.12 um for 552,370 um2 of
 cells) and the read budget (about +0.33 ns before the clock difference, by the speed grade's
 method). These are estimates from reading.
+
+Findings on revision B
+----------------------
+
+The plan's section on revision B, an all-layer functional ECO of both metal levels for release 1.6,
+was read with the rest of the plan for faults in ordinary operation, at limits, at resets and mode
+changes, and against the budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 9 32 28 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-36
+     - high
+     - The round gate after the clip select broke positive clipping. Bit 0 of ``sat16``'s output is
+       one gate of the S6 bit 0, the select and the sign, so the only node after the select is its
+       output. A tie at 32767.5 (weight 1.5 on one tap, input 21845) selects 0x7FFF, and clearing
+       bit 0 there gives 0x7FFE. Every positive tie above 32767 does the same, while 0x8000 hides
+       it.
+     - The S6 register's bit 0 is ANDed with the inverse of the tie flag on the data input of
+       ``sat16``, ahead of the clip select, never on its output.
+     - The testbench's ties at 32767.5 and above and at -32767.5 and -32768.5 at revision B, and
+       ``equiv`` and ``rtl`` on the final netlists of both revision B levels
+   * - DR-37
+     - high
+     - The locked start left no legal room for the new loads. Sign-off holds every net to the kit's
+       fanout limit of eight, and the tree's leaves are full at eight, so a ninth sink fails
+       ``electrical``, and a new leaf buffer fails ``[frozen] clock_tree`` unlisted. The patch loads
+       24 S4 and 48 S5 register outputs and the STATUS select, and a driver resized for them
+       overlaps its neighbour or moves, against no cell moved with fill the only exception.
+     - Each new register joins a leaf of its own stage's gate with fewer than eight loads, or a
+       listed new leaf buffer. A resized cell keeps its origin and takes the fill beside it, or is
+       listed as moved. Every exception (fill, new sinks, leaf buffers, moved cells) is listed with
+       its reason.
+     - Sign-off ``electrical`` and ``frozen`` at both revision B levels, with the change figures and
+       the exception list in the run record
+   * - DR-38
+     - medium
+     - The 130 MHz part kept the bias. The chip's high-PRF mode takes the speed grade or its metal
+       level, so a gap-fill set of two 0.5 taps still gives +0.25 LSB in I and Q there, which the
+       compressor integrates into the zero-Doppler spur, and REVISION reads 0. This is DR-30's shape
+       for the rounding.
+     - The same ECO is made on the metal speed grade's final layout as ``freeport_azr_revb_fast`` at
+       7.69 ns, by the same script, with its own start digest, locked limits and the 55.4 mW goal.
+     - Sign-off of ``freeport_azr_revb_fast``, and the revision B testbench at 7.69 ns
+
+The reading also checked and found sound the tie definition (bits 13 to 0 zero after the half), the
+split between an S5 register for bits 1 and 0 and an S6 test of bits 13 to 2, their alignment with
+the gated S5 and S6 clocks, the worked clip cases, that clearing bit 0 never changes CLIPPED, the
+REVISION function, and that the define leaves the released levels' elaboration unchanged. It put
+the round-to-output path at about +0.35 ns from the speed grade's records, power at about 1.15 mW
+under the 48.2 mW goal, hold at about +0.060 ns, and about +0.09 ns left at ``hrdata[0]`` after one
+more load on the STATUS select. These are estimates from reading.

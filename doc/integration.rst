@@ -14,7 +14,7 @@ its change after the freeze.
 Levels
 ------
 
-The block has six levels. The frozen level, ``freeport_azr``, is built with the installed kit. The
+The block has eight levels. The frozen level, ``freeport_azr``, is built with the installed kit. The
 kit-update ECO level, ``freeport_azr_eco``, is made from the frozen routed layout with the
 restricted kit (see Restricted kit below) and keeps the frozen level's ports, pins, pin order,
 outline and TopMetal1 grid. After the kit update the chip takes the ECO level. Its cell is still
@@ -41,6 +41,16 @@ derivative). Its hand-off views name the cell ``freeport_azr_wide``, so that a c
 holds two different cells named ``freeport_azr``. Inside the cell the instance and net names are
 those of the RTL top ``freeport_azr``, as at the other levels.
 
+The revision B levels, ``freeport_azr_revb`` (117.5 MHz) and ``freeport_azr_revb_fast`` (130 MHz),
+are the two metal levels with round half to even at the output and REVISION in STATUS bits 11 to 8
+reading 1 (Freeport-AZR interface, sections Sample value and Levels). They serve the eight-slice
+chip's second mask set after the kit update. Each is made from its metal level's final layout by an
+all-layer ECO (Freeport-AZR specification, section Revision B), so it needs every mask, but every
+cell of the metal level keeps its place, and the pins, pin order, outline, TopMetal1 grid and
+abstract LEF are those of the metal level. The cell is still named ``freeport_azr``, so the second
+mask set takes revision B in the place of the metal level with no change at the top. Software tells
+the two apart by REVISION, which reads 0 at every other level.
+
 .. list-table:: Cell by chip
    :header-rows: 1
    :widths: 34 12 24 30
@@ -61,13 +71,21 @@ those of the RTL top ``freeport_azr``, as at the other levels.
      - 8
      - ``freeport_azr``
      - ``freeport_azr_fast``, or ``freeport_azr_metal_fast`` with CLIPPED
+   * - Eight-slice chip after the kit update, second mask set, 117.5 MHz
+     - 8
+     - ``freeport_azr``
+     - ``freeport_azr_revb``
+   * - Eight-slice chip after the kit update, second mask set, high-PRF mode at 130 MHz
+     - 8
+     - ``freeport_azr``
+     - ``freeport_azr_revb_fast``
    * - Wide-swath variant, 1,024 bins a slice, 117.5 MHz
      - 4
      - ``freeport_azr_wide``
      - ``freeport_azr_wide``
 
-The five levels of the first three rows share one footprint, pin order and grid, so one place on the
-eight-slice chip takes any of them. ``freeport_azr_wide`` has its own outline, pin positions and feed points
+The seven levels of the eight-slice chip share one footprint, pin order and grid, so one place on
+the chip takes any of them. ``freeport_azr_wide`` has its own outline, pin positions and feed points
 (``signoff/power_sources_wide.toml``), and its ports and port budgets are those of the others.
 
 Release 1.5 holds all six levels, the wide derivative among them. They were signed off in R39, a

@@ -237,11 +237,60 @@ not used. With ``x_k`` the tap's I (or Q) sample, or 0 when forced to zero:
 
    S = \sum_{k=0}^{TAPS-1} w_k x_k, \qquad y = \mathrm{sat}_{16}\left(\lfloor (S + 2^{13}) / 2^{14} \rfloor\right)
 
-The sum is exact (34 bits). Rounding is half up, and ``sat16`` clips to -32768 and 32767. I and Q
-use the same weights. A sample is clipped when the rounded value of its I or of its Q,
+The sum is exact (34 bits). Rounding is half up at the levels of release 1.5, and ``sat16`` clips
+to -32768 and 32767. I and Q use the same weights. A sample is clipped when the rounded value of its I or of its Q,
 :math:`\lfloor (S + 2^{13}) / 2^{14} \rfloor`, lies outside -32768 to 32767, so that ``sat16``
 changes it. A rounded value of exactly 32767 or -32768 is not clipped. Where the level has it,
 CLIPPED in STATUS records a clipped sample (see Levels).
+
+At revision B the rounding is half to even. A sum is a tie when :math:`S + 2^{13}` is a multiple of
+:math:`2^{14}`, that is, when the fraction of :math:`S / 2^{14}` is exactly one half. A tie gives the
+even one of its two neighbours, which is the half-up value with its least significant bit cleared.
+Every other sum gives the half-up value.
+
+.. math::
+
+   r = \lfloor (S + 2^{13}) / 2^{14} \rfloor, \qquad
+   y = \mathrm{sat}_{16}\left(r - (r \bmod 2)\right) \text{ for a tie}, \quad
+   y = \mathrm{sat}_{16}(r) \text{ otherwise}
+
+Clearing the bit never takes a value across the range of ``sat16``, so the clip and CLIPPED are
+decided on ``r`` exactly as before. Ties at the ends of the range:
+
+.. list-table:: Ties at the ends of the range, revision B
+   :header-rows: 1
+   :widths: 22 16 16 16 30
+
+   * - :math:`S / 2^{14}`
+     - Half up, ``y``
+     - Half to even, ``y``
+     - CLIPPED set
+     - Note
+   * - 32767.5
+     - 32767 (0x7FFF)
+     - 32767 (0x7FFF)
+     - Yes
+     - ``r`` = 32768 clips
+   * - 32766.5
+     - 32767
+     - 32766
+     - No
+     -
+   * - -32767.5
+     - -32767
+     - -32768 (0x8000)
+     - No
+     - in range
+   * - -32768.5
+     - -32768 (0x8000)
+     - -32768 (0x8000)
+     - No
+     - ``r`` = -32768 is in range
+   * - -32769.5
+     - -32768 (0x8000)
+     - -32768 (0x8000)
+     - Yes
+     - ``r`` = -32769 clips
 
 Latency
 """""""
@@ -388,6 +437,9 @@ Bits not named read as 0 and ignore writes. Every other address in the 4 KB spac
    * - 7
      - CLIPPED
      - Sticky. An output sample was clipped. Reads 0 at the levels without it (see Levels).
+   * - 11:8
+     - REVISION
+     - Read-only, 1 at revision B and 0 at every other level (see Levels). Writes are ignored.
 
 PULSE_ERROR, FRAME_ERROR, CLIPPED and BLIND_COUNT belong to the datapath. They are cleared by a
 datapath reset and when RUN rises, and reach STATUS through synchronizers two or three ``clk_fab`` cycles after the
@@ -517,48 +569,77 @@ synchronizers pass the reset ports straight through. With ``scan_en`` at 1 every
 Levels
 ------
 
-The block is made at six levels with the same ports, timing at the ports and register map. They
-differ in the bin count ``N``, the history macro, ``clk_dsp`` and STATUS bit 7.
+The block is made at eight levels with the same ports, timing at the ports and register map. They
+differ in the bin count ``N``, the history macro, ``clk_dsp``, STATUS bit 7, the rounding and
+REVISION.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 9 33 12 20
+   :widths: 24 7 29 10 11 10 9
 
    * - Level
      - ``N``
      - History macro
      - ``clk_dsp``
      - STATUS bit 7
+     - Rounding
+     - REVISION
    * - ``freeport_azr``
      - 512
      - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
      - 8.51 ns
      - Reads 0
+     - Half up
+     - 0
    * - ``freeport_azr_eco``
      - 512
      - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
      - 8.51 ns
      - Reads 0
+     - Half up
+     - 0
    * - ``freeport_azr_fast``
      - 512
      - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
      - 7.69 ns
      - Reads 0
+     - Half up
+     - 0
    * - ``freeport_azr_metal_eco``
      - 512
      - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
      - 8.51 ns
      - CLIPPED
+     - Half up
+     - 0
    * - ``freeport_azr_metal_fast``
      - 512
      - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
      - 7.69 ns
      - CLIPPED
+     - Half up
+     - 0
    * - ``freeport_azr_wide``
      - 1,024
      - ``RM_IHPSG13_1P_1024x32_c2_bm_bist``
      - 8.51 ns
      - CLIPPED
+     - Half up
+     - 0
+   * - ``freeport_azr_revb``
+     - 512
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - 8.51 ns
+     - CLIPPED
+     - Half to even
+     - 1
+   * - ``freeport_azr_revb_fast``
+     - 512
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - 7.69 ns
+     - CLIPPED
+     - Half to even
+     - 1
 
 At 1,024 bins every rule above holds with ``N`` = 1,024. A pulse and a line are 1,024 beats (bins 0
 to 1,023), a pulse is cut short below 1,024 beats, beats after bin 1,023 set FRAME_ERROR, the

@@ -549,7 +549,7 @@ source, and the resynthesized RTL with that define is the reference for equivale
 Round half to even is not a metal fix. The S6 adder keeps only bits 14 and up, and bits 1 and 0 of
 the tree are dropped at S5, so an exact tie needs a zero test of the low twelve bits of a carry-save
 pair (about 23 XOR functions and 40 gates for each of I and Q) and a register for the dropped bits,
-about 85 cells from about 20 clusters. It waits for a base revision.
+about 85 cells from about 20 clusters. It is made at revision B by an all-layer ECO (Revision B).
 
 Start. A base that has changed since its masks were made is no base for a metal fix. Each level's
 start, the final layout of its base level as make rebuilds it, is first compared with a committed
@@ -785,6 +785,109 @@ and must leave the released levels' netlists as they are.
      - 2,310.72 x 1,549.80 um, 3,581,154 um2, 1.491:1
    * - Utilization of the core at the floorplan
      - 52.1%
+
+Revision B
+----------
+
+The eight-slice chip takes a second mask set after the kit update, and its slice becomes revision B
+in both speeds: ``freeport_azr_revb`` at 117.5 MHz and ``freeport_azr_revb_fast`` at 130 MHz for
+the high-PRF mode. Each keeps every function of its metal level, CLIPPED in STATUS bit 7 included,
+and adds round half to even at the output and a REVISION field in STATUS. Each is made by an
+all-layer ECO of its metal level's final layout (``freeport_azr_metal_eco`` and
+``freeport_azr_metal_fast``), so the closed timing, clock tree, scan chains and placement of the
+part in production stay, and the change can be read in full. The hand-off cell is still
+``freeport_azr``, with the same ports, pins, pin order, outline, TopMetal1 grid and abstract LEF.
+
+Why round half to even. The sum is exact and half up adds the half at S5, so every exact tie rounds
+up. The controller fills a gap with the mean of two neighbours, a weight set of 0.5 on each of two
+taps, and every sample whose two inputs have an odd sum is then a tie. That is about half of them,
+and the output carries a mean error of +0.25 LSB in I and in Q, which the azimuth compressor
+integrates coherently into a spur at zero Doppler. Round half to even spreads the tie errors
+evenly.
+
+Function. A tie is a sum whose bits 13 to 0 are all zero once the rounding half (2^13) is in.
+Revision B rounds it to the even neighbour, which is the half-up value with bit 0 of the S6 value
+(the output LSB) cleared. Every sum that is not a tie rounds as before (Freeport-AZR interface,
+section Sample value).
+
+.. list-table:: Registers of revision B
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Register
+     - Stage
+     - Contents
+   * - ``low_bits_zero_i``, ``low_bits_zero_q``
+     - S5
+     - Bits 1 and 0 of the tree's pair are zero. The tree's carry vector is 0 there, so these are
+       bits 1 and 0 of the sum of the six partial sums' bits 1 and 0, which S5 does not store.
+   * - ``tie_i``, ``tie_q``
+     - S6
+     - The tie flag: ``low_bits_zero`` and bits 13 to 2 of the S6 add all zero. Registered with
+       the S6 sum on the same gated clock.
+
+The round is made on the S6 register's bit 0 on its way into ``sat16``, as data ahead of the clip
+select: bit 0 AND NOT ``tie`` is the data input, and the saturation select (bits 19 to 15 of the S6
+value) is untouched. The cleared bit lies below the select, so no sum changes side of the clip,
+and ``sat16`` and CLIPPED are unchanged. After the select the gate would break positive clipping: a
+tie at 32767.5 gives 32768, which clips to 0x7FFF, and clearing bit 0 there would give 0x7FFE.
+Worked cases: 32767.5 rounds to 32768 and clips to 0x7FFF with CLIPPED set, as before; -32768.5
+rounds to -32768 and does not clip, as before; -32767.5 gives -32768 in place of -32767, in range,
+with CLIPPED not set. The latency stays 7 cycles and the pipeline keeps its stages.
+
+REVISION is STATUS bits 11 to 8, read-only, and reads 1. Unnamed bits read 0, so every other level
+reads 0 there with no change to it. The RTL, the model and the testbench take the define
+``FREEPORT_AZR_REVB``, which only the revision B levels' design file sets, with
+``FREEPORT_AZR_CLIPPED``. Without it they are release 1.5's, so every released level elaborates and
+simulates exactly as before: the synthesized netlists of the three base levels pass release 1.4's
+digest, those of the RTL with CLIPPED alone and with the wide defines pass release 1.5's, and the
+testbench's logs equal release 1.5's at every define set in use.
+
+Start. Each ECO starts from its metal level's final layout as make rebuilds it. That layout is
+first held to a committed digest of the same level's final layout in release 1.5: every instance
+with its master, origin and orientation, fill included, and every net's wires. The stage stops on
+any difference. The metal fix's spare cells stay in use as they are, and no spare cell is taken for
+revision B, so the field stays whole for the next metal fix and the spare report judges it as at
+the metal level.
+
+Mapping. Revision B's RTL is synthesized, and the fan-in cones of its four new registers are the
+model of the patch. Equivalence of the final netlist with that synthesis (``equiv``) and with the
+RTL (``rtl``) is the proof. One Tcl script serves both levels and finds the design's nets by the
+names of their RTL registers.
+
+- Low bits, for each channel: bits 1 and 0 of the sum of the six S4 partial sums' bits 1 and 0 are
+  formed again, since synthesis removed the S5 tree's two low columns, and their zero test is the
+  D input of ``low_bits_zero``. This loads the 24 S4 registers of those bits once more.
+- Tie test, for each channel: a carry-free zero test of bits 13 to 2 of the S5 pair. The sum of A
+  and B is 0 in bits 13 to 2 exactly when bit 2 of A XOR B is 0 and, at every higher bit i, bit i
+  of A XOR B equals bit i-1 of A OR B. The AND of these terms and ``low_bits_zero`` is the D input
+  of ``tie``. This loads the 48 S5 registers of bits 13 to 2 once more.
+- Round: an AND of the S6 register's bit 0 and NOT ``tie`` takes the place of that bit at every
+  pin of ``sat16``'s data path, and the clip detect keeps bits 19 to 15.
+- REVISION: ``hrdata[8]`` becomes its present function OR (STATUS addressed). The AHB read paths
+  are the metal ECO level's tightest (+0.104 ns at ``hrdata[0]``, run R40), so the join is made on
+  the input of the ``hrdata[8]`` cone with the most setup slack, as CLIPPED's was on ``hrdata[7]``.
+- Place: new cells take free sites, in place of the fill, beside the registers that they load or
+  read. Every cell of the start is locked, so none moves. A cell resized for the new loads keeps its
+  origin and grows into the fill beside it; one that cannot is listed as moved with its reason. The
+  fill is then put back round the new cells.
+- Clock and scan: each new register joins a leaf of its own stage's gate (S5 or S6) that has fewer
+  than eight loads, since sign-off holds every net to the kit's fanout limit of eight, or a listed
+  new leaf buffer. Each is stitched into the chain of its nearest register of the same stage, after
+  it, so that chain grows by one.
+- Route: the changed nets are routed again on Metal1 to Metal5 with every other net keeping its
+  wires, the grid included. Antennas are cured on the changed nets alone. Timing repair touches only
+  the changed paths and their drivers, by resizing or by a buffer where a resize cannot do it, and
+  each is listed.
+
+Change budget. About 50 to 65 gates and two registers for each channel, about 100 to 130 cells a
+level with the round, the read join and the registers' ties; no start cell moved or removed but
+those listed; rerouted nets in the low hundreds. Each level's sign-off configuration includes the
+locked limits of its name (its metal level's targets at the kit update's capacitance), carries its
+metal level's goals (power at most 48.2 and 55.4 mW, cell area at most 758,149 um2, hold at least
++0.010 ns) and goals on sign-off's change figures, and has a ``[frozen]`` table on the start that
+keeps the placement, the clock tree, the pins, their order, the outline and the TopMetal1 and
+TopVia1 layers, with every exception listed with its reason.
 
 Margins
 -------

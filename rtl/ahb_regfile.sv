@@ -55,6 +55,9 @@ module ahb_regfile (
     localparam logic [9:0] WORD_RDATA2 = 10'd18;
     localparam logic [4:0] BLOCK_INTERVAL = 5'd1;
     localparam logic [4:0] BLOCK_SCHED = 5'd2;
+`ifdef FREEPORT_AZR_REVB
+    localparam logic [3:0] REVISION = 4'd1;
+`endif
 
     logic        transfer;
     logic        address_clock;
@@ -486,7 +489,9 @@ module ahb_regfile (
         hrdata = 32'd0;
         case (data_address)
             WORD_CTRL: hrdata = {30'd0, weights_valid, ctrl_run};
-`ifdef FREEPORT_AZR_CLIPPED
+`ifdef FREEPORT_AZR_REVB
+            WORD_STATUS: hrdata = {20'd0, REVISION, clipped_fab, frame_error_fab, pulse_error_fab, dsp_reset_seen, read_done, load_busy, tables_ready, idle};
+`elsif FREEPORT_AZR_CLIPPED
             WORD_STATUS: hrdata = {24'd0, clipped_fab, frame_error_fab, pulse_error_fab, dsp_reset_seen, read_done, load_busy, tables_ready, idle};
 `else
             WORD_STATUS: hrdata = {25'd0, frame_error_fab, pulse_error_fab, dsp_reset_seen, read_done, load_busy, tables_ready, idle};

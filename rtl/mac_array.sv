@@ -56,6 +56,14 @@ module mac_array #(
     logic                        clip_i;
     logic                        clip_q;
 `endif
+`ifdef FREEPORT_AZR_REVB
+    logic                        low_bits_zero_i;
+    logic                        low_bits_zero_q;
+    logic                        tie_i;
+    logic                        tie_q;
+    logic [WIDTH-15:0]           rounded_i;
+    logic [WIDTH-15:0]           rounded_q;
+`endif
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -124,6 +132,14 @@ module mac_array #(
         tree_carry_q <= tree_carry_q_next[WIDTH-1:2];
     end
 
+`ifdef FREEPORT_AZR_REVB
+    // zero test of the two bits that S5 drops, for the tie flag at S6
+    always_ff @(posedge clk_s5) begin
+        low_bits_zero_i <= tree_sum_i_next[1:0] == 2'b00;
+        low_bits_zero_q <= tree_sum_q_next[1:0] == 2'b00;
+    end
+`endif
+
     // stage S6, carry-propagate add, kept from bit 14 up
     assign total_i = tree_sum_i + tree_carry_i;
     assign total_q = tree_sum_q + tree_carry_q;
@@ -134,11 +150,28 @@ module mac_array #(
         sum_q  <= total_q[WIDTH-1:14];
     end
 
+`ifdef FREEPORT_AZR_REVB
+    // A tie has bits 13 to 0 zero once the half is in. It rounds to even by clearing the LSB on
+    // the data input of sat16, ahead of the clip select, so a clip to 0x7fff keeps its LSB.
+    always_ff @(posedge clk_s6) begin
+        tie_i <= low_bits_zero_i && total_i[13:2] == 12'd0;
+        tie_q <= low_bits_zero_q && total_q[13:2] == 12'd0;
+    end
+
+    assign rounded_i = {sum_i[WIDTH-15:1], sum_i[0] && !tie_i};
+    assign rounded_q = {sum_q[WIDTH-15:1], sum_q[0] && !tie_q};
+`endif
+
     // saturate into S7
     assign sample_valid = valid_s6;
     assign sample_sol   = sol_s6;
+`ifdef FREEPORT_AZR_REVB
+    assign sample_i     = saturate(rounded_i);
+    assign sample_q     = saturate(rounded_q);
+`else
     assign sample_i     = saturate(sum_i);
     assign sample_q     = saturate(sum_q);
+`endif
 
 `ifdef FREEPORT_AZR_CLIPPED
     // sticky clip
