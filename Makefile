@@ -101,13 +101,16 @@ include eco/eco.mk
 include eco/metal_fix.mk
 include eco/clip.mk
 include eco/digest.mk
+include eco/revb.mk
+include eco/revb_digest.mk
 include flow/views.mk
 include flow/netlists.mk
 include tb/bench.mk
 
 # checks
 # keep-outs are judged on legal positions, so the checks take the detailed placement
-ci: test dplace check check-test early early-eco eco-netlist-test xcheck kit-check kit-check-test ci-spares ci-fast ci-clip ci-wide test-wide
+ci: test dplace check check-test early early-eco eco-netlist-test xcheck kit-check kit-check-test ci-spares ci-fast ci-clip ci-wide test-wide \
+	ci-revb revb-test netlist-digest-test final-digest-placed-test
 
 # the spare field of the placed layout, and the report's failure test
 .PHONY: ci-spares
@@ -269,7 +272,8 @@ RELEASE ?=
 ifneq ($(and $(RECORD),$(RELEASE)),)
 $(error RECORD and RELEASE need runs of their own)
 endif
-LEVELS := freeport_azr freeport_azr_eco freeport_azr_fast freeport_azr_metal_eco freeport_azr_metal_fast freeport_azr_wide
+LEVELS := freeport_azr freeport_azr_eco freeport_azr_fast freeport_azr_metal_eco freeport_azr_metal_fast freeport_azr_wide \
+	freeport_azr_revb freeport_azr_revb_fast
 SIGNOFF_LOCK := build/signoff/.lock
 define signoff_level
 mkdir -p build/signoff
@@ -298,7 +302,7 @@ load-margin-test:
 
 # Each level's verdict is kept as its exit status, so that one failing level
 # does not stop another's run.
-signoff: signoff-frozen signoff-eco signoff-fast signoff-metal-eco signoff-metal-fast signoff-wide
+signoff: signoff-frozen signoff-eco signoff-fast signoff-metal-eco signoff-metal-fast signoff-wide signoff-revb signoff-revb-fast
 	for level in $(LEVELS); do \
 		python3 scripts/path_excerpt.py build/signoff/$$level > build/signoff/$$level/paths.txt || exit 1; \
 	done

@@ -4,8 +4,14 @@
 # pins may change), report_pins (pins whose setup slack is recorded) and
 # diode_net (the net that METAL_FIX_DIODE=1 gives a diode).
 
-# routing as in the flow, on Metal2 to Metal5
-set released {}
+# An all-layer change names the cells that its routing may add or take out
+# (cells_allowed) and its report's title; a metal-only fix changes no cell.
+if {![info exists cells_allowed]} { set cells_allowed {} }
+if {![info exists report_title]} { set report_title "Metal-only fix on the spare field" }
+
+# routing as in the flow, on Metal2 to Metal5; a fix may name nets to let
+# go from the start (released)
+if {![info exists released]} { set released {} }
 set plain_result {}
 set special_result {}
 set final_method ""
@@ -170,7 +176,8 @@ set failures {}
 if {$markers} { lappend failures "$markers DRC markers" }
 if {$route_antennas || $antennas} { lappend failures "antenna violations ($route_antennas at routing, $antennas on the final wires)" }
 if {$unrouted || [llength $open_nets]} { lappend failures "unrouted nets [lrange $open_nets 0 9]" }
-if {[llength $cells_changed]} { lappend failures "[llength $cells_changed] cells changed" }
+set cells_unlisted [lmap line $cells_changed {expr {[string trimright [lindex $line 1] :] in $cells_allowed ? [continue] : $line}}]
+if {[llength $cells_unlisted]} { lappend failures "[llength $cells_unlisted] cells changed" }
 if {[llength $high_layers]} { lappend failures "shapes changed on [join $high_layers {, }]" }
 if {[llength $untouched_changed]} { lappend failures "changed nets without new wires: $untouched_changed" }
 foreach line $pins_changed {
@@ -183,7 +190,7 @@ foreach line $pins_changed {
 
 proc write_report {verdict} {
     set channel [open [out_file metal_fix_report.txt] w]
-    puts $channel "Metal-only fix on the spare field"
+    puts $channel $::report_title
     puts $channel [clock format [clock seconds] -format {%Y-%m-%d %H:%M}]
     puts $channel [join $::report "\n"]
     puts $channel $verdict
@@ -294,5 +301,5 @@ if {[slack_ns fast min] < 0} { lappend misses [format "hold %.3f ns at the fast 
 if {[llength $misses]} {
     refuse "FAIL: timing on the extracted wires, [join $misses {, }]" 6_final.odb 6_final.gds
 }
-write_report "PASS: no DRC marker, no antenna violation, every net routed, no cell changed, setup and hold met"
+write_report "PASS: no DRC marker, no antenna violation, every net routed, [expr {[llength $cells_allowed] ? "only listed cells changed" : "no cell changed"}], setup and hold met"
 puts "metal fix: PASS, [out_file metal_fix_report.txt]"

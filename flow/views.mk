@@ -22,6 +22,11 @@ VIEWS_SOURCE_freeport_azr_metal_fast = $(METAL_FAST_DIR)
 VIEWS_KIT_freeport_azr_metal_eco = $(KIT)
 VIEWS_KIT_freeport_azr_metal_fast = $(KIT)
 VIEWS_PERIOD_freeport_azr_metal_fast = 7.69
+VIEWS_SOURCE_freeport_azr_revb = $(REVB_ECO_DIR)
+VIEWS_SOURCE_freeport_azr_revb_fast = $(REVB_FAST_DIR)
+VIEWS_KIT_freeport_azr_revb = $(KIT)
+VIEWS_KIT_freeport_azr_revb_fast = $(KIT)
+VIEWS_PERIOD_freeport_azr_revb_fast = 7.69
 VIEWS_SOURCE_freeport_azr_wide = $(WIDE_DIR)
 VIEWS_KIT_freeport_azr_wide = $(KIT)
 VIEWS_LEVEL_freeport_azr_wide = freeport_azr_wide
@@ -42,6 +47,7 @@ endef
 
 .PHONY: views views-freeport_azr views-freeport_azr_eco views-freeport_azr_fast views-check views-check-fast views-check-test
 .PHONY: views-freeport_azr_metal_eco views-freeport_azr_metal_fast views-metal-eco views-metal-fast views-freeport_azr_wide
+.PHONY: views-freeport_azr_revb views-freeport_azr_revb_fast views-revb views-revb-fast
 
 # hand-off views of each level's final layout
 # Each set is written again from one database each time, so that it never
@@ -49,7 +55,7 @@ endef
 # are written one after the other to keep the load at four threads.
 .NOTPARALLEL: views
 views: views-freeport_azr views-freeport_azr_eco views-freeport_azr_fast views-freeport_azr_metal_eco views-freeport_azr_metal_fast \
-	views-freeport_azr_wide
+	views-freeport_azr_wide views-freeport_azr_revb views-freeport_azr_revb_fast
 
 views-freeport_azr: $(VIEWS_FINAL)
 views-freeport_azr_eco: kit $(ECO_VIEWS_FINAL)
@@ -60,8 +66,11 @@ views-freeport_azr_metal_fast: kit metal-fast
 
 views-freeport_azr_wide: kit wide-gds
 
+views-freeport_azr_revb: kit revb-eco
+views-freeport_azr_revb_fast: kit revb-fast
+
 views-freeport_azr views-freeport_azr_eco views-freeport_azr_fast views-freeport_azr_metal_eco views-freeport_azr_metal_fast \
-		views-freeport_azr_wide: views-%:
+		views-freeport_azr_wide views-freeport_azr_revb views-freeport_azr_revb_fast: views-%:
 	rm -rf $(VIEWS)/$*
 	mkdir -p $(VIEWS)/$*/logs
 	sed '1s/^module freeport_azr /module $(call view_cell,$*) /' $(VIEWS_SOURCE_$*)/6_final.v > $(VIEWS)/$*/$(call view_cell,$*).v
@@ -111,6 +120,16 @@ views-metal-eco: views-freeport_azr_metal_eco views-freeport_azr_eco
 views-metal-fast: views-freeport_azr_metal_fast views-freeport_azr_fast
 	$(call check_views,freeport_azr_metal_fast)
 	python3 scripts/compare_lef.py $(VIEWS)/freeport_azr_fast/freeport_azr.lef $(VIEWS)/freeport_azr_metal_fast/freeport_azr.lef
+
+# Revision B drops into the metal level's place on the chip, so its
+# abstract's pins and outline must equal the metal level's.
+views-revb: views-freeport_azr_revb views-freeport_azr_metal_eco
+	$(call check_views,freeport_azr_revb)
+	python3 scripts/compare_lef.py $(VIEWS)/freeport_azr_metal_eco/freeport_azr.lef $(VIEWS)/freeport_azr_revb/freeport_azr.lef
+
+views-revb-fast: views-freeport_azr_revb_fast views-freeport_azr_metal_fast
+	$(call check_views,freeport_azr_revb_fast)
+	python3 scripts/compare_lef.py $(VIEWS)/freeport_azr_metal_fast/freeport_azr.lef $(VIEWS)/freeport_azr_revb_fast/freeport_azr.lef
 
 # The check must fail on a set whose fast Liberty holds the slow one's arcs,
 # on a LEF without az_valid and on an ECO set whose manifest names the
