@@ -9,10 +9,13 @@ clocks asynchronously, with a ``clk_fab`` phase that changes with the seed, and 
 output sample, register read and response with the model.
 
 Model and bench take the defines of the level's design file, as the RTL does (Freeport-AZR
-specification, section Wide derivative). Without defines they are exactly release 1.4's (commit
-7e82120). ``FREEPORT_AZR_CLIPPED`` adds the CLIPPED cases (see CLIPPED cases below), and
-``FREEPORT_AZR_WIDE`` sets the bin count ``N`` of the model to 1,024 and adds the derivative's own
-cases. The three design files keep one run list of twelve entries, release 1.4's.
+specification, sections Wide derivative and Revision B). ``FREEPORT_AZR_CLIPPED`` adds the CLIPPED
+cases (see CLIPPED cases below), ``FREEPORT_AZR_WIDE`` sets the bin count ``N`` of the model to
+1,024 and adds the derivative's own cases, and ``FREEPORT_AZR_REVB`` rounds ties to even in the
+model and adds the revision B cases (see Revision B cases below). Without ``FREEPORT_AZR_REVB``
+model and bench are exactly release 1.5's (commit dbafdbf) at every define set in use, and without
+defines they are also release 1.4's (commit 7e82120). The four design files keep one run list of
+twelve entries, release 1.4's.
 
 Testbench runs
 --------------
@@ -190,7 +193,49 @@ again in R36 with its new cases.
      - 28 of 30, 19 of 20
      - 14.4 s
 
-The workload gives 1,000 samples per 1,000 cycles within lines at all three levels, and at 1,024
+Revision B's configuration was then run, and the three above again with the present model and
+bench, by ``signoff run CONFIG --only lock,design,bench,coverage,mutants --out
+build/bench-s21/FOLDER -j 4``. The three released levels give the coverage, the mutant verdicts
+and the survivors of R35 and R36, and each of their runs has the cycle count of the table below.
+Their gate-level runs with the present bench pass as well (``--only lock,design,bench,gatesim``,
+folders ``frozen-gatesim``, ``clipped-gatesim`` and ``wide-gatesim``, 24 of 24 items each).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 10 14 18 16
+
+   * - Configuration
+     - Folder
+     - Runs
+     - Lines, branches
+     - Mutants all, control
+     - Simulation
+   * - ``signoff/freeport_azr_revb.toml``
+     - ``revb``
+     - 12 of 12
+     - 99.70%, 99.63%
+     - 28 of 30, 19 of 20
+     - 6.6 s
+   * - ``signoff/freeport_azr.toml``
+     - ``frozen``
+     - 12 of 12
+     - 99.70%, 99.63%
+     - 28 of 30, 19 of 20
+     - 3.9 s
+   * - ``signoff/freeport_azr_metal_eco.toml``
+     - ``clipped``
+     - 12 of 12
+     - 99.70%, 99.63%
+     - 28 of 30, 19 of 20
+     - 4.4 s
+   * - ``signoff/freeport_azr_wide.toml``
+     - ``wide``
+     - 12 of 12
+     - 99.70%, 99.63%
+     - 28 of 30, 19 of 20
+     - 9.3 s
+
+The workload gives 1,000 samples per 1,000 cycles within lines at every level, and at 1,024
 bins the latency bound of bin 1,023 is 7 cycles in every timed line (12 of them in the workload).
 The lines not reached are the grow-newer branch of the tap window for a side bit of 1
 (``rtl/tap_selector.sv``), which the sequencer no longer passes on with six taps. Simulation time
@@ -199,63 +244,78 @@ average of 4 to 5 in the R35 runs and was not recorded in R36. The cycle counts 
 clk_dsp cycles over the twelve runs without defines, 455,025 with CLIPPED and 925,803 at 1,024
 bins. The cases added in R36 lengthen the ahb, intervals and saturation runs by 30,324 cycles in
 all. The retried readbacks run beside the lines of the backpressure run, which keeps its length.
+At revision B the twelve runs take 643,479 cycles and 6.6 s (``build/bench-s21/revb``, with other
+work on the machine whose load was not recorded), well within the 40 s of the bench rules.
 
 .. list-table:: Cycles and seconds of each run
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 32 17 17 17 17
 
    * - Run
      - No define
      - CLIPPED
      - 1,024 bins (R36)
+     - Revision B
    * - ``+test=workload``
      - 20,525, 0.36 s
      - 20,525, 0.28 s
      - 39,469, 0.66 s
+     - 20,525, 0.31 s
    * - ``+test=backpressure +seed=1``
      - 24,554, 0.39 s
      - 24,554, 0.24 s
      - 41,645, 0.72 s
+     - 24,468, 0.23 s
    * - ``+test=resets +seed=1``
      - 34,536, 0.63 s
      - 34,778, 0.38 s
      - 95,911, 1.10 s
+     - 49,494, 0.49 s
    * - ``+test=loadreset +seed=1``
      - 50,252, 0.47 s
      - 50,252, 0.45 s
      - 50,252, 0.45 s
+     - 50,252, 0.37 s
    * - ``+test=loadreset +seed=2``
      - 50,242, 0.68 s
      - 50,242, 0.40 s
      - 50,242, 0.73 s
+     - 50,242, 0.37 s
    * - ``+test=seqlen +seed=1``
      - 41,844, 0.49 s
      - 41,844, 0.43 s
      - 80,757, 1.48 s
+     - 99,671, 1.00 s
    * - ``+test=windows +seed=1``
      - 21,647, 0.34 s
      - 21,647, 0.28 s
      - 92,220, 1.26 s
+     - 39,041, 0.44 s
    * - ``+test=start +seed=1``
      - 27,004, 0.38 s
      - 27,004, 0.45 s
      - 92,704, 1.01 s
+     - 27,004, 0.26 s
    * - ``+test=intervals +seed=1``
      - 38,221, 0.58 s
      - 38,221, 0.47 s
      - 109,300, 1.61 s
+     - 78,905, 0.94 s
    * - ``+test=ahb +seed=1``
      - 19,435, 0.28 s
      - 19,435, 0.27 s
      - 21,369, 0.28 s
+     - 21,369, 0.16 s
    * - ``+test=saturation +seed=1``
      - 76,508, 1.29 s
      - 104,855, 1.31 s
      - 159,693, 3.79 s
+     - 143,449, 1.56 s
    * - ``+test=windows +seed=2 ...``
      - 21,668, 0.32 s
      - 21,668, 0.31 s
      - 92,241, 1.34 s
+     - 39,059, 0.44 s
 
 Start state
 -----------
@@ -544,106 +604,282 @@ above). The default draw has no mutant in the CLIPPED logic. In release 1.4, ext
 seeds 2 to 19 put four mutants into it (``u_sync_clipped.stage1`` stuck at 1 twice and at 0,
 ``u_mac.clip_q`` stuck at 1), and all four were caught.
 
-Comparison with release 1.4
----------------------------
+Revision B cases
+----------------
 
-``scripts/bench_compare.sh`` checks that the defines took nothing from release 1.4's bench. It
-takes release 1.4's model and bench from commit 7e82120, with the patches ``eco/clip/tb.patch`` and
-``eco/clip/model.patch`` of that commit applied when the design file gives
-``FREEPORT_AZR_CLIPPED``, and the working tree's model and bench. It builds both as sign-off does
-(``--binary --timing``, the design file's RTL and defines, and the kit's SRAM models), runs the
-design file's twelve plusargs entries with ``+period_ns=8.51`` on the same RTL, and compares the
-logs run by run. The verdict, the errors, the samples of the complete lines, the cycle count, the
-FIGURE lines and the whole log less Verilator's closing report must be equal, and every verdict
-must be BENCH PASS. The script stops on the first difference with ``COMPARE FAIL``. The clock-gate
-cell is modelled in the script from its Liberty function, a latch open while ``CLK`` is low,
-because the kit's model rests on a UDP with timing checks.
+The revision B levels' design file gives ``FREEPORT_AZR_CLIPPED`` and ``FREEPORT_AZR_REVB`` to the
+model and the bench. The model rounds a sum S to even when it is a tie, that is when S + 2^13 is a
+multiple of 2^14, by clearing bit 0 of the half-up value r, and it decides the clip and CLIPPED on
+r as before (Freeport-AZR interface, section Sample value). It marks every tie of a line and
+whether its half-up value was odd, so that the output checker counts the ties that it compares.
+Every STATUS read that no fabric reset has cut is compared in bits 11:8 with REVISION, which is 1
+at revision B and 0 at the other levels, and at revision B bits 31:12 must be 0. At the other
+define sets this compare adds no cycle and prints nothing when it passes. The ahb run compares the
+whole STATUS word after power-up (0x103 at revision B), and the STATUS writes of ones in the ahb
+and saturation runs are followed by reads that must still give REVISION.
 
-``make bench-compare`` (``tb/bench.mk``) runs it for ``design.json`` and for
-``designs/freeport_azr_metal.json``, and ``make bench-compare-test`` must see it fail on the
-workload's log with its figure changed to 999. In R35 both comparisons pass, with every log equal. The table gives release 1.4's value before the new
-one, and samples count the complete lines at 512 bins:
+Every case of release 1.5 runs at revision B with the new rounding in the model. The derivative's
+cases that do not depend on the bin count run there too, at 512 bins: the latency bound of bin
+``N`` - 1, the retried readbacks of the backpressure run, the resets with line 1 and the pulse
+writer above bin 256 and the load taken before a fabric reset, the held pulse of one beat and the
+start right after it in the intervals run, the full-scale products of the saturation run, and the
+reverse-order pass of the ahb run. The blind intervals above bin 512 and the cut pulses of 1,001
+beats and more stay at 1,024 bins. The new cases are added to four runs, so the run list keeps
+release 1.4's twelve entries:
 
-.. list-table:: Without defines (R35)
+.. list-table::
    :header-rows: 1
-   :widths: 40 12 16 16 16
+   :widths: 28 72
 
    * - Run
-     - Errors
-     - Samples
-     - Cycles
-     - Log
-   * - ``+test=workload``
-     - 0/0
-     - 12,288/12,288
-     - 20,525/20,525
-     - equal
-   * - ``+test=backpressure +seed=1``
-     - 0/0
-     - 8,192/8,192
-     - 24,554/24,554
-     - equal
-   * - ``+test=resets +seed=1``
-     - 0/0
-     - 7,680/7,680
-     - 34,536/34,536
-     - equal
-   * - ``+test=loadreset +seed=1``
-     - 0/0
-     - 0/0
-     - 50,252/50,252
-     - equal
-   * - ``+test=loadreset +seed=2``
-     - 0/0
-     - 0/0
-     - 50,242/50,242
-     - equal
-   * - ``+test=seqlen +seed=1``
-     - 0/0
-     - 9,728/9,728
-     - 41,844/41,844
-     - equal
-   * - ``+test=windows +seed=1``
-     - 0/0
-     - 16,384/16,384
-     - 21,647/21,647
-     - equal
-   * - ``+test=start +seed=1``
-     - 0/0
-     - 5,632/5,632
-     - 27,004/27,004
-     - equal
-   * - ``+test=intervals +seed=1``
-     - 0/0
-     - 27,648/27,648
-     - 38,221/38,221
-     - equal
-   * - ``+test=ahb +seed=1``
-     - 0/0
-     - 0/0
-     - 19,435/19,435
-     - equal
+     - Revision B cases
    * - ``+test=saturation +seed=1``
-     - 0/0
-     - 69,632/69,632
-     - 76,508/76,508
-     - equal
+     - Six lines with no blind bin and newest 0, so that tap k of a line is pulse P - k and the
+       bench sets every tap's data. Weights {8192, 8192, 0, 0, 0, 0}, the mean of two taps: odd and
+       even sums of both signs, from 0.5 and -0.5 to 32766.5 and -32767.5, then random full-scale
+       pairs, so that ties and non-ties alternate and some samples have a tie in I and in Q.
+       Weights {16384, 8192, 0, 0, 0, 0}, so that the value is a + b / 2: a line with 32766.5,
+       -32767.5 and -32768.5 in range and CLIPPED left at 0, a line whose only clipped sample is
+       32767.5 in I (0x7FFF, CLIPPED set) with -32768.5 in Q, a line whose only clipped sample is
+       -32769.5 in Q (0x8000, CLIPPED set) with -32767.5 in I, and a line with ties from 32768.5
+       to 49150.5 and from -32770.5 to -49151.5 in both channels. Weights {1, -1, 3, 1, -3, 1} over
+       six taps, with tap 5 solved for a chosen residue of S + 2^13 modulo 2^14: ties with even and
+       with odd r, and with an odd r sums one bit away from a tie at each of bits 0 to 13 and at
+       16,383, which a wrong tie test would move. Each line checks that the model sees the planned
+       ties and clipped values.
+   * - ``+test=windows +seed=1``, ``+seed=2``
+     - Random ties. Sixteen sets whose weights are random multiples of 2^14, 2^13, 2^12, 2^11 or 1,
+       random blind tables and samples within 12,000, 24 lines. The run prints the ties that it
+       checked and fails with fewer than 200 in I or in Q, or with none kept or none moved.
+   * - ``+test=seqlen +seed=1``
+     - The running sum of the blind interval wrapping at the end of sequences of 2, 5, 6 and 9
+       positions (the transmit three intervals back), with different intervals past the end. A
+       position on the boundary of the transmit rule, ``C_1 + B = D`` with a blanking of 150 and
+       ``C_1 + B = D + 1`` with 151, as at 1,024 bins.
+   * - ``+test=intervals +seed=1``
+     - The held pulse of one beat with the start in the skid register at position 9, which is odd.
+       Eight pulses offered as soon as the last one ends, with gaps before 30% of the beats, so
+       that the port is idle in some cycles while a start is held.
+
+The model checks add the ties of the specification's table at both ends of the range: 32767.5
+gives 32767 and is clipped, 32766.5 gives 32766, -32767.5 and -32768.5 give -32768 and are not
+clipped, and -32769.5 gives -32768 and is clipped.
+
+With both defines the twelve runs pass (see Results above). Each two-tap line of the saturation
+run holds 249 to 280 ties in I and 234 to 258 in Q, about half of them moved down to even, and the
+six-tap line the 58 and 57 planned ones. The random runs checked 1,095 ties in I and 1,129
+in Q with seed 1, and 2,970 and 2,878 with seed 2, each over 12,288 samples, with 369 and 1,262
+samples holding a tie in both channels. The runs of release 1.5 with random weights meet few ties
+(one each in I and Q in the workload), so their rounding is judged mostly by the new cases. No
+check found the RTL at variance with the interface document. The same bench passes on the
+synthesized netlist of revision B and on its final netlist, from three random starts and from all
+ones (``signoff run signoff/freeport_azr_revb.toml --only lock,design,bench,gatesim --out
+build/bench-s21/revb-gatesim -j 4``, 24 of 24 items).
+
+Each new check was seen to fail on a bad input. The RTL inputs are copies of the RTL with one
+change each (``build/bench-s21/bad-rtl``), the bench inputs copies of the bench
+(``build/bench-s21/bad-bench``), all built with both defines, and the table gives the first failure
+of each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Bad input
+     - First failure
+   * - Tie flag never applied (half up)
+     - ``pulse 8 line 1 bin 136: got (427, 2493), model (427, 2492)`` in the workload. The
+       saturation and windows runs fail too.
+   * - Bit 0 cleared after the clip select
+     - ``pulse 6 line 0 bin 200: got (32766, -32768), model (32767, -32768)`` in the saturation run,
+       at 32767.5. The windows run fails too, and the workload passes.
+   * - Tie test without the two low bits
+     - ``pulse 12 line 0 bin 410: got (-4462, -4394), model (-4461, -4394)`` in the workload
+   * - Tie test without bit 2
+     - ``pulse 18 line 1 bin 153: got (-14717, -4140), model (-14717, -4139)`` in the saturation
+       run. The windows run fails too, and the workload passes.
+   * - REVISION at 0
+     - ``STATUS 0x00000000: REVISION 0, expected 1`` at the first STATUS read of every run
+   * - Bit 1 of the sequence's last index stuck at 1
+     - ``pulse 6 line 0 bin 129: got (-20947, 8755), model (3790, 1375)`` in the seqlen run
+   * - Bit 0 of BLANK inverted in D - B
+     - ``pulse 6 line 0 bin 250: got (-1958, -187), model (-12314, 965)`` in the seqlen run, at the
+       boundary position
+   * - Bit 0 of the skid register's position at 0
+     - ``pulse 15 line 0 bin 136: got (6252, 1338), model (4728, -865)`` in the intervals run
+   * - Skid register loaded in every held cycle
+     - ``rx_ready low at the start of pulse 19 with no line of pulse 17 or older unfinished`` in the
+       intervals run, in the beats with gaps
+   * - Random ties on weights without a common factor
+     - ``random ties: too few ties checked, or none kept or moved`` (0 in I, 1 in Q)
+   * - The 32767.5 line built with 32766.5
+     - ``tie at 32767.5 in I: the line has 0 clipped values, 1 planned``
+
+With the six rounding lines moved to the start of the saturation run, they alone catch the four
+rounding copies: half up at bin 0 of the mean of two taps (0.5 gives 1), the late clear at the
+32767.5 line (0x7FFE), and the two short tie tests at bins 1 and 3 of the six-tap line, whose Q
+sums lie one bit (bit 0 and bit 2 of S + 2^13) away from a tie.
+
+Mutants of revision B
+"""""""""""""""""""""
+
+The default draw (``build/bench-s21/revb``) gives 28 of 30 and 19 of 20 with the three survivors
+of the released levels (see Surviving mutants), and puts one mutant into the revision B logic,
+``low_bits_zero_q`` inverted in the tie test of Q, which the workload catches. Extra draws with
+``signoff run signoff/freeport_azr_revb.toml --only lock,design,bench,mutants --seed N --out
+build/bench-s21/FOLDER -j 4`` put five more into it, and every one is caught. No draw put a mutant
+into REVISION or the STATUS word of revision B, which the bad input above covers. The first
+draws (``revb-seedN``) were made before the derivative's cases, the wrap, the boundary position
+and the skid cases ran at revision B, and their survivors called for those cases. The draws were
+made again as those cases were added (``revb2-seedN`` for seeds 3, 4, 6, 7 and 8, ``revb3-seedN``
+for seeds 2 and 5, and ``revb5-seed9`` with the final bench).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 15 15 27 36
+
+   * - Seed
+     - First, all and control
+     - Again, all and control
+     - Revision B mutants, all caught
+     - Survivors left
+   * - 2
+     - 28 of 30, 19 of 20
+     - 30 of 30, 19 of 20
+     - Bit 1 of the tree's sum inverted in the low-bit test of I, ``low_bits_zero_q`` stuck at 1
+     - ``u_writer.bin_count[0]`` stuck at 0 while RUN is 0. Equivalent as ``bin_count`` never
+       reset (see Surviving mutants), since the count is not read before a start loads it.
+   * - 3
+     - 28 of 30, 18 of 20
+     - 29 of 30, 20 of 20
+     -
+     - The gated clock at ``A_CLK`` of a weight macro, as at 1,024 bins (a timing change)
+   * - 4
+     - 27 of 30, 20 of 20
+     - 29 of 30, 20 of 20
+     - ``!tie_q`` inverted
+     - ``u_mask.store`` inverted, equivalent as at 1,024 bins
+   * - 5
+     - 28 of 30, 17 of 20
+     - 28 of 30, 17 of 20
+     - ``tie_q`` stuck at 1
+     - The five of seed 5 at 1,024 bins, all open there
+   * - 6
+     - 29 of 30, 19 of 20
+     - 30 of 30, 19 of 20
+     -
+     - ``run`` stuck at 1 in the RUN-low branch of ``u_mask``. Equivalent: the interval that it
+       finishes after RUN falls is stored only with RUN at 1, and a pulse start of the new run
+       restarts the computation before any line reads that slot.
+   * - 7
+     - 30 of 30, 18 of 20
+     - 30 of 30, 18 of 20
+     - ``!tie_i`` inverted
+     - ``u_regfile.ack_delayed`` inverted, equivalent because its readers take it only through
+       the exclusive OR with its own delayed copy. ``u_mask.fetched[5]`` inverted, open: a copy
+       of the RTL with that bit inverted at every reader fails the saturation and windows runs,
+       so the mutant as drawn is not understood.
+   * - 8
+     - 28 of 30, 18 of 20
+     - 28 of 30, 18 of 20
+     -
+     - ``u_sequencer.read_sol`` and ``u_sequencer.active`` never reset, equivalent because their
+       inputs are reset and the resets last many cycles. The clock of the INTERVAL[4] gate
+       inverted, a timing change. ``hold_op`` stuck at 1 in the weight SRAM's read enable, as
+       ``sram_ren`` stuck at 1 (see Surviving mutants).
+   * - 9
+     - 27 of 30, 17 of 20
+     - 28 of 30, 18 of 20
+     -
+     - The clock of the SEQLEN gate inverted, a timing change. ``u_weights.readback_s1`` never
+       reset, equivalent because its input is reset. Bit 8 of the constant in the bank select of
+       ``u_taps.taps`` and the value after the clear of ``u_weights.orphan`` stuck at 0, both open
+       and not analysed.
+
+Comparison with release 1.5
+---------------------------
+
+``scripts/bench_compare.sh`` checks that revision B took nothing from release 1.5's bench at the
+define sets of the released levels. It takes release 1.5's model and bench from commit dbafdbf,
+which carry the CLIPPED and wide cases behind their defines, and the working tree's model and
+bench. It builds both as sign-off does (``--binary --timing``, the design file's RTL and defines,
+and the kit's SRAM models), runs the design file's twelve plusargs entries with
+``+period_ns=8.51`` on the same RTL, and compares the logs run by run. The verdict, the errors,
+the samples of the complete lines, the cycle count, the FIGURE lines and the whole log less
+Verilator's closing report must be equal, and every verdict must be BENCH PASS. The script stops
+with ``COMPARE FAIL`` when any run differs, and it refuses a design file with
+``FREEPORT_AZR_REVB``, which release 1.5 does not know. The clock-gate cell is modelled in the
+script from its Liberty function, a latch open while ``CLK`` is low, because the kit's model rests
+on a UDP with timing checks.
+
+``make bench-compare`` (``tb/bench.mk``) runs it for ``design.json`` (no define),
+``designs/freeport_azr_metal.json`` (``FREEPORT_AZR_CLIPPED``) and
+``designs/freeport_azr_wide.json`` (``FREEPORT_AZR_WIDE`` and ``FREEPORT_AZR_CLIPPED``), and
+``make bench-compare-test`` must see it fail on the workload's log with its figure changed to 999.
+With ``make bench-compare-test BENCH_COMPARE_DIR=build/bench-s21/compare`` the three comparisons
+pass with every log equal, and the bad log fails with
+``FAIL test=workload: figures samples_per_kcycle 1000 against samples_per_kcycle 999``. The tables
+of the three comparisons are kept in ``build/bench-s21/compare/frozen``, ``clipped`` and ``wide``
+(``table.txt``). Every run has no error on either side, and the workload prints
+``FIGURE samples_per_kcycle 1000`` on both sides at every define set. Samples count the complete
+lines:
+
+.. list-table:: Samples and cycles of the new bench, each equal to release 1.5's
+   :header-rows: 1
+   :widths: 31 23 23 23
+
+   * - Run
+     - No define
+     - CLIPPED
+     - 1,024 bins
+   * - ``+test=workload``
+     - 12,288, 20,525
+     - 12,288, 20,525
+     - 24,576, 39,469
+   * - ``+test=backpressure +seed=1``
+     - 8,192, 24,554
+     - 8,192, 24,554
+     - 16,384, 41,645
+   * - ``+test=resets +seed=1``
+     - 7,680, 34,536
+     - 7,680, 34,778
+     - 20,480, 95,911
+   * - ``+test=loadreset +seed=1``
+     - 0, 50,252
+     - 0, 50,252
+     - 0, 50,252
+   * - ``+test=loadreset +seed=2``
+     - 0, 50,242
+     - 0, 50,242
+     - 0, 50,242
+   * - ``+test=seqlen +seed=1``
+     - 9,728, 41,844
+     - 9,728, 41,844
+     - 19,456, 80,757
+   * - ``+test=windows +seed=1``
+     - 16,384, 21,647
+     - 16,384, 21,647
+     - 65,536, 92,220
+   * - ``+test=start +seed=1``
+     - 5,632, 27,004
+     - 5,632, 27,004
+     - 17,408, 92,704
+   * - ``+test=intervals +seed=1``
+     - 27,648, 38,221
+     - 27,648, 38,221
+     - 67,584, 109,300
+   * - ``+test=ahb +seed=1``
+     - 0, 19,435
+     - 0, 19,435
+     - 0, 21,369
+   * - ``+test=saturation +seed=1``
+     - 69,632, 76,508
+     - 72,704, 104,855
+     - 92,160, 159,693
    * - ``+test=windows +seed=2 ...``
-     - 0/0
-     - 16,384/16,384
-     - 21,668/21,668
-     - equal
-
-With ``FREEPORT_AZR_CLIPPED`` (R35) the twelve logs are
-equal as well, and differ from the table above only in the resets run (34,778 cycles) and the
-saturation run (72,704 samples, 104,855 cycles). Every verdict is BENCH PASS, and the workload
-prints ``FIGURE samples_per_kcycle 1000`` on both sides in both comparisons.
-
-Two bad inputs were seen to fail. The workload's log with its figure changed gives
-``FAIL test=workload: figures samples_per_kcycle 1000 against samples_per_kcycle 999``, and a new
-bench with the workload's check of PULSE_ERROR, FRAME_ERROR and BLIND_COUNT removed
-(``--bench``, R35) gives
-``FAIL test=workload: cycles 20525 against 20435``, since that check reads the bus.
+     - 16,384, 21,668
+     - 16,384, 21,668
+     - 65,536, 92,241
 
 The project's own checks
 ------------------------
@@ -660,9 +896,9 @@ The project's own checks
        the tables unwritten (DR-5, DR-8). No control output and no defined bit of CTRL or STATUS may
        be unknown after reset. Fails on a skipped or 1 ns reset. See below.
    * - ``scripts/bench_compare.sh``
-     - Release 1.4's model and bench against the working tree's, run by run on the same RTL,
-       without defines and with ``FREEPORT_AZR_CLIPPED`` (see Comparison with release 1.4). Fails
-       on the workload's log with its figure changed.
+     - Release 1.5's model and bench against the working tree's, run by run on the same RTL,
+       without defines, with ``FREEPORT_AZR_CLIPPED`` and at 1,024 bins (see Comparison with
+       release 1.5). Fails on the workload's log with its figure changed.
    * - ``scripts/scan_flush.sh``
      - Shifts a pattern through every scan chain of the final netlist and checks each chain's
        length and contents at ``scan_out``. Fails on a netlist with two scan inputs exchanged.
@@ -945,10 +1181,16 @@ Known weaknesses
 * The latency of 7 cycles is checked by an assertion in the RTL, since it is not visible at the
   ports. At 1,024 bins the bench bounds the latency of bin 1,023 from above, from the earliest read
   that the line start allows, and only for line 0 of a pulse whose start is timed from the pulse.
-* The model and bench at 512 bins are release 1.4's, so the cases that the extra draws of mutants
-  called for (see Surviving mutants) run at 1,024 bins only.
-* The comparison with release 1.4 counts samples from the complete lines that each run prints, and
-  the cycle count and the equal log stand for the samples of lines cut by a reset.
+* Without ``FREEPORT_AZR_REVB`` the model and bench are release 1.5's, so the cases that the extra
+  draws of mutants called for (see Surviving mutants and Mutants of revision B) run only at 1,024
+  bins and at revision B, and the wrap, boundary and skid cases of revision B only there.
+* The comparison with release 1.5 counts samples from the complete lines that each run prints, and
+  the cycle count and the equal log stand for the samples of lines cut by a reset. It cannot judge
+  revision B, which release 1.5 does not know.
+* The REVISION compare skips the STATUS reads of a transfer list that a fabric reset cut, since
+  such a read can complete with the reset value of the address register.
+* No draw has put a mutant into REVISION, which only its bad copy has tested. The extra draws of
+  revision B leave survivors in older logic, two of them not analysed (see Mutants of revision B).
 * Up to R8 the comparison of the final netlist with the RTL did not prove 100 registers that
   synthesis merged or removed (then listed under ``[[retimed]]``) or what they fed: 80 of 17,690
   compare points rested on 20,000 random cycles. The redundant state left the RTL at commit ddbf412

@@ -10,8 +10,8 @@ fail() {
     exit 1
 }
 
-RELEASE=7e82120
-THREADS=6
+RELEASE=dbafdbf
+THREADS=4
 
 # run by run: verdict, errors, lines and samples checked, cycles, figures, and the whole log less
 # Verilator's closing report
@@ -99,7 +99,7 @@ design=$1
 out=$2
 [ -f "$design" ] || fail "no design file $design"
 [ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
-for tool in verilator git patch python3; do
+for tool in verilator git python3; do
     command -v "$tool" >/dev/null || fail "missing tool $tool"
 done
 
@@ -113,9 +113,12 @@ defines=$(read_design "print(' '.join(d.get('defines') or []))")
 top=$(read_design "print(d['bench']['top'])")
 period=$(read_design "print(d['clocks'][0]['period_ns'])")
 case " $defines " in
-    *" FREEPORT_AZR_WIDE "*) fail "release 1.4 has no bench for FREEPORT_AZR_WIDE" ;;
+    *" FREEPORT_AZR_REVB "*) fail "release 1.5 has no bench for FREEPORT_AZR_REVB" ;;
 esac
 bins=512
+case " $defines " in
+    *" FREEPORT_AZR_WIDE "*) bins=1024 ;;
+esac
 
 models="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
 for macro in $macros; do
@@ -141,16 +144,9 @@ endmodule
 CELLS
 models="$models $out/cells.sv"
 
-# release 1.4's sources beside the working tree's
-git show "$RELEASE:tb/freeport_azr_tb.sv" > "$out/reference/tb/freeport_azr_tb.sv"
-git show "$RELEASE:model/azr_model_pkg.sv" > "$out/reference/model/azr_model_pkg.sv"
-case " $defines " in
-    *" FREEPORT_AZR_CLIPPED "*)
-        for part in tb model; do
-            git show "$RELEASE:eco/clip/$part.patch" | patch -s -d "$out/reference" -p1 --no-backup-if-mismatch \
-                || fail "the release's eco/clip/$part.patch does not apply"
-        done ;;
-esac
+# release 1.5's sources beside the working tree's
+git show "$RELEASE:tb/freeport_azr_tb.sv" > "$out/reference/tb/freeport_azr_tb.sv" || fail "no bench in $RELEASE"
+git show "$RELEASE:model/azr_model_pkg.sv" > "$out/reference/model/azr_model_pkg.sv" || fail "no model in $RELEASE"
 cp "$bench" "$out/new/tb/freeport_azr_tb.sv"
 cp model/azr_model_pkg.sv "$out/new/model/azr_model_pkg.sv"
 
@@ -182,5 +178,5 @@ done > "$out/runs.txt"
 xargs -P "$THREADS" -I{} sh -c "exec {}" < "$out/runs.txt" || true
 
 compare_logs "$out/reference/logs" "$out/new/logs" "$bins" "$out/table.txt" \
-    || fail "the new bench differs from release 1.4's with defines: ${defines:-none}"
+    || fail "the new bench differs from release 1.5's with defines: ${defines:-none}"
 echo "COMPARE PASS $design (defines: ${defines:-none})"

@@ -1,5 +1,5 @@
-# release 1.4's testbench and model against the working tree's, run by run on the same RTL,
-# without defines and with FREEPORT_AZR_CLIPPED
+# release 1.5's testbench and model against the working tree's, run by run on the same RTL, at
+# every define set of a released level
 BENCH_COMPARE_DIR ?= build/bench-compare
 
 .PHONY: bench-compare bench-compare-test
@@ -7,6 +7,7 @@ BENCH_COMPARE_DIR ?= build/bench-compare
 bench-compare:
 	scripts/bench_compare.sh design.json $(BENCH_COMPARE_DIR)/frozen
 	scripts/bench_compare.sh designs/freeport_azr_metal.json $(BENCH_COMPARE_DIR)/clipped
+	scripts/bench_compare.sh designs/freeport_azr_wide.json $(BENCH_COMPARE_DIR)/wide
 
 # the comparison must fail on a log with one figure changed
 bench-compare-test: bench-compare
