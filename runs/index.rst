@@ -379,3 +379,12 @@ the SRAMs. A dash means the stage was not reached or the figure was not measured
      - 0
      - 744,033
      - Release 1.5
+   * - R41
+     - Revision B by an all-layer ECO of both metal levels' final layouts (start equal to release 1.5's digest): 128 and 127 cells added, none moved, resized or removed, 257 and 260 nets rerouted, routed clean with the nets over the new cells let go; first sign-off of ``freeport_azr_revb`` (28 passed; failed ``frozen`` on the four new clock sinks, since listed, ``record`` and one ``gatesim`` run) and ``freeport_azr_revb_fast`` (29 passed; failed ``frozen`` and ``record``). Worst figures over the two levels
+     - +0.104
+     - 0
+     - +0.047
+     - 0
+     - 0
+     - 740,068
+     - Revision B, first pass at both levels (R41)

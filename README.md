@@ -11,7 +11,10 @@ the same RTL in the kit update's restricted kit, on the same footprint. Two more
 `freeport_azr_metal_eco` and `freeport_azr_metal_fast`, add a sticky CLIPPED bit to STATUS on the
 ECO level and the speed grade by a change of Metal1 to Metal5 alone on their spare field. A sixth,
 the wide derivative `freeport_azr_wide`, is the same RTL at 1,024 bins with eight 1024x32 history
-SRAMs and CLIPPED, on a floorplan of its own, for the chip's wide-swath variant.
+SRAMs and CLIPPED, on a floorplan of its own, for the chip's wide-swath variant. Revision B,
+`freeport_azr_revb` and `freeport_azr_revb_fast`, adds round half to even at the output and a
+REVISION field in STATUS to both metal levels by an all-layer ECO of their final layouts, for the
+eight-slice chip's second mask set.
 
 ![Frozen level of release 1.3 (run R31, drawn alike in R27), spare clusters in green](runs/pictures/r27_spares.png)
 
@@ -33,15 +36,29 @@ derivative's new clock tree").
 | `freeport_azr_metal_fast` | speed grade with CLIPPED, Metal1 to Metal5 changed on the spare field | restricted | SIGNOFF PASS, 31 passed |
 | `freeport_azr_wide` | wide derivative, 1,024 bins, CLIPPED, eight 1024x32 history SRAMs, outline of its own | restricted | SIGNOFF PASS, 30 passed |
 
+| Level | Build | Kit | First sign-off run, R41 |
+|---|---|---|---|
+| `freeport_azr_revb` | metal ECO level with round half to even and REVISION, all-layer ECO of its final layout | restricted | not signed off: SIGNOFF FAIL, 28 passed; `frozen` (the four new registers as clock-tree sinks, since listed), `record` (no row yet) and `gatesim` (one run of the bench of that time, see the run record) |
+| `freeport_azr_revb_fast` | metal speed grade with round half to even and REVISION, all-layer ECO of its final layout | restricted | not signed off: SIGNOFF FAIL, 29 passed; `frozen` (the same four sinks, since listed) and `record` |
+
+Revision B is made and has had its first sign-off run, and is not signed off yet (see below). The
+six levels of release 1.5 are unchanged by it: without `FREEPORT_AZR_REVB` the synthesized netlists
+of the three base levels pass release 1.4's digest and those of the RTL with CLIPPED alone and with
+the wide defines pass release 1.5's (`make netlist-digest-check`), and the testbench's logs equal
+release 1.5's run by run (`make bench-compare`).
+
 The five levels of release 1.4 come out of release 1.5 unchanged. Their synthesized netlists equal
 release 1.4's by a committed digest, their final DEFs equal those of release 1.4's release run R33
 byte for byte, and their sign-off figures equal R33's apart from the bench's simulation time. Which cell goes into which chip is given in
 the integration notes (section Levels). Releases 1.0 (55e7b85), 1.1 (a2c3ed1), 1.2 (284174c), 1.3
-(5de4a31) and 1.4 (7e82120) stay buildable from their own commits, and each has a release record
-in `runs/`.
+(5de4a31), 1.4 (7e82120) and 1.5 (dbafdbf) stay buildable from their own commits, and each has a
+release record in `runs/`.
 
 Left open:
 
+- Revision B is not signed off. Its record run and release run are still to come, and its routing
+  step's antenna cure by a new diode in the fill has not been exercised, since neither level broke
+  the antenna rule (run record "Revision B, first pass at both levels").
 - Not run: DRC density rules and the kit's extra rules (sign-off does not run them at this size),
   the inside of the SRAM macros in DRC and LVS, glitch power, and equivalence with `scan_en` at 1.
 - Three surviving mutants at every level, equivalent at the ports, and at 1,024 bins seven more of
@@ -55,8 +72,7 @@ Left open:
   routed load stage (`flow/loads_wide.tcl`) repeats the tail of the released levels' stage.
 - The CLIPPED fix uses 29 spare cells where the plan estimated about a dozen, since the clear on
   RUN rising needs four repeaters to meet the antenna rule. The cure of an antenna violation by a
-  jump to a higher layer is not a step of the metal-only procedure. Round half to even waits for a
-  base revision (Freeport-AZR specification, section Output clip flag).
+  jump to a higher layer is not a step of the metal-only procedure.
 - Thin margins: setup at the speed grade's history read of bank 6 (+0.149 ns), the ECO level's
   `hrdata[0]` (+0.117 ns, and +0.104 ns at the metal ECO level), hold at the frozen level's
   `scan_in[4]` input (+0.038 ns), the slew at the frozen level's weight SRAM input `A_DIN[13]`
@@ -182,13 +198,13 @@ beside other jobs.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file; top `freeport_azr`, sizes in `freeport_azr_pkg` |
-| `design.json`, `designs/` | Design files by level: none of the defines (frozen, ECO, speed grade), `FREEPORT_AZR_CLIPPED` (metal levels), both (wide derivative) |
+| `design.json`, `designs/` | Design files by level: none of the defines (frozen, ECO, speed grade), `FREEPORT_AZR_CLIPPED` (metal levels), with `FREEPORT_AZR_WIDE` (wide derivative), with `FREEPORT_AZR_REVB` (revision B) |
 | `model/`, `tb/` | Reference model and self-checking testbench |
 | `constraints/` | SDC by mode (`func.sdc`, `shift.sdc`) and the flow's own `flow.sdc` |
 | `flow/` | ORFS synthesis settings, the Tcl stages from floorplan to GDS, and the hand-off views |
-| `eco/` | The kit update: derivation and check of the restricted kit, the ECO script and its checks; the metal-only procedure, and CLIPPED: its base-layer digests, used spares and fix script |
+| `eco/` | The kit update: derivation and check of the restricted kit, the ECO script and its checks; the metal-only procedure, and CLIPPED: its base-layer digests, used spares and fix script; revision B: its start digests and the edit and routing scripts |
 | `scripts/`, `tests/` | The project's own checks and their inputs |
-| `signoff/` | Sign-off configurations of the six levels, locked limits, feed points and open items |
+| `signoff/` | Sign-off configurations of the eight levels, locked limits, feed points and open items |
 | `doc/` | Specification, interface, integration notes, verification, design review |
 | `runs/` | Table of runs, a record of each run that decided something, and sign-off figures |
 
@@ -205,15 +221,19 @@ CI (`.ci/run`) calls `make ci`, the project's test command.
 
 | Command | What it does |
 |---|---|
-| `make ci` | `make test` and `make test-wide`, the flow through detailed placement, the floorplan check and its failure test, the spare report of the placed layout and its failure test, `signoff run --early` on the placed frozen level and on the ECO level's swapped netlist, the restricted kit's check of that netlist and its failure test (one banned cell put in), the four-state reset simulation, the restricted kit's check and its failure test, the speed grade through detailed placement with its floorplan check, early run and spare report, for CLIPPED the design and bench checks with the define and `signoff run --early` of both metal levels on the synthesis of the RTL with it, and `make ci-wide` |
+| `make ci` | `make test` and `make test-wide`, the flow through detailed placement, the floorplan check and its failure test, the spare report of the placed layout and its failure test, `signoff run --early` on the placed frozen level and on the ECO level's swapped netlist, the restricted kit's check of that netlist and its failure test (one banned cell put in), the four-state reset simulation, the restricted kit's check and its failure test, the speed grade through detailed placement with its floorplan check, early run and spare report, for CLIPPED the design and bench checks with the define and `signoff run --early` of both metal levels on the synthesis of the RTL with it, `make ci-wide`, for revision B `make ci-revb` and `make revb-test`, the netlist digests' failure test and the final-layout digest's failure test on the placed layout |
 | `make clip-test`, `make clip-netlist` | The lock, design, bench, coverage and mutant checks with `FREEPORT_AZR_CLIPPED`, and the synthesis of the RTL with it (with the kit ECO's swaps), the metal levels' reference |
 | `make LEVEL=freeport_azr_wide dplace`, `make ci-wide`, `make test-wide` | The wide derivative through detailed placement in `build/flow_wide` and `build/freeport_azr_wide`; with its floorplan check and failure test, early sign-off run and spare report; and its bench, coverage and mutants |
 | `make wide-gds`, `make wide-checks`, `make views-wide` | The derivative to GDS; its own checks of the final layout with their failure tests (among them the read path of each bank after the tree and at the end with the capture rule); its views with the cell named `freeport_azr_wide` and the name check |
 | `make wide-read-paths`, `make wide-pictures` | The derivative's read path of each bank at placement, and its density map and layout picture |
-| `make netlist-digest-check`, `make netlist-digest-test` | The released levels' synthesized netlists against release 1.4's committed digest, and the check's failure test on a netlist with one line changed |
-| `make bench-compare`, `make bench-compare-test` | Release 1.4's testbench and model against the working tree's, run by run on the same RTL, without defines and with `FREEPORT_AZR_CLIPPED`, and the comparison's failure test |
+| `make netlist-digest-check`, `make netlist-digest-test` | The three base levels' synthesized netlists against release 1.4's committed digest, and those of the RTL with `FREEPORT_AZR_CLIPPED` alone and with the wide defines against release 1.5's, and the check's failure test on netlists with one line changed |
+| `make bench-compare`, `make bench-compare-test` | Release 1.5's testbench and model against the working tree's, run by run on the same RTL, without defines, with `FREEPORT_AZR_CLIPPED` and with the wide defines, and the comparison's failure test |
 | `make metal-eco`, `make metal-fast` | The metal levels: the start's check against release 1.3's base-layer digest, then the CLIPPED fix (`eco/clip_fix.tcl`) in `build/freeport_azr_metal_eco` and `build/freeport_azr_metal_fast` |
 | `make metal-checks`, `make metal-checks-fast`, `make metal-pictures` | Each metal level's own checks (digest failure test, floorplan and grid against the start, banned cells, clocks, hold share, TopMetal2, spare report with the used cells, scan flush), and the pictures with the used spares and their nets |
+| `make revb-netlist`, `make revb-test`, `make ci-revb` | The synthesis of the RTL with `FREEPORT_AZR_CLIPPED` and `FREEPORT_AZR_REVB` (with the kit ECO's swaps), revision B's equivalence reference; the lock, design, bench, coverage and mutant checks with both defines; and the early run of both revision B levels on that synthesis |
+| `make revb-eco`, `make revb-fast` | The revision B levels: the start's check against release 1.5's final-layout digest, then the edit and placement (`eco/revb_edit.tcl`, database `1_edit.odb`) and the routing of the changed nets (`eco/revb_route.tcl`) in `build/freeport_azr_revb` and `build/freeport_azr_revb_fast` |
+| `make revb-checks`, `make revb-checks-fast`, `make revb-pictures` | Each revision B level's own checks (start check's failure test, floorplan and grid against the start, banned cells, clocks, hold share, TopMetal2, spare report with the metal fix's used cells, scan flush through `scan_chains.txt` with its failure test), and the pictures of the change with the added cells marked |
+| `make final-digest-check`, `make final-digest-test`, `make final-digest-placed-test` | Both metal levels' final layouts against release 1.5's committed digests (every instance and every net's wires), the check's failure test on a copy with one cell moved by one site, and the same failure test on the placed layout that CI builds |
 | `make metal-fix`, `make metal-fix-signoff` | The metal-only procedure on a scratch copy of the ECO level in `build/metal_fix` (two spare inverters in front of one load pin), and its sign-off with base layers, pins and grid frozen. `METAL_FIX_DISTANCE`, `METAL_FIX_METHOD`, `METAL_FIX_DIODE` and `METAL_FIX_DIR` vary the fix (see `eco/metal_fix.mk`) |
 | `make spare-report`, `make spare-picture` | The spare field of a layout against its plan (`SPARE_DB=...`, the level's final layout by default), and its picture with the clusters marked |
 | `make test` | The lock, design, testbench, coverage and mutant checks of `signoff` |
@@ -225,6 +245,6 @@ CI (`.ci/run`) calls `make ci`, the project's test command.
 | `make cts-power` | Workload power of the clock tree stage by group, tree level, master and clock gate, with the activity of an earlier sign-off run (`ACTIVITY=...`) |
 | `make views-compare BASE_VIEWS=DIR` | Outline, pins and obstructions of each level's abstract against the views of another build, such as release 1.1's; the speed grade's against that build's frozen level |
 | `make views`, `make views-check` | Hand-off views of every level in `build/views/<level>/` (GDS, abstract LEF, Liberty and SPEF per corner, SDC per mode, netlist, pin order), and their check |
-| `make -j 3 -k signoff` | The netlist digest check, then all six levels from a clean checkout to GDS, every own script with its failure test, then `signoff` on each level, the load margin on sign-off's extraction and the spare report with the workload's power, and the worst-path excerpts. `RECORD=--record` writes the figures into `runs/signoff.csv`; `RELEASE=--release` judges the release bars, in a run of its own |
+| `make -j 3 -k signoff` | The netlist digest check, then all eight levels from a clean checkout to GDS, every own script with its failure test, then `signoff` on each level, the load margin on sign-off's extraction and the spare report with the workload's power, and the worst-path excerpts. `RECORD=--record` writes the figures into `runs/signoff.csv`; `RELEASE=--release` judges the release bars, in a run of its own |
 
 `build/` is not committed; each stage reruns when the content of its inputs changes.
