@@ -121,7 +121,7 @@ The bench that the run compiled from the working tree was an intermediate state 
 cases, whose longer seqlen run still had the old watchdog. With the bench of the next commit,
 ``signoff run signoff/freeport_azr_revb.toml --only lock,design,bench,gatesim`` passed 24 of 24
 items on the same netlists (synthesis and final layout), and the bench, coverage and mutants passed
-at all four define sets (Freeport-AZR verification, section Testbench runs).
+at all four define sets (verification document, section Testbench runs).
 
 Every other check passed at both levels, among them ``equiv`` against the synthesis of the RTL with
 both defines and ``rtl`` against that RTL (6 of 6 items each), ``electrical`` (no net over the
