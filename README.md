@@ -59,13 +59,19 @@ Left open:
 - Revision B is not signed off. Its record run and release run are still to come, and its routing
   step's antenna cure by a new diode in the fill has not been exercised, since neither level broke
   the antenna rule (run record "Revision B, first pass at both levels").
-- Not run: DRC density rules and the kit's extra rules (sign-off does not run them at this size),
-  the inside of the SRAM macros in DRC and LVS, glitch power, and equivalence with `scan_en` at 1.
+- Not run: the DRC density rules in any run, the inside of the SRAM macros in DRC and LVS, glitch
+  power, and equivalence with `scan_en` at 1. The kit's extra DRC rules ran in the record runs and
+  in R41 (862 rules, R39's and R41's DRC notes) and not in the release runs, since sign-off leaves
+  them out of a release of over 10,000 cells (590 rules, R40's note "the kit's extra rules were not
+  run").
 - Three surviving mutants at every level, equivalent at the ports, and at 1,024 bins seven more of
   the extra draws (two timing-only, one undefined `hrdata`, four argued equivalent without proof).
   The reasons are in the verification document (section Surviving mutants). The derivative's own
-  bench cases run only with `FREEPORT_AZR_WIDE`, since the bench without defines must stay
-  release 1.4's.
+  bench cases run only with `FREEPORT_AZR_WIDE`, and revision B's only with `FREEPORT_AZR_REVB`,
+  since the bench without them must stay release 1.5's. At revision B the new logic is in the
+  draws and every mutant there is caught. Eight extra draws leave survivors in older logic, among them `u_mask.fetched[5]` inverted (not understood,
+  since a copy with that bit inverted fails the bench) and two that are not analysed (verification
+  document, section Mutants of revision B).
 - The derivative's spare field is 73 clusters and 2.76% of its cell area, over the plan's under 2%,
   since its grid keeps the released levels' pitch, which holds every register within 200 um of a
   cluster, over a die 17% larger each way. Its
@@ -191,7 +197,8 @@ workload.
 
 CI runs `make ci` on every commit that lands. Runs of `.ci/run` on clean clones of this tree with
 an empty HOME took 14.3 to 23.6 minutes on an otherwise idle machine, and 19.1 to 30.4 minutes
-beside other jobs.
+beside other jobs, before revision B joined CI. With revision B (commit 6b1824e) it took 24.2
+minutes beside a full `make signoff`; no run on an idle machine was made with it.
 
 ## Repository
 
