@@ -59,7 +59,14 @@ $(MAKE) --no-print-directory revb-start-test START_LAYOUT=$(2) START_DIGEST=$(3)
 $(call changed_layout_checks,$(1),$(2),$(4),revb)
 endef
 
-revb-checks: revb-eco
+# four-state reset simulation with both defines, of the RTL and of its
+# synthesis
+.PHONY: xcheck-revb
+xcheck-revb: revb-netlist
+	LEVEL=freeport_azr_revb scripts/xcheck.sh --out build/xcheck-revb/rtl
+	LEVEL=freeport_azr_revb scripts/xcheck.sh --out build/xcheck-revb/netlist --netlist $(REVB_NETLIST)
+
+revb-checks: revb-eco xcheck-revb
 	$(call revb_checks,$(REVB_ECO_DIR),$(METAL_ECO_DIR)/6_final.odb,eco/revb/final_freeport_azr_metal_eco.digest,8.51)
 
 revb-checks-fast: revb-fast

@@ -33,10 +33,13 @@ done
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 bank_master=RM_IHPSG13_1P_512x32_c2_bm_bist
 design=design.json
-if [ "${LEVEL:-}" = freeport_azr_wide ]; then
-    bank_master=RM_IHPSG13_1P_1024x32_c2_bm_bist
-    design=designs/freeport_azr_wide.json
-fi
+case "${LEVEL:-}" in
+    freeport_azr_wide)
+        bank_master=RM_IHPSG13_1P_1024x32_c2_bm_bist
+        design=designs/freeport_azr_wide.json ;;
+    freeport_azr_revb | freeport_azr_revb_fast)
+        design=designs/freeport_azr_revb.json ;;
+esac
 defines=$(python3 -c "import json; print(' '.join('-D' + name for name in json.load(open('$design')).get('defines', [])))") \
     || fail "cannot read the defines of $design"
 liberty=$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib

@@ -239,7 +239,7 @@ CI (`.ci/run`) calls `make ci`, the project's test command.
 | `make metal-checks`, `make metal-checks-fast`, `make metal-pictures` | Each metal level's own checks (digest failure test, floorplan and grid against the start, banned cells, clocks, hold share, TopMetal2, spare report with the used cells, scan flush), and the pictures with the used spares and their nets |
 | `make revb-netlist`, `make revb-test`, `make ci-revb` | The synthesis of the RTL with `FREEPORT_AZR_CLIPPED` and `FREEPORT_AZR_REVB` (with the kit ECO's swaps), revision B's equivalence reference; the lock, design, bench, coverage and mutant checks with both defines; and the early run of both revision B levels on that synthesis |
 | `make revb-eco`, `make revb-fast` | The revision B levels: the start's check against release 1.5's final-layout digest, then the edit and placement (`eco/revb_edit.tcl`, database `1_edit.odb`) and the routing of the changed nets (`eco/revb_route.tcl`) in `build/freeport_azr_revb` and `build/freeport_azr_revb_fast` |
-| `make revb-checks`, `make revb-checks-fast`, `make revb-pictures` | Each revision B level's own checks (start check's failure test, floorplan and grid against the start, banned cells, clocks, hold share, TopMetal2, spare report with the metal fix's used cells, scan flush through `scan_chains.txt` with its failure test), and the pictures of the change with the added cells marked |
+| `make revb-checks`, `make revb-checks-fast`, `make revb-pictures` | Each revision B level's own checks (the four-state reset simulation of the RTL with both defines and of its synthesis, `make xcheck-revb`, start check's failure test, floorplan and grid against the start, banned cells, clocks, hold share, TopMetal2, spare report with the metal fix's used cells, scan flush through `scan_chains.txt` with its failure test), and the pictures of the change with the added cells marked |
 | `make final-digest-check`, `make final-digest-test`, `make final-digest-placed-test` | Both metal levels' final layouts against release 1.5's committed digests (every instance and every net's wires), the check's failure test on a copy with one cell moved by one site, and the same failure test on the placed layout that CI builds |
 | `make metal-fix`, `make metal-fix-signoff` | The metal-only procedure on a scratch copy of the ECO level in `build/metal_fix` (two spare inverters in front of one load pin), and its sign-off with base layers, pins and grid frozen. `METAL_FIX_DISTANCE`, `METAL_FIX_METHOD`, `METAL_FIX_DIODE` and `METAL_FIX_DIR` vary the fix (see `eco/metal_fix.mk`) |
 | `make spare-report`, `make spare-picture` | The spare field of a layout against its plan (`SPARE_DB=...`, the level's final layout by default), and its picture with the clusters marked |
