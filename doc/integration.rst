@@ -141,7 +141,7 @@ another path runs synthesis and every stage after it again.
      - Hand-off views of each level in ``build/views/<level>/``
    * - 8
      - ``views-check``, ``signoff``
-     - Check of every set of views, and sign-off of every level (``make -j 3 -k signoff``)
+     - Check of every set of views, and sign-off of every level (``make -j 5 -k signoff``)
 
 The wide derivative is built by the same targets with ``LEVEL=freeport_azr_wide``, which takes the
 sources and defines of ``designs/freeport_azr_wide.json``, synthesizes into ``build/flow_wide`` and

@@ -388,3 +388,12 @@ the SRAMs. A dash means the stage was not reached or the figure was not measured
      - 0
      - 740,068
      - Revision B, first pass at both levels (R41)
+   * - R42
+     - ``make -j 3 -k signoff RECORD=--record`` of the eight levels from a clean clone of 6b1824e, stopped after 1 h 35 min with the ECO chain waiting for a job slot behind queued sign-off runs; final DEFs of the six released levels equal R40's (the metal ECO level's built afterwards in the same clone); frozen level SIGNOFF PASS with R40's figures; both revision B levels rebuilt (DEFs equal R41's), every own check passing, and SIGNOFF PASS (30 passed each) with ``--record`` in runs of their own. Worst figures over the two revision B levels
+     - +0.104
+     - 0
+     - +0.047
+     - 0
+     - 0
+     - 740,068
+     - Record run of eight levels, stopped, and revision B rebuilt and recorded (R42)

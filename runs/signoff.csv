@@ -74,6 +74,36 @@ freeport_azr_metal_fast,setup_slack_ns,0.149519
 freeport_azr_metal_fast,synth_cells,40016
 freeport_azr_metal_fast,timed_endpoints,22622
 freeport_azr_metal_fast,wire_length_um,2.78577e+06
+freeport_azr_revb,bench_samples_per_kcycle,1000
+freeport_azr_revb,cell_area_um2,737022
+freeport_azr_revb,core_area_um2,2.56575e+06
+freeport_azr_revb,die_area_um2,2.63706e+06
+freeport_azr_revb,die_aspect_ratio,1.48954
+freeport_azr_revb,excepted_endpoints,1622
+freeport_azr_revb,exceptions,18
+freeport_azr_revb,hold_slack_ns,0.060001
+freeport_azr_revb,max_delays_ns,8.51
+freeport_azr_revb,period_ns,8.51
+freeport_azr_revb,power_mw,47.1415
+freeport_azr_revb,setup_slack_ns,0.103983
+freeport_azr_revb,synth_cells,40192
+freeport_azr_revb,timed_endpoints,22638
+freeport_azr_revb,wire_length_um,2.80369e+06
+freeport_azr_revb_fast,bench_samples_per_kcycle,1000
+freeport_azr_revb_fast,cell_area_um2,740068
+freeport_azr_revb_fast,core_area_um2,2.56575e+06
+freeport_azr_revb_fast,die_area_um2,2.63706e+06
+freeport_azr_revb_fast,die_aspect_ratio,1.48954
+freeport_azr_revb_fast,excepted_endpoints,1622
+freeport_azr_revb_fast,exceptions,18
+freeport_azr_revb_fast,hold_slack_ns,0.047496
+freeport_azr_revb_fast,max_delays_ns,7.69
+freeport_azr_revb_fast,period_ns,7.69
+freeport_azr_revb_fast,power_mw,52.0848
+freeport_azr_revb_fast,setup_slack_ns,0.149581
+freeport_azr_revb_fast,synth_cells,40192
+freeport_azr_revb_fast,timed_endpoints,22638
+freeport_azr_revb_fast,wire_length_um,2.7951e+06
 freeport_azr_wide,bench_samples_per_kcycle,1000
 freeport_azr_wide,cell_area_um2,744033
 freeport_azr_wide,core_area_um2,3.49796e+06

@@ -36,16 +36,19 @@ derivative's new clock tree").
 | `freeport_azr_metal_fast` | speed grade with CLIPPED, Metal1 to Metal5 changed on the spare field | restricted | SIGNOFF PASS, 31 passed |
 | `freeport_azr_wide` | wide derivative, 1,024 bins, CLIPPED, eight 1024x32 history SRAMs, outline of its own | restricted | SIGNOFF PASS, 30 passed |
 
-| Level | Build | Kit | First sign-off run, R41 |
+| Level | Build | Kit | First run, R41; record run, R42 |
 |---|---|---|---|
-| `freeport_azr_revb` | metal ECO level with round half to even and REVISION, all-layer ECO of its final layout | restricted | not signed off: SIGNOFF FAIL, 28 passed; `frozen` (the four new registers as clock-tree sinks, since listed), `record` (no row yet) and `gatesim` (one run of the bench of that time, see the run record) |
-| `freeport_azr_revb_fast` | metal speed grade with round half to even and REVISION, all-layer ECO of its final layout | restricted | not signed off: SIGNOFF FAIL, 29 passed; `frozen` (the same four sinks, since listed) and `record` |
+| `freeport_azr_revb` | metal ECO level with round half to even and REVISION, all-layer ECO of its final layout | restricted | not signed off yet. R41 (scripts of 84391cf): SIGNOFF FAIL, 28 passed, failing `frozen` on the four new clock sinks (now listed), `record` and one `gatesim` run of an intermediate bench. R42 (cd64a7f, rebuilt from a clean clone): SIGNOFF PASS, 30 passed, in a sign-off run of its own |
+| `freeport_azr_revb_fast` | metal speed grade with round half to even and REVISION, all-layer ECO of its final layout | restricted | not signed off yet. R41: SIGNOFF FAIL, 29 passed, failing `frozen` and `record`. R42: SIGNOFF PASS, 30 passed, in a sign-off run of its own |
 
-Revision B is made and has had its first sign-off run, and is not signed off yet (see below). The
+Revision B is made, and both of its levels gave SIGNOFF PASS in sign-off runs of their own in R42
+(record "Record run of eight levels, stopped, and revision B rebuilt and recorded"). They are not
+signed off yet, since that needs one `make signoff` of all eight levels, which R42 did not finish. The
 six levels of release 1.5 are unchanged by it: without `FREEPORT_AZR_REVB` the synthesized netlists
 of the three base levels pass release 1.4's digest and those of the RTL with CLIPPED alone and with
-the wide defines pass release 1.5's (`make netlist-digest-check`), and the testbench's logs equal
-release 1.5's run by run (`make bench-compare`).
+the wide defines pass release 1.5's (`make netlist-digest-check`), the testbench's logs equal
+release 1.5's run by run (`make bench-compare`), and the final DEFs that R42 rebuilt from a clean
+clone for all six levels equal R40's byte for byte.
 
 The five levels of release 1.4 come out of release 1.5 unchanged. Their synthesized netlists equal
 release 1.4's by a committed digest, their final DEFs equal those of release 1.4's release run R33
@@ -56,7 +59,8 @@ release record in `runs/`.
 
 Left open:
 
-- Revision B is not signed off. Its record run and release run are still to come, and its routing
+- Revision B is not signed off. One `make signoff` of all eight levels and the release run are
+  still to come, and its routing
   step's antenna cure by a new diode in the fill has not been exercised, since neither level broke
   the antenna rule (run record "Revision B, first pass at both levels").
 - Not run: the DRC density rules in any run, the inside of the SRAM macros in DRC and LVS, glitch
@@ -252,6 +256,6 @@ CI (`.ci/run`) calls `make ci`, the project's test command.
 | `make cts-power` | Workload power of the clock tree stage by group, tree level, master and clock gate, with the activity of an earlier sign-off run (`ACTIVITY=...`) |
 | `make views-compare BASE_VIEWS=DIR` | Outline, pins and obstructions of each level's abstract against the views of another build, such as release 1.1's; the speed grade's against that build's frozen level |
 | `make views`, `make views-check` | Hand-off views of every level in `build/views/<level>/` (GDS, abstract LEF, Liberty and SPEF per corner, SDC per mode, netlist, pin order), and their check |
-| `make -j 3 -k signoff` | The netlist digest check, then all eight levels from a clean checkout to GDS, every own script with its failure test, then `signoff` on each level, the load margin on sign-off's extraction and the spare report with the workload's power, and the worst-path excerpts. `RECORD=--record` writes the figures into `runs/signoff.csv`; `RELEASE=--release` judges the release bars, in a run of its own |
+| `make -j 5 -k signoff` | The netlist digest check, then all eight levels from a clean checkout to GDS, every own script with its failure test, then `signoff` on each level, the load margin on sign-off's extraction and the spare report with the workload's power, and the worst-path excerpts. `RECORD=--record` writes the figures into `runs/signoff.csv`; `RELEASE=--release` judges the release bars, in a run of its own |
 
 `build/` is not committed; each stage reruns when the content of its inputs changes.
