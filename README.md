@@ -201,8 +201,8 @@ workload.
 
 CI runs `make ci` on every commit that lands. Runs of `.ci/run` on clean clones of this tree with
 an empty HOME took 14.3 to 23.6 minutes on an otherwise idle machine, and 19.1 to 30.4 minutes
-beside other jobs, before revision B joined CI. With revision B (commit 6b1824e) it took 24.2
-minutes beside a full `make signoff`; no run on an idle machine was made with it.
+beside other jobs, before revision B joined CI. With revision B it took 17.6 minutes on an
+otherwise idle machine (commit 93eb50d) and 24.2 minutes beside a full `make signoff` (6b1824e).
 
 ## Repository
 
