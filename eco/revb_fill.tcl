@@ -23,6 +23,10 @@ proc read_fill {} {
     set ::blockages [lmap blockage [$block getBlockages] {$blockage getBBox}]
     set ::rows {}
     foreach inst [$block getInsts] {
+        # fill put back by an earlier step keeps its name, so numbering goes on after it
+        if {[regexp {^revb_fill_(\d+)$} [$inst getName] -> number] && $number > $::fill_count} {
+            set ::fill_count $number
+        }
         if {[[$inst getMaster] getName] ni $::fill_masters} continue
         set box [$inst getBBox]
         if {[blocked [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} continue
@@ -73,6 +77,7 @@ proc put_fill {y x end orient status} {
         }
         set name revb_fill_[incr ::fill_count]
         set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+        if {$inst eq "NULL"} { stop "the fill name $name is taken" }
         $inst setOrient $orient
         $inst setLocation $x $y
         $inst setPlacementStatus $status

@@ -23,7 +23,8 @@ set changed_nets [lmap name [read_names 1_changed_nets.txt] {find_net $name}]
 set fix_insts [read_names 1_fix_insts.txt]
 set cells_allowed {}
 set diodes_used {}
-set diode_net ""
+# METAL_FIX_DIODE=1 gives the read join a diode, to run the cure once
+set diode_net revb_hrdata_8
 set report_pins {}
 foreach name {u_mac.low_bits_zero_i u_mac.low_bits_zero_q u_mac.tie_i u_mac.tie_q} {
     lappend report_pins "$name\$_DFF_P_/D"

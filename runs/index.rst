@@ -397,3 +397,12 @@ the SRAMs. A dash means the stage was not reached or the figure was not measured
      - 0
      - 740,068
      - Record run of eight levels, stopped, and revision B rebuilt and recorded (R42)
+   * - R43
+     - Scratch copy of ``freeport_azr_revb``'s edited layout routed with ``METAL_FIX_DIODE=1``: the first attempt stopped on a fill name that the edit step had given, the second put a new diode in the fill beside ``_62175_/B`` and routed clean in two rounds
+     - +0.105
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - -
+     - Revision B, the antenna cure by a new diode (R43)

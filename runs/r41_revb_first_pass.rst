@@ -89,7 +89,8 @@ With that, each level routed clean in one round of the scratch session, about th
         all nets routed, 0 nets without wires
 
 The speed grade's level changed 260 nets (212 and 48). No antenna diode was needed at either
-level, so the step that adds a new diode in the fill is not exercised yet.
+level, so the step that adds a new diode in the fill did not run here (it was run on a scratch
+copy in R43).
 
 Sign-off
 --------

@@ -60,9 +60,8 @@ release record in `runs/`.
 Left open:
 
 - Revision B is not signed off. One `make signoff` of all eight levels and the release run are
-  still to come, and its routing
-  step's antenna cure by a new diode in the fill has not been exercised, since neither level broke
-  the antenna rule (run record "Revision B, first pass at both levels").
+  still to come. Neither level broke the antenna rule, so the routing step's cure by a new diode in
+  the fill ran only on a scratch copy (run record "Revision B, the antenna cure by a new diode").
 - Not run: the DRC density rules in any run, the inside of the SRAM macros in DRC and LVS, glitch
   power, and equivalence with `scan_en` at 1. The kit's extra DRC rules ran in the record runs and
   in R41 (862 rules, R39's and R41's DRC notes) and not in the release runs, since sign-off leaves
