@@ -32,6 +32,6 @@ The second attempt passed::
     PASS: no DRC marker, no antenna violation, every net routed, only listed cells changed, setup and
         hold met
 
-The diode took five fill sites beside the NAND of ``hrdata[8]``, the fill's end was put back, and
-the routing's check allowed exactly these cells. Timing on the extracted wires was that of R41
+The diode took three of the five sites of two fill cells beside the NAND of ``hrdata[8]``, the two
+sites left over got new fill, and the routing's check allowed exactly these cells. Timing on the extracted wires was that of R41
 (setup +0.105 ns, hold +0.060 ns). The scratch layout is no level and was not signed off.
