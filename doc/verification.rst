@@ -235,6 +235,12 @@ folders ``frozen-gatesim``, ``clipped-gatesim`` and ``wide-gatesim``, 24 of 24 i
      - 28 of 30, 19 of 20
      - 9.3 s
 
+The readbacks behind a taken load were added to the resets run at revision B after these runs.
+With them revision B's configuration gives the same results in ``build/signoff-revb-test-s22``
+(12 of 12 runs, 99.70% and 99.63%, 28 of 30 and 19 of 20 in the default draw, 7.4 s), and the
+comparison with release 1.5 at the three released define sets still finds every run equal
+(``make bench-compare``, 36 of 36 runs).
+
 The workload gives 1,000 samples per 1,000 cycles within lines at every level, and at 1,024
 bins the latency bound of bin 1,023 is 7 cycles in every timed line (12 of them in the workload).
 The lines not reached are the grow-newer branch of the tap window for a side bit of 1
@@ -244,8 +250,9 @@ average of 4 to 5 in the R35 runs and was not recorded in R36. The cycle counts 
 clk_dsp cycles over the twelve runs without defines, 455,025 with CLIPPED and 925,803 at 1,024
 bins. The cases added in R36 lengthen the ahb, intervals and saturation runs by 30,324 cycles in
 all. The retried readbacks run beside the lines of the backpressure run, which keeps its length.
-At revision B the twelve runs take 643,479 cycles and 6.6 s (``build/bench-s21/revb``, with other
-work on the machine whose load was not recorded), well within the 40 s of the bench rules.
+At revision B the twelve runs take 723,483 cycles and 7.4 s (``build/signoff-revb-test-s22``, at
+a load average of about 50 from two layout builds beside it), well within the 40 s of the bench
+rules. The readbacks behind a taken load lengthen the resets run from 49,494 to 129,498 cycles.
 
 .. list-table:: Cycles and seconds of each run
    :header-rows: 1
@@ -270,7 +277,7 @@ work on the machine whose load was not recorded), well within the 40 s of the be
      - 34,536, 0.63 s
      - 34,778, 0.38 s
      - 95,911, 1.10 s
-     - 49,494, 0.49 s
+     - 129,498, 1.40 s
    * - ``+test=loadreset +seed=1``
      - 50,252, 0.47 s
      - 50,252, 0.45 s
@@ -624,7 +631,7 @@ cases that do not depend on the bin count run there too, at 512 bins: the latenc
 writer above bin 256 and the load taken before a fabric reset, the held pulse of one beat and the
 start right after it in the intervals run, the full-scale products of the saturation run, and the
 reverse-order pass of the ahb run. The blind intervals above bin 512 and the cut pulses of 1,001
-beats and more stay at 1,024 bins. The new cases are added to four runs, so the run list keeps
+beats and more stay at 1,024 bins. The new cases are added to five runs, so the run list keeps
 release 1.4's twelve entries:
 
 .. list-table::
@@ -660,6 +667,12 @@ release 1.4's twelve entries:
      - The held pulse of one beat with the start in the skid register at position 9, which is odd.
        Eight pulses offered as soon as the last one ends, with gaps before 30% of the beats, so
        that the port is idle in some cycles while a start is held.
+   * - ``+test=resets +seed=1``
+     - Sixteen restarts, each with a load taken in mid-line of line 1 and a fabric reset while the
+       line is held. WREAD of the loaded set is issued at one of the 16 ``clk_dsp`` edges before the
+       held line's last beat, and the readback must return the set's new words. The run fails if
+       the line has ended or passed that edge after the reset, since the case would then test
+       nothing.
 
 The model checks add the ties of the specification's table at both ends of the range: 32767.5
 gives 32767 and is clipped, 32766.5 gives 32766, -32767.5 and -32768.5 give -32768 and are not
@@ -674,7 +687,9 @@ samples holding a tie in both channels. The runs of release 1.5 with random weig
 check found the RTL at variance with the interface document. The same bench passes on the
 synthesized netlist of revision B and on its final netlist, from three random starts and from all
 ones (``signoff run signoff/freeport_azr_revb.toml --only lock,design,bench,gatesim --out
-build/bench-s21/revb-gatesim -j 4``, 24 of 24 items).
+build/bench-s21/revb-gatesim -j 4``, 24 of 24 items), and so does the bench with the readbacks
+behind a taken load (``build/signoff-revb-gatesim-s22``, 24 of 24 items, on the final netlist of
+R41, which R42's equals).
 
 Each new check was seen to fail on a bad input. The RTL inputs are copies of the RTL with one
 change each (``build/bench-s21/bad-rtl``), the bench inputs copies of the bench
@@ -714,6 +729,14 @@ of each.
      - ``random ties: too few ties checked, or none kept or moved`` (0 in I, 1 in Q)
    * - The 32767.5 line built with 32766.5
      - ``tie at 32767.5 in I: the line has 0 clipped values, 1 planned``
+   * - ``u_weights.orphan`` never set (the next value stuck at 0)
+     - ``WREAD issued 6 edges before the held line's last beat, behind a load taken before a fabric
+       reset: set 202 reads back -1155 5254 -1297 20225 13226 10064, expected 12850 22828 2547
+       14340 5825 -5015`` in the resets run, the only run that fails. The resets run with seeds 1
+       to 8 at 8.51 and at 7.69 ns fails in all 16, always at the readback 6 or 7 edges before the
+       last beat.
+   * - The fabric reset behind the taken load 40 times as long
+     - ``the held line ended or passed bin 511 in the fabric reset behind a taken load (bin 512)``
 
 With the six rounding lines moved to the start of the saturation run, they alone catch the four
 rounding copies: half up at bin 0 of the mean of two taps (0.5 gives 1), the late clear at the
@@ -776,9 +799,14 @@ for seeds 2 and 5, and ``revb5-seed9`` with the final bench).
      - 30 of 30, 18 of 20
      - ``!tie_i`` inverted
      - ``u_regfile.ack_delayed`` inverted, equivalent because its readers take it only through
-       the exclusive OR with its own delayed copy. ``u_mask.fetched[5]`` inverted, open: a copy
-       of the RTL with that bit inverted at every reader fails the saturation and windows runs,
-       so the mutant as drawn is not understood.
+       the exclusive OR with its own delayed copy. ``u_mask.fetched[5]`` inverted, equivalent. The
+       draw inverts the register's output at every reader, its own hold path included, so the bit
+       toggles in each cycle in which it would hold. A term is then fetched in every second cycle,
+       in the same order, and the interval is stored at most 68 cycles after the pulse start
+       instead of 36. The slot is read only by lines that start after its pulse's bin ``N`` - 1, at
+       least 510 cycles after the start, and a start or a RUN fall before the store leaves the slot
+       not written. Without a crossing in 32 terms the copy also sums a 33rd, but the stored offset
+       comes from the 32-term sum, which gives an empty interval as before.
    * - 8
      - 28 of 30, 18 of 20
      - 28 of 30, 18 of 20
@@ -793,8 +821,14 @@ for seeds 2 and 5, and ``revb5-seed9`` with the final bench).
      -
      - The clock of the SEQLEN gate inverted, a timing change. ``u_weights.readback_s1`` never
        reset, equivalent because its input is reset. Bit 8 of the constant in the bank select of
-       ``u_taps.taps`` and the value after the clear of ``u_weights.orphan`` stuck at 0, both open
-       and not analysed.
+       ``u_taps.taps``, equivalent in simulation. It is the sign bit of the 9-bit index into the
+       256-bit bank bus, always 0 since 32 x 7 lies below 256, and Verilator cuts the index to the
+       8 bits that address the bus, so the mutant builds the same model. In four-state semantics
+       tap 4 would read X, which was shown on a short Icarus probe only, since the bench does not
+       build in Icarus. The value after the clear of ``u_weights.orphan`` stuck at 0, caught by the
+       readbacks behind a taken load in the resets run, added after this draw: the taken load's
+       acknowledge then completes a readback accepted just before the free cycle after the held
+       line, with the words of the previous readback.
 
 Comparison with release 1.5
 ---------------------------
@@ -1190,7 +1224,15 @@ Known weaknesses
 * The REVISION compare skips the STATUS reads of a transfer list that a fabric reset cut, since
   such a read can complete with the reset value of the address register.
 * No draw has put a mutant into REVISION, which only its bad copy has tested. The extra draws of
-  revision B leave survivors in older logic, two of them not analysed (see Mutants of revision B).
+  revision B leave survivors in older logic, each with its reason (see Mutants of revision B). The
+  equivalence of ``u_mask.fetched[5]`` inverted rests on the argument given there, twelve bench
+  runs of a copy of the RTL that follows the drawn netlist, and a side-by-side comparison of the
+  two masks over 2,000,000 cycles (2,161 slots judged). A bounded proof of it did not finish. No
+  draw has yet been made with the readbacks behind a taken load.
+* The readbacks behind a taken load, and the cases that the release 1.5 bench lacks, run only with
+  ``FREEPORT_AZR_REVB``. The bench of the released levels lacks them, so it would not catch
+  ``u_weights.orphan`` stuck at 0 either. That follows from the revision B bench before the case,
+  which missed it, and was not run.
 * Up to R8 the comparison of the final netlist with the RTL did not prove 100 registers that
   synthesis merged or removed (then listed under ``[[retimed]]``) or what they fed: 80 of 17,690
   compare points rested on 20,000 random cycles. The redundant state left the RTL at commit ddbf412

@@ -16,7 +16,7 @@ SRAMs and CLIPPED, on a floorplan of its own, for the chip's wide-swath variant.
 REVISION field in STATUS to both metal levels by an all-layer ECO of their final layouts, for the
 eight-slice chip's second mask set.
 
-![Frozen level of release 1.3 (run R31, drawn alike in R27), spare clusters in green](runs/pictures/r27_spares.png)
+![Frozen level of release 1.3 (run R31, drawn alike in R27). Grey lines: the outlines of the core, of the ten SRAM macros and of the placement keep-outs round them. Blue: Metal1 follow-pins. Pink: Metal5 straps, also over the macros. Cyan: TopMetal1 straps, the block's supply pins, each marked at its middle. Green: the spare clusters](runs/pictures/r27_spares.png)
 
 ## Status
 
@@ -72,9 +72,11 @@ Left open:
   The reasons are in the verification document (section Surviving mutants). The derivative's own
   bench cases run only with `FREEPORT_AZR_WIDE`, and revision B's only with `FREEPORT_AZR_REVB`,
   since the bench without them must stay release 1.5's. At revision B the new logic is in the
-  draws and every mutant there is caught. Eight extra draws leave survivors in older logic, among them `u_mask.fetched[5]` inverted (not understood,
-  since a copy with that bit inverted fails the bench) and two that are not analysed (verification
-  document, section Mutants of revision B).
+  draws and every mutant there is caught. Eight extra draws leave survivors in older logic, each
+  with its reason (verification document, section Mutants of revision B). `u_mask.fetched[5]`
+  inverted is argued equivalent and compared by simulation, without a finished proof. The draw's
+  `u_weights.orphan` stuck at 0 is caught by readbacks behind a taken load in the resets run at
+  revision B, which came after the release commit of release 1.6 and no draw has seen yet.
 - The derivative's spare field is 73 clusters and 2.76% of its cell area, over the plan's under 2%,
   since its grid keeps the released levels' pitch, which holds every register within 200 um of a
   cluster, over a die 17% larger each way. Its
