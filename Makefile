@@ -259,12 +259,13 @@ power-sources-check-test: power-sources-check
 	@echo "the feed-point comparison failed on the short list as it should"
 
 # every result from the committed tree: layout, sign-off and the own checks
-# Run it as make -j 5 -k signoff. The ECO and the speed grade are built while
+# Run it as make -j 8 -k signoff. The ECO and the speed grade are built while
 # the frozen level is judged. The sign-off runs take a lock, so that they run
 # one at a time and never write runs/signoff.csv at once, and a failing own
 # check of one level holds back no other level's run. A run that waits for the
 # lock holds its job slot, and with three slots the waiting runs stopped the
-# ECO chain in R42, so five slots leave two for the builds. After a change that
+# ECO chain in R42. With eight, the six released levels' runs leave two slots
+# for the revision B chain, which R44 and R45 ran. After a change that
 # moves the figures, RECORD=--record writes them there, and the file is
 # committed. RELEASE=--release judges the release bars instead. signoff takes
 # the two only in runs of their own, since a release compares the figures

@@ -136,12 +136,18 @@ another path runs synthesis and every stage after it again.
        with the kit ECO's swaps in ``build/clip``, and the metal levels' final databases, DEF,
        netlists and GDS in ``build/freeport_azr_metal_eco`` and ``build/freeport_azr_metal_fast``
    * - 7
-     - ``views`` (``views-freeport_azr``, ``views-freeport_azr_eco``, ``views-freeport_azr_fast``,
-       then the two metal levels)
-     - Hand-off views of each level in ``build/views/<level>/``
+     - ``revb-synth``, ``revb-netlist``, ``revb-eco``, ``revb-fast``
+     - The synthesis of the RTL with ``FREEPORT_AZR_CLIPPED`` and ``FREEPORT_AZR_REVB`` in
+       ``build/flow_revb`` and its copy with the kit ECO's swaps in ``build/revb``, and the revision
+       B levels' final databases, DEF, netlists and GDS in ``build/freeport_azr_revb`` and
+       ``build/freeport_azr_revb_fast``
    * - 8
+     - ``views`` (``views-freeport_azr``, ``views-freeport_azr_eco``, ``views-freeport_azr_fast``,
+       then the two metal levels, the wide derivative and the two revision B levels)
+     - Hand-off views of each level in ``build/views/<level>/``
+   * - 9
      - ``views-check``, ``signoff``
-     - Check of every set of views, and sign-off of every level (``make -j 5 -k signoff``)
+     - Check of every set of views, and sign-off of every level (``make -j 8 -k signoff``)
 
 The wide derivative is built by the same targets with ``LEVEL=freeport_azr_wide``, which takes the
 sources and defines of ``designs/freeport_azr_wide.json``, synthesizes into ``build/flow_wide`` and
