@@ -817,7 +817,8 @@ for seeds 2 and 5, and ``revb5-seed9`` with the final bench).
        ``sram_ren`` stuck at 1 (see Surviving mutants).
    * - 9
      - 27 of 30, 17 of 20
-     - 28 of 30, 18 of 20
+     - 28 of 30, 18 of 20, and 28 of 30, 19 of 20 with the readbacks behind a taken load
+       (``build/bench-s22/revb6-seed9``)
      -
      - The clock of the SEQLEN gate inverted, a timing change. ``u_weights.readback_s1`` never
        reset, equivalent because its input is reset. Bit 8 of the constant in the bank select of
@@ -825,10 +826,10 @@ for seeds 2 and 5, and ``revb5-seed9`` with the final bench).
        256-bit bank bus, always 0 since 32 x 7 lies below 256, and Verilator cuts the index to the
        8 bits that address the bus, so the mutant builds the same model. In four-state semantics
        tap 4 would read X, which was shown on a short Icarus probe only, since the bench does not
-       build in Icarus. The value after the clear of ``u_weights.orphan`` stuck at 0, caught by the
-       readbacks behind a taken load in the resets run, added after this draw: the taken load's
-       acknowledge then completes a readback accepted just before the free cycle after the held
-       line, with the words of the previous readback.
+       build in Icarus. The value after the clear of ``u_weights.orphan`` stuck at 0, which survived
+       ``revb5-seed9`` and was caught in ``revb6-seed9`` by the readbacks behind a taken load in
+       the resets run: the taken load's acknowledge then completes a readback accepted just before the
+       free cycle after the held line, with the words of the previous readback.
 
 Comparison with release 1.5
 ---------------------------
@@ -1227,8 +1228,7 @@ Known weaknesses
   revision B leave survivors in older logic, each with its reason (see Mutants of revision B). The
   equivalence of ``u_mask.fetched[5]`` inverted rests on the argument given there, twelve bench
   runs of a copy of the RTL that follows the drawn netlist, and a side-by-side comparison of the
-  two masks over 2,000,000 cycles (2,161 slots judged). A bounded proof of it did not finish. No
-  draw has yet been made with the readbacks behind a taken load.
+  two masks over 2,000,000 cycles (2,161 slots judged). A bounded proof of it did not finish.
 * The readbacks behind a taken load, and the cases that the release 1.5 bench lacks, run only with
   ``FREEPORT_AZR_REVB``. The bench of the released levels lacks them, so it would not catch
   ``u_weights.orphan`` stuck at 0 either. That follows from the revision B bench before the case,
