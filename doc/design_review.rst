@@ -472,7 +472,8 @@ changes, and against the budgets.
      - The S6 register's bit 0 is ANDed with the inverse of the tie flag on the data input of
        ``sat16``, ahead of the clip select, never on its output.
      - The testbench's ties at 32767.5 and above and at -32767.5 and -32768.5 at revision B, and
-       ``equiv`` and ``rtl`` on the final netlists of both revision B levels
+       ``equiv`` and ``rtl`` on the final netlists of both revision B levels, in the release run
+       R45
    * - DR-37
      - high
      - The locked start left no legal room for the new loads. Sign-off holds every net to the kit's
@@ -485,7 +486,7 @@ changes, and against the budgets.
        listed as moved. Every exception (fill, new sinks, leaf buffers, moved cells) is listed with
        its reason.
      - Sign-off ``electrical`` and ``frozen`` at both revision B levels, with the change figures and
-       the exception list in the run record
+       the exception list in the release record of R45
    * - DR-38
      - medium
      - The 130 MHz part kept the bias. The chip's high-PRF mode takes the speed grade or its metal
@@ -494,7 +495,8 @@ changes, and against the budgets.
        for the rounding.
      - The same ECO is made on the metal speed grade's final layout as ``freeport_azr_revb_fast`` at
        7.69 ns, by the same script, with its own start digest, locked limits and the 55.4 mW goal.
-     - Sign-off of ``freeport_azr_revb_fast``, and the revision B testbench at 7.69 ns
+     - Sign-off of ``freeport_azr_revb_fast`` in R44 and R45, and the revision B testbench at
+       7.69 ns
 
 The reading also checked and found sound the tie definition (bits 13 to 0 zero after the half), the
 split between an S5 register for bits 1 and 0 and an S6 test of bits 13 to 2, their alignment with

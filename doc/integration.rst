@@ -88,6 +88,11 @@ The seven levels of the eight-slice chip share one footprint, pin order and grid
 the chip takes any of them. ``freeport_azr_wide`` has its own outline, pin positions and feed points
 (``signoff/power_sources_wide.toml``), and its ports and port budgets are those of the others.
 
+Release 1.6 holds all eight levels, the two revision B levels among them. They were signed off in
+R44, a ``make signoff`` from a clean checkout that recorded their figures, and with the release bars
+in R45, the release run from a new clone of the release commit (record "Release 1.6"). The six
+levels of release 1.5 come out of release 1.6 with the same final layouts and figures.
+
 Release 1.5 holds all six levels, the wide derivative among them. They were signed off in R39, a
 ``make signoff`` from a clean checkout that recorded their figures, and with the release bars in
 R40, the release run from a new clone of the release commit (record "Release 1.5"). The five levels

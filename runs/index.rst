@@ -406,3 +406,21 @@ the SRAMs. A dash means the stage was not reached or the figure was not measured
      - 0
      - -
      - Revision B, the antenna cure by a new diode (R43)
+   * - R44
+     - ``make -j 8 -k signoff RECORD=--record`` of the eight levels from a new clone of aa3a98c (release 1.6): SIGNOFF PASS at every level, every own script and failure test passing, the kit's extra DRC rules run; every row written to ``runs/signoff.csv`` equal to the committed one; final DEFs equal R40's and, for revision B, R42's. Worst figures over the eight levels
+     - +0.104
+     - 0
+     - +0.038
+     - 0
+     - 0
+     - 744,033
+     - Eight levels, record run (R44)
+   * - R45
+     - Release run of the eight levels from a new clone of aa3a98c (release 1.6), beside R44: SIGNOFF PASS at every level with the release bars, every own script and failure test passing; final DEFs equal R40's and, for revision B, R42's; figures equal theirs. Worst figures over the eight levels
+     - +0.104
+     - 0
+     - +0.038
+     - 0
+     - 0
+     - 744,033
+     - Release 1.6

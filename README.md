@@ -20,53 +20,50 @@ eight-slice chip's second mask set.
 
 ## Status
 
-Release 1.5 (commit dbafdbf, runs R39 and R40) is the latest release. Its release run R40, a clean
-`make -j 3 -k signoff RELEASE=--release` from a new clone of the release commit, gave SIGNOFF PASS
-with the release bars at all six levels, and every own script and failure test passed (record
-"Release 1.5"). R39, a clean `make signoff` of commit 0af9773 with `RECORD=--record`, signed off
-the same six levels and recorded the derivative's figures (record "Six levels, record run with the
-derivative's new clock tree").
+Release 1.6 (commit aa3a98c, runs R44 and R45) is the latest release, with all eight levels signed
+off. Its release run R45, a clean `make -j 8 -k signoff RELEASE=--release` from a new clone of the
+release commit with an empty HOME, gave SIGNOFF PASS with the release bars at every level, and every
+own script and failure test passed (record "Release 1.6"). R44, a clean `make -j 8 -k signoff` of
+the same commit with `RECORD=--record`, run beside it from another clone, gave SIGNOFF PASS at
+every level too and wrote every level's figures into `runs/signoff.csv` with the values that the
+release commit already held (record "Eight levels, record run"). The DRC of the record run R44 ran
+the kit's extra rules (862 rules at every level). That of the release run R45 did not, since
+sign-off leaves them out of a release of over 10,000 cells (590 rules, with the note "the kit's
+extra rules were not run").
 
-| Level | Build | Kit | Sign-off, R40 |
-|---|---|---|---|
-| `freeport_azr` | frozen level, 512 bins, 117.5 MHz | installed | SIGNOFF PASS, 30 passed |
-| `freeport_azr_eco` | kit-update ECO of the frozen layout | restricted | SIGNOFF PASS, 31 passed |
-| `freeport_azr_fast` | speed grade, 130 MHz, on the frozen footprint | restricted | SIGNOFF PASS, 31 passed |
-| `freeport_azr_metal_eco` | ECO level with CLIPPED (STATUS bit 7), Metal1 to Metal5 changed on the spare field | restricted | SIGNOFF PASS, 31 passed |
-| `freeport_azr_metal_fast` | speed grade with CLIPPED, Metal1 to Metal5 changed on the spare field | restricted | SIGNOFF PASS, 31 passed |
-| `freeport_azr_wide` | wide derivative, 1,024 bins, CLIPPED, eight 1024x32 history SRAMs, outline of its own | restricted | SIGNOFF PASS, 30 passed |
+| Level | Build | Kit | R44, record run | R45, release run |
+|---|---|---|---|---|
+| `freeport_azr` | frozen level, 512 bins, 117.5 MHz | installed | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed |
+| `freeport_azr_eco` | kit-update ECO of the frozen layout | restricted | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 31 passed |
+| `freeport_azr_fast` | speed grade, 130 MHz, on the frozen footprint | restricted | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 31 passed |
+| `freeport_azr_metal_eco` | ECO level with CLIPPED (STATUS bit 7), Metal1 to Metal5 changed on the spare field | restricted | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 31 passed |
+| `freeport_azr_metal_fast` | speed grade with CLIPPED, Metal1 to Metal5 changed on the spare field | restricted | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 31 passed |
+| `freeport_azr_wide` | wide derivative, 1,024 bins, CLIPPED, eight 1024x32 history SRAMs, outline of its own | restricted | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed |
+| `freeport_azr_revb` | metal ECO level with round half to even and REVISION, all-layer ECO of its final layout | restricted | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 31 passed |
+| `freeport_azr_revb_fast` | metal speed grade with round half to even and REVISION, all-layer ECO of its final layout | restricted | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 31 passed |
 
-| Level | Build | Kit | First run, R41; record run, R42 |
-|---|---|---|---|
-| `freeport_azr_revb` | metal ECO level with round half to even and REVISION, all-layer ECO of its final layout | restricted | not signed off yet. R41 (scripts of 84391cf): SIGNOFF FAIL, 28 passed, failing `frozen` on the four new clock sinks (now listed), `record` and one `gatesim` run of an intermediate bench. R42 (cd64a7f, rebuilt from a clean clone): SIGNOFF PASS, 30 passed, in a sign-off run of its own |
-| `freeport_azr_revb_fast` | metal speed grade with round half to even and REVISION, all-layer ECO of its final layout | restricted | not signed off yet. R41: SIGNOFF FAIL, 29 passed, failing `frozen` and `record`. R42: SIGNOFF PASS, 30 passed, in a sign-off run of its own |
-
-Revision B is made, and both of its levels gave SIGNOFF PASS in sign-off runs of their own in R42
-(record "Record run of eight levels, stopped, and revision B rebuilt and recorded"). They are not
-signed off yet, since that needs one `make signoff` of all eight levels, which R42 did not finish. The
-six levels of release 1.5 are unchanged by it: without `FREEPORT_AZR_REVB` the synthesized netlists
-of the three base levels pass release 1.4's digest and those of the RTL with CLIPPED alone and with
-the wide defines pass release 1.5's (`make netlist-digest-check`), the testbench's logs equal
-release 1.5's run by run (`make bench-compare`), and the final DEFs that R42 rebuilt from a clean
-clone for all six levels equal R40's byte for byte.
-
-The five levels of release 1.4 come out of release 1.5 unchanged. Their synthesized netlists equal
-release 1.4's by a committed digest, their final DEFs equal those of release 1.4's release run R33
-byte for byte, and their sign-off figures equal R33's apart from the bench's simulation time. Which cell goes into which chip is given in
+In a record run `record` is not applicable, since the run writes the rows that it would compare,
+so each level counts one check fewer there. The six levels of release 1.5 are unchanged in
+release 1.6. Without `FREEPORT_AZR_REVB` the synthesized netlists of the three base levels pass
+release 1.4's digest and those of the RTL with CLIPPED alone and with the wide defines pass release
+1.5's (`make netlist-digest-check`), the testbench's logs equal release 1.5's run by run (`make
+bench-compare`), the final DEFs of all six levels in R44 and R45 equal R40's byte for byte, and
+their sign-off figures equal R40's apart from the bench's simulation time. The final DEFs of both
+revision B levels equal R41's and R42's. Which cell goes into which chip and mask set is given in
 the integration notes (section Levels). Releases 1.0 (55e7b85), 1.1 (a2c3ed1), 1.2 (284174c), 1.3
-(5de4a31), 1.4 (7e82120) and 1.5 (dbafdbf) stay buildable from their own commits, and each has a
-release record in `runs/`.
+(5de4a31), 1.4 (7e82120), 1.5 (dbafdbf) and 1.6 (aa3a98c) stay buildable from their own commits,
+and each has a release record in `runs/`.
 
 Left open:
 
-- Revision B is not signed off. One `make signoff` of all eight levels and the release run are
-  still to come. Neither level broke the antenna rule, so the routing step's cure by a new diode in
+- Neither revision B level broke the antenna rule, so the routing step's cure by a new diode in
   the fill ran only on a scratch copy (run record "Revision B, the antenna cure by a new diode").
 - Not run: the DRC density rules in any run, the inside of the SRAM macros in DRC and LVS, glitch
-  power, and equivalence with `scan_en` at 1. The kit's extra DRC rules ran in the record runs and
-  in R41 (862 rules, R39's and R41's DRC notes) and not in the release runs, since sign-off leaves
-  them out of a release of over 10,000 cells (590 rules, R40's note "the kit's extra rules were not
-  run").
+  power, and equivalence with `scan_en` at 1. The kit's extra DRC rules ran in the record runs
+  R39, R42 and R44 and in R41 (862 rules) and not in the release runs R40 and R45 (590 rules).
+- At the 130 MHz revision B level the S6 to output path lost 0.48 ns and `hrdata[8]` 0.29 ns
+  against the metal level, through nets that the router moved near the new cells. Both keep more
+  than a nanosecond.
 - Three surviving mutants at every level, equivalent at the ports, and at 1,024 bins seven more of
   the extra draws (two timing-only, one undefined `hrdata`, four argued equivalent without proof).
   The reasons are in the verification document (section Surviving mutants). The derivative's own
@@ -76,7 +73,10 @@ Left open:
   with its reason (verification document, section Mutants of revision B). `u_mask.fetched[5]`
   inverted is argued equivalent and compared by simulation, without a finished proof. The draw's
   `u_weights.orphan` stuck at 0 is caught by readbacks behind a taken load in the resets run at
-  revision B, which came after the release commit of release 1.6 and no draw has seen yet.
+  revision B, which came after the release commit of release 1.6 (seed 9 again: 28 of 30, 19 of
+  20). No sign-off run of a level has judged that case yet, and the bench without
+  `FREEPORT_AZR_REVB` lacks it.
+  The revision B bench also repeats the held-pulse case of the derivative's cases.
 - The derivative's spare field is 73 clusters and 2.76% of its cell area, over the plan's under 2%,
   since its grid keeps the released levels' pitch, which holds every register within 200 um of a
   cluster, over a die 17% larger each way. Its
@@ -85,7 +85,7 @@ Left open:
   RUN rising needs four repeaters to meet the antenna rule. The cure of an antenna violation by a
   jump to a higher layer is not a step of the metal-only procedure.
 - Thin margins: setup at the speed grade's history read of bank 6 (+0.149 ns), the ECO level's
-  `hrdata[0]` (+0.117 ns, and +0.104 ns at the metal ECO level), hold at the frozen level's
+  `hrdata[0]` (+0.117 ns, and +0.104 ns at the metal ECO level and at `freeport_azr_revb`), hold at the frozen level's
   `scan_in[4]` input (+0.038 ns), the slew at the frozen level's weight SRAM input `A_DIN[13]`
   (0.591 of 0.595 ns at the slow corner), and the ECO level's worst load (89.7%).
 
@@ -155,6 +155,39 @@ R40's; base level figures of R29 in parentheses).
 | Cell area | equal to the base level's, <= 758,149 um2 | 735,220 um2 | 738,274 um2 |
 | Spares used | | 26 cells, 2 clock gates, 1 diode of 1,434 spare cells; the field draws 0.085 mW of the workload power | 26 cells, 2 clock gates; 0.092 mW |
 
+### Revision B
+
+Revision B's figures come from the release run R45 at commit aa3a98c and equal those of R41 and
+R42. The metal levels' figures of R45, equal to R40's, stand in parentheses. The release record
+("Release 1.6") sets the two side by side in full.
+
+| Target | Limit | `freeport_azr_revb` | `freeport_azr_revb_fast` |
+|---|---|---|---|
+| Round half to even and REVISION | as the interface document gives them | bench with both defines: 12 runs pass on the RTL and on the synthesized and final netlists (gate simulation); `equiv` with the synthesis of the RTL with both defines and `rtl` with that RTL pass | same, workload also at 7.69 ns |
+| Setup slack, slow corner, func / shift | >= 0 | +0.104 / +2.319 ns (+0.104 / +2.319) | +0.150 / +1.646 ns (+0.150 / +1.645) |
+| Hold slack, fast corner, func / shift | >= +0.010 (goal) | +0.060 / +0.060 ns (+0.060 / +0.060) | +0.047 / +0.047 ns (+0.047 / +0.047) |
+| AHB-Lite budget, north, with the joined `hrdata[8]` | 8.0 ns in and out | met, `hrdata[8]` +0.584 ns (+0.625), worst `hrdata[0]` +0.104 ns | met, `hrdata[8]` +1.276 ns (+1.570), `hrdata[0]` +0.641 ns |
+| S6 to the output buffer | >= 0 | +3.241 ns (+3.249) | +2.730 ns (+3.209) |
+| `clk_dsp` insertion, slow / typical / fast | <= 3.0 ns | 2.586 / 1.707 / 1.187 ns (same) | 2.506 / 1.650 / 1.160 ns (2.506 / 1.649 / 1.160) |
+| `clk_dsp` skew, slow / typical / fast | <= 0.6 ns | 0.500 / 0.373 / 0.276 ns (same) | 0.484 / 0.354 / 0.271 ns (0.484 / 0.354 / 0.270) |
+| Register clock-pin slew at typical | <= 150 ps | 107.2 ps (104.6) | 126.2 ps (126.2) |
+| Hold-buffer share of cell area | < 8% | 0.48% (0.48%) | 0.56% (0.56%) |
+| Load, slew and fanout limits | Liberty limits; load at most 90%; fanout 8 | met, worst load 89.7% (89.7%) | met, worst load 87.5% (87.5%) |
+| Signal layers, grid | Metal1 to Metal5; Metal5 and TopMetal1; no TopMetal2 | met; TopMetal1 and TopVia1 unchanged (`[frozen]`) | same |
+| Static IR drop, worst rail | <= 2.5% | 0.12% (0.12%) | 0.10% (0.10%) |
+| DRC, LVS, antenna, routing | clean | clean, 0 markers | clean, 0 markers |
+| Banned instances | none | 0 | 0 |
+| Latency and throughput | <= 9 cycles; 1 sample per cycle | 7 (RTL assertion); 1,000 per 1,000 cycles | 7; 1,000 per 1,000 cycles at 7.69 ns |
+| Change against the metal level | goals: 100 to 130 cells added, 0 removed, resized or moved, at most 300 nets rerouted | 128 / 0 / 0 / 0, 257 nets | 127 / 0 / 0 / 0, 260 nets |
+| Frozen against the metal level | placement, clock tree, pins, pin order, outline, TopMetal1, TopVia1 | every item unchanged, the four new registers listed as clock sinks | same |
+| Start against release 1.5's final-layout digest | equal | equal (138,024 instances, 45,395 nets) | equal (137,987 instances, 45,563 nets) |
+| Abstract LEF against the metal level's | equal | outline, 193 pins and obstructions equal | same |
+| Scan chains | every chain flushed | 459, 605, 606, 605, 605, 609, 865, 866 flops (chain 5 from 605) | same |
+| Power, workload | <= 48.2 / 55.4 mW | 47.14 mW (47.05) | 52.08 mW (51.98) |
+| Cell area | <= 758,149 um2 | 737,022 um2 (735,220) | 740,068 um2 (738,274) |
+| Coverage, lines and branches; mutants all / control | >= 90%; 26 of 30 / 14 of 20 | 99.70%, 99.63%; 28 of 30 / 19 of 20 | same RTL |
+| Spare field | metal fix's used cells only | no spare cell taken; the spare report passes with the metal fix's list | same |
+
 ### Wide derivative
 
 The wide derivative's figures come from R39 and equal R40's unless stated (records "Wide
@@ -191,19 +224,22 @@ the two side by side.
 Power is read by sign-off at the typical corner with the activity of the bench's sustained
 workload.
 
-| Level | Release 1.1 (a2c3ed1, R21) | Release 1.2 (284174c, R24) | Release 1.3 (5de4a31, R29, R31) | Release 1.4 (7e82120, R32, R33) | Release 1.5 (dbafdbf, R39, R40) | Goal |
-|---|---|---|---|---|---|---|
-| `freeport_azr`, 117.5 MHz | 46.55 mW | 46.55 mW | 45.76 mW | 45.76 mW | 45.76 mW | <= 47.2 mW |
-| `freeport_azr_eco`, 117.5 MHz | 47.73 mW | 47.73 mW | 46.88 mW | 46.88 mW | 46.88 mW | <= 48.2 mW |
-| `freeport_azr_fast`, 130 MHz | | 51.50 mW | 51.77 mW | 51.77 mW | 51.77 mW | <= 55.4 mW |
-| `freeport_azr_metal_eco`, 117.5 MHz | | | | 47.05 mW | 47.05 mW | <= 48.2 mW |
-| `freeport_azr_metal_fast`, 130 MHz | | | | 51.98 mW | 51.98 mW | <= 55.4 mW |
-| `freeport_azr_wide`, 117.5 MHz, of which SRAMs | | | | | 54.25 mW, 19.76 mW | none |
+| Level | Release 1.1 (a2c3ed1, R21) | Release 1.2 (284174c, R24) | Release 1.3 (5de4a31, R29, R31) | Release 1.4 (7e82120, R32, R33) | Release 1.5 (dbafdbf, R39, R40) | Release 1.6 (aa3a98c, R44, R45) | Goal |
+|---|---|---|---|---|---|---|---|
+| `freeport_azr`, 117.5 MHz | 46.55 mW | 46.55 mW | 45.76 mW | 45.76 mW | 45.76 mW | 45.76 mW | <= 47.2 mW |
+| `freeport_azr_eco`, 117.5 MHz | 47.73 mW | 47.73 mW | 46.88 mW | 46.88 mW | 46.88 mW | 46.88 mW | <= 48.2 mW |
+| `freeport_azr_fast`, 130 MHz | | 51.50 mW | 51.77 mW | 51.77 mW | 51.77 mW | 51.77 mW | <= 55.4 mW |
+| `freeport_azr_metal_eco`, 117.5 MHz | | | | 47.05 mW | 47.05 mW | 47.05 mW | <= 48.2 mW |
+| `freeport_azr_metal_fast`, 130 MHz | | | | 51.98 mW | 51.98 mW | 51.98 mW | <= 55.4 mW |
+| `freeport_azr_wide`, 117.5 MHz, of which SRAMs | | | | | 54.25 mW, 19.76 mW | 54.25 mW, 19.76 mW | none |
+| `freeport_azr_revb`, 117.5 MHz | | | | | | 47.14 mW | <= 48.2 mW |
+| `freeport_azr_revb_fast`, 130 MHz | | | | | | 52.08 mW | <= 55.4 mW |
 
 CI runs `make ci` on every commit that lands. Runs of `.ci/run` on clean clones of this tree with
 an empty HOME took 14.3 to 23.6 minutes on an otherwise idle machine, and 19.1 to 30.4 minutes
 beside other jobs, before revision B joined CI. With revision B it took 17.6 minutes on an
-otherwise idle machine (commit 93eb50d) and 24.2 minutes beside a full `make signoff` (6b1824e).
+otherwise idle machine (commit 93eb50d), 24.2 minutes beside a full `make signoff` (6b1824e),
+and 23.2 minutes beside the record run R44 (f256743, with the readbacks behind a taken load).
 
 ## Repository
 
