@@ -239,7 +239,8 @@ CI runs `make ci` on every commit that lands. Runs of `.ci/run` on clean clones 
 an empty HOME took 14.3 to 23.6 minutes on an otherwise idle machine, and 19.1 to 30.4 minutes
 beside other jobs, before revision B joined CI. With revision B it took 17.6 minutes on an
 otherwise idle machine (commit 93eb50d), 24.2 minutes beside a full `make signoff` (6b1824e),
-and 23.2 minutes beside the record run R44 (f256743, with the readbacks behind a taken load).
+23.2 minutes beside the record run R44 (f256743, with the readbacks behind a taken load), and 19.8
+minutes on an otherwise idle machine (1e79a43).
 
 ## Repository
 
