@@ -38,7 +38,7 @@
       "+test=backpressure +seed=1",
       "+test=resets +seed=1",
       "+test=loadreset +seed=1",
-      "+test=loadreset +seed=2",
+      "+test=loadreset +seed=2 +period_ns=7.69",
       "+test=seqlen +seed=1",
       "+test=windows +seed=1",
       "+test=start +seed=1",

@@ -550,31 +550,12 @@ running, which covers the three cycles that a reset copy needs to reach the othe
 pipelines. Either reset may be applied alone, and the two may be asserted and released in either
 order. The outcome of each is given in the Freeport-AZR interface document, section Resets.
 
-The four-state reset simulation of the synthesized netlist covers both release orders with gaps
-of 0 to 1,000 ns (Freeport-AZR verification document, section Four-state reset simulation). It
-found that a fabric reset cleared only the fabric end of the weight handshake, so that a WLOAD or
-WREAD in the first cycles after the reset could take a false acknowledge. The RTL now clears both
-ends on either reset, and the chip needs no wait beyond the first access given below.
-
-.. list-table:: First access after a reset
-   :header-rows: 1
-   :widths: 25 75
-
-   * - Port
-     - First access
-   * - Range input
-     - ``rx_ready`` rises at the third ``clk_dsp`` rising edge after ``rst_dsp_n`` rises, or the
-       fourth if the release is close to an edge
-   * - AHB-Lite
-     - ``hreadyout`` rises two ``clk_fab`` edges after ``rst_fab_n`` rises, and a transfer then
-       completes with reset values. Table writes get ERROR until TABLES_READY is set.
-   * - Resampled output
-     - No line until RUN and WEIGHTS_VALID are 1 again and seven pulses have completed after the
-       reset
-
-The slave's ``hreadyout`` is low while ``rst_fab_n`` is low and for two ``clk_fab`` edges after it
-rises. On a bus shared with other slaves, the block must therefore not be addressed in that time.
-The bus master is expected to share ``rst_fab_n``.
+Either reset clears both ends of the weight handshake, and a load or readback taken before a fabric
+reset holds back a new request until it has finished, so a WLOAD or WREAD needs no wait beyond the
+first access given in the Freeport-AZR interface document, section Resets. The slave's
+``hreadyout`` is low while ``rst_fab_n`` is low and for two ``clk_fab`` edges after it rises, so on a
+bus shared with other slaves the block must not be addressed in that time. The bus master is
+expected to share ``rst_fab_n``.
 
 Test
 ----

@@ -117,7 +117,8 @@ rises and after a datapath reset. Pulse N is written into history slot N mod 8.
      - The pulse is written but starts no line, its slot stays not written, PULSE_ERROR is set
    * - RUN is 0
      - ``rx_ready`` is high and every beat is discarded. A pulse in progress when RUN falls is cut
-       without a flag.
+       without a flag. A beat still in the input skid register when the datapath sees RUN fall is
+       discarded too, with no flag.
    * - Datapath in reset
      - ``rx_ready`` is low
 
@@ -128,6 +129,9 @@ its last read. The shortest supported pulse interval is ``2N + 16`` ``clk_dsp`` 
 2,064 at 1,024): at that interval
 or longer, with every pulse's beats on consecutive cycles, two lines per pulse and ``az_ready`` high,
 ``rx_ready`` stays high.
+
+After RUN rises, the first beat of pulse 0 is held in the same way while a line of the previous run is
+still issuing reads.
 
 History and written bits
 ------------------------
@@ -178,8 +182,9 @@ takes P:
 Otherwise P's lines are skipped. The first lines after RUN rises or after a datapath reset are
 therefore those of the seventh complete pulse. A line is ``N`` beats on ``az_*``, bins 0 to ``N - 1``,
 with ``az_sol`` on bin 0. With ``az_ready`` high the ``N`` beats come on consecutive cycles, and there is at
-least one idle cycle between lines. When RUN falls, a line in progress completes and lines not yet
-started are dropped.
+least one idle cycle between lines. Line 0 starts when its pulse is taken, and line 1 in the cycle
+after line 0 has issued its last read, whether or not the output buffer has room for its first
+sample. When RUN falls, a line in progress completes and lines not yet started are dropped.
 
 Candidates, tap window and gap code
 """""""""""""""""""""""""""""""""""
@@ -332,7 +337,9 @@ sees the effect of every earlier one, including a write in the previous data pha
      - ERROR
    * - Write to WDATA0 to WDATA2, WLOAD or WREAD while LOAD_BUSY is 1
      - ERROR
-   * - Write to WLOAD or WREAD while the datapath is in reset (as seen in the ``clk_fab`` domain)
+   * - Write to WLOAD or WREAD while the datapath is in reset as seen in the ``clk_fab`` domain, from
+       the second or third ``clk_fab`` edge after ``rst_dsp_n`` falls to the second or third after it
+       rises
      - ERROR
    * - Any read of a mapped register
      - OKAY
@@ -380,7 +387,8 @@ Register map
    * - 0x020
      - WLOAD
      - RW
-     - A write starts a load of set ``hwdata[7:0]`` from WDATA0 to WDATA2. Reads give the last index.
+     - A write starts a load of set ``hwdata[7:0]`` from WDATA0 to WDATA2. It leaves READ_DONE and
+       RDATA0 to RDATA2 as they are. Reads give the last index.
    * - 0x024
      - WREAD
      - RW
@@ -415,7 +423,7 @@ Bits not named read as 0 and ignore writes. Every other address in the 4 KB spac
    * - 0
      - IDLE
      - The datapath has seen RUN low, has no line in progress or waiting, and its output buffer and
-       pipeline are empty
+       pipeline are empty. While the datapath is in reset, IDLE is the inverse of RUN.
    * - 1
      - TABLES_READY
      - The schedule and tile setup have been cleared after a fabric reset; table writes are allowed
@@ -427,7 +435,8 @@ Bits not named read as 0 and ignore writes. Every other address in the 4 KB spac
      - RDATA0 to RDATA2 hold the set named in WREAD
    * - 4
      - DSP_RESET
-     - Sticky. A datapath reset was seen. Write 1 to clear.
+     - Sticky. A datapath reset was seen. Write 1 to clear. It stays 1, and a write of 1 has no
+       effect, while the fabric sees the datapath in reset.
    * - 5
      - PULSE_ERROR
      - Sticky. A pulse came with ``rx_pulse`` not below the sequence length.
@@ -445,7 +454,9 @@ PULSE_ERROR, FRAME_ERROR, CLIPPED and BLIND_COUNT belong to the datapath. They a
 datapath reset and when RUN rises, and reach STATUS through synchronizers two or three ``clk_fab`` cycles after the
 event. BLIND_COUNT crosses in Gray code, which is exact for counting. Its clear when RUN rises changes
 several bits at once, so a read within three ``clk_fab`` cycles of that clear can return a mixed
-value.
+value. A sample is counted in BLIND_COUNT when its read is issued. One issued in the cycle in which
+the datapath sees RUN rise is not counted, and later samples of a line left from the previous run
+count in the new run.
 
 CLIPPED is set in the cycle after a sample with ``valid`` in the last stage of the multiply-accumulate
 array (S6) is clipped, and only by such a sample, whether or not ``az_ready`` is high. A clipped
@@ -495,7 +506,7 @@ A set crosses to the datapath under a toggle handshake. A write to WLOAD sets LO
 the datapath to copy the index and WDATA0 to WDATA2 into its own holding register. The datapath then
 writes the set into both weight SRAMs in the first cycle in which it issues no history read, and
 acknowledges. LOAD_BUSY falls at the fourth or fifth ``clk_fab`` edge after the acknowledge. A read
-issued after that write cycle uses the new set. A write to WREAD works alike, and the datapath reads
+issued after that write cycle uses the new set, and one issued before it the old set. A write to WREAD works alike, and the datapath reads
 the set in a free cycle and returns it. RDATA0 to RDATA2 are then loaded, and READ_DONE is set as
 LOAD_BUSY falls. Readback never inserts wait states.
 
@@ -503,7 +514,8 @@ Free cycles come between lines and whenever the line sequencer waits for room in
 so ``az_ready`` held low never blocks a load or a readback.
 
 The controller loads all sets it needs, waits for LOAD_BUSY to fall after the last one, and then
-sets WEIGHTS_VALID. No line starts while WEIGHTS_VALID is 0.
+sets WEIGHTS_VALID. A pulse taken while WEIGHTS_VALID is 0 starts no line, and a pulse taken while
+it is 1 starts both of its lines even if it falls before line 1.
 
 Resets
 ------
@@ -532,7 +544,9 @@ needs to see the other domain's reset, the handshake ends that it clears, and th
        any other pending load or readback is dropped.
      - DSP_RESET is set, WEIGHTS_VALID and LOAD_BUSY are cleared. RUN keeps its value, so the
        datapath runs again after the reset, and its first lines follow the seventh complete pulse
-       once WEIGHTS_VALID is set again.
+       once WEIGHTS_VALID is set again. WEIGHTS_VALID is cleared once, at the first ``clk_fab`` edge
+       at which the fabric sees the reset. A CTRL write completed after that edge takes effect, also
+       while the reset lasts, and one completed at or before it loses its WEIGHTS_VALID.
    * - ``rst_fab_n`` alone
      - RUN falls in the datapath two or three cycles later: a line in progress completes, pulse
        writing stops. A load or readback that the datapath has already taken completes, but is not
@@ -553,12 +567,15 @@ needs to see the other domain's reset, the handshake ends that it clears, and th
    * - Range input
      - ``rx_ready`` is low in reset and rises at the third ``clk_dsp`` rising edge after
        ``rst_dsp_n`` rises, or the fourth if ``rst_dsp_n`` rises close to an edge. A beat offered
-       earlier waits.
+       earlier waits. With RUN at 1, a beat with ``rx_sol`` taken as ``rx_ready`` rises starts pulse 0.
    * - Resampled output
      - ``az_valid`` is low in reset and stays low until a line is produced
    * - AHB-Lite
      - ``hreadyout`` is low in reset and for two ``clk_fab`` edges after. A transfer then completes
-       with reset values. Table writes get ERROR until TABLES_READY is set.
+       with reset values. Table writes get ERROR until TABLES_READY is set. Only a transfer whose
+       address is sampled at the first ``clk_fab`` edge with ``hreadyout`` high reads IDLE,
+       PULSE_ERROR, FRAME_ERROR, CLIPPED and BLIND_COUNT as 0. Later transfers read the datapath's
+       values.
 
 Scan
 ----

@@ -46,7 +46,7 @@ clip-netlist: clip-synth kit
 	$(call swapped_netlist,$(CLIP_SYNTH)/1_synth.v,$(CLIP_NETLIST))
 
 # the two levels, each a metal-only fix of its base's final layout, which
-# must be release 1.3's base layers
+# must be release 1.7's base layers
 METAL_ECO_DIR := build/freeport_azr_metal_eco
 METAL_FAST_DIR := build/freeport_azr_metal_fast
 CLIP_FIX_SCRIPTS := eco/clip_fix.tcl eco/names.tcl eco/metal_start.tcl eco/metal_route.tcl eco/clip/spares_used.txt \

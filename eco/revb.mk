@@ -26,7 +26,7 @@ revb-netlist: revb-synth kit
 	$(call swapped_netlist,$(REVB_SYNTH)/1_synth.v,$(REVB_NETLIST))
 
 # the two levels, each an all-layer ECO of its metal level's final layout,
-# which must be release 1.5's
+# which must be release 1.7's
 REVB_ECO_DIR := build/freeport_azr_revb
 REVB_FAST_DIR := build/freeport_azr_revb_fast
 REVB_COMMON := eco/revb_fill.tcl eco/metal_start.tcl flow/backend.tcl constraints/flow.sdc constraints/func.sdc

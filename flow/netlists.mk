@@ -1,23 +1,19 @@
-# Synthesized netlists of the released levels against release 1.4's
-# (commit 7e82120). Without the derivative's defines the RTL must elaborate
-# as release 1.4's did, so every line of each netlist but Yosys's src
-# attributes, which carry the checkout's path and source positions, must be
-# equal, and make signoff stops on a difference. The synthesis with
-# FREEPORT_AZR_CLIPPED alone and the wide derivative's are held to release
-# 1.5's (commit dbafdbf) in the same way, which shows that the RTL without
-# FREEPORT_AZR_REVB elaborates as release 1.5's did.
-NETLIST_DIGEST := flow/release_1_4.netlists
-NETLIST_DIGEST_1_5 := flow/release_1_5.netlists
+# Synthesized netlists of every level against release 1.7's. Each of them
+# must equal that release's netlist in every line but Yosys's src
+# attributes, which carry the checkout's path and source positions, and make
+# signoff stops on a difference. clip is the synthesis of the RTL with
+# FREEPORT_AZR_CLIPPED alone.
+NETLIST_DIGEST := flow/release_1_7.netlists
 NETLIST_WORK := build/netlist-digest
 FAST_NETLIST := build/flow_fast/results/ihp-sg13g2/freeport_azr/base/1_synth.v
 WIDE_NETLIST := build/flow_wide/results/ihp-sg13g2/freeport_azr/base/1_synth.v
 released_netlists = freeport_azr=$(1)/flow/results/ihp-sg13g2/freeport_azr/base/1_synth.v \
-	freeport_azr_eco=$(1)/freeport_azr_eco/1_synth.v \
-	freeport_azr_fast=$(1)/flow_fast/results/ihp-sg13g2/freeport_azr/base/1_synth.v
-released_netlists_1_5 = clip=$(1)/flow_clip/results/ihp-sg13g2/freeport_azr/base/1_synth.v \
+	freeport_azr_eco=$(1)/eco-netlist/1_synth.v \
+	freeport_azr_fast=$(1)/flow_fast/results/ihp-sg13g2/freeport_azr/base/1_synth.v \
+	clip=$(1)/flow_clip/results/ihp-sg13g2/freeport_azr/base/1_synth.v \
 	freeport_azr_wide=$(1)/flow_wide/results/ihp-sg13g2/freeport_azr/base/1_synth.v
 
-.PHONY: netlist-digest-check netlist-digest-test netlist-digest-write netlist-digest-write-1-5
+.PHONY: netlist-digest-check netlist-digest-test netlist-digest-write
 
 # the ECO level's netlist is the frozen synthesis with the kit ECO's swaps,
 # made here as for its early run
@@ -25,8 +21,7 @@ netlist-digest-check: synth eco-netlist clip-synth
 	$(FAST) synth
 	$(WIDE) synth
 	python3 scripts/netlist_digest.py check $(NETLIST_DIGEST) \
-		freeport_azr=$(SYNTH_RESULTS)/1_synth.v freeport_azr_eco=$(ECO_NETLIST) freeport_azr_fast=$(FAST_NETLIST)
-	python3 scripts/netlist_digest.py check $(NETLIST_DIGEST_1_5) \
+		freeport_azr=$(SYNTH_RESULTS)/1_synth.v freeport_azr_eco=$(ECO_NETLIST) freeport_azr_fast=$(FAST_NETLIST) \
 		clip=$(CLIP_SYNTH)/1_synth.v freeport_azr_wide=$(WIDE_NETLIST)
 
 # The check synthesizes the derivative, so its layout waits for the check,
@@ -48,7 +43,7 @@ netlist-digest-test: netlist-digest-check
 		name=$${netlist%%=*}; \
 		sed -E '0,/^(\s*)sg13g2_nand2_1 /s//\1sg13g2_nand2_2 /' $${netlist#*=} > $(NETLIST_WORK)/one_line_$$name.v; \
 		test $$(diff $${netlist#*=} $(NETLIST_WORK)/one_line_$$name.v | grep -c '^>') -eq 1; \
-		if python3 scripts/netlist_digest.py check $(NETLIST_DIGEST_1_5) $$name=$(NETLIST_WORK)/one_line_$$name.v \
+		if python3 scripts/netlist_digest.py check $(NETLIST_DIGEST) $$name=$(NETLIST_WORK)/one_line_$$name.v \
 			> $(NETLIST_WORK)/one_line_$$name.log; then \
 			cat $(NETLIST_WORK)/one_line_$$name.log; echo "netlist_digest.py passed the $$name netlist with one line changed"; exit 1; \
 		fi; \
@@ -57,16 +52,9 @@ netlist-digest-test: netlist-digest-check
 	@echo "netlist_digest.py failed on the changed netlists as it should"
 
 # Writes the digest from the build folder RELEASE_BUILD, by hand only. It
-# was run on a build of commit 7e82120 (release 1.4) to write the committed
-# flow/release_1_4.netlists; a digest written from any other build is no
-# longer release 1.4's.
+# was run on a build of the RTL of release 1.7 to write the committed
+# flow/release_1_7.netlists; a digest written from any other build is no
+# longer release 1.7's.
 netlist-digest-write:
 	test -n "$(RELEASE_BUILD)"
 	python3 scripts/netlist_digest.py write $(NETLIST_DIGEST) $(call released_netlists,$(RELEASE_BUILD))
-
-# Writes release 1.5's digest from RELEASE_BUILD, by hand only. It was run on
-# the build of a clean clone of commit dbafdbf (release 1.5) to write the
-# committed flow/release_1_5.netlists.
-netlist-digest-write-1-5:
-	test -n "$(RELEASE_BUILD)"
-	python3 scripts/netlist_digest.py write $(NETLIST_DIGEST_1_5) $(call released_netlists_1_5,$(RELEASE_BUILD))

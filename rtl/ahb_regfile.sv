@@ -110,6 +110,7 @@ module ahb_regfile (
     logic        load_busy;
     logic        read_done;
     logic        dsp_reset_seen;
+    logic        dsp_in_reset;
     logic        request_toggle;
     logic        request_op;
     logic        ack_delayed;
@@ -229,10 +230,20 @@ module ahb_regfile (
         end
     end
 
+    // A datapath reset clears WEIGHTS_VALID once, at the first edge at which the fabric sees
+    // it, so that a write later in the reset is kept and not lost.
+    always_ff @(posedge clk_fab or negedge fab_rst_n) begin
+        if (!fab_rst_n) begin
+            dsp_in_reset <= 1'b0;
+        end else begin
+            dsp_in_reset <= ~dsp_rst_in_fab_n;
+        end
+    end
+
     always_ff @(posedge clk_fab or negedge fab_rst_n) begin
         if (!fab_rst_n) begin
             weights_valid <= 1'b0;
-        end else if (!dsp_rst_in_fab_n) begin
+        end else if (!dsp_rst_in_fab_n && !dsp_in_reset) begin
             weights_valid <= 1'b0;
         end else if (write_ctrl) begin
             weights_valid <= hwdata[1];

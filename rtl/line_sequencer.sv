@@ -41,6 +41,7 @@ module line_sequencer
     logic [12:0] entry_line1;
     logic [7:0]  candidates;
     logic        lines_start;
+    logic        take_queued;
     logic        queued_two;
     logic [KEPT_BITS-1:0] queued_fields0;
     logic [KEPT_BITS-1:0] queued_fields1;
@@ -63,12 +64,14 @@ module line_sequencer
     end
 
     assign lines_start = run
-                      && weights_valid
                       && (entry_count != 2'd0)
                       && ((written & candidates) == candidates);
 
     // start a line
-    assign line_load   = !line_active && run && (second_waiting || line_queued);
+    // WEIGHTS_VALID is judged when a queued pulse is taken, and a pulse taken while it is 0
+    // is dropped with no line.
+    assign take_queued = !line_active && run && !second_waiting && line_queued;
+    assign line_load   = (!line_active && run && second_waiting) || (take_queued && weights_valid);
     assign load_fields = restore_fields(second_waiting ? second_fields : queued_fields0);
     assign load_slot   = second_waiting ? line_slot : queued_slot;
 
@@ -91,6 +94,8 @@ module line_sequencer
                     line_queued    <= 1'b0;
                     second_waiting <= queued_two;
                 end
+            end else if (take_queued) begin
+                line_queued <= 1'b0;
             end
             if (pulse_complete && lines_start) begin
                 line_queued <= 1'b1;

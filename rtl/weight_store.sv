@@ -46,10 +46,12 @@ module weight_store (
     // while the fabric reset copy is low the toggle is followed but not taken, because a
     // fabric reset clears the request register and that change must not read as a request.
     // A set taken before a fabric reset is still written, but its acknowledge is dropped
-    // (orphan), and a new request waits until that write or readback has finished.
+    // (orphan), and a new request waits until that write or readback has passed the point
+    // where it would have toggled the acknowledge, its issue cycle included.
     assign take = fabric_rst_n
                && (request_seen != request_taken)
                && !pending
+               && !load_issue
                && !readback_s1
                && !readback_s2;
 
