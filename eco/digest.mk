@@ -1,4 +1,4 @@
-# Base-layer digest: every instance of release 1.3's layout (name, master,
+# Base-layer digest: every instance of release 1.7's layout (name, master,
 # origin, orientation; fillers, antenna and tie cells and macros included,
 # placement status left out) at the levels that a metal-only fix starts
 # from. The fix may change Metal1 to Metal5 wiring and vias alone, so its
@@ -31,9 +31,10 @@ base-digest-test: base-digest-check
 	@echo "base_digest.tcl failed on the moved cell as it should"
 
 # Writes DIGEST_FILE from DIGEST_DB, by hand only. It was run on release
-# 1.3's layouts, build/freeport_azr_eco/6_final.odb and
-# build/freeport_azr_fast/6_final.odb, to write the committed
-# eco/clip/base_freeport_azr_eco.digest and base_freeport_azr_fast.digest;
-# a digest written from any other layout is no longer release 1.3's.
+# 1.7's layouts, build/freeport_azr_eco/6_final.odb and
+# build/freeport_azr_fast/6_final.odb of a build of commit 0712e1e, to
+# write the committed eco/clip/base_freeport_azr_eco.digest and
+# base_freeport_azr_fast.digest; a digest written from any other layout is
+# no longer release 1.7's.
 base-digest-write:
 	DB=$(DIGEST_DB) DIGEST=$(DIGEST_FILE) MODE=write $(OPENROAD) scripts/base_digest.tcl

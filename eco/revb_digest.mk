@@ -1,8 +1,8 @@
 # Final-layout digest of both metal levels, the starts of the revision B
 # levels: every instance by placement row, fillers included, and the regular
 # and special wiring of every net by group (scripts/final_digest.tcl). An
-# ECO of revision B may start only from a layout that equals release 1.5's
-# (commit dbafdbf), and revb-start-check stops on any difference.
+# ECO of revision B may start only from a layout that equals release 1.7's,
+# and revb-start-check stops on any difference.
 # START_LAYOUT picks the layout and START_DIGEST the digest, by default the
 # one named after the layout's folder:
 #   make revb-start-check START_LAYOUT=build/freeport_azr_metal_fast/6_final.odb
@@ -59,9 +59,9 @@ final-digest-placed-test: dplace
 	$(MAKE) --no-print-directory revb-start-test START_LAYOUT=$(PLACED) START_DIGEST=$(PLACED_DIGEST)
 
 # Writes the committed digests from the final layouts of both metal levels
-# in RELEASE_BUILD, by hand only. It was run on the build of a clean clone
-# of commit dbafdbf (release 1.5); a digest written from any other build is
-# no longer release 1.5's.
+# in RELEASE_BUILD, by hand only. It was run on a build of commit 0712e1e,
+# whose RTL and layout scripts are release 1.7's; a digest written from any
+# other build is no longer release 1.7's.
 final-digest-write:
 	test -n "$(RELEASE_BUILD)"
 	mkdir -p eco/revb
