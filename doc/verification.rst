@@ -4,7 +4,8 @@ Verification
 The block is verified against the Freeport-AZR interface document by a self-checking testbench and
 a reference model, both written from that document and not from the RTL. The model is a
 SystemVerilog package that computes each pulse's blind interval, the taps and gap code of each bin,
-the weighted sum with rounding and saturation, and the line start rule. The bench drives both
+the weighted sum with rounding and saturation, and the line start rule, with WEIGHTS_VALID judged
+when the line sequencer takes a pulse. The bench drives both
 clocks asynchronously, with a ``clk_fab`` phase that changes with the seed, and compares every
 output sample, register read and response with the model.
 
@@ -12,10 +13,8 @@ Model and bench take the defines of the level's design file, as the RTL does (Fr
 specification, sections Wide derivative and Revision B). ``FREEPORT_AZR_CLIPPED`` adds the CLIPPED
 cases (see CLIPPED cases below), ``FREEPORT_AZR_WIDE`` sets the bin count ``N`` of the model to
 1,024 and adds the derivative's own cases, and ``FREEPORT_AZR_REVB`` rounds ties to even in the
-model and adds the revision B cases (see Revision B cases below). Without ``FREEPORT_AZR_REVB``
-model and bench are exactly release 1.5's (commit dbafdbf) at every define set in use, and without
-defines they are also release 1.4's (commit 7e82120). The four design files keep one run list of
-twelve entries, release 1.4's.
+model and adds the revision B cases (see Revision B cases below). The four design files keep one
+run list of twelve entries, the most that sign-off allows.
 
 Testbench runs
 --------------
@@ -37,13 +36,15 @@ Testbench runs
      - Each reset alone in mid-traffic and both together at the minimum length of 128 ns, from a
        random start, the first access after each reset, WEIGHTS_VALID and the line start after a
        datapath reset (DR-10), a fabric reset while a line is held (DR-11), WLOAD and WREAD during
-       a datapath reset
-   * - ``+test=loadreset +seed=1``, ``+seed=2``
+       a datapath reset, and CTRL written while the fabric sees a datapath reset (see CTRL written
+       in a datapath reset)
+   * - ``+test=loadreset +seed=1``, ``+seed=2 +period_ns=7.69``
      - A datapath, fabric or combined reset at every half cycle of a weight load, then readback of
        the set (old or new, never a mixture) and finally of all 256 sets (DR-6, DR-9); the same after
        a finished load, in functional and scan mode. A WREAD and a WLOAD taken at each of the
        ``clk_fab`` edges 3 to 8 after a fabric reset alone, with the acknowledge toggle at 1 (see the
-       acknowledge toggle defect below).
+       acknowledge toggle defect below). A WREAD behind a readback orphaned by a fabric reset, with
+       ten ``az_ready`` stalls (see Orphaned readback). Seed 2 runs ``clk_dsp`` at 7.69 ns.
    * - ``+test=seqlen +seed=1``
      - Sequence lengths 1, 4, 6, 7 and 32 with two or more blind candidates, and BLIND_COUNT read
        back against the model (DR-4). At each restart BLIND_COUNT is read in every ``clk_fab``
@@ -54,7 +55,8 @@ Testbench runs
    * - ``+test=start +seed=1``
      - RUN start and the seventh complete pulse, a datapath reset in mid-line, RUN falling in
        mid-line, a one-cycle RUN pulse, restart with a new table, cut pulses, extra beats and
-       out-of-range ``rx_pulse`` (DR-5, DR-8)
+       out-of-range ``rx_pulse`` (DR-5, DR-8). WEIGHTS_VALID changed while a complete pulse waits
+       behind held lines (see Pulse taken behind held lines).
    * - ``+test=intervals +seed=1``
      - Pulse intervals from 3,000 cycles down to the shortest supported one, and pulse P+2 offered
        around the cycle in which the last read of P's lines issues (DR-2)
@@ -72,9 +74,11 @@ Testbench runs
        before the first clock edge
 
 The bench runs at the period of ``design.json`` (8.51 ns) at every level, since its checks count
-cycles. For the speed grade's power the sign-off configuration runs the workload with
-``+period_ns=7.69``, so its activity is that of 130 MHz. That run also gave 1,000 samples per 1,000
-cycles (R24).
+cycles. The one exception is the second loadreset run, which gives ``+period_ns=7.69`` ahead of
+the period that sign-off adds last. ``$value$plusargs`` takes the first match, so that run prints
+``clk_dsp 7.690 ns``, and sign-off's clock check lists 7.69 ns among the periods applied. For the
+speed grade's power the sign-off configuration runs the workload with ``+period_ns=7.69``, so its
+activity is that of 130 MHz. That run also gave 1,000 samples per 1,000 cycles (R24).
 
 Runs at 1,024 bins
 """"""""""""""""""
@@ -632,7 +636,7 @@ writer above bin 256 and the load taken before a fabric reset, the held pulse of
 start right after it in the intervals run, the full-scale products of the saturation run, and the
 reverse-order pass of the ahb run. The blind intervals above bin 512 and the cut pulses of 1,001
 beats and more stay at 1,024 bins. The new cases are added to five runs, so the run list keeps
-release 1.4's twelve entries:
+its twelve entries:
 
 .. list-table::
    :header-rows: 1
@@ -834,9 +838,10 @@ for seeds 2 and 5, and ``revb5-seed9`` with the final bench).
 Comparison with release 1.5
 ---------------------------
 
-``scripts/bench_compare.sh`` checks that revision B took nothing from release 1.5's bench at the
-define sets of the released levels. It takes release 1.5's model and bench from commit dbafdbf,
-which carry the CLIPPED and wide cases behind their defines, and the working tree's model and
+``scripts/bench_compare.sh`` checked that revision B took nothing from release 1.5's bench at the
+define sets of the released levels. It holds for the bench of release 1.6 (commit aa3a98c) and is
+run at that commit, outside the build and CI. It takes release 1.5's model and bench from commit
+dbafdbf, which carry the CLIPPED and wide cases behind their defines, and the working tree's model and
 bench. It builds both as sign-off does (``--binary --timing``, the design file's RTL and defines,
 and the kit's SRAM models), runs the design file's twelve plusargs entries with
 ``+period_ns=8.51`` on the same RTL, and compares the logs run by run. The verdict, the errors,
@@ -859,7 +864,7 @@ of the three comparisons are kept in ``build/bench-s21/compare/frozen``, ``clipp
 ``FIGURE samples_per_kcycle 1000`` on both sides at every define set. Samples count the complete
 lines:
 
-.. list-table:: Samples and cycles of the new bench, each equal to release 1.5's
+.. list-table:: Samples and cycles of release 1.6's bench, each equal to release 1.5's
    :header-rows: 1
    :widths: 31 23 23 23
 
@@ -915,6 +920,12 @@ lines:
      - 16,384, 21,668
      - 16,384, 21,668
      - 65,536, 92,241
+
+The bench of release 1.7 differs from release 1.5's by the cases of the three sections below and
+by the model's take of a pulse. The loadreset runs, the resets run and the start run differ in
+samples, cycles and log, and at the CLIPPED and wide defines the intervals run differs in its note
+of clipped samples alone, since lines of a pulse that RUN falling drops before its take are not
+counted. The other runs stay equal, so the comparison is not a check of release 1.7.
 
 The project's own checks
 ------------------------
@@ -1101,7 +1112,7 @@ with the words of set 0, and from 4 edges on it gave set 1. Before the check bel
 runs workload, backpressure, resets, loadreset (seeds 1 and 2), seqlen, windows, start, intervals
 and ahb all passed on that RTL.
 
-The loadreset runs end with this sequence. Each repetition starts with a datapath reset, loads
+The loadreset runs then repeat this sequence. Each repetition starts with a datapath reset, loads
 sets 0 and 1, reads back set 0 and applies a fabric reset alone of 128 ns. A WREAD of set 1 is then
 taken at the third ``clk_fab`` edge after the release (the first with ``hreadyout`` high) or at one
 of the five edges after it, and READ_DONE must come with the words of set 1. A WLOAD of set 1 is
@@ -1182,6 +1193,73 @@ judges no cleared table field, and ends after the first weight load and readback
 excluded bit is known in every STATUS read, so the exclusion goes when its cause does. Other runs
 exclude nothing.
 
+Weight request and pulse take around resets
+-------------------------------------------
+
+Each of the three cases below sits in an existing run whose theme it fits, and passes at all four
+define sets in use (none, ``FREEPORT_AZR_CLIPPED``, the wide defines, and ``FREEPORT_AZR_CLIPPED``
+with ``FREEPORT_AZR_REVB``). With them the twelve runs take 8 to 25 s together, depending on the
+define set, at a machine load average of about 20.
+
+Orphaned readback
+"""""""""""""""""
+
+A load or readback that the datapath has taken before a fabric reset completes without an
+acknowledge, and no new request may be taken until it has finished (Freeport-AZR interface,
+section Resets).
+
+After all 256 sets are loaded, each repetition of the case writes the tables, sets CTRL to 3 and
+sends pulses every ``2N + 16`` cycles with two lines each. While a line is between bins 5 and 200
+it writes WREAD = 60, which the datapath takes and holds for a free cycle. 4 to 36 ``clk_dsp``
+cycles later ``rst_fab_n`` is low for 128 ns. WREAD = 155 goes into the first transfer after the
+release and must get OKAY with LOAD_BUSY set. ``az_ready`` is then held low for a drawn number of
+cycles, so the held line runs out of credits and gives free cycles. READ_DONE must be 1 whenever
+LOAD_BUSY is 0 and RDATA0 to RDATA2 must hold set 155. A load of a drawn set follows at once, with
+LOAD_BUSY required in the three STATUS reads after its WLOAD, and a readback of that set must
+return the new words.
+
+A request taken in the orphan's issue cycle shows at the ports only for a stall that leaves one or
+two free cycles before the line resumes, or, at 7.69 ns, when both acknowledges fall between two
+``clk_fab`` edges. Each loadreset run therefore takes every stall from 6 to 13 cycles once, in a
+drawn order, and two drawn from 30 to 39, ten repetitions in all, and prints the order (seed 1:
+12 6 13 10 34 11 8 9 7 39).
+
+Pulse taken behind held lines
+"""""""""""""""""""""""""""""
+
+The line sequencer judges WEIGHTS_VALID when it takes a pulse. A pulse taken while it is 0 starts
+no line, and a pulse taken while it is 1 starts both of its lines even if it falls before line 1
+(Freeport-AZR interface, sections Output lines and Weight load and readback).
+
+The case runs twice at the end of the start run, each time from a RUN rise with two lines at every
+position and seven pulses every ``2N + 16`` cycles. When line 0 of P6 reaches bin 18 to 22,
+``az_ready`` is held low, and P7 is sent while line 0 waits in progress and line 1 waits to start.
+In the first case WEIGHTS_VALID falls 12 cycles after bin ``N - 1`` of P7, and exactly the two lines
+of P6 must come. In the second it falls before P7 is sent and rises 12 cycles after P7 completes,
+and four lines must come. ``az_ready`` rises after each change has reached the datapath.
+
+The model queues a complete pulse whose slots and schedule entry allow lines, and the bench hands
+it to the model for the take once the lines ahead of it have given their last beat, or two edges
+after its bin ``N - 1`` when there are none. The datapath takes it at the last read of those lines,
+a few cycles earlier, so no case changes WEIGHTS_VALID in between. The bench follows every CTRL
+write on the bus, clears the value at a fabric reset and at the third ``clk_fab`` edge of a
+datapath reset, and passes it through two ``clk_dsp`` registers to the model. Because the start of
+the pulse after next can wait in the input skid register before the take, and the model writes its
+slot when the port accepts it, the queued pulse keeps its oldest candidate's samples and blind
+interval as they were at completion.
+
+CTRL written in a datapath reset
+""""""""""""""""""""""""""""""""
+
+A datapath reset clears WEIGHTS_VALID once, at the first ``clk_fab`` edge at which the fabric sees
+it, and a CTRL write completed after that edge stands (Freeport-AZR interface, section Resets).
+
+At the end of the resets run, with CTRL at 3 and lines running, ``rst_dsp_n`` is held low for a
+drawn 0.4 to 2 us in mid-line. Once DSP_RESET reads 1, CTRL must read 1 and a WLOAD must get
+ERROR. STATUS = 0x10 is written (OKAY), and DSP_RESET must still read 1. CTRL = 3 is then written
+(OKAY), and CTRL must read 3 in the reset and after it. Eight pulses every ``2N + 16`` cycles then
+follow, and the four lines of the seventh and eighth are checked against the model.
+
 Known weaknesses
 ----------------
 
@@ -1216,12 +1294,19 @@ Known weaknesses
 * The latency of 7 cycles is checked by an assertion in the RTL, since it is not visible at the
   ports. At 1,024 bins the bench bounds the latency of bin 1,023 from above, from the earliest read
   that the line start allows, and only for line 0 of a pulse whose start is timed from the pulse.
-* Without ``FREEPORT_AZR_REVB`` the model and bench are release 1.5's, so the cases that the extra
-  draws of mutants called for (see Surviving mutants and Mutants of revision B) run only at 1,024
-  bins and at revision B, and the wrap, boundary and skid cases of revision B only there.
-* The comparison with release 1.5 counts samples from the complete lines that each run prints, and
-  the cycle count and the equal log stand for the samples of lines cut by a reset. It cannot judge
-  revision B, which release 1.5 does not know.
+* The bench hands a queued pulse to the model at the last beat of the lines ahead of it, while the
+  datapath takes it at their last read, up to the output buffer's depth earlier and more after an
+  ``az_ready`` stall. A case that changed WEIGHTS_VALID in that span would be judged wrongly, so
+  none does.
+* A request taken in an orphan's issue cycle shows at the ports only for stalls that leave one or
+  two free cycles, or, at 7.69 ns, when both acknowledges fall within one ``clk_fab`` cycle, so the
+  loadreset runs cover it only at the stalls that they draw.
+* The cases that the extra draws of mutants called for (see Surviving mutants and Mutants of
+  revision B) run only at 1,024 bins and at revision B, and the wrap, boundary and skid cases of
+  revision B only there.
+* The comparison with release 1.5 counted samples from the complete lines that each run prints,
+  and the cycle count and the equal log stood for the samples of lines cut by a reset. It could not
+  judge revision B, which release 1.5 does not know.
 * The REVISION compare skips the STATUS reads of a transfer list that a fabric reset cut, since
   such a read can complete with the reset value of the address register.
 * No draw has put a mutant into REVISION, which only its bad copy has tested. The extra draws of
@@ -1229,10 +1314,9 @@ Known weaknesses
   equivalence of ``u_mask.fetched[5]`` inverted rests on the argument given there, twelve bench
   runs of a copy of the RTL that follows the drawn netlist, and a side-by-side comparison of the
   two masks over 2,000,000 cycles (2,161 slots judged). A bounded proof of it did not finish.
-* The readbacks behind a taken load, and the cases that the release 1.5 bench lacks, run only with
-  ``FREEPORT_AZR_REVB``. The bench of the released levels lacks them, so it would not catch
-  ``u_weights.orphan`` stuck at 0 either. That follows from the revision B bench before the case,
-  which missed it, and was not run.
+* The readbacks behind a taken load run only with ``FREEPORT_AZR_REVB``. Whether the orphaned
+  readback case of the loadreset runs catches ``u_weights.orphan`` stuck at 0 without that define
+  was not run.
 * Up to R8 the comparison of the final netlist with the RTL did not prove 100 registers that
   synthesis merged or removed (then listed under ``[[retimed]]``) or what they fed: 80 of 17,690
   compare points rested on 20,000 random cycles. The redundant state left the RTL at commit ddbf412

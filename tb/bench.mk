@@ -1,5 +1,6 @@
 # release 1.5's testbench and model against the working tree's, run by run on the same RTL, at
-# every define set of a released level
+# every define set of a released level. It holds for the bench of release 1.6 and is run at commit
+# aa3a98c; the bench of release 1.7 has cases that release 1.5's lacks.
 BENCH_COMPARE_DIR ?= build/bench-compare
 
 .PHONY: bench-compare bench-compare-test
