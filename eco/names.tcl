@@ -45,8 +45,24 @@ proc term_partners {iterm} {
     return {}
 }
 
+# Repair can split the select into buffered copies, so that the flags' gates
+# read different copies. Partners are then compared by the net ahead of
+# their buffers, and the copy with the fewest loads is taken.
+proc unbuffered {net} {
+    for {set depth 0} {$depth < 8} {incr depth} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL" || [string match *dbBTerm* $driver]} break
+        set cell [liberty_cell [[$driver getInst] getMaster]]
+        if {$cell eq "" || ![$cell is_buffer]} break
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return $net
+}
+
 proc status_select {flags} {
     set shared ""
+    set copies {}
+    set sources ""
     foreach flag $flags {
         set partners {}
         foreach load [loads_of [q_of $flag]] {
@@ -54,11 +70,21 @@ proc status_select {flags} {
             lappend partners {*}[term_partners $load]
         }
         set shared [expr {$shared eq "" ? $partners : [lmap net $shared {expr {$net in $partners ? $net : [continue]}}]}]
+        set roots [lmap net $partners {unbuffered $net}]
+        foreach net $partners root $roots { dict lappend copies $root $net }
+        set sources [expr {$sources eq "" ? $roots : [lmap net $sources {expr {$net in $roots ? $net : [continue]}}]}]
     }
-    if {[llength [lsort -unique $shared]] != 1} {
-        stop "the gates of [join $flags { and }] share [llength [lsort -unique $shared]] nets in their AND terms, not one"
+    if {[llength [lsort -unique $shared]] == 1} {
+        return [lindex $shared 0]
     }
-    return [lindex $shared 0]
+    if {[llength [lsort -unique $sources]] != 1} {
+        stop "the gates of [join $flags { and }] share [llength [lsort -unique $sources]] nets in their AND terms, not one, also ahead of buffers"
+    }
+    set best ""
+    foreach net [lsort -unique [dict get $copies [lindex $sources 0]]] {
+        if {$best eq "" || [llength [loads_of $net]] < [llength [loads_of $best]]} { set best $net }
+    }
+    return $best
 }
 
 # The last gate of a read data bit's cone behind its port buffers, which must

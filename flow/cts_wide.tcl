@@ -274,8 +274,33 @@ proc late_macros {held} {
 # depth. Far registers within 120 um of each other share one. At 250 um the
 # spare registers, one a cluster and about 240 um apart, all moved, and the
 # long wires to their new buffers made them the latest sinks, at 3.01 ns.
+# Where the net above is full, the far registers join the sibling leaf
+# nearest to them that has room, at the same depth. A buffer hung from the
+# leaf itself is a level deeper, and in R46 its two registers came 0.25 ns
+# after every other register once routed, over both limits.
 set far_reach 400.0
 set far_share 120.0
+
+proc nearest_sibling {above net members} {
+    lassign [middle_of $members] mx my
+    set best {}
+    foreach load [loads_of $above] {
+        set inst [$load getInst]
+        set cell [liberty_cell [$inst getMaster]]
+        if {$cell eq "" || ![$cell is_buffer]} continue
+        set sibling [[output_of $inst] getNet]
+        if {$sibling eq "NULL" || $sibling eq $net} continue
+        if {[llength [loads_of $sibling]] + [llength $members] > $::fanout} continue
+        # a leaf not yet moved to its registers is judged where it will stand
+        set registers [lmap sibling_load [loads_of $sibling] {$sibling_load getInst}]
+        set place [expr {[llength $registers] ? [middle_of $registers] : [centre_of $inst]}]
+        if {[round_macro $place [list $mx $my]]} continue
+        set distance [expr {abs([lindex $place 0] - $mx) + abs([lindex $place 1] - $my)}]
+        if {$distance > $::far_reach} continue
+        if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $sibling] }
+    }
+    return [lindex $best 1]
+}
 
 proc round_macro {from to} {
     lassign $from x1 y1
@@ -329,7 +354,21 @@ proc move_far_registers {} {
         if {![dict size $far]} continue
         foreach members [cut_by_halves [dict keys $far] $::fanout $::far_share 1] {
             set feed $above
-            if {[llength [loads_of $above]] >= $::fanout} { set feed $net }
+            if {[llength [loads_of $above]] >= $::fanout} {
+                set sibling [nearest_sibling $above $net $members]
+                if {$sibling ne ""} {
+                    foreach inst $members {
+                        set pin [dict get $far $inst]
+                        $pin disconnect
+                        $pin connect $sibling
+                        incr moved
+                    }
+                    puts [format "far registers: %d of %s moved to the sibling leaf %s, since the net above is full" \
+                        [llength $members] [$net getName] [$sibling getName]]
+                    continue
+                }
+                set feed $net
+            }
             incr buffers
             set buffer [place_cell clock_far_buffer_$buffers $::leaf_master {*}[middle_of $members]]
             set below [new_clock_net clock_far_$buffers]
