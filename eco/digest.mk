@@ -32,7 +32,7 @@ base-digest-test: base-digest-check
 
 # Writes DIGEST_FILE from DIGEST_DB, by hand only. It was run on release
 # 1.7's layouts, build/freeport_azr_eco/6_final.odb and
-# build/freeport_azr_fast/6_final.odb of a build of commit 0712e1e, to
+# build/freeport_azr_fast/6_final.odb of a build of commit b713e97, to
 # write the committed eco/clip/base_freeport_azr_eco.digest and
 # base_freeport_azr_fast.digest; a digest written from any other layout is
 # no longer release 1.7's.

@@ -59,7 +59,7 @@ final-digest-placed-test: dplace
 	$(MAKE) --no-print-directory revb-start-test START_LAYOUT=$(PLACED) START_DIGEST=$(PLACED_DIGEST)
 
 # Writes the committed digests from the final layouts of both metal levels
-# in RELEASE_BUILD, by hand only. It was run on a build of commit 0712e1e,
+# in RELEASE_BUILD, by hand only. It was run on a build of commit b713e97,
 # whose RTL and layout scripts are release 1.7's; a digest written from any
 # other build is no longer release 1.7's.
 final-digest-write:

@@ -345,12 +345,16 @@ set chains [trace_chains]
 set lines {}
 foreach chain $start_chains {
     lassign $chain index flops
+    # A register stitched after the same neighbour as an earlier one goes
+    # between the two, so the later one comes first.
     set expected {}
     foreach flop $flops {
         lappend expected [db_name $flop]
+        set following {}
         dict for {new previous} $stitched {
-            if {$previous eq [db_name $flop]} { lappend expected $new }
+            if {$previous eq [db_name $flop]} { set following [linsert $following 0 $new] }
         }
+        lappend expected {*}$following
     }
     set traced [lmap flop [lindex [lsearch -inline -index 0 -integer $chains $index] 1] {db_name $flop}]
     if {$traced ne $expected} {
