@@ -52,8 +52,8 @@ max = 758149
 
 [[goal]]
 figure = "cell_area_um2"
-min = 735220
-max = 735221
+min = 736891
+max = 736892
 
 # The chip times the block flat and loses a few ps at its ports, so every
 # endpoint keeps 10 ps of hold in both modes at the fast corner.

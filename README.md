@@ -275,15 +275,15 @@ CI (`.ci/run`) calls `make ci`, the project's test command.
 | `make LEVEL=freeport_azr_wide dplace`, `make ci-wide`, `make test-wide` | The wide derivative through detailed placement in `build/flow_wide` and `build/freeport_azr_wide`; with its floorplan check and failure test, early sign-off run and spare report; and its bench, coverage and mutants |
 | `make wide-gds`, `make wide-checks`, `make views-wide` | The derivative to GDS; its own checks of the final layout with their failure tests (among them the read path of each bank after the tree and at the end with the capture rule); its views with the cell named `freeport_azr_wide` and the name check |
 | `make wide-read-paths`, `make wide-pictures` | The derivative's read path of each bank at placement, and its density map and layout picture |
-| `make netlist-digest-check`, `make netlist-digest-test` | The three base levels' synthesized netlists against release 1.4's committed digest, and those of the RTL with `FREEPORT_AZR_CLIPPED` alone and with the wide defines against release 1.5's, and the check's failure test on netlists with one line changed |
-| `make bench-compare`, `make bench-compare-test` | Release 1.5's testbench and model against the working tree's, run by run on the same RTL, without defines, with `FREEPORT_AZR_CLIPPED` and with the wide defines, and the comparison's failure test |
-| `make metal-eco`, `make metal-fast` | The metal levels: the start's check against release 1.3's base-layer digest, then the CLIPPED fix (`eco/clip_fix.tcl`) in `build/freeport_azr_metal_eco` and `build/freeport_azr_metal_fast` |
+| `make netlist-digest-check`, `make netlist-digest-test` | The synthesized netlists of the three base levels, of the RTL with `FREEPORT_AZR_CLIPPED` alone and of the wide derivative against release 1.7's committed digest, and the check's failure test on netlists with one line changed |
+| `make bench-compare`, `make bench-compare-test` | Release 1.5's testbench and model against the working tree's, run by run on the same RTL, without defines, with `FREEPORT_AZR_CLIPPED` and with the wide defines, and the comparison's failure test. Outside the build and CI; it is run at commit aa3a98c (release 1.6), since release 1.7's bench has cases that release 1.5's lacks |
+| `make metal-eco`, `make metal-fast` | The metal levels: the start's check against release 1.7's base-layer digest, then the CLIPPED fix (`eco/clip_fix.tcl`) in `build/freeport_azr_metal_eco` and `build/freeport_azr_metal_fast` |
 | `make metal-checks`, `make metal-checks-fast`, `make metal-pictures` | Each metal level's own checks (digest failure test, floorplan and grid against the start, banned cells, clocks, hold share, TopMetal2, spare report with the used cells, scan flush), and the pictures with the used spares and their nets |
 | `make revb-netlist`, `make revb-test`, `make ci-revb` | The synthesis of the RTL with `FREEPORT_AZR_CLIPPED` and `FREEPORT_AZR_REVB` (with the kit ECO's swaps), revision B's equivalence reference; the lock, design, bench, coverage and mutant checks with both defines; and the early run of both revision B levels on that synthesis |
-| `make revb-eco`, `make revb-fast` | The revision B levels: the start's check against release 1.5's final-layout digest, then the edit and placement (`eco/revb_edit.tcl`, database `1_edit.odb`) and the routing of the changed nets (`eco/revb_route.tcl`) in `build/freeport_azr_revb` and `build/freeport_azr_revb_fast` |
+| `make revb-eco`, `make revb-fast` | The revision B levels: the start's check against release 1.7's final-layout digest, then the edit and placement (`eco/revb_edit.tcl`, database `1_edit.odb`) and the routing of the changed nets (`eco/revb_route.tcl`) in `build/freeport_azr_revb` and `build/freeport_azr_revb_fast` |
 | `make revb-checks`, `make revb-checks-fast`, `make revb-pictures` | Each revision B level's own checks (the four-state reset simulation of the RTL with both defines and of its synthesis, `make xcheck-revb`, start check's failure test, floorplan and grid against the start, banned cells, clocks, hold share, TopMetal2, spare report with the metal fix's used cells, scan flush through `scan_chains.txt` with its failure test), and the pictures of the change with the added cells marked |
-| `make final-digest-check`, `make final-digest-test`, `make final-digest-placed-test` | Both metal levels' final layouts against release 1.5's committed digests (every instance and every net's wires), the check's failure test on a copy with one cell moved by one site, and the same failure test on the placed layout that CI builds |
-| `make metal-fix`, `make metal-fix-signoff` | The metal-only procedure on a scratch copy of the ECO level in `build/metal_fix` (two spare inverters in front of one load pin), and its sign-off with base layers, pins and grid frozen. `METAL_FIX_DISTANCE`, `METAL_FIX_METHOD`, `METAL_FIX_DIODE` and `METAL_FIX_DIR` vary the fix (see `eco/metal_fix.mk`) |
+| `make final-digest-check`, `make final-digest-test`, `make final-digest-placed-test` | Both metal levels' final layouts against release 1.7's committed digests (every instance and every net's wires), the check's failure test on a copy with one cell moved by one site, and the same failure test on the placed layout that CI builds |
+| `make metal-fix`, `make metal-fix-signoff` | The metal-only procedure on a scratch copy of the ECO level in `build/metal_fix` (two spare inverters in front of one load pin), and its sign-off with base layers, pins and grid frozen. `METAL_FIX_DISTANCE`, `METAL_FIX_METHOD`, `METAL_FIX_DIODE` and `METAL_FIX_DIR` vary the fix (see `eco/metal_fix.mk`). Outside the build and CI; no level's layout needs it. It ran in R28 at commit f2f1194 and in R30 at commit 2a48ee4, and not on the ECO level of release 1.7 |
 | `make spare-report`, `make spare-picture` | The spare field of a layout against its plan (`SPARE_DB=...`, the level's final layout by default), and its picture with the clusters marked |
 | `make test` | The lock, design, testbench, coverage and mutant checks of `signoff` |
 | `make dplace`, `make gds` | The frozen level through detailed placement, or through routing and the GDS, each stage saved in `build/freeport_azr/` |
