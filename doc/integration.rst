@@ -573,31 +573,28 @@ be tied to 0 in functional operation.
    * - Chains
      - Registers
      - Ports timed against
-     - Flops (R14)
+     - Flops, frozen level (R46)
    * - 0
      - Falling-edge SRAM input registers
      - ``clk_dsp``
      - 459
-   * - 1 to 3
+   * - 1 to 3, and 5
      - Rising-edge ``clk_dsp`` registers
      - ``clk_dsp``
-     - 595 each
-   * - 4 and 5
+     - 605 each
+   * - 4
      - Rising-edge ``clk_dsp`` registers
      - ``clk_dsp``
-     - 596 each
-   * - 6
+     - 606
+   * - 6 and 7
      - ``clk_fab`` registers
      - ``clk_fab``
-     - 860
-   * - 7
-     - ``clk_fab`` registers
-     - ``clk_fab``
-     - 861
+     - 866 each
 
-The chains hold 5,157 scan flops (R14). The longest sets the length of a load, 861 shifts or
-34.4 us at 25 MHz. Chain 0 shifts on the falling edge of ``clk_dsp``, so ``scan_in[0]`` is captured and
-``scan_out[0]`` launched at that edge. Both of its ends stand near its ``scan_in`` pin.
+The chains of the frozen level hold 5,217 scan flops, 59 of them spare flip-flops (R46). The
+longest sets the length of a load, 866 shifts or 34.6 us at 25 MHz. The revision B levels add their
+four registers to chain 5. Chain 0 shifts on the falling edge of ``clk_dsp``, so ``scan_in[0]`` is
+captured and ``scan_out[0]`` launched at that edge. Both of its ends stand near its ``scan_in`` pin.
 
 The stitching stage writes the flops of each chain in order into ``scan_chains.txt`` in the frozen
 level's build folder. The ECO keeps these chains, and its final stage stops if a chain of its layout

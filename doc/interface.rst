@@ -130,8 +130,8 @@ its last read. The shortest supported pulse interval is ``2N + 16`` ``clk_dsp`` 
 or longer, with every pulse's beats on consecutive cycles, two lines per pulse and ``az_ready`` high,
 ``rx_ready`` stays high.
 
-After RUN rises, the first beat of pulse 0 is held in the same way while a line of the previous run is
-still issuing reads.
+After RUN rises, the first beat of pulse 0 is held in the same way while a line of the previous run
+is still issuing reads.
 
 History and written bits
 ------------------------
@@ -506,9 +506,9 @@ A set crosses to the datapath under a toggle handshake. A write to WLOAD sets LO
 the datapath to copy the index and WDATA0 to WDATA2 into its own holding register. The datapath then
 writes the set into both weight SRAMs in the first cycle in which it issues no history read, and
 acknowledges. LOAD_BUSY falls at the fourth or fifth ``clk_fab`` edge after the acknowledge. A read
-issued after that write cycle uses the new set, and one issued before it the old set. A write to WREAD works alike, and the datapath reads
-the set in a free cycle and returns it. RDATA0 to RDATA2 are then loaded, and READ_DONE is set as
-LOAD_BUSY falls. Readback never inserts wait states.
+issued after that write cycle uses the new set, and one issued before it the old set. A write to
+WREAD works alike, and the datapath reads the set in a free cycle and returns it. RDATA0 to RDATA2
+are then loaded, and READ_DONE is set as LOAD_BUSY falls. Readback never inserts wait states.
 
 Free cycles come between lines and whenever the line sequencer waits for room in the output buffer,
 so ``az_ready`` held low never blocks a load or a readback.
