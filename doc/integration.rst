@@ -593,7 +593,7 @@ be tied to 0 in functional operation.
 
 The chains of the frozen level hold 5,217 scan flops, 59 of them spare flip-flops (R46). The
 longest sets the length of a load, 866 shifts or 34.6 us at 25 MHz. The revision B levels add their
-four registers to chain 5. Chain 0 shifts on the falling edge of ``clk_dsp``, so ``scan_in[0]`` is
+four registers to chain 5, or at 130 MHz three to chain 5 and one to chain 1 (R46). Chain 0 shifts on the falling edge of ``clk_dsp``, so ``scan_in[0]`` is
 captured and ``scan_out[0]`` launched at that edge. Both of its ends stand near its ``scan_in`` pin.
 
 The stitching stage writes the flops of each chain in order into ``scan_chains.txt`` in the frozen

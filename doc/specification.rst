@@ -754,7 +754,10 @@ at least four registers a group, and each group gets its own copy of the gate. T
 H-tree for such a group places its leaf buffers at the branch points, so a leaf buffer that stands
 more than 120 um from the middle of its registers is moved there. A register that is still more
 than 400 um from its leaf buffer, or that its wire can reach only round a macro, gets a leaf buffer
-of its own from the net above, at the same depth. R37 cut its groups in serpentine order, and a
+of its own from the net above, at the same depth. Where the net above already drives eight loads,
+such registers join the sibling leaf nearest to them that has room instead. A buffer hung below
+their own leaf would be a level deeper, and in R46 two registers on one came 0.25 ns after every
+other sink once routed. R37 cut its groups in serpentine order, and a
 1,100 um group across W1 and a spare leaf through a gap between banks gave 4 register clock pins
 over 150 ps at typical.
 
@@ -763,7 +766,7 @@ from the first synthesis of that RTL in the restricted kit (record "Wide derivat
 and placement", R34). The flow takes the core as a fixed setting, the sign-off configuration holds
 its width and height as goals, and the floorplan check holds the utilization at 52 +- 1% of the
 netlist. A later change to the RTL needs a reason from a report, a review finding or a failing test,
-and must leave the released levels' netlists as they are.
+and every level is laid out again with it.
 
 .. list-table:: Wide derivative at freeze
    :header-rows: 1

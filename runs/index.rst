@@ -424,3 +424,12 @@ the SRAMs. A dash means the stage was not reached or the figure was not measured
      - 0
      - 744,033
      - Release 1.6
+   * - R46
+     - All eight levels laid out again after the three RTL mends (weight request behind an orphaned readback, WEIGHTS_VALID at a pulse's take, CTRL written in a datapath reset), in one build folder, with release 1.7's netlist, base-layer and final-layout digests written from it; sign-off in record mode: SIGNOFF PASS at six levels, both revision B levels FAIL on the clock-pin slew at typical (165.0 and 162.4 ps); the wide clock tree's far registers and the metal speed grade's STATUS select and revision B's chain check mended on the way. Worst figures over the eight levels
+     - +0.142
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - 742,126
+     - Three RTL mends, eight levels laid out again (R46)

@@ -16,67 +16,76 @@ SRAMs and CLIPPED, on a floorplan of its own, for the chip's wide-swath variant.
 REVISION field in STATUS to both metal levels by an all-layer ECO of their final layouts, for the
 eight-slice chip's second mask set.
 
-![Frozen level of release 1.3 (run R31, drawn alike in R27). Grey lines: the outlines of the core, of the ten SRAM macros and of the placement keep-outs round them. Blue: Metal1 follow-pins. Pink: Metal5 straps, also over the macros. Cyan: TopMetal1 straps, the block's supply pins, each marked at its middle. Green: the spare clusters](runs/pictures/r27_spares.png)
+![Frozen level in R46. Grey lines: the outlines of the core, of the ten SRAM macros and of the placement keep-outs round them. Blue: Metal1 follow-pins. Pink: Metal5 straps, also over the macros. Cyan: TopMetal1 straps, the block's supply pins, each marked at its middle. Green: the spare clusters](runs/pictures/r46_spares.png)
 
 ## Status
 
-Release 1.6 (commit aa3a98c, runs R44 and R45) is the latest release, with all eight levels signed
-off. Its release run R45, a clean `make -j 8 -k signoff RELEASE=--release` from a new clone of the
-release commit with an empty HOME, gave SIGNOFF PASS with the release bars at every level, and every
-own script and failure test passed (record "Release 1.6"). R44, a clean `make -j 8 -k signoff` of
-the same commit with `RECORD=--record`, run beside it from another clone, gave SIGNOFF PASS at
-every level too and wrote every level's figures into `runs/signoff.csv` with the values that the
-release commit already held (record "Eight levels, record run"). The DRC of the record run R44 ran
-the kit's extra rules (862 rules at every level). That of the release run R45 did not, since
-sign-off leaves them out of a release of over 10,000 cells (590 rules, with the note "the kit's
-extra rules were not run").
+Release 1.6 (commit aa3a98c, runs R44 and R45) is the latest release. The head carries three RTL
+mends that every level holds: a weight request written after a fabric reset waits until a readback
+orphaned by the reset has passed its acknowledge point, WEIGHTS_VALID is judged when the line
+sequencer takes a pulse, and a CTRL write while the fabric sees the datapath in reset is kept
+(Freeport-AZR interface document, sections Resets, Output lines and Weight load and readback).
+Every level was laid out again with them in R46, by its own procedure. Six levels gave SIGNOFF
+PASS in record mode. Both revision B levels gave SIGNOFF FAIL on one check, the clock-pin slew at
+the typical corner, which stands in `signoff/pending` with its cause. Every own script and failure
+test passed (record "Three RTL mends, eight levels laid out again"). R46 built the levels in one build folder, one after another, and
+wrote release 1.7's netlist, base-layer and final-layout digests from it as each layout became
+final. A `make -j 8 -k signoff` of the head from a clean checkout, and the release run, have not
+been made yet, so release 1.7 is not released. At the head six levels are signed off by R46 and
+the revision B levels are not signed off.
 
-| Level | Build | Kit | R44, record run | R45, release run |
-|---|---|---|---|---|
-| `freeport_azr` | frozen level, 512 bins, 117.5 MHz | installed | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed |
-| `freeport_azr_eco` | kit-update ECO of the frozen layout | restricted | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 31 passed |
-| `freeport_azr_fast` | speed grade, 130 MHz, on the frozen footprint | restricted | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 31 passed |
-| `freeport_azr_metal_eco` | ECO level with CLIPPED (STATUS bit 7), Metal1 to Metal5 changed on the spare field | restricted | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 31 passed |
-| `freeport_azr_metal_fast` | speed grade with CLIPPED, Metal1 to Metal5 changed on the spare field | restricted | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 31 passed |
-| `freeport_azr_wide` | wide derivative, 1,024 bins, CLIPPED, eight 1024x32 history SRAMs, outline of its own | restricted | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed |
-| `freeport_azr_revb` | metal ECO level with round half to even and REVISION, all-layer ECO of its final layout | restricted | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 31 passed |
-| `freeport_azr_revb_fast` | metal speed grade with round half to even and REVISION, all-layer ECO of its final layout | restricted | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 31 passed |
+| Level | Build | Kit | R46, record mode |
+|---|---|---|---|
+| `freeport_azr` | frozen level, 512 bins, 117.5 MHz | installed | SIGNOFF PASS, 29 passed |
+| `freeport_azr_eco` | kit-update ECO of the frozen layout | restricted | SIGNOFF PASS, 30 passed |
+| `freeport_azr_fast` | speed grade, 130 MHz, on the frozen footprint | restricted | SIGNOFF PASS, 30 passed |
+| `freeport_azr_metal_eco` | ECO level with CLIPPED (STATUS bit 7), Metal1 to Metal5 changed on the spare field | restricted | SIGNOFF PASS, 30 passed |
+| `freeport_azr_metal_fast` | speed grade with CLIPPED, Metal1 to Metal5 changed on the spare field | restricted | SIGNOFF PASS, 30 passed |
+| `freeport_azr_wide` | wide derivative, 1,024 bins, CLIPPED, eight 1024x32 history SRAMs, outline of its own | restricted | SIGNOFF PASS, 29 passed |
+| `freeport_azr_revb` | metal ECO level with round half to even and REVISION, all-layer ECO of its final layout | restricted | SIGNOFF FAIL, 29 passed; failed: clocks (clock-pin slew 165.0 ps at typical) |
+| `freeport_azr_revb_fast` | metal speed grade with round half to even and REVISION, all-layer ECO of its final layout | restricted | SIGNOFF FAIL, 29 passed; failed: clocks (clock-pin slew 162.4 ps at typical) |
 
-In a record run `record` is not applicable, since the run writes the rows that it would compare,
-so each level counts one check fewer there. The six levels of release 1.5 are unchanged in
-release 1.6. Without `FREEPORT_AZR_REVB` the synthesized netlists of the three base levels pass
-release 1.4's digest and those of the RTL with CLIPPED alone and with the wide defines pass release
-1.5's (`make netlist-digest-check`), the testbench's logs equal release 1.5's run by run (`make
-bench-compare`), the final DEFs of all six levels in R44 and R45 equal R40's byte for byte, and
-their sign-off figures equal R40's apart from the bench's simulation time. The final DEFs of both
-revision B levels equal R41's and R42's. Which cell goes into which chip and mask set is given in
-the integration notes (section Levels). Releases 1.0 (55e7b85), 1.1 (a2c3ed1), 1.2 (284174c), 1.3
-(5de4a31), 1.4 (7e82120), 1.5 (dbafdbf) and 1.6 (aa3a98c) stay buildable from their own commits,
-and each has a release record in `runs/`.
+In record mode `record` is not applicable, since the run writes the rows that it would compare,
+so each level counts one check fewer than in a release run. The DRC ran the kit's extra rules (862
+rules) at every level. The synthesized netlists of every level pass release 1.7's digest (`make
+netlist-digest-check`), the metal levels' starts pass the base-layer digests and the revision B
+levels' starts the final-layout digests that R46 wrote. Which cell goes into which chip and mask set
+is given in the integration notes (section Levels). Releases 1.0 (55e7b85), 1.1 (a2c3ed1), 1.2
+(284174c), 1.3 (5de4a31), 1.4 (7e82120), 1.5 (dbafdbf) and 1.6 (aa3a98c) stay buildable from their
+own commits, and each has a release record in `runs/`.
 
 Left open:
 
+- Revision B, both levels: the edit hangs both tie registers on the S6 leaf
+  `clknet_2_0__leaf_u_mac.clk_s6`, an `sg13g2_buf_2` that already drives six registers, and
+  `u_mac.tie_q` stands about 200 to 270 um from it, so the eight pins of that leaf read 165.0 and
+  162.4 ps of slew at typical against the limit of 150 ps. The leaf choice in `eco/revb_edit.tcl`
+  takes the nearest leaf with room and has no limit on its distance. Every other check of both
+  levels passed.
+- Release 1.7: a clean `make -j 8 -k signoff RECORD=--record` of the head and its release run
+  with `RELEASE=--release` have not been made. R46's layouts were built in steps, with the digests
+  committed between them and three scripts mended on the way, so no run has yet rebuilt all eight
+  levels from a clean checkout of the head.
+- Workload power rose by 0.69 to 0.74 mW at every level against release 1.6 (the frozen level from
+  45.76 to 46.50 mW). It is not the bench: the frozen layout of R46 with the activity of release
+  1.6's bench reads the same 46.50 mW, and the workload's cycle count is unchanged. The parts of the
+  power were not compared with release 1.6's, so the cause in the new layouts is not known. Every
+  level stays within its goal, the metal ECO level by 0.40 mW and `freeport_azr_revb` by 0.31 mW.
 - Neither revision B level broke the antenna rule, so the routing step's cure by a new diode in
   the fill ran only on a scratch copy (run record "Revision B, the antenna cure by a new diode").
 - Not run: the DRC density rules in any run, the inside of the SRAM macros in DRC and LVS, glitch
-  power, and equivalence with `scan_en` at 1. The kit's extra DRC rules ran in the record runs
-  R39, R42 and R44 and in R41 (862 rules) and not in the release runs R40 and R45 (590 rules).
-- At the 130 MHz revision B level the S6 to output path lost 0.48 ns and `hrdata[8]` 0.29 ns
-  against the metal level, through nets that the router moved near the new cells. Both keep more
-  than a nanosecond.
+  power, and equivalence with `scan_en` at 1.
 - Three surviving mutants at every level, equivalent at the ports, and at 1,024 bins seven more of
   the extra draws (two timing-only, one undefined `hrdata`, four argued equivalent without proof).
   The reasons are in the verification document (section Surviving mutants). The derivative's own
-  bench cases run only with `FREEPORT_AZR_WIDE`, and revision B's only with `FREEPORT_AZR_REVB`,
-  since the bench without them must stay release 1.5's. At revision B the new logic is in the
-  draws and every mutant there is caught. Eight extra draws leave survivors in older logic, each
-  with its reason (verification document, section Mutants of revision B). `u_mask.fetched[5]`
-  inverted is argued equivalent and compared by simulation, without a finished proof. The draw's
-  `u_weights.orphan` stuck at 0 is caught by readbacks behind a taken load in the resets run at
-  revision B, which came after the release commit of release 1.6 (seed 9 again: 28 of 30, 19 of
-  20). No sign-off run of a level has judged that case yet, and the bench without
-  `FREEPORT_AZR_REVB` lacks it.
-  The revision B bench also repeats the held-pulse case of the derivative's cases.
+  bench cases run only with `FREEPORT_AZR_WIDE`, and revision B's only with `FREEPORT_AZR_REVB`.
+  `u_mask.fetched[5]` inverted is argued equivalent and compared by simulation, without a finished
+  proof. The readbacks behind a taken load, which catch `u_weights.orphan` stuck at 0, run only at
+  revision B; whether the orphaned-readback case of the loadreset runs catches it at the other
+  levels was not run. The revision B bench also repeats the held-pulse case of the derivative's
+  cases.
+- `make bench-compare` holds the bench to release 1.5's and is run at commit aa3a98c. Release 1.7's
+  bench differs from it in the loadreset, resets and start runs by design.
 - The derivative's spare field is 73 clusters and 2.76% of its cell area, over the plan's under 2%,
   since its grid keeps the released levels' pitch, which holds every register within 200 um of a
   cluster, over a die 17% larger each way. Its
@@ -84,139 +93,132 @@ Left open:
 - The CLIPPED fix uses 29 spare cells where the plan estimated about a dozen, since the clear on
   RUN rising needs four repeaters to meet the antenna rule. The cure of an antenna violation by a
   jump to a higher layer is not a step of the metal-only procedure.
-- Thin margins: setup at the speed grade's history read of bank 6 (+0.149 ns), the ECO level's
-  `hrdata[0]` (+0.117 ns, and +0.104 ns at the metal ECO level and at `freeport_azr_revb`), hold at the frozen level's
-  `scan_in[4]` input (+0.038 ns), the slew at the frozen level's weight SRAM input `A_DIN[13]`
-  (0.591 of 0.595 ns at the slow corner), and the ECO level's worst load (89.7%).
+- Thin margins: the frozen level's worst load (89.9%, `place16759/X`), the derivative's `clk_dsp`
+  skew at the slow corner (0.533 of 0.6 ns), setup at the speed grade (+0.142 ns) and the frozen
+  level's hold (+0.055 ns).
 
 ## Targets and results
 
 Timing is at the slow corner (1.08 V, 125 C) for setup and the fast corner for hold, with 5% OCV
 and the specification's uncertainty (0.26 ns setup, 50 ps hold), unless stated. The ECO level, the
 speed grade, the metal levels and the wide derivative are judged at the kit update's capacitance.
-The figures of the frozen level, the ECO level and the speed grade come from run R29 at commit
-2a48ee4 (record "Spare field, record run from the committed scripts") unless stated. Their final
-layouts are those of the release runs R31, R33 and R40 line for line in DEF, and their sign-off
-figures equal those runs'.
+The figures come from run R46 (record "Three RTL mends, eight levels laid out again"): sign-off's
+report of each level, and the project's own scripts on the same final layouts.
 
 | Target | Limit | Frozen | ECO | Speed grade |
 |---|---|---|---|---|
 | Clocks and modes | `clk_dsp` 8.51 ns (7.69 ns at the speed grade), `clk_fab` 16.0 ns, shift 40 ns; modes func and shift | both modes timed, 0 unconstrained endpoints | same | same, `clk_dsp` at 7.69 ns |
-| Setup slack, slow corner, func / shift | >= 0 | +0.438 / +2.449 ns | +0.117 / +2.325 ns | +0.149 / +1.648 ns |
-| Hold slack, fast corner, func / shift | >= +0.010 (margin) | +0.038 / +0.038 ns | +0.060 / +0.060 ns | +0.048 / +0.048 ns |
+| Setup slack, slow corner, func / shift | >= 0 | +0.508 / +2.499 ns | +0.459 / +2.303 ns | +0.142 / +1.614 ns |
+| Hold slack, fast corner, func / shift | >= +0.010 (margin) | +0.055 / +0.055 ns | +0.080 / +0.080 ns | +0.066 / +0.066 ns |
 | Range input budget, west | 3.4 ns in and out | set in the SDC and met (sign-off `sdc` and `slack`) | met | met |
 | Resampled output budget, east | 3.8 ns in and out | met | met | met |
-| AHB-Lite budget, north | 8.0 ns in and out | met, worst `hrdata[0]` setup +0.438 ns | met, worst `hrdata[0]` setup +0.117 ns | met, worst `hrdata[3]` setup +0.484 ns |
+| AHB-Lite budget, north | 8.0 ns in and out | met, worst `hrdata[5]` setup +0.647 ns | met, worst `hrdata[0]` setup +0.797 ns | met, worst `hrdata[10]` setup +0.413 ns |
 | Clock pins at the southwest corner | southwest | `clk_dsp` and `clk_fab` at x 30.72 and 33.12 um on the south edge; pin sides held by the floorplan check | unchanged (`[frozen]` pins: 0 changes) | unchanged (`[frozen]` pins: 0 changes) |
-| `clk_dsp` insertion, slow / typical / fast | <= 3.0 ns | 2.496 / 1.648 / 1.147 ns | 2.586 / 1.707 / 1.187 ns | 2.506 / 1.649 / 1.160 ns |
-| `clk_dsp` skew, slow / typical / fast | <= 0.6 ns | 0.522 / 0.357 / 0.262 ns | 0.500 / 0.373 / 0.276 ns | 0.484 / 0.354 / 0.270 ns |
-| `clk_fab` insertion, slow / typical / fast | none | 1.696 / 1.077 / 0.722 ns | 1.856 / 1.182 / 0.797 ns | 1.829 / 1.166 / 0.784 ns |
-| `clk_fab` skew, slow / typical / fast | none | 0.427 / 0.273 / 0.181 ns | 0.545 / 0.354 / 0.242 ns | 0.537 / 0.342 / 0.223 ns |
-| Hold-buffer share of cell area | < 8% | 0.47% | 0.48% | 0.56% |
+| `clk_dsp` insertion, slow / typical / fast | <= 3.0 ns | 2.467 / 1.587 / 1.094 ns | 2.532 / 1.636 / 1.121 ns | 2.532 / 1.609 / 1.088 ns |
+| `clk_dsp` skew, slow / typical / fast | <= 0.6 ns | 0.490 / 0.334 / 0.238 ns | 0.511 / 0.355 / 0.247 ns | 0.472 / 0.310 / 0.206 ns |
+| `clk_fab` insertion, slow / typical / fast | none | 1.869 / 1.188 / 0.798 ns | 2.101 / 1.336 / 0.899 ns | 1.928 / 1.216 / 0.824 ns |
+| `clk_fab` skew, slow / typical / fast | none | 0.586 / 0.375 / 0.249 ns | 0.774 / 0.497 / 0.333 ns | 0.600 / 0.376 / 0.257 ns |
+| Hold-buffer share of cell area | < 8% | 0.52% | 0.59% | 0.39% |
 | Outline, 1.5:1 at 52% starting utilization | die 2,634,000 to 2,640,000 um2, 1.485 to 1.515 | 1,981.92 x 1,330.56 um (2,637,063 um2, 1.4895), 51.8% at the floorplan | unchanged (`[frozen]` outline: 0 changes) | unchanged (`[frozen]` outline: 0 changes), 52.0% at the floorplan |
-| Outline, pins, pin order and grid of release 1.2 | unchanged | LEF outline, 193 pins and obstructions equal release 1.2's (`make views-compare` in R31 against R25's views); pin order file and TopMetal1 wiring equal | same | same, against release 1.2's frozen level; macros, rows and supply wires equal the frozen layout's (`eco/check_floorplan.tcl`) |
+| Outline, pins, pin order and grid of release 1.2 | unchanged | placed by the pin script of release 1.2; LEF outline, 193 pins and obstructions equal release 1.2's in R31 (`make views-compare`), not compared in R46 | same | same, against the frozen level; macros, rows and supply wires equal the frozen layout's (`eco/check_floorplan.tcl`) |
 | Signal layers, grid layers | signals Metal1 to Metal5; grid Metal5 and TopMetal1; TopMetal2 unused | 0 nets above Metal5, grid on Metal1, Metal5, TopMetal1, no TopMetal2 shape | unchanged grid (TopMetal1 and TopVia1: 0 changes) | unchanged grid (TopMetal1 and TopVia1: 0 changes) |
-| Static IR drop, worst rail | <= 2.5% | 0.13% (1.5 mV) | 0.12% (1.5 mV) | 0.10% (1.2 mV) |
+| Static IR drop, worst rail | <= 2.5% | 0.13% (1.5 mV) | 0.14% (1.7 mV) | 0.11% (1.3 mV) |
 | Latency, history address to output register | <= 9 cycles | 7 (RTL assertion, every bench run) | same RTL | same RTL |
 | Throughput within output lines | 1 sample per cycle | 1,000 per 1,000 cycles (bench workload) | same RTL | 1,000 per 1,000 cycles (workload at 7.69 ns) |
-| Size | about 31,000 cells | 31,392 logic cells, 5,157 registers, and 1,434 spare cells | same, with the swaps | 31,359 logic cells, 5,157 registers, and 1,434 spare cells |
-| DRC, LVS, antenna, routing | clean | clean, 0 markers | clean, 0 markers | clean, 0 markers |
-| Load, slew and fanout limits | Liberty limits; load at most 90% (margin) | met, worst load 89.4% (`_54611_/Y`, 268.3 fF of 300) | met, worst load 89.7% (269.0 fF of 300) | met, worst load 87.5% (262.6 fF of 300) |
-| Register clock-pin slew at typical | <= 150 ps | 103 ps | 105 ps | 126 ps |
-| Spare field | about 50 clusters; every register outside the bank array within 200 um | 59 clusters, 9 clock gates; farthest register 166.1 um; 0.05% of the workload power | 59 clusters, 9 clock gates; farthest register 166.1 um; 0.05% of the workload power | 59 clusters, 9 clock gates; farthest register 170.8 um; 0.05% of the workload power |
+| Size | about 31,000 cells | 31,327 logic cells, 5,158 registers, and 1,434 spare cells | same, with the swaps | 31,308 logic cells, 5,158 registers, and 1,434 spare cells |
+| DRC, LVS, antenna, routing | clean | clean, 0 markers (862 DRC rules) | clean, 0 markers | clean, 0 markers |
+| Load, slew and fanout limits | Liberty limits; load at most 90% (margin) | met, worst load 89.9% (`place16759/X`) | met, worst load 86.5% | met, worst load 87.3% |
+| Register clock-pin slew at typical | <= 150 ps | 116.8 ps | 108.6 ps | 104.3 ps |
+| Spare field | about 50 clusters; every register outside the bank array within 200 um | 59 clusters, 9 clock gates; farthest register 168.4 um; 0.05% of the workload power | same; 0.05% of the workload power | 59 clusters, 9 clock gates; farthest register 170.7 um; 0.05% of the workload power |
 | Banned instances | none at the ECO and speed grade | | 0 | 0 (built without them) |
-| ECO: change share beyond one-for-one swaps | <= 8% | | 0.47% (214 of 45,933 cells, beside 8,114 swaps) | |
+| ECO: change share beyond one-for-one swaps | <= 8% | | 0.64% (295 of 45,928 cells, beside 8,015 swaps) | |
 | ECO: floorplan, macros, pins and grid unchanged | unchanged | | pins, pin order, outline, TopMetal1 kept (sign-off); macros, rows, halos, blockages and supply wires equal (`eco/check_floorplan.tcl`) | |
-| Coverage, lines and branches | >= 90% | 99.7%, 99.6% | same RTL | same RTL |
+| Coverage, lines and branches | >= 90% | 99.70%, 99.63% | same RTL | same RTL |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 19 of 20 | same RTL | same RTL |
-| Power, workload | goal <= 47.2 / 48.2 / 55.4 mW | 45.76 mW | 46.88 mW | 51.77 mW at 130 MHz |
-| Cell area | goal <= 742,423 / 758,149 / 758,149 um2 | 719,642 um2 | 735,220 um2 | 738,274 um2 |
+| Power, workload | goal <= 47.2 / 48.2 / 55.4 mW | 46.50 mW | 47.62 mW | 52.46 mW at 130 MHz |
+| Cell area | goal <= 742,423 / 758,149 / 758,149 um2 | 720,455 um2 | 736,891 um2 | 739,089 um2 |
 
-The metal levels are judged against their base level's targets (figures of R32, equal to R33's and
-R40's; base level figures of R29 in parentheses).
+The metal levels are judged against their base level's targets (figures of R46; the base level's in
+parentheses).
 
 | Target | Limit | `freeport_azr_metal_eco` | `freeport_azr_metal_fast` |
 |---|---|---|---|
-| STATUS bit 7 CLIPPED | as the interface document gives it | patched bench: 12 runs pass on the patched RTL and on both final netlists (gate simulation); `equiv` with the patched RTL's synthesis and `rtl` with the patched RTL pass | same, workload also at 7.69 ns |
-| Setup slack, slow corner, func / shift | >= 0 | +0.104 / +2.319 ns (+0.117 / +2.325) | +0.150 / +1.645 ns (+0.149 / +1.648) |
-| Hold slack, fast corner, func / shift | >= +0.010 (margin) | +0.060 / +0.060 ns (+0.060 / +0.060) | +0.047 / +0.047 ns (+0.048 / +0.048) |
-| AHB-Lite budget, north, with the joined `hrdata[7]` | 8.0 ns in and out | met, worst `hrdata[0]` setup +0.104 ns | met, worst `hrdata[3]` setup +0.484 ns |
-| `clk_dsp` insertion / skew, slow | <= 3.0 / 0.6 ns | 2.586 / 0.500 ns (2.586 / 0.500) | 2.506 / 0.484 ns (2.506 / 0.484) |
-| Register clock-pin slew at typical | <= 150 ps | 105 ps (105) | 126 ps (126) |
-| Load, slew and fanout limits | Liberty limits; load at most 90% (margin); fanout 8 | met, worst load 89.7% (89.7%) | met, worst load 87.5% (87.5%) |
-| Static IR drop, worst rail | <= 2.5% | 0.12% (0.12%) | 0.10% (0.10%) |
+| STATUS bit 7 CLIPPED | as the interface document gives it | bench with `FREEPORT_AZR_CLIPPED`: 12 runs pass on the RTL and on both final netlists (gate simulation); `equiv` with the synthesis of that RTL and `rtl` with it pass | same, workload also at 7.69 ns |
+| Setup slack, slow corner, func / shift | >= 0 | +0.459 / +2.303 ns (+0.459 / +2.303) | +0.142 / +1.613 ns (+0.142 / +1.614) |
+| Hold slack, fast corner, func / shift | >= +0.010 (margin) | +0.080 / +0.080 ns (+0.080 / +0.080) | +0.066 / +0.066 ns (+0.066 / +0.066) |
+| AHB-Lite budget, north, with the joined `hrdata[7]` | 8.0 ns in and out | met, worst `hrdata[0]` setup +0.794 ns | met, worst `hrdata[10]` setup +0.413 ns |
+| `clk_dsp` insertion / skew, slow | <= 3.0 / 0.6 ns | 2.532 / 0.510 ns (2.532 / 0.511) | 2.532 / 0.472 ns (2.532 / 0.472) |
+| Register clock-pin slew at typical | <= 150 ps | 108.6 ps (108.6) | 104.3 ps (104.3) |
+| Load, slew and fanout limits | Liberty limits; load at most 90% (margin); fanout 8 | met, worst load 86.5% (86.5%) | met, worst load 87.3% (87.3%) |
+| Static IR drop, worst rail | <= 2.5% | 0.14% (0.14%) | 0.11% (0.11%) |
 | DRC, LVS, antenna, routing | clean | clean, 0 markers | clean, 0 markers |
-| Frozen against the base level | 0 cells added, removed, resized or moved; base layers, pins, pin order, outline, TopMetal1 and TopVia1 unchanged | 0 / 0 / 0 / 0; 67 nets rerouted; every frozen item 0 changes | 0 / 0 / 0 / 0; 71 nets rerouted; every frozen item 0 changes |
-| Base layers against release 1.3's digest | equal | equal (138,024 instances, 347 rows) | equal (137,987 instances, 347 rows) |
+| Frozen against the base level | 0 cells added, removed, resized or moved; base layers, pins, pin order, outline, TopMetal1 and TopVia1 unchanged | 0 / 0 / 0 / 0; 69 nets rerouted; every frozen item 0 changes | 0 / 0 / 0 / 0; 67 nets rerouted; every frozen item 0 changes |
+| Base layers against release 1.7's digest | equal | equal (138,223 instances, 347 rows) | equal (137,783 instances, 347 rows) |
 | Abstract LEF against the base level's | equal | equal (`make views-metal-eco`) | equal (`make views-metal-fast`) |
 | Banned instances | none | 0 | 0 |
 | Latency and throughput | <= 9 cycles; 1 sample per cycle | 7 (RTL assertion); 1,000 per 1,000 cycles | 7; 1,000 per 1,000 cycles (workload at 7.69 ns) |
-| Power, workload | <= 48.2 / 55.4 mW | 47.05 mW (46.88) | 51.98 mW (51.77) |
-| Cell area | equal to the base level's, <= 758,149 um2 | 735,220 um2 | 738,274 um2 |
-| Spares used | | 26 cells, 2 clock gates, 1 diode of 1,434 spare cells; the field draws 0.085 mW of the workload power | 26 cells, 2 clock gates; 0.092 mW |
+| Power, workload | <= 48.2 / 55.4 mW | 47.80 mW (47.62) | 52.66 mW (52.46) |
+| Cell area | equal to the base level's, <= 758,149 um2 | 736,891 um2 | 739,089 um2 |
+| Spares used | | 29 cells of 1,434 spare cells, among them 2 clock gates and 1 diode; the field draws 0.085 mW of the workload power | 29 cells, among them 2 clock gates and 1 diode; 0.092 mW |
 
 ### Revision B
 
-Revision B's figures come from the release run R45 at commit aa3a98c and equal those of R41 and
-R42. The metal levels' figures of R45, equal to R40's, stand in parentheses. The release record
-("Release 1.6") sets the two side by side in full.
+Revision B's figures come from R46. The metal levels' figures of R46 stand in parentheses.
 
 | Target | Limit | `freeport_azr_revb` | `freeport_azr_revb_fast` |
 |---|---|---|---|
 | Round half to even and REVISION | as the interface document gives them | bench with both defines: 12 runs pass on the RTL and on the synthesized and final netlists (gate simulation); `equiv` with the synthesis of the RTL with both defines and `rtl` with that RTL pass | same, workload also at 7.69 ns |
-| Setup slack, slow corner, func / shift | >= 0 | +0.104 / +2.319 ns (+0.104 / +2.319) | +0.150 / +1.646 ns (+0.150 / +1.645) |
-| Hold slack, fast corner, func / shift | >= +0.010 (goal) | +0.060 / +0.060 ns (+0.060 / +0.060) | +0.047 / +0.047 ns (+0.047 / +0.047) |
-| AHB-Lite budget, north, with the joined `hrdata[8]` | 8.0 ns in and out | met, `hrdata[8]` +0.584 ns (+0.625), worst `hrdata[0]` +0.104 ns | met, `hrdata[8]` +1.276 ns (+1.570), `hrdata[0]` +0.641 ns |
-| S6 to the output buffer | >= 0 | +3.241 ns (+3.249) | +2.730 ns (+3.209) |
-| `clk_dsp` insertion, slow / typical / fast | <= 3.0 ns | 2.586 / 1.707 / 1.187 ns (same) | 2.506 / 1.650 / 1.160 ns (2.506 / 1.649 / 1.160) |
-| `clk_dsp` skew, slow / typical / fast | <= 0.6 ns | 0.500 / 0.373 / 0.276 ns (same) | 0.484 / 0.354 / 0.271 ns (0.484 / 0.354 / 0.270) |
-| Register clock-pin slew at typical | <= 150 ps | 107.2 ps (104.6) | 126.2 ps (126.2) |
-| Hold-buffer share of cell area | < 8% | 0.48% (0.48%) | 0.56% (0.56%) |
-| Load, slew and fanout limits | Liberty limits; load at most 90%; fanout 8 | met, worst load 89.7% (89.7%) | met, worst load 87.5% (87.5%) |
+| Setup slack, slow corner, func / shift | >= 0 | +0.454 / +2.303 ns (+0.459 / +2.303) | +0.142 / +1.613 ns (+0.142 / +1.613) |
+| Hold slack, fast corner, func / shift | >= +0.010 (goal) | +0.080 / +0.080 ns (+0.080 / +0.080) | +0.066 / +0.066 ns (+0.066 / +0.066) |
+| AHB-Lite budget, north, with the joined `hrdata[8]` | 8.0 ns in and out | met, `hrdata[8]` +0.982 ns (+0.981), worst `hrdata[0]` +0.794 ns | met, `hrdata[8]` +1.320 ns (+1.462), worst `hrdata[10]` +0.413 ns |
+| S6 to the output buffer | >= 0 | +3.455 ns (+3.469) | +2.811 ns (+2.814) |
+| `clk_dsp` insertion, slow / typical / fast | <= 3.0 ns | 2.532 / 1.636 / 1.121 ns (same) | 2.532 / 1.609 / 1.088 ns (same) |
+| `clk_dsp` skew, slow / typical / fast | <= 0.6 ns | 0.510 / 0.355 / 0.247 ns (same) | 0.472 / 0.310 / 0.206 ns (same) |
+| Register clock-pin slew at typical | <= 150 ps | **165.0 ps, not met** at `u_mac.tie_q`, 8 pins over (108.6) | **162.4 ps, not met** at `u_mac.tie_q`, 8 pins over (104.3) |
+| Hold-buffer share of cell area | < 8% | 0.58% (0.59%) | 0.39% (0.39%) |
+| Load, slew and fanout limits | Liberty limits; load at most 90%; fanout 8 | met, worst load 86.5% (86.5%) | met, worst load 87.3% (87.3%) |
 | Signal layers, grid | Metal1 to Metal5; Metal5 and TopMetal1; no TopMetal2 | met; TopMetal1 and TopVia1 unchanged (`[frozen]`) | same |
-| Static IR drop, worst rail | <= 2.5% | 0.12% (0.12%) | 0.10% (0.10%) |
+| Static IR drop, worst rail | <= 2.5% | 0.14% (0.14%) | 0.11% (0.11%) |
 | DRC, LVS, antenna, routing | clean | clean, 0 markers | clean, 0 markers |
 | Banned instances | none | 0 | 0 |
 | Latency and throughput | <= 9 cycles; 1 sample per cycle | 7 (RTL assertion); 1,000 per 1,000 cycles | 7; 1,000 per 1,000 cycles at 7.69 ns |
-| Change against the metal level | goals: 100 to 130 cells added, 0 removed, resized or moved, at most 300 nets rerouted | 128 / 0 / 0 / 0, 257 nets | 127 / 0 / 0 / 0, 260 nets |
+| Change against the metal level | goals: 100 to 130 cells added, 0 removed, resized or moved, at most 300 nets rerouted | 127 / 0 / 0 / 0, 262 nets | 127 / 0 / 0 / 0, 262 nets |
 | Frozen against the metal level | placement, clock tree, pins, pin order, outline, TopMetal1, TopVia1 | every item unchanged, the four new registers listed as clock sinks | same |
-| Start against release 1.5's final-layout digest | equal | equal (138,024 instances, 45,395 nets) | equal (137,987 instances, 45,563 nets) |
-| Abstract LEF against the metal level's | equal | outline, 193 pins and obstructions equal | same |
-| Scan chains | every chain flushed | 459, 605, 606, 605, 605, 609, 865, 866 flops (chain 5 from 605) | same |
-| Power, workload | <= 48.2 / 55.4 mW | 47.14 mW (47.05) | 52.08 mW (51.98) |
-| Cell area | <= 758,149 um2 | 737,022 um2 (735,220) | 740,068 um2 (738,274) |
-| Coverage, lines and branches; mutants all / control | >= 90%; 26 of 30 / 14 of 20 | 99.70%, 99.63%; 28 of 30 / 19 of 20 | same RTL |
-| Spare field | metal fix's used cells only | no spare cell taken; the spare report passes with the metal fix's list | same |
+| Start against release 1.7's final-layout digest | equal | equal (138,223 instances, 45,453 nets) | equal (137,783 instances, 45,375 nets) |
+| Scan chains | every chain flushed | 459, 605, 605, 605, 606, 609, 866, 866 flops (chain 5 from 605) | 459, 606, 605, 605, 606, 608, 866, 866 flops (chain 1 and 5 from 605) |
+| Power, workload | <= 48.2 / 55.4 mW | 47.89 mW (47.80) | 52.77 mW (52.66) |
+| Cell area | <= 758,149 um2 | 738,686 um2 (736,891) | 740,888 um2 (739,089) |
+| Coverage, lines and branches; mutants all / control | >= 90%; 26 of 30 / 14 of 20 | 99.71%, 99.63%; 28 of 30 / 19 of 20 | same RTL |
 
 ### Wide derivative
 
-The wide derivative's figures come from R39 and equal R40's unless stated (records "Wide
-derivative, first synthesis and placement" and "Six levels, record run with the derivative's new
-clock tree"). Its clock tree cuts each gate's registers into compact groups and gives far registers
-leaves of their own (Freeport-AZR specification, section Wide derivative). The frozen level's
-figures of R39, equal to R40's, stand beside them, and the release record ("Release 1.5") sets out
-the two side by side.
+The wide derivative's figures come from R46 unless stated (record "Three RTL mends, eight levels
+laid out again"; the outline, floorplan and macros from record "Wide derivative, first synthesis
+and placement"). Its clock tree cuts each gate's registers into compact groups and gives far
+registers leaves of their own, or a place on a sibling leaf where the net above has no room
+(Freeport-AZR specification, section Wide derivative). The frozen level's figures of R46 stand
+beside them.
 
 | Target | Limit | `freeport_azr_wide` | Frozen level |
 |---|---|---|---|
-| Size | about 31,500 cells (31,000 at 512 bins) | 31,390 logic cells, 5,188 registers (R34) | 31,392 logic cells, 5,157 registers |
-| Outline, 1.5:1 at 52% | die 3,520,000 to 3,640,000 um2, 1.485 to 1.515 (frozen: 2,634,000 to 2,640,000) | 2,310.72 x 1,549.80 um (3,581,154 um2, 1.491), 52.1% at the floorplan (R34) | 1,981.92 x 1,330.56 um (2,637,063 um2), 51.8% |
-| Setup, slow corner, func / shift | >= 0 | +0.206 / +1.118 ns | +0.438 / +2.449 ns |
-| Hold, fast corner, func / shift | >= +0.010 ns | +0.073 / +0.073 ns | +0.038 / +0.038 ns |
-| History read of each bank after the tree | >= +0.25 ns; capture registers clocked no earlier than their macro | +0.339 to +0.351 ns; capture registers 0.108 to 0.125 ns after their macro | |
-| History read of each bank, final layout | >= 0 | +0.304 to +0.318 ns; capture registers 0.079 to 0.096 ns after their macro | |
-| `clk_dsp` insertion, slow / typical / fast | <= 3.0 ns | 2.795 / 1.833 / 1.270 ns | 2.496 / 1.648 / 1.147 ns |
-| `clk_dsp` skew, slow / typical / fast | <= 0.6 ns | 0.462 / 0.372 / 0.295 ns | 0.522 / 0.357 / 0.262 ns |
-| Register clock-pin slew at typical | <= 150 ps | 89.6 ps | 103 ps |
-| Load margin | <= 90% | 86.8% | 89.4% |
-| Hold-buffer share | < 8% | 0.35% | 0.47% |
-| Static IR drop, worst rail | <= 2.5% | 0.07% (0.80 mV) | 0.13% (1.5 mV) |
+| Size | about 31,500 cells (31,000 at 512 bins) | 31,440 logic cells, 5,189 registers | 31,327 logic cells, 5,158 registers |
+| Outline, 1.5:1 at 52% | die 3,520,000 to 3,640,000 um2, 1.485 to 1.515 (frozen: 2,634,000 to 2,640,000) | 2,310.72 x 1,549.80 um (3,581,154 um2, 1.491), 52.1% at the floorplan | 1,981.92 x 1,330.56 um (2,637,063 um2), 51.8% |
+| Setup, slow corner, func / shift | >= 0 | +0.294 / +2.109 ns | +0.508 / +2.499 ns |
+| Hold, fast corner, func / shift | >= +0.010 ns | +0.068 / +0.068 ns | +0.055 / +0.055 ns |
+| History read of each bank after the tree | >= +0.25 ns; capture registers clocked no earlier than their macro | +0.332 to +0.344 ns; capture registers 0.111 to 0.121 ns after their macro | |
+| History read of each bank, final layout | >= 0 | +0.294 to +0.314 ns; capture registers 0.074 to 0.090 ns after their macro | |
+| `clk_dsp` insertion, slow / typical / fast | <= 3.0 ns | 2.772 / 1.712 / 1.174 ns | 2.467 / 1.587 / 1.094 ns |
+| `clk_dsp` skew, slow / typical / fast | <= 0.6 ns | 0.533 / 0.291 / 0.212 ns | 0.490 / 0.334 / 0.238 ns |
+| Register clock-pin slew at typical | <= 150 ps | 91.9 ps | 116.8 ps |
+| Load margin | <= 90% | 86.4% | 89.9% |
+| Hold-buffer share | < 8% | 0.22% | 0.52% |
+| Static IR drop, worst rail | <= 2.5% | 0.10% (1.2 mV) | 0.13% (1.5 mV) |
 | DRC, LVS, antenna | clean | clean | clean |
 | Latency, throughput | <= 9 cycles; 1,000 samples per 1,000 cycles | 7 cycles; 1,000 per 1,000 cycles at 1,024 bins | 7; 1,000 per 1,000 cycles |
-| Workload power (SRAMs) | recorded, no goal | 54.25 mW (19.76 mW) | 45.76 mW |
-| Cell area, SRAM area | recorded | 744,033 um2, 1,263,161 um2 | 719,642 um2, 779,460 um2 |
+| Workload power (SRAMs) | recorded, no goal | 54.06 mW (19.75 mW) | 46.50 mW |
+| Cell area, SRAM area | recorded | 742,126 um2, 1,263,161 um2 | 720,455 um2, 779,460 um2 |
 | Read capture registers | within 50 um of `A_DOUT` | 23 to 24 um (R34) | |
-| Spare field | every register outside the bank rows within 200 um | 73 clusters, 10 clock gates, farthest register 176.0 um | 59 clusters, 9 clock gates, 166.1 um |
+| Spare field | every register outside the bank rows within 200 um | 73 clusters, 10 clock gates, farthest register 176.0 um | 59 clusters, 9 clock gates, 168.4 um |
 | Hand-off views | cell `freeport_azr_wide` | netlist, LEF, Liberty, SPEF, SDC and GDS name it (`scripts/view_names.py`) | cell `freeport_azr` |
 
 ## Workload power
@@ -224,16 +226,16 @@ the two side by side.
 Power is read by sign-off at the typical corner with the activity of the bench's sustained
 workload.
 
-| Level | Release 1.1 (a2c3ed1, R21) | Release 1.2 (284174c, R24) | Release 1.3 (5de4a31, R29, R31) | Release 1.4 (7e82120, R32, R33) | Release 1.5 (dbafdbf, R39, R40) | Release 1.6 (aa3a98c, R44, R45) | Goal |
-|---|---|---|---|---|---|---|---|
-| `freeport_azr`, 117.5 MHz | 46.55 mW | 46.55 mW | 45.76 mW | 45.76 mW | 45.76 mW | 45.76 mW | <= 47.2 mW |
-| `freeport_azr_eco`, 117.5 MHz | 47.73 mW | 47.73 mW | 46.88 mW | 46.88 mW | 46.88 mW | 46.88 mW | <= 48.2 mW |
-| `freeport_azr_fast`, 130 MHz | | 51.50 mW | 51.77 mW | 51.77 mW | 51.77 mW | 51.77 mW | <= 55.4 mW |
-| `freeport_azr_metal_eco`, 117.5 MHz | | | | 47.05 mW | 47.05 mW | 47.05 mW | <= 48.2 mW |
-| `freeport_azr_metal_fast`, 130 MHz | | | | 51.98 mW | 51.98 mW | 51.98 mW | <= 55.4 mW |
-| `freeport_azr_wide`, 117.5 MHz, of which SRAMs | | | | | 54.25 mW, 19.76 mW | 54.25 mW, 19.76 mW | none |
-| `freeport_azr_revb`, 117.5 MHz | | | | | | 47.14 mW | <= 48.2 mW |
-| `freeport_azr_revb_fast`, 130 MHz | | | | | | 52.08 mW | <= 55.4 mW |
+| Level | Release 1.1 (a2c3ed1, R21) | Release 1.2 (284174c, R24) | Release 1.3 (5de4a31, R29, R31) | Release 1.4 (7e82120, R32, R33) | Release 1.5 (dbafdbf, R39, R40) | Release 1.6 (aa3a98c, R44, R45) | Head, release 1.7 RTL (R46) | Goal |
+|---|---|---|---|---|---|---|---|---|
+| `freeport_azr`, 117.5 MHz | 46.55 mW | 46.55 mW | 45.76 mW | 45.76 mW | 45.76 mW | 45.76 mW | 46.50 mW | <= 47.2 mW |
+| `freeport_azr_eco`, 117.5 MHz | 47.73 mW | 47.73 mW | 46.88 mW | 46.88 mW | 46.88 mW | 46.88 mW | 47.62 mW | <= 48.2 mW |
+| `freeport_azr_fast`, 130 MHz | | 51.50 mW | 51.77 mW | 51.77 mW | 51.77 mW | 51.77 mW | 52.46 mW | <= 55.4 mW |
+| `freeport_azr_metal_eco`, 117.5 MHz | | | | 47.05 mW | 47.05 mW | 47.05 mW | 47.80 mW | <= 48.2 mW |
+| `freeport_azr_metal_fast`, 130 MHz | | | | 51.98 mW | 51.98 mW | 51.98 mW | 52.66 mW | <= 55.4 mW |
+| `freeport_azr_wide`, 117.5 MHz, of which SRAMs | | | | | 54.25 mW, 19.76 mW | 54.25 mW, 19.76 mW | 54.06 mW, 19.75 mW | none |
+| `freeport_azr_revb`, 117.5 MHz | | | | | | 47.14 mW | 47.89 mW | <= 48.2 mW |
+| `freeport_azr_revb_fast`, 130 MHz | | | | | | 52.08 mW | 52.77 mW | <= 55.4 mW |
 
 CI runs `make ci` on every commit that lands. Runs of `.ci/run` on clean clones of this tree with
 an empty HOME took 14.3 to 23.6 minutes on an otherwise idle machine, and 19.1 to 30.4 minutes
