@@ -257,37 +257,66 @@ read_fill
 
 # Targets: each new cell at the mean of the cells on its signal nets, the
 # new ones by their targets, in a few rounds. Clock, scan enable and reset
-# pins are left out, since their nets are chosen after placement.
+# pins are left out, since their nets are chosen apart.
+proc aim_cells {held} {
+    for {set round 0} {$round < 12} {incr round} {
+        foreach inst $::new_cells {
+            if {$inst in $held} continue
+            set xs {}
+            set ys {}
+            foreach iterm [$inst getITerms] {
+                if {[[$iterm getMTerm] getName] in {CLK SCE RESET_B VDD VSS}} continue
+                set net [$iterm getNet]
+                if {$net eq "NULL"} continue
+                foreach other [$net getITerms] {
+                    set peer [$other getInst]
+                    if {$peer eq $inst} continue
+                    if {[dict exists $::target $peer]} {
+                        set point [dict get $::target $peer]
+                        if {$point eq ""} continue
+                    } else {
+                        set point [centre_of $peer]
+                    }
+                    lappend xs [lindex $point 0]
+                    lappend ys [lindex $point 1]
+                }
+            }
+            if {[llength $xs]} {
+                dict set ::target $inst [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+            }
+        }
+    }
+}
+
 set target {}
 foreach inst $new_cells {
     dict set target $inst {}
 }
-for {set round 0} {$round < 12} {incr round} {
-    foreach inst $new_cells {
-        set xs {}
-        set ys {}
-        foreach iterm [$inst getITerms] {
-            if {[[$iterm getMTerm] getName] in {CLK SCE RESET_B VDD VSS}} continue
-            set net [$iterm getNet]
-            if {$net eq "NULL"} continue
-            foreach other [$net getITerms] {
-                set peer [$other getInst]
-                if {$peer eq $inst} continue
-                if {[dict exists $target $peer]} {
-                    set point [dict get $target $peer]
-                    if {$point eq ""} continue
-                } else {
-                    set point [centre_of $peer]
-                }
-                lappend xs [lindex $point 0]
-                lappend ys [lindex $point 1]
-            }
-        }
-        if {[llength $xs]} {
-            dict set target $inst [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
-        }
+aim_cells {}
+
+# A new register joins the leaf of its own stage with room that lies nearest
+# to its logic, one new register a leaf while another leaf has room, and is
+# placed among that leaf's pins. Placed by its logic alone, one register of
+# the first layout hung 250 um from its leaf and broke the clock-pin slew.
+set held {}
+set leaf_of {}
+foreach entry $registers {
+    lassign $entry name stage
+    set flop [$block findInst ${name}\$_DFF_P_]
+    set untaken {}
+    foreach net $leaves($stage) {
+        if {$net ni [dict values $leaf_of] && [loads_count $net] < 8} { lappend untaken $net }
     }
+    if {![llength $untaken]} { set untaken $leaves($stage) }
+    set leaf [nearest_with_room $untaken [dict get $target $flop]]
+    [$flop findITerm CLK] connect $leaf
+    changed $leaf
+    dict set leaf_of $name $leaf
+    dict set target $flop [net_centre $leaf]
+    lappend held $flop
 }
+aim_cells $held
+
 foreach inst $new_cells {
     if {[dict get $target $inst] eq ""} { stop "[db_name $inst] has no place to aim at" }
 }
@@ -307,9 +336,7 @@ foreach entry $registers {
     lassign $entry name stage
     set flop [$block findInst ${name}\$_DFF_P_]
     set point [centre_of $flop]
-    set leaf [nearest_with_room $leaves($stage) $point]
-    [$flop findITerm CLK] connect $leaf
-    changed $leaf
+    set leaf [dict get $leaf_of $name]
     set enable_net [nearest_with_room $scan_enable_nets $point]
     [$flop findITerm SCE] connect $enable_net
     changed $enable_net
@@ -336,8 +363,8 @@ foreach entry $registers {
     changed $previous_q
     move_pin $next [[$flop findITerm Q] getNet]
     dict set stitched [db_name $flop] [db_name $previous]
-    note [format "%s: clock leaf %s (%d loads), scan enable %s (%d loads), chain after %s, %.0f um away" $name [db_name $leaf] \
-        [loads_count $leaf] [db_name $enable_net] [loads_count $enable_net] [db_name $previous] [lindex $best 0]]
+    note [format "%s: clock leaf %s (%d loads, driver %.0f um away), scan enable %s (%d loads), chain after %s, %.0f um away" $name [db_name $leaf] \
+        [loads_count $leaf] [distance [centre_of [[driver_of $leaf] getInst]] $point] [db_name $enable_net] [loads_count $enable_net] [db_name $previous] [lindex $best 0]]
 }
 
 # the chains, each with its new registers after their neighbours
