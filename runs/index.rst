@@ -433,3 +433,12 @@ the SRAMs. A dash means the stage was not reached or the figure was not measured
      - 0
      - 742,126
      - Three RTL mends, eight levels laid out again (R46)
+   * - R47
+     - Both revision B levels laid out again in R46's build folder with each new register's clock leaf chosen before its placement and the register placed among the leaf's pins; sign-off in record mode: SIGNOFF PASS at both, clock-pin slew at typical 108.57 and 104.29 ps. Worst figures over the two levels
+     - +0.142
+     - 0
+     - +0.066
+     - 0
+     - 0
+     - 740,883
+     - Revision B, the new registers' clock leaves (R47)

@@ -84,26 +84,26 @@ freeport_azr_revb,exceptions,18
 freeport_azr_revb,hold_slack_ns,0.080282
 freeport_azr_revb,max_delays_ns,8.51
 freeport_azr_revb,period_ns,8.51
-freeport_azr_revb,power_mw,47.8905
-freeport_azr_revb,setup_slack_ns,0.454275
+freeport_azr_revb,power_mw,47.8864
+freeport_azr_revb,setup_slack_ns,0.453869
 freeport_azr_revb,synth_cells,40090
 freeport_azr_revb,timed_endpoints,22642
-freeport_azr_revb,wire_length_um,2.79124e+06
+freeport_azr_revb,wire_length_um,2.79098e+06
 freeport_azr_revb_fast,bench_samples_per_kcycle,1000
-freeport_azr_revb_fast,cell_area_um2,740888
+freeport_azr_revb_fast,cell_area_um2,740883
 freeport_azr_revb_fast,core_area_um2,2.56575e+06
 freeport_azr_revb_fast,die_area_um2,2.63706e+06
 freeport_azr_revb_fast,die_aspect_ratio,1.48954
 freeport_azr_revb_fast,excepted_endpoints,1622
 freeport_azr_revb_fast,exceptions,18
-freeport_azr_revb_fast,hold_slack_ns,0.066354
+freeport_azr_revb_fast,hold_slack_ns,0.066227
 freeport_azr_revb_fast,max_delays_ns,7.69
 freeport_azr_revb_fast,period_ns,7.69
-freeport_azr_revb_fast,power_mw,52.7748
+freeport_azr_revb_fast,power_mw,52.7675
 freeport_azr_revb_fast,setup_slack_ns,0.14161
 freeport_azr_revb_fast,synth_cells,40090
 freeport_azr_revb_fast,timed_endpoints,22642
-freeport_azr_revb_fast,wire_length_um,2.79484e+06
+freeport_azr_revb_fast,wire_length_um,2.79431e+06
 freeport_azr_wide,bench_samples_per_kcycle,1000
 freeport_azr_wide,cell_area_um2,742126
 freeport_azr_wide,core_area_um2,3.49796e+06

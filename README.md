@@ -27,23 +27,26 @@ sequencer takes a pulse, and a CTRL write while the fabric sees the datapath in 
 (Freeport-AZR interface document, sections Resets, Output lines and Weight load and readback).
 Every level was laid out again with them in R46, by its own procedure. Six levels gave SIGNOFF
 PASS in record mode. Both revision B levels gave SIGNOFF FAIL on one check, the clock-pin slew at
-the typical corner, which stands in `signoff/pending` with its cause. Every own script and failure
-test passed (record "Three RTL mends, eight levels laid out again"). R46 built the levels in one build folder, one after another, and
+the typical corner, because the edit placed one new register 200 to 270 um from its clock leaf.
+With the leaf chosen before the register is placed, both revision B levels were laid out again in
+R47 and gave SIGNOFF PASS in record mode (record "Revision B, the new registers' clock leaves").
+Every own script and failure test passed in both runs (record "Three RTL mends, eight levels laid
+out again"). R46 built the levels in one build folder, one after another, and
 wrote release 1.7's netlist, base-layer and final-layout digests from it as each layout became
 final. A `make -j 8 -k signoff` of the head from a clean checkout, and the release run, have not
 been made yet, so release 1.7 is not released. At the head six levels are signed off by R46 and
-the revision B levels are not signed off.
+both revision B levels by R47.
 
-| Level | Build | Kit | R46, record mode |
+| Level | Build | Kit | R46 and R47, record mode |
 |---|---|---|---|
-| `freeport_azr` | frozen level, 512 bins, 117.5 MHz | installed | SIGNOFF PASS, 29 passed |
-| `freeport_azr_eco` | kit-update ECO of the frozen layout | restricted | SIGNOFF PASS, 30 passed |
-| `freeport_azr_fast` | speed grade, 130 MHz, on the frozen footprint | restricted | SIGNOFF PASS, 30 passed |
-| `freeport_azr_metal_eco` | ECO level with CLIPPED (STATUS bit 7), Metal1 to Metal5 changed on the spare field | restricted | SIGNOFF PASS, 30 passed |
-| `freeport_azr_metal_fast` | speed grade with CLIPPED, Metal1 to Metal5 changed on the spare field | restricted | SIGNOFF PASS, 30 passed |
-| `freeport_azr_wide` | wide derivative, 1,024 bins, CLIPPED, eight 1024x32 history SRAMs, outline of its own | restricted | SIGNOFF PASS, 29 passed |
-| `freeport_azr_revb` | metal ECO level with round half to even and REVISION, all-layer ECO of its final layout | restricted | SIGNOFF FAIL, 29 passed; failed: clocks (clock-pin slew 165.0 ps at typical) |
-| `freeport_azr_revb_fast` | metal speed grade with round half to even and REVISION, all-layer ECO of its final layout | restricted | SIGNOFF FAIL, 29 passed; failed: clocks (clock-pin slew 162.4 ps at typical) |
+| `freeport_azr` | frozen level, 512 bins, 117.5 MHz | installed | R46: SIGNOFF PASS, 29 passed |
+| `freeport_azr_eco` | kit-update ECO of the frozen layout | restricted | R46: SIGNOFF PASS, 30 passed |
+| `freeport_azr_fast` | speed grade, 130 MHz, on the frozen footprint | restricted | R46: SIGNOFF PASS, 30 passed |
+| `freeport_azr_metal_eco` | ECO level with CLIPPED (STATUS bit 7), Metal1 to Metal5 changed on the spare field | restricted | R46: SIGNOFF PASS, 30 passed |
+| `freeport_azr_metal_fast` | speed grade with CLIPPED, Metal1 to Metal5 changed on the spare field | restricted | R46: SIGNOFF PASS, 30 passed |
+| `freeport_azr_wide` | wide derivative, 1,024 bins, CLIPPED, eight 1024x32 history SRAMs, outline of its own | restricted | R46: SIGNOFF PASS, 29 passed |
+| `freeport_azr_revb` | metal ECO level with round half to even and REVISION, all-layer ECO of its final layout | restricted | R47: SIGNOFF PASS, 30 passed (R46: SIGNOFF FAIL on the clock-pin slew) |
+| `freeport_azr_revb_fast` | metal speed grade with round half to even and REVISION, all-layer ECO of its final layout | restricted | R47: SIGNOFF PASS, 30 passed (R46: SIGNOFF FAIL on the clock-pin slew) |
 
 In record mode `record` is not applicable, since the run writes the rows that it would compare,
 so each level counts one check fewer than in a release run. The DRC ran the kit's extra rules (862
@@ -56,12 +59,6 @@ own commits, and each has a release record in `runs/`.
 
 Left open:
 
-- Revision B, both levels: the edit hangs both tie registers on the S6 leaf
-  `clknet_2_0__leaf_u_mac.clk_s6`, an `sg13g2_buf_2` that already drives six registers, and
-  `u_mac.tie_q` stands about 200 to 270 um from it, so the eight pins of that leaf read 165.0 and
-  162.4 ps of slew at typical against the limit of 150 ps. The leaf choice in `eco/revb_edit.tcl`
-  takes the nearest leaf with room and has no limit on its distance. Every other check of both
-  levels passed.
 - Release 1.7: a clean `make -j 8 -k signoff RECORD=--record` of the head and its release run
   with `RELEASE=--release` have not been made. R46's layouts were built in steps, with the digests
   committed between them and three scripts mended on the way, so no run has yet rebuilt all eight
