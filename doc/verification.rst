@@ -1224,6 +1224,16 @@ two free cycles before the line resumes, or, at 7.69 ns, when both acknowledges 
 drawn order, and two drawn from 30 to 39, ten repetitions in all, and prints the order (seed 1:
 12 6 13 10 34 11 8 9 7 39).
 
+The case was run once on the RTL with ``u_weights.orphan`` never set (the next value stuck at 0),
+without a define and with ``FREEPORT_AZR_CLIPPED``, in a Verilator build of the bench with
+sign-off's options and that one line changed. Both loadreset runs fail at both define sets, seed 1
+at its stall of 12 cycles (cycle 49,033) and seed 2 at 7.69 ns at its stall of 11 cycles (cycle
+72,765)::
+
+    WREAD of set 155 behind an orphaned readback of set 60, az_ready low for 12 cycles: RDATA
+    holds 18992 20070 18353 -25736 21314 -11024 (set 60), expected 20642 -24866 31613 -14634
+    -12030 -14363
+
 Pulse taken behind held lines
 """""""""""""""""""""""""""""
 

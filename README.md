@@ -78,8 +78,9 @@ Left open:
   bench cases run only with `FREEPORT_AZR_WIDE`, and revision B's only with `FREEPORT_AZR_REVB`.
   `u_mask.fetched[5]` inverted is argued equivalent and compared by simulation, without a finished
   proof. The readbacks behind a taken load, which catch `u_weights.orphan` stuck at 0, run only at
-  revision B; whether the orphaned-readback case of the loadreset runs catches it at the other
-  levels was not run. The revision B bench also repeats the held-pulse case of the derivative's
+  revision B. At the other levels the orphaned-readback case of both loadreset runs catches it, in
+  one probe without a define and with `FREEPORT_AZR_CLIPPED` (verification document, section
+  Orphaned readback). The revision B bench also repeats the held-pulse case of the derivative's
   cases.
 - `make bench-compare` holds the bench to release 1.5's and is run at commit aa3a98c. Release 1.7's
   bench differs from it in the loadreset, resets and start runs by design.
