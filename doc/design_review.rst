@@ -481,12 +481,15 @@ changes, and against the budgets.
        ``electrical``, and a new leaf buffer fails ``[frozen] clock_tree`` unlisted. The patch loads
        24 S4 and 48 S5 register outputs and the STATUS select, and a driver resized for them
        overlaps its neighbour or moves, against no cell moved with fill the only exception.
-     - Each new register joins a leaf of its own stage's gate with fewer than eight loads, or a
-       listed new leaf buffer. A resized cell keeps its origin and takes the fill beside it, or is
-       listed as moved. Every exception (fill, new sinks, leaf buffers, moved cells) is listed with
-       its reason.
+     - Each new register joins a leaf of its own stage's gate with fewer than eight loads, chosen
+       before the register is placed, and is placed among that leaf's pins, or joins a listed new
+       leaf buffer. A resized cell keeps its origin and takes the fill beside it, or is listed as
+       moved. Every exception (fill, new sinks, leaf buffers, moved cells) is listed with its
+       reason.
      - Sign-off ``electrical`` and ``frozen`` at both revision B levels, with the change figures and
-       the exception list in the release record of R45
+       the exception list in the release record of R45. Sign-off ``clocks`` at both levels in R47
+       and R48, after R46 placed a new register 200 to 270 um from its leaf and failed the
+       clock-pin slew
    * - DR-38
      - medium
      - The 130 MHz part kept the bias. The chip's high-PRF mode takes the speed grade or its metal

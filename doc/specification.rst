@@ -876,7 +876,10 @@ names of their RTL registers.
   fill is then put back round the new cells.
 - Clock and scan: each new register joins a leaf of its own stage's gate (S5 or S6) that has fewer
   than eight loads, since sign-off holds every net to the kit's fanout limit of eight, or a listed
-  new leaf buffer. Each is stitched into the chain of its nearest register of the same stage, after
+  new leaf buffer. The leaf is the one with room nearest to the register's logic, and a leaf takes
+  a second new register only when no other has room. The register is placed among that leaf's
+  pins, not beside its logic, so that its clock branch stays as short as those of the leaf's own
+  registers and the leaf keeps its clock-pin slew. Each is stitched into the chain of its nearest register of the same stage, after
   it, so that chain grows by one.
 - Route: the changed nets are routed again on Metal1 to Metal5 with every other net keeping its
   wires, the grid included. Antennas are cured on the changed nets alone. Timing repair touches only

@@ -442,3 +442,12 @@ the SRAMs. A dash means the stage was not reached or the figure was not measured
      - 0
      - 740,883
      - Revision B, the new registers' clock leaves (R47)
+   * - R48
+     - Record run from a clean checkout of the head (``make -j 8 -k signoff RECORD=--record``): all eight levels rebuilt to GDS, final layouts equal to R46's and R47's byte for byte; SIGNOFF PASS at all eight levels (``lock`` not applicable in that clone), every own script and failure test passed. Worst figures over the eight levels
+     - +0.142
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - 742,126
+     - Eight levels from a clean checkout, record run (R48)

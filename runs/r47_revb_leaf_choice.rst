@@ -99,3 +99,8 @@ removed.
 
 R47 rebuilt only the revision B levels, in the build folder of R46. The rebuild of every level
 from a clean checkout is the record run of release 1.7.
+
+.. figure:: pictures/r47_revb_change.png
+
+   ``freeport_azr_revb`` in R47, the multiply-accumulate array: the new cells in green and the nets
+   on their pins in pink.

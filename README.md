@@ -25,31 +25,31 @@ mends that every level holds: a weight request written after a fabric reset wait
 orphaned by the reset has passed its acknowledge point, WEIGHTS_VALID is judged when the line
 sequencer takes a pulse, and a CTRL write while the fabric sees the datapath in reset is kept
 (Freeport-AZR interface document, sections Resets, Output lines and Weight load and readback).
-Every level was laid out again with them in R46, by its own procedure. Six levels gave SIGNOFF
-PASS in record mode. Both revision B levels gave SIGNOFF FAIL on one check, the clock-pin slew at
-the typical corner, because the edit placed one new register 200 to 270 um from its clock leaf.
-With the leaf chosen before the register is placed, both revision B levels were laid out again in
-R47 and gave SIGNOFF PASS in record mode (record "Revision B, the new registers' clock leaves").
-Every own script and failure test passed in both runs (record "Three RTL mends, eight levels laid
-out again"). R46 built the levels in one build folder, one after another, and
-wrote release 1.7's netlist, base-layer and final-layout digests from it as each layout became
-final. A `make -j 8 -k signoff` of the head from a clean checkout, and the release run, have not
-been made yet, so release 1.7 is not released. At the head six levels are signed off by R46 and
-both revision B levels by R47.
+Every level was laid out again with them in R46, by its own procedure, and R46 wrote release
+1.7's netlist, base-layer and final-layout digests as each layout became final. Six levels gave
+SIGNOFF PASS in record mode. Both revision B levels failed the clock-pin slew at the typical corner,
+because the edit placed one new register 200 to 270 um from its clock leaf. With the leaf chosen
+before the register is placed, both were laid out again in R47 and passed (record "Revision B, the
+new registers' clock leaves"). R48 then ran `make -j 8 -k signoff RECORD=--record` from a clean
+checkout and gave SIGNOFF PASS at all eight levels, with every own script and failure test passed
+and every final layout equal to R46's or R47's byte for byte (record "Eight levels from a clean
+checkout, record run"). The design is signed off at the head. The release run has not been made,
+so release 1.7 is not released.
 
-| Level | Build | Kit | R46 and R47, record mode |
+| Level | Build | Kit | R48, record mode |
 |---|---|---|---|
-| `freeport_azr` | frozen level, 512 bins, 117.5 MHz | installed | R46: SIGNOFF PASS, 29 passed |
-| `freeport_azr_eco` | kit-update ECO of the frozen layout | restricted | R46: SIGNOFF PASS, 30 passed |
-| `freeport_azr_fast` | speed grade, 130 MHz, on the frozen footprint | restricted | R46: SIGNOFF PASS, 30 passed |
-| `freeport_azr_metal_eco` | ECO level with CLIPPED (STATUS bit 7), Metal1 to Metal5 changed on the spare field | restricted | R46: SIGNOFF PASS, 30 passed |
-| `freeport_azr_metal_fast` | speed grade with CLIPPED, Metal1 to Metal5 changed on the spare field | restricted | R46: SIGNOFF PASS, 30 passed |
-| `freeport_azr_wide` | wide derivative, 1,024 bins, CLIPPED, eight 1024x32 history SRAMs, outline of its own | restricted | R46: SIGNOFF PASS, 29 passed |
-| `freeport_azr_revb` | metal ECO level with round half to even and REVISION, all-layer ECO of its final layout | restricted | R47: SIGNOFF PASS, 30 passed (R46: SIGNOFF FAIL on the clock-pin slew) |
-| `freeport_azr_revb_fast` | metal speed grade with round half to even and REVISION, all-layer ECO of its final layout | restricted | R47: SIGNOFF PASS, 30 passed (R46: SIGNOFF FAIL on the clock-pin slew) |
+| `freeport_azr` | frozen level, 512 bins, 117.5 MHz | installed | SIGNOFF PASS, 28 passed |
+| `freeport_azr_eco` | kit-update ECO of the frozen layout | restricted | SIGNOFF PASS, 29 passed |
+| `freeport_azr_fast` | speed grade, 130 MHz, on the frozen footprint | restricted | SIGNOFF PASS, 29 passed |
+| `freeport_azr_metal_eco` | ECO level with CLIPPED (STATUS bit 7), Metal1 to Metal5 changed on the spare field | restricted | SIGNOFF PASS, 29 passed |
+| `freeport_azr_metal_fast` | speed grade with CLIPPED, Metal1 to Metal5 changed on the spare field | restricted | SIGNOFF PASS, 29 passed |
+| `freeport_azr_wide` | wide derivative, 1,024 bins, CLIPPED, eight 1024x32 history SRAMs, outline of its own | restricted | SIGNOFF PASS, 28 passed |
+| `freeport_azr_revb` | metal ECO level with round half to even and REVISION, all-layer ECO of its final layout | restricted | SIGNOFF PASS, 29 passed |
+| `freeport_azr_revb_fast` | metal speed grade with round half to even and REVISION, all-layer ECO of its final layout | restricted | SIGNOFF PASS, 29 passed |
 
-In record mode `record` is not applicable, since the run writes the rows that it would compare,
-so each level counts one check fewer than in a release run. The DRC ran the kit's extra rules (862
+In R48 `record` and `lock` are not applicable, since the run writes the rows that it would
+compare and its clone stood outside the folder of the locked files, so each level counts two checks
+fewer than in a release run. The DRC ran the kit's extra rules (862
 rules) at every level. The synthesized netlists of every level pass release 1.7's digest (`make
 netlist-digest-check`), the metal levels' starts pass the base-layer digests and the revision B
 levels' starts the final-layout digests that R46 wrote. Which cell goes into which chip and mask set
@@ -59,15 +59,19 @@ own commits, and each has a release record in `runs/`.
 
 Left open:
 
-- Release 1.7: a clean `make -j 8 -k signoff RECORD=--record` of the head and its release run
-  with `RELEASE=--release` have not been made. R46's layouts were built in steps, with the digests
-  committed between them and three scripts mended on the way, so no run has yet rebuilt all eight
-  levels from a clean checkout of the head.
-- Workload power rose by 0.69 to 0.74 mW at every level against release 1.6 (the frozen level from
-  45.76 to 46.50 mW). It is not the bench: the frozen layout of R46 with the activity of release
-  1.6's bench reads the same 46.50 mW, and the workload's cycle count is unchanged. The parts of the
-  power were not compared with release 1.6's, so the cause in the new layouts is not known. Every
-  level stays within its goal, the metal ECO level by 0.40 mW and `freeport_azr_revb` by 0.31 mW.
+- Release 1.7: the release run (`make -j 8 -k signoff RELEASE=--release` from a new clone of the
+  release commit) has not been made. R48's clone stood outside the folder that holds the locked
+  files, so `lock` was not applicable there. It passed at every level in R46 and R47.
+- Workload power rose by 0.69 to 0.74 mW at every 512-bin level against release 1.6 (the frozen
+  level from 45.76 to 46.50 mW), and the rise is in the clock tree. On release 1.6's frozen layout,
+  built again from commit aa3a98c, sign-off's power check reads 45.76 mW with 10.15 mW of clock
+  power. R46's frozen layout reads 10.92 mW of clock power, 0.77 mW more, while sequential,
+  combinational and macro power differ by 0.04 mW at most. Its tree has 2,213 clock nets against
+  2,138 and 1,819 buffers and inverters of the tree against 1,728, built on the placement of the
+  mended netlist. The RTL mends do not change the clock gates' activity: in the workload run the 136
+  clock-gate enables are high for the same number of cycles with both RTLs (record "Eight levels
+  from a clean checkout, record run"). Every level stays within its goal, the metal ECO level by
+  0.40 mW and `freeport_azr_revb` by 0.31 mW.
 - Neither revision B level broke the antenna rule, so the routing step's cure by a new diode in
   the fill ran only on a scratch copy (run record "Revision B, the antenna cure by a new diode").
 - Not run: the DRC density rules in any run, the inside of the SRAM macros in DRC and LVS, glitch
@@ -101,7 +105,8 @@ Timing is at the slow corner (1.08 V, 125 C) for setup and the fast corner for h
 and the specification's uncertainty (0.26 ns setup, 50 ps hold), unless stated. The ECO level, the
 speed grade, the metal levels and the wide derivative are judged at the kit update's capacitance.
 The figures come from run R46 (record "Three RTL mends, eight levels laid out again"): sign-off's
-report of each level, and the project's own scripts on the same final layouts.
+report of each level, and the project's own scripts on the same final layouts. The record run R48
+rebuilt the same final layouts from a clean checkout and repeats them.
 
 | Target | Limit | Frozen | ECO | Speed grade |
 |---|---|---|---|---|
@@ -161,18 +166,19 @@ parentheses).
 
 ### Revision B
 
-Revision B's figures come from R46. The metal levels' figures of R46 stand in parentheses.
+Revision B's figures come from R47, and R48 repeats them. The metal levels' figures of R46 stand in
+parentheses.
 
 | Target | Limit | `freeport_azr_revb` | `freeport_azr_revb_fast` |
 |---|---|---|---|
 | Round half to even and REVISION | as the interface document gives them | bench with both defines: 12 runs pass on the RTL and on the synthesized and final netlists (gate simulation); `equiv` with the synthesis of the RTL with both defines and `rtl` with that RTL pass | same, workload also at 7.69 ns |
 | Setup slack, slow corner, func / shift | >= 0 | +0.454 / +2.303 ns (+0.459 / +2.303) | +0.142 / +1.613 ns (+0.142 / +1.613) |
 | Hold slack, fast corner, func / shift | >= +0.010 (goal) | +0.080 / +0.080 ns (+0.080 / +0.080) | +0.066 / +0.066 ns (+0.066 / +0.066) |
-| AHB-Lite budget, north, with the joined `hrdata[8]` | 8.0 ns in and out | met, `hrdata[8]` +0.982 ns (+0.981), worst `hrdata[0]` +0.794 ns | met, `hrdata[8]` +1.320 ns (+1.462), worst `hrdata[10]` +0.413 ns |
-| S6 to the output buffer | >= 0 | +3.455 ns (+3.469) | +2.811 ns (+2.814) |
+| AHB-Lite budget, north, with the joined `hrdata[8]` | 8.0 ns in and out | met, `hrdata[8]` +0.982 ns (+0.981), worst `hrdata[0]` +0.794 ns | met, `hrdata[8]` +1.324 ns (+1.462), worst `hrdata[10]` +0.413 ns |
+| S6 to the output buffer | >= 0 | +3.487 ns (+3.469) | +2.809 ns (+2.814) |
 | `clk_dsp` insertion, slow / typical / fast | <= 3.0 ns | 2.532 / 1.636 / 1.121 ns (same) | 2.532 / 1.609 / 1.088 ns (same) |
 | `clk_dsp` skew, slow / typical / fast | <= 0.6 ns | 0.510 / 0.355 / 0.247 ns (same) | 0.472 / 0.310 / 0.206 ns (same) |
-| Register clock-pin slew at typical | <= 150 ps | **165.0 ps, not met** at `u_mac.tie_q`, 8 pins over (108.6) | **162.4 ps, not met** at `u_mac.tie_q`, 8 pins over (104.3) |
+| Register clock-pin slew at typical | <= 150 ps | 108.6 ps (108.6); 165.0 ps at `u_mac.tie_q` in R46 | 104.3 ps (104.3); 162.4 ps at `u_mac.tie_q` in R46 |
 | Hold-buffer share of cell area | < 8% | 0.58% (0.59%) | 0.39% (0.39%) |
 | Load, slew and fanout limits | Liberty limits; load at most 90%; fanout 8 | met, worst load 86.5% (86.5%) | met, worst load 87.3% (87.3%) |
 | Signal layers, grid | Metal1 to Metal5; Metal5 and TopMetal1; no TopMetal2 | met; TopMetal1 and TopVia1 unchanged (`[frozen]`) | same |
@@ -180,10 +186,10 @@ Revision B's figures come from R46. The metal levels' figures of R46 stand in pa
 | DRC, LVS, antenna, routing | clean | clean, 0 markers | clean, 0 markers |
 | Banned instances | none | 0 | 0 |
 | Latency and throughput | <= 9 cycles; 1 sample per cycle | 7 (RTL assertion); 1,000 per 1,000 cycles | 7; 1,000 per 1,000 cycles at 7.69 ns |
-| Change against the metal level | goals: 100 to 130 cells added, 0 removed, resized or moved, at most 300 nets rerouted | 127 / 0 / 0 / 0, 262 nets | 127 / 0 / 0 / 0, 262 nets |
+| Change against the metal level | goals: 100 to 130 cells added, 0 removed, resized or moved, at most 300 nets rerouted | 127 / 0 / 0 / 0, 258 nets | 127 / 0 / 0 / 0, 261 nets |
 | Frozen against the metal level | placement, clock tree, pins, pin order, outline, TopMetal1, TopVia1 | every item unchanged, the four new registers listed as clock sinks | same |
 | Start against release 1.7's final-layout digest | equal | equal (138,223 instances, 45,453 nets) | equal (137,783 instances, 45,375 nets) |
-| Scan chains | every chain flushed | 459, 605, 605, 605, 606, 609, 866, 866 flops (chain 5 from 605) | 459, 606, 605, 605, 606, 608, 866, 866 flops (chain 1 and 5 from 605) |
+| Scan chains | every chain flushed | 459, 606, 605, 605, 606, 608, 866, 866 flops (chains 1 and 5 from 605) | same |
 | Power, workload | <= 48.2 / 55.4 mW | 47.89 mW (47.80) | 52.77 mW (52.66) |
 | Cell area | <= 758,149 um2 | 738,686 um2 (736,891) | 740,888 um2 (739,089) |
 | Coverage, lines and branches; mutants all / control | >= 90%; 26 of 30 / 14 of 20 | 99.71%, 99.63%; 28 of 30 / 19 of 20 | same RTL |
