@@ -247,8 +247,9 @@ beside other jobs, before revision B joined CI. With revision B it took 17.6 min
 otherwise idle machine (commit 93eb50d), 24.2 minutes beside a full `make signoff` (6b1824e),
 23.2 minutes beside the record run R44 (f256743, with the readbacks behind a taken load), and 19.8
 minutes on an otherwise idle machine (1e79a43). With the cases of the three RTL mends it took 23.7
-minutes beside R46's sign-off runs (c162ee3) and 28.9 minutes on an otherwise idle machine
-(f5b192d).
+minutes beside R46's sign-off runs (c162ee3), 28.9 minutes on an otherwise idle machine
+(f5b192d), 28.2 minutes beside R48's sign-off runs (63f64dd) and 29.3 minutes on an otherwise idle
+machine (7f3dcf7).
 
 ## Repository
 
