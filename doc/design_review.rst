@@ -336,12 +336,13 @@ in ordinary operation, at limits, at resets and mode changes, and against the bu
      - The frozen table compared the fix with a rebuild, not with the base whose masks exist. A
        tool or script change between releases moves one repair buffer by a site, the rebuilt start
        moves with it, ``base_layers`` passes, and Metal1 to Metal5 are drawn for a base that
-       differs from release 1.3's.
-     - Each start is checked against a committed digest of release 1.3's base layers of its level
+       differs from the released one.
+     - Each start is checked against a committed digest of release 1.7's base layers of its level
        (every instance, master, origin and orientation, fill included) before the fix, and the
        stage stops on a difference.
      - ``scripts/base_digest.tcl`` in ``make metal-eco`` and ``make metal-fast``, and its failure
-       test on a start with one cell moved by one site (``make base-digest-test``, R32 and R33)
+       test on a start with one cell moved by one site (``make base-digest-test``, last run in
+       R48)
    * - DR-30
      - medium
      - The 130 MHz part still clipped unseen. The speed grade is made too and carries the same
@@ -389,9 +390,9 @@ faults in ordinary operation, at limits, at resets and mode changes, and against
        history SRAM wrapper on ``FREEPORT_AZR_WIDE``, and the widths come from ``BINS`` and
        ``BIN_BITS`` of ``freeport_azr_pkg``.
      - The synthesized netlists of ``freeport_azr``, ``freeport_azr_eco`` and ``freeport_azr_fast``
-       against the committed digest of release 1.4's (``make netlist-digest-check`` and its failure
-       test, in ``make signoff``), and the final DEFs of the five released levels against R33's in
-       the release run R40
+       against the committed digest of release 1.7's (``make netlist-digest-check`` and its failure
+       test, in ``make signoff``, last run in R48), and the final DEFs of the five released levels
+       against R33's in the release run R40
    * - DR-32
      - high
      - The metal levels had no valid reference with the flag on. Sign-off overrides no parameter,

@@ -553,7 +553,7 @@ about 85 cells from about 20 clusters. It is made at revision B by an all-layer 
 
 Start. A base that has changed since its masks were made is no base for a metal fix. Each level's
 start, the final layout of its base level as make rebuilds it, is first compared with a committed
-digest of release 1.3's base layers of that level: every instance with its master, origin and
+digest of release 1.7's base layers of that level: every instance with its master, origin and
 orientation, filler, tap, antenna and tie cells and macros included. The digest holds a SHA-256 of
 each placement row and a small lookup table that names a few changed cells. The fix stage stops on
 any difference.
@@ -689,12 +689,11 @@ the RTL behind ``FREEPORT_AZR_CLIPPED``.
      - ``designs/freeport_azr_wide.json``
      - ``FREEPORT_AZR_WIDE``, ``FREEPORT_AZR_CLIPPED``
 
-Released levels. Without the defines the RTL elaborates exactly as release 1.4's, so the
-synthesized netlists of ``freeport_azr``, ``freeport_azr_eco`` and ``freeport_azr_fast`` equal
-release 1.4's line for line and the metal levels' digests and fix script stand. A committed digest
-holds a SHA-256 of each of these netlists, made from a build of release 1.4 (commit 7e82120)
-without the lines of Yosys's ``src`` attributes, which carry the checkout's path and source
-positions. ``make signoff`` compares the new netlists with it and stops on a difference.
+Released levels. One committed digest, written from a build of release 1.7's RTL (commit
+0712e1e), holds a SHA-256 of the synthesized netlists of ``freeport_azr``, ``freeport_azr_eco`` and
+``freeport_azr_fast``, of the RTL with ``FREEPORT_AZR_CLIPPED`` alone and of the wide derivative.
+The lines of Yosys's ``src`` attributes are left out, since they carry the checkout's path and
+source positions. ``make signoff`` compares the new netlists with it and stops on a difference.
 
 Implementation. The derivative is built from synthesis on in the restricted kit of the kit update,
 as the speed grade is, at the raised capacitance, with ``clk_dsp`` at 8.51 ns, ``clk_fab`` at
@@ -841,13 +840,11 @@ with CLIPPED not set. The latency stays 7 cycles and the pipeline keeps its stag
 REVISION is STATUS bits 11 to 8, read-only, and reads 1. Unnamed bits read 0, so every other level
 reads 0 there with no change to it. The RTL, the model and the testbench take the define
 ``FREEPORT_AZR_REVB``, which only the revision B levels' design file sets, with
-``FREEPORT_AZR_CLIPPED``. Without it they are release 1.5's, so every released level elaborates and
-simulates exactly as before: the synthesized netlists of the three base levels pass release 1.4's
-digest, those of the RTL with CLIPPED alone and with the wide defines pass release 1.5's, and the
-testbench's logs equal release 1.5's at every define set in use.
+``FREEPORT_AZR_CLIPPED``. Without it the RTL is that of the other levels, whose synthesized
+netlists pass release 1.7's digest (Wide derivative).
 
 Start. Each ECO starts from its metal level's final layout as make rebuilds it. That layout is
-first held to a committed digest of the same level's final layout in release 1.5: every instance
+first held to a committed digest of the same level's final layout in release 1.7: every instance
 with its master, origin and orientation, fill included, and every net's wires. The stage stops on
 any difference. The metal fix's spare cells stay in use as they are, and no spare cell is taken for
 revision B, so the field stays whole for the next metal fix and the spare report judges it as at

@@ -1015,7 +1015,7 @@ The project's own checks
      - The base layers of a layout (every instance with its master, origin and orientation,
        fillers, taps, ties, diodes and macros included) against a committed digest: a SHA-256 of
        each placement row, counts of instances and masters, and a small lookup table that names a
-       few changed cells. The metal levels' starts are checked against release 1.3's digests of
+       few changed cells. The metal levels' starts are checked against release 1.7's digests of
        the ECO level and the speed grade before the fix, and the stage stops on a difference.
        Fails on a copy with one cell moved by one site, and names that cell.
    * - ``eco/check_kit.tcl``
